@@ -1,0 +1,587 @@
+Ascolite-CP specification
+=========================
+
+Ascolite-CP is the coincidence processor of a four-sector PET scanner with
+1,024 crystals in each sector. Each sector sends its time-sorted singles over
+one 8-bit lane. The chip merges the four lanes into one time-ordered stream of
+up to 50 M singles/s, tests every arrival against the latest singles in a
+prompt window and in a delayed window, counts singles and delayed coincidences
+for every crystal, and at the end of each acquisition frame estimates each
+crystal's randoms from the singles. Prompt, delayed, rate and frame records
+leave on a 16-bit output bus. An SPI port holds the registers and starts the
+memory BIST.
+
+The chip is one flat level, ``ascolite``, in IHP SG13G2 with the kit's
+standard cells, SRAMs and I/O cells in a ring of 96 pads, at 100 MHz. Ports
+and registers are specified in the interface reference (doc/interface.rst is
+its source). This document gives the formats, the units and their pipeline,
+clocks, resets, modes, memories, test, floorplan, power and the budgets.
+
+Formats
+-------
+
+Single
+~~~~~~
+
+A single is 64 bits. On its lane it takes eight beats, most significant byte
+first, with ``frame`` high on the first beat only.
+
+======  ==========================================================
+Bits    Field
+======  ==========================================================
+63      marker: 1 for a time marker, which carries only a timestamp
+62:60   reserved, zero
+59:50   crystal within the sector (the sector is the lane number)
+49:40   energy
+39:0    timestamp, LSB 15.625 ps, wraps after 17.2 s
+======  ==========================================================
+
+A lane sends one item, a single or a marker, in every 8-beat slot, so a
+healthy idle lane delivers a marker at least every 80 ns. Markers pass through
+the lane FIFO like singles. Timestamps are compared as differences modulo
+2^40, and the merge compares the low 24 bits modulo 2^24, which orders any
+two items less than 131 us apart.
+
+Records
+~~~~~~~
+
+A record is 64 bits, sent as four 16-bit beats with ``out_valid`` high, most
+significant beat first.
+
+Prompt (type 0) and delayed (type 1) records:
+
+======  ============================================================
+Bits    Field
+======  ============================================================
+63:62   type
+61:60   arrival sector
+59:50   arrival crystal
+49:48   entry sector
+47:38   entry crystal
+37:22   time difference, LSB 15.625 ps (delayed: offset removed)
+21:0    arrival timestamp bits 39:18
+======  ============================================================
+
+Rate record (type 2):
+
+======  ============================================================
+Bits    Field
+======  ============================================================
+63:62   type, 2
+61:60   sector
+59:50   crystal
+49:34   singles count of the frame (saturated at 65,535)
+33:18   delayed count of the frame (saturated at 65,535)
+17:0    randoms estimate, unsigned, 2 fraction bits (saturated)
+======  ============================================================
+
+Frame record (type 3):
+
+======  ============================================================
+Bits    Field
+======  ============================================================
+63:62   type, 3
+61:46   frame index modulo 2^16 (0 for the first frame after a clear)
+45:40   status flags of the frame (see `Frame flags`_)
+39:0    frame start timestamp
+======  ============================================================
+
+Units and pipeline
+------------------
+
+==================  ======  ==================================================
+Unit                Clock   Function
+==================  ======  ==================================================
+lane_rx x4          link    capture at the pads, framing, 64-bit assembly,
+                            two SRAM writes per item
+lane_fifo x4        both    SRAM wrapper, Gray pointers, overflow and late
+                            drops, two-item read prefetch, watchdog
+merge               core    earliest of four heads, one selection per cycle
+window              core    WINDOW_DEPTH tested entries plus history, prompt
+                            and delayed tests, masks
+pair_gen            core    records from match vectors, delayed increments
+counter_bank x4     core    SRAM wrapper, update queue with coalescing,
+                            read-modify-write, clear, pass and SPI reads
+sector_totals       core    singles per sector and delayed per sector pair
+estimator           core    fit on the sector totals, rate-record pass
+frame_timer         core    frame boundaries from merged timestamps
+out_queue, out_tx   core    pair FIFO and rate/frame FIFO, arbitration,
+                            4-beat serializer, scan-out muxes
+spi_slave           SPI     command shift register and handshake
+regfile             core    registers, counter indirect read
+mbist               core    March C- through every SRAM's BIST port, collars
+reset_ctrl          all     reset synchronizers and reset sequencing
+==================  ======  ==================================================
+
+Lane capture and FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+``lane_rx`` registers ``laneN_data`` and ``laneN_frame`` in capture flops on
+the rising edge of the link clock. A beat with ``frame`` high starts an item.
+After the fourth beat the upper 32 bits are written to the FIFO SRAM at
+address {write pointer, 0}, after the eighth the lower 32 bits at
+{write pointer, 1}, and the write pointer then advances, which makes the item
+visible to the read side. A ``frame`` beat inside an item discards the partial
+item, counts a frame error and starts a new item. Beats with ``frame`` low
+outside an item are ignored.
+
+The FIFO holds 256 items (512 words). An item that completes while the FIFO
+is full is dropped and counted as an overflow drop. The write pointer crosses
+to core_clk in Gray code through two flops, and the read pointer crosses back
+the same way. The read side reads both words of an item in two cycles and
+keeps up to two items in prefetch registers, so that a lane can deliver one
+item every two cycles.
+
+A lane is in the merge when its enable bit is set and its reset is released.
+A lane that is out of the merge has its FIFO held empty: the read side
+discards every item as it becomes visible, uncounted.
+
+The watchdog of a lane counts core cycles in which the lane is in the merge
+and the merge has no head item for it. It counts only once the lane's queued
+items have been used, so a late lane with a full FIFO never triggers it. At
+20 cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
+status bit and the frame flag. When software sets the enable bit again, the
+lane's items whose timestamp is older than the last item that the merge output
+(24-bit modular compare) are dropped and counted as late drops, until the
+first item that is not older.
+
+Merge
+~~~~~
+
+The merge holds, for each lane, a head register and a successor register
+beside itself. In each cycle it selects the earliest head of the lanes in the
+merge (lowest lane number on equal timestamps) and loads the successor into
+the head, so that selection, pop and head advance close in one cycle.
+
+* If any lane in the merge has no head, the merge stalls, so that no item can
+  overtake a late lane.
+* A marker at the earliest head is dropped when its lane's successor is
+  present; it outputs nothing that cycle. Without a successor the marker stays
+  and the merge stalls.
+* The merge also stalls while pair_gen or any counter update queue asks it to
+  (from registered counts, see `Stall thresholds`_), and while the datapath is
+  in reset or clear.
+
+Every item that the merge outputs or drops passes its timestamp to the frame
+timer, in merge order. Singles go on to the window as the arrival of cycle 0.
+
+Window and coincidence tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds the latest WINDOW_DEPTH (24) singles that passed the energy
+gate, as entries with sector, crystal and timestamp, plus history entries that
+are never tested. For an arrival A and a tested entry E the difference is
+d = (A.ts - E.ts) mod 2^40, which is never negative in merge order. With the
+coincidence width W and the delayed offset D from the registers:
+
+* prompt match: 0 <= d < W
+* delayed match: D <= d < D + W
+
+Both tests also need the entry valid, the sector pair of A and E enabled in
+the sector-pair mask, and both energies within the energy window (inclusive
+limits). An arrival whose energy is outside the window is discarded in
+cycle 1: it is not written into the window, tests nothing and is not counted.
+Entries more than 2^16 LSB (1.024 us) older than the arrival can match
+neither test, since D + W < 2^16.
+
+The one-sided delayed test covers the same range of time differences as the
+prompt test, so that the delayed rate equals the randoms rate in the prompt
+window for uncorrelated singles. W is at most 4,095 LSB (64 ns) and D at most
+12,800 LSB (200 ns). D below W is allowed; a pair can then match both tests.
+
+Pipeline of one arrival, in core cycles:
+
+=====  =================================================================
+Cycle  Stage
+=====  =================================================================
+0      merge selects and registers the single
+1      arrival register, replicated for groups of entries; energy gate;
+       40-bit differences against every tested entry; the arrival is
+       written over the oldest entry at the end of the cycle
+2      range tests for the prompt and delayed windows
+3      masks (sector pair, entry valid) give the two match vectors
+4      pair_gen forms the first record; arrival update to the counters
+5      the record enters out_queue
+=====  =================================================================
+
+The merge-to-out_queue latency without contention is therefore five cycles
+after cycle 0, within the six cycles that the architecture fixes.
+
+Records and delayed increments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+pair_gen forms one record per cycle. For an arrival it forms the prompt
+records first and then the delayed records, each from the newest matching
+entry to the oldest. Arrivals with no match take no pair_gen cycle. Match
+vectors wait in pair_gen's queue, and the window's history entries keep every
+matched entry readable until its records are formed.
+
+Every qualified arrival sends one update to its crystal's counter: singles +1
+and delayed +n, where n is the number of its delayed matches. Each delayed
+match also sends delayed +1 to the entry's crystal. So each delayed coincidence
+counts once for both crystals. Updates are never dropped.
+
+Output queue and bus
+~~~~~~~~~~~~~~~~~~~~
+
+The bus carries one record per four cycles (25 M/s), which is less than the
+pair records that 50 M singles/s can produce with wide windows. out_queue
+therefore holds two FIFOs:
+
+* the pair FIFO, 16 records, for prompt and delayed records. A record that
+  finds it full is dropped, counted in PAIR_DROPS and flagged in the frame
+  flags. pair_gen never waits for it, and its delayed increments are still
+  made.
+* the rate FIFO, 4 records, for frame and rate records, in the order that the
+  estimator writes them. Its writer waits when it is full; these records are
+  never dropped.
+
+When both FIFOs hold records, the serializer takes them alternately, so
+each source has at least half of the bus. ``out_data`` is zero while
+``out_valid`` is low.
+
+Counters
+~~~~~~~~
+
+Each counter word holds four 16-bit saturating counts:
+
+=======  =========================
+Bits     Count
+=======  =========================
+15:0     singles, half 0
+31:16    delayed, half 0
+47:32    singles, half 1
+63:48    delayed, half 1
+=======  =========================
+
+The frame parity selects the current half. Each bank has an update queue of
+eight entries (crystal, half, singles increment, delayed increment); an update
+for a crystal and half that is already queued is added to that entry. The bank
+applies updates by read-modify-write on its single-port SRAM, with forwarding,
+and completes at least one update every two cycles while its queue is not
+empty. A count that would pass 65,535 stays at 65,535 and sets the saturation
+flag. The bank port serves, in this order of priority: the clear, the update
+queue, an SPI counter read, the estimator pass.
+
+sector_totals counts, for the current frame, the qualified singles of each
+sector (25 bits, saturating) and the delayed matches of each sector pair
+(32 bits, saturating), and latches them at each frame end for the fit and for
+the registers.
+
+Frames
+~~~~~~
+
+Frames are defined on the timestamps of the merged stream, so that the frame
+boundary falls at the same place in the data whatever the lane skew. After a
+clear, the first item that the merge outputs or drops starts frame 0 at its
+timestamp S. The frame ends at B = S + L, where L is FRAME_LEN (in
+microseconds) times 64,000 LSB, sampled when the frame starts. The first
+merged item with a timestamp at or after B (signed 40-bit difference) belongs
+to the next frame, which starts at B. FRAME_LEN is limited to 2,000,000 us
+(2 s), so that a crystal at twice the mean rate of a fully loaded lane
+(24.4 k singles/s) reaches at most 48,800 in a frame; larger values are
+stored as 2,000,000, and zero is stored as 1.
+
+At a frame end the parity flips. Once every update of the ended frame has
+been applied, the estimator writes the frame record, computes the fit, and
+makes one pass over the 1,024 addresses of the four banks. At each address it
+reads the previous half of the four words, clears that half, and writes a rate
+record for each of the four crystals (sector 0 to 3) whose singles or delayed
+count is not zero. The pass must end before the next frame end. A frame end
+that comes while the pass is still running is skipped: the running frame
+continues to the following boundary and its frame record has the overrun flag
+set.
+
+Frame flags
+~~~~~~~~~~~
+
+===  =============================================================
+Bit  Set when, during the frame
+===  =============================================================
+0    a watchdog cleared a lane's enable bit
+1    a pair record was dropped
+2    a count saturated
+3    a frame end was skipped because the pass was still running
+4    a lane FIFO dropped an item because it was full
+5    a late item was dropped after a lane was enabled, or a lane saw a
+     frame error
+===  =============================================================
+
+Estimator arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+The estimator scales the randoms-from-singles rate of every crystal by a fit
+to the measured delayed coincidences. With S[a] the singles of sector a in the
+frame (25 bits), D[p] the delayed matches of enabled sector pair p, and the
+pair mask M at the time of the fit:
+
+* W = sum over enabled pairs (a, b), a < b, of S[a] x S[b], plus the sum over
+  enabled pairs (a, a) of floor(S[a] x S[a] / 2)
+* DT = sum of D[p] over all pairs, saturated at 2^32 - 1
+* T[a] = sum of S[b] over every b with pair (a, b) enabled
+* F[a] = 0 if W is 0, else min(2^24 - 1, floor(DT x T[a] x 2^16 / W)), an
+  unsigned factor with 16 fraction bits
+* for crystal c of sector a with singles count s: R = min(2^18 - 1,
+  floor(s x F[a] / 2^14)), the randoms estimate with 2 fraction bits
+
+The sum of R over all crystals then equals twice DT, the delayed counts that
+the crystals received, up to rounding. The fit runs as serial arithmetic of a
+few hundred cycles before the pass.
+
+Stall thresholds
+~~~~~~~~~~~~~~~~
+
+The merge stalls, from registered counts, when
+
+* pair_gen's queue holds 4 or more arrivals (depth 8),
+* the oldest arrival still in pair_gen is 8 or more arrivals behind the
+  newest (the window has 12 history entries), or
+* any counter update queue holds 4 or more entries (depth 8).
+
+The margins cover the arrivals that are already in cycles 0 to 3 when the
+stall is seen. Assertions in the RTL check that no queue overflows and that
+no history entry is overwritten while it is referenced.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+==========  =============  ==============  ==================================
+Clock       Source         Period          Domain
+==========  =============  ==============  ==================================
+core_clk    pad, south     10 ns (40 ns    merge to output, registers, BIST,
+                           in shift)       FIFO read ports, counter banks
+link_clk    pad, west      10 ns, async    lane capture, assembly, FIFO
+                                           write ports
+spi_sclk    pad, south     100 ns, async   SPI shift register and handshake
+                                           flops
+out_clk     port out_clk   10 ns           generated from core_clk
+==========  =============  ==============  ==================================
+
+In test mode a clock mux gives the link and SPI domains core_clk. out_clk is
+core_clk sent through an output pad of the same kind as out_data, and the
+output registers launch on the rising edge of core_clk, so the board captures
+each beat on the next rising edge of out_clk.
+
+Resets
+~~~~~~
+
+==================  ===================================  ================
+Reset               Clears                               Minimum length
+==================  ===================================  ================
+rst_n (pad)         every flop of every domain,          30 ns
+                    asynchronously; the registers take
+                    their reset values
+datapath reset      core datapath (merge, window,        held while the
+(RESET bit 8)       pair_gen, update queues, totals,     bit is 1; any
+                    estimator, frame timer, out_queue,   SPI write pair
+                    out_tx) and all four lanes; not the  is long enough
+                    registers
+lane reset N        lane_rx N, both pointers, prefetch   held while the
+(RESET bit N)       and watchdog of lane N's FIFO, the   bit is 1
+                    lane's drop counters
+==================  ===================================  ================
+
+rst_n asserts asynchronously in every domain and is released through a
+two-flop reset synchronizer in core_clk and in the link clock. 30 ns covers
+three cycles of core_clk and link_clk, which is more than the pulse that any
+flop's asynchronous clear needs; the SPI domain is cleared asynchronously and
+needs no spi_sclk edge. A lane reset acts on the core side at once and on the
+link side through its own synchronizer, so both pointers are held at zero
+together for at least two cycles of each clock before either side is released.
+The shortest datapath or lane reset that SPI can make is one write of 1
+followed by one write of 0, at least 40 SPI clocks (4 us), far above the
+eight core cycles and three link cycles that its synchronizers and pipeline
+need.
+
+After rst_n, after a datapath reset and after a BIST run, the four counter
+banks write zero to all 1,024 words in parallel (1,024 cycles) and the parity
+returns to 0. This clear is part of the reset: the lanes are held in reset and
+the merge is held until it has ended, and the frame timer starts with the
+first merged item after it. While a lane is in reset, or the datapath is in
+reset or clear, the lane's port ignores every beat, so that no port accepts a
+transfer while the logic behind it is in reset. The SPI port ignores spi_sclk
+while rst_n is low. The registers keep their values through a datapath or lane
+reset.
+
+spi_cs_n high clears only the SPI bit counter and an unfinished command. A
+completed write or read request is held, with its address and data, in flops
+that only rst_n clears, until the core has taken it, so that spi_cs_n may rise
+at any time after the last clock edge.
+
+In test mode every internal reset follows rst_n, so that shifting cannot reset
+a flop through a register bit or a synchronizer.
+
+Modes
+~~~~~
+
+=======  ===================================  ==================================
+Mode     Constraints                          Held by case analysis
+=======  ===================================  ==================================
+func     all four clocks and port budgets     test_mode 0, scan_en 0, every
+                                              BIST_EN 0
+mbist    as func                              every BIST_EN 1
+shift    core_clk at 40 ns; tester delays     test_mode 1, scan_en 1
+         on the scan-in and scan-out ports
+capture  core_clk at 40 ns, all flops on it   test_mode 1, scan_en 0
+=======  ===================================  ==================================
+
+The capture mode times the capture pulse of scan test, in which the former
+link, SPI and core domains all run on core_clk through different trees. Setup
+and hold between them are signed off there at both corners.
+
+SPI
+---
+
+The SPI port samples spi_mosi on the rising edge of spi_sclk and launches
+spi_miso on the rising edge that samples the previous bit, which gives the
+50 ns output budget a full period. A transaction starts with spi_cs_n falling
+and a command byte, most significant bit first: bit 7 is 1 for a write and 0
+for a read, bits 6:0 the register address.
+
+* Write: 32 data bits follow, most significant first (40 clocks in all). The
+  write is complete at the rising edge of clock 40.
+* Read: eight dummy clocks follow the command, so that the request crosses to
+  core_clk and the data back. Data bit 31 is launched at the rising edge of
+  clock 16 and bit 0 at clock 47, so the host samples them at clocks 17 to 48.
+
+spi_miso is low outside a read's data bits. A transaction cut short by
+spi_cs_n rising has no effect; clocks beyond the 40th or 48th are ignored.
+
+The request crosses to core_clk as a toggle through two flops; the core then
+copies the held address and data. Read data returns in a core register, and
+an acknowledge toggle crosses back through two spi_sclk flops, which enables
+the load of the shift register at clock 16. Every crossing takes at most four
+core cycles plus two SPI clocks, well inside the eight dummy clocks (800 ns).
+
+Memories
+--------
+
+============  ================================  ==============  ================
+Instances     Macro                             Size (um)       Ports and clocks
+============  ================================  ==============  ================
+u_lane0..3    RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x        A write on the
+                                                219.77          link clock, B
+                                                                read on core_clk,
+                                                                BIST on core_clk
+u_bank0..3    RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x        core_clk; BIST on
+                                                336.46          core_clk
+u_pmon        process_monitor (black box)       250 x 250       EN and SEL[2:0]
+                                                                in, OSC out to
+                                                                pmon_out
+============  ================================  ==============  ================
+
+SRAM clock-to-output is 6.62 ns (2P) and 7.35 ns (1P) at the slow corner, so
+every read data bit is registered at the macro's pins with no logic before the
+flop. A_DLY and B_DLY are tied to 1. The SRAMs sit behind the wrappers
+sram_2p_512x32 and sram_1p_1024x64; clock gates, clock muxes, synchronizers
+and pads sit behind clock_gate, clock_mux, sync_2ff, reset_sync, pad_in and
+pad_out.
+
+Test
+----
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing 1 to BIST_CTRL bit 0 starts the BIST. The controller first asserts
+all four lane resets and the datapath reset, so lane traffic during BIST is
+dropped and the FIFO contents are lost. After 16 core cycles, with every
+port's MEN and BIST_MEN low, it raises BIST_EN on every port, waits two cycles
+and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
+with all-zero and all-one words) on the eight SRAMs, the four FIFOs in
+parallel and the four banks in parallel. A FIFO is written through its port A
+BIST pins and read through its port B BIST pins. A local collar at each SRAM
+registers the BIST controls at the macro and compares the read data. At the
+end BIST_EN falls with MEN and BIST_MEN low for one cycle before and after;
+the resets are released two cycles of each clock later, and the counter banks
+are cleared. BIST_STATUS gives busy, done, pass or fail, the first failing
+memory (0 to 3 FIFOs, 4 to 7 banks) and its address.
+
+Scan
+~~~~
+
+Eight scan chains, balanced within 5%, are stitched by location after the
+first global placement, with lockup latches where a chain changes clock tree.
+Chain k (0 to 7) enters on lane(k/2)_data[k%2] and leaves on out_data[k]; the
+output muxes in front of out_data[7:0] are selected by test_mode. No chain ends
+on a synchronizer's first stage. Clock gates use the test-enable gate cell.
+Shift runs at 25 MHz; the tester's input and output delays are given in the
+shift-mode constraints.
+
+Process monitor
+~~~~~~~~~~~~~~~
+
+The foundry's process monitor is a black box, u_pmon. PMON_CTRL drives its EN
+and SEL[2:0] inputs from core_clk flops; its OSC output goes straight to the
+pmon_out pad. The project writes its LEF, Liberty (slow, typical, fast) and
+simulation model; in simulation OSC toggles with a half period of
+(SEL + 2) x 5 ns while EN is 1, and is low otherwise.
+
+Budgets
+-------
+
+Lane FIFO skew budget (design review R2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO holds 256 singles, 20.48 us at 12.5 M/s. At 20 us of skew an early
+lane holds 250 of them, and 6 more fit in the FIFO, plus 4 in the merge and
+prefetch registers: 10 singles or 0.8 us of margin at the lane rate, of which
+the plan keeps 0.48 us (6 singles) for everything that can stop the merge
+while the late lane is the earliest. These add up as follows:
+
+=========================================  =========
+Item                                       Time
+=========================================  =========
+marker gap of the late lane                80 ns
+crossing latency (two link, three core     50 ns
+cycles, two-cycle read)
+watchdog limit                             200 ns
+merge stalls (pair_gen, update queues)     at most 150 ns
+=========================================  =========
+
+The stall thresholds above keep each stall episode within 150 ns (15 cycles)
+at the design rate, which the R2 bench runs measure.
+
+Lane capture insertion (design review R8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane budgets are pin budgets: data is valid from 4.5 ns after a link_clk
+edge at its pad to 1.0 ns after the next. With the 36 capture flops in one
+cluster beside the link_clk pad, on a short local branch of at most 0.6 ns
+insertion at the slow corner, hold needs the data path from the pad to be
+longer than that insertion minus 1.0 ns plus the hold uncertainty; setup
+leaves 10 - 4.5 - 0.3 = 5.2 ns less the data path and plus the insertion for
+the buffered routes from the far pads.
+
+Die and channels (design review R6, R10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is square at 53% starting utilization: standard cells after
+synthesis with scan flops, plus the 8 SRAMs (4 x 0.1507 mm2 + 4 x
+0.2639 mm2 = 1.658 mm2) and the 0.0625 mm2 process monitor, over the core
+area. Each side of the die adds about 60 um of core ring and pad connection,
+180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring. The east row
+needs 27 x 80 um = 2,160 um between the corner cells. Macro halos are at least
+40 um; a channel that holds cells is twice the halo plus its cell band (about
+170 um for the west lane channel and the north strip), and other channels are
+at least 60 um. The first synthesis fixes the figures, which the floorplan
+section of the run records gives.
+
+Maximum frame length (design review R9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+12.5 M singles/s over 1,024 crystals is 12.2 k singles/s per crystal. A
+crystal at twice that rate reaches 65,535 in 2.7 s, so FRAME_LEN is limited to
+2 s (48,800 counts at twice the mean rate). A count that saturates anyway sets
+frame flag 2.
+
+Shift tester budgets (design review R5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shift runs core_clk at 40 ns. The tester drives the scan-ins with 10 ns input
+delay and samples the scan-outs with 10 ns output delay against core_clk, which
+leaves the far lane pads and the east output pads most of the period for
+their routes.
