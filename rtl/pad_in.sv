@@ -1,0 +1,15 @@
+module pad_in (
+  input  wire  pad,
+  output logic p2c
+);
+
+  sg13g2_IOPadIn u_cell (
+    .iovdd(),
+    .iovss(),
+    .vdd(),
+    .vss(),
+    .pad(pad),
+    .p2c(p2c)
+  );
+
+endmodule

@@ -1,0 +1,15 @@
+module scan_out_mux (
+  input  logic functional,
+  input  logic scan,
+  input  logic test_mode,
+  output logic out
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0(functional),
+    .A1(scan),
+    .S(test_mode),
+    .X(out)
+  );
+
+endmodule
