@@ -1,0 +1,607 @@
+`timescale 1ns/1ps
+
+module tb_ascolite;
+
+  localparam int SLOT_LSB = 5120;
+  localparam logic [39:0] TS_MASK = 40'hFF_FFFF_FFFF;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] lane_data [4];
+  logic lane_frame [4];
+  wire spi_miso;
+  wire [15:0] out_data;
+  wire out_valid;
+  wire out_clk;
+  wire pmon_out;
+
+  ascolite dut (
+    .lane0_data(lane_data[0]),
+    .lane0_frame(lane_frame[0]),
+    .lane1_data(lane_data[1]),
+    .lane1_frame(lane_frame[1]),
+    .lane2_data(lane_data[2]),
+    .lane2_frame(lane_frame[2]),
+    .lane3_data(lane_data[3]),
+    .lane3_frame(lane_frame[3]),
+    .link_clk(link_clk),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_clk(out_clk),
+    .pmon_out(pmon_out),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  // run settings
+  string test_name;
+  int seed = 1;
+  real period_ns = 10.0;
+  real link_phase_ns;
+  int errors = 0;
+  longint time_limit_us = 2000;
+  int unsigned random_state;
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL: %s (at %0t)", text, $time);
+    errors++;
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0) random_state = 1;
+    link_phase_ns = (((seed * 7919) % 1000) + 1) / 100.0;
+  end
+
+  initial begin
+    #(period_ns / 2.0);
+    forever begin
+      core_clk = ~core_clk;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(link_phase_ns);
+    forever begin
+      link_clk = ~link_clk;
+      #5.0;
+    end
+  end
+
+  // spi host, mode 0 with the 8 dummy clocks of a read
+  bit spi_busy = 1'b0;
+
+  task automatic spi_start();
+    while (spi_busy) #10;
+    spi_busy = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b0;
+    #50;
+  endtask
+
+  task automatic spi_clock(input logic mosi_bit, output logic miso_bit);
+    spi_mosi = mosi_bit;
+    #50;
+    miso_bit = spi_miso;
+    spi_sclk = 1'b1;
+    #50;
+    spi_sclk = 1'b0;
+  endtask
+
+  task automatic spi_stop();
+    spi_mosi = 1'b0;
+    #50;
+    spi_cs_n = 1'b1;
+    #100;
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic spi_write(input logic [6:0] addr, input logic [31:0] data);
+    logic [39:0] word;
+    logic unused;
+    word = {1'b1, addr, data};
+    spi_start();
+    for (int i = 39; i >= 0; i--) spi_clock(word[i], unused);
+    spi_stop();
+  endtask
+
+  task automatic spi_read(input logic [6:0] addr, output logic [31:0] data);
+    logic [7:0] command;
+    logic bit_in;
+    command = {1'b0, addr};
+    data = '0;
+    spi_start();
+    for (int n = 1; n <= 48; n++) begin
+      spi_clock(n <= 8 ? command[8 - n] : 1'b0, bit_in);
+      if (n >= 17) data = {data[30:0], bit_in};
+    end
+    spi_stop();
+  endtask
+
+  task automatic spi_write_cs_rise(input logic [6:0] addr, input logic [31:0] data, input int cs_rise_ns);
+    logic [39:0] word;
+    logic unused;
+    word = {1'b1, addr, data};
+    spi_start();
+    for (int i = 39; i >= 1; i--) spi_clock(word[i], unused);
+    spi_mosi = word[0];
+    #50;
+    spi_sclk = 1'b1;
+    if (cs_rise_ns < 50) begin
+      #(cs_rise_ns);
+      spi_cs_n = 1'b1;
+      #(50 - cs_rise_ns);
+      spi_sclk = 1'b0;
+    end else begin
+      #50;
+      spi_sclk = 1'b0;
+      #(cs_rise_ns - 50);
+      spi_cs_n = 1'b1;
+    end
+    spi_mosi = 1'b0;
+    #100;
+    spi_busy = 1'b0;
+  endtask
+
+  // resets
+  task automatic apply_reset(input int low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clear();
+    logic [31:0] status;
+    repeat (1100) @(posedge core_clk);
+    for (int i = 0; i < 8; i++) begin
+      spi_read(7'h03, status);
+      if (!status[8]) return;
+    end
+    fail("counter clear still running 40 us after the reset");
+  endtask
+
+  // lane drivers
+  logic [63:0] lane_queue [4][$];
+  logic [39:0] lane_now_ts [4];
+  logic [39:0] lane_last_ts [4];
+  int lane_offset_slots [4];
+  bit lane_silent [4];
+  bit lane_freeze [4];
+  bit lane_stamp [4];
+  bit lane_raw [4];
+  logic [7:0] lane_raw_data [4];
+  logic lane_raw_frame [4];
+  bit lane_log_markers [4];
+  logic [63:0] lane_sent [4][$];
+  realtime lane_sent_time [4][$];
+  longint lane_slot_count [4];
+  longint lane_singles_sent [4];
+  logic [63:0] lane_item [4];
+  bit lane_item_valid [4];
+  int lane_beat = 0;
+  event lane_slot_start;
+
+  initial begin
+    for (int l = 0; l < 4; l++) begin
+      lane_data[l] = 8'h00;
+      lane_frame[l] = 1'b0;
+      lane_now_ts[l] = '0;
+      lane_last_ts[l] = '0;
+      lane_offset_slots[l] = 0;
+      lane_silent[l] = 1'b0;
+      lane_freeze[l] = 1'b0;
+      lane_stamp[l] = 1'b0;
+      lane_raw[l] = 1'b0;
+      lane_raw_data[l] = 8'h00;
+      lane_raw_frame[l] = 1'b0;
+      lane_log_markers[l] = 1'b0;
+      lane_slot_count[l] = 0;
+      lane_singles_sent[l] = 0;
+      lane_item[l] = '0;
+      lane_item_valid[l] = 1'b0;
+    end
+  end
+
+  // signed modular compare on 40-bit timestamps
+  function automatic bit ts_before(input logic [39:0] a, input logic [39:0] b);
+    logic [39:0] diff;
+    diff = (a - b) & TS_MASK;
+    return diff[39];
+  endfunction
+
+  function automatic logic [63:0] next_lane_item(input int l);
+    logic [63:0] item;
+    logic [39:0] ts;
+    if (lane_queue[l].size() > 0) begin
+      item = lane_queue[l].pop_front();
+      if (lane_stamp[l] && !item[63]) item[39:0] = (item[39:0] + lane_now_ts[l]) & TS_MASK;
+      if (lane_stamp[l] && item[63]) item[39:0] = lane_now_ts[l];
+    end else begin
+      ts = (lane_now_ts[l] - 40'(longint'(lane_offset_slots[l]) * SLOT_LSB)) & TS_MASK;
+      if (ts_before(ts, lane_last_ts[l])) ts = lane_last_ts[l];
+      item = {1'b1, 23'd0, ts};
+    end
+    return item;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (lane_beat == 0) begin
+      for (int l = 0; l < 4; l++) begin
+        lane_slot_count[l]++;
+        if (!lane_freeze[l]) lane_now_ts[l] = (lane_now_ts[l] + SLOT_LSB) & TS_MASK;
+        lane_item_valid[l] = !lane_silent[l];
+        if (!lane_silent[l]) begin
+          lane_item[l] = next_lane_item(l);
+          lane_last_ts[l] = lane_item[l][39:0];
+          if (!lane_item[l][63]) lane_singles_sent[l]++;
+          if (!lane_item[l][63] || lane_log_markers[l]) begin
+            lane_sent[l].push_back(lane_item[l]);
+            lane_sent_time[l].push_back($realtime);
+          end
+        end
+      end
+      -> lane_slot_start;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (lane_raw[l]) begin
+        lane_data[l] <= lane_raw_data[l];
+        lane_frame[l] <= lane_raw_frame[l];
+      end else if (lane_item_valid[l]) begin
+        lane_data[l] <= lane_item[l][63 - 8 * lane_beat -: 8];
+        lane_frame[l] <= (lane_beat == 0);
+      end else begin
+        lane_data[l] <= 8'h00;
+        lane_frame[l] <= 1'b0;
+      end
+    end
+    lane_beat = (lane_beat + 1) % 8;
+  end
+
+  // output monitor
+  logic [63:0] pair_seen [$];
+  logic [63:0] rate_seen [$];
+  realtime pair_seen_time [$];
+  realtime rate_seen_time [$];
+  longint out_valid_cycles = 0;
+  longint out_cycles = 0;
+  logic [63:0] record_word;
+  int record_beat = 0;
+  realtime record_start;
+
+  always @(negedge rst_n) record_beat = 0;
+
+  always @(posedge out_clk) begin
+    if (rst_n) begin
+      out_cycles++;
+      if (out_valid === 1'b1) begin
+        out_valid_cycles++;
+        if (record_beat == 0) record_start = $realtime;
+        record_word = {record_word[47:0], out_data};
+        record_beat++;
+        if (record_beat == 4) begin
+          record_beat = 0;
+          if (record_word[63:62] < 2'd2) begin
+            pair_seen.push_back(record_word);
+            pair_seen_time.push_back(record_start);
+          end else begin
+            rate_seen.push_back(record_word);
+            rate_seen_time.push_back(record_start);
+          end
+        end
+      end else begin
+        if (out_valid !== 1'b0) fail("out_valid unknown after reset");
+        if (record_beat != 0) fail($sformatf("out_valid fell after beat %0d of a record", record_beat));
+        if (out_data !== 16'h0000) fail($sformatf("out_data %h while out_valid is low", out_data));
+        record_beat = 0;
+      end
+    end
+  end
+
+  task automatic clear_seen();
+    pair_seen.delete();
+    rate_seen.delete();
+    pair_seen_time.delete();
+    rate_seen_time.delete();
+  endtask
+
+  // register map
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_RESET = 7'h01;
+  localparam logic [6:0] REG_LANE_ENABLE = 7'h02;
+  localparam logic [6:0] REG_STATUS = 7'h03;
+  localparam logic [6:0] REG_COINC_WIDTH = 7'h04;
+  localparam logic [6:0] REG_DELAY_OFFSET = 7'h05;
+  localparam logic [6:0] REG_ENERGY_WINDOW = 7'h06;
+  localparam logic [6:0] REG_PAIR_MASK = 7'h07;
+  localparam logic [6:0] REG_FRAME_LEN = 7'h08;
+  localparam logic [6:0] REG_FRAME_STATUS = 7'h09;
+  localparam logic [6:0] REG_LANE_COUNTS0 = 7'h0A;
+  localparam logic [6:0] REG_PAIR_DROPS = 7'h0E;
+  localparam logic [6:0] REG_COUNTER_ADDR = 7'h10;
+  localparam logic [6:0] REG_COUNTER_LO = 7'h11;
+  localparam logic [6:0] REG_COUNTER_HI = 7'h12;
+  localparam logic [6:0] REG_SECTOR_SINGLES0 = 7'h14;
+  localparam logic [6:0] REG_DELAYED_TOTAL = 7'h18;
+  localparam logic [6:0] REG_BIST_CTRL = 7'h20;
+  localparam logic [6:0] REG_BIST_STATUS = 7'h21;
+  localparam logic [6:0] REG_PMON_CTRL = 7'h22;
+
+  task automatic expect_register(input logic [6:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    spi_read(addr, data);
+    if (data !== value) fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  task automatic datapath_reset();
+    spi_write(REG_RESET, 32'h0000_0100);
+    spi_write(REG_RESET, 32'h0000_0000);
+    wait_clear();
+  endtask
+
+  // model-checked case runs
+  localparam int STIM_WORDS = 1 << 17;
+  localparam int EXPECT_WORDS = 1 << 16;
+  localparam int EXPECT_HEADER = 16;
+
+  logic [63:0] stim [STIM_WORDS];
+  logic [63:0] expected [EXPECT_WORDS];
+  logic [31:0] case_sector_singles [4];
+  logic [31:0] case_delayed_total;
+  longint case_offered;
+  int case_pair_missing;
+
+  function automatic logic [5:0] frame_flags(input logic [63:0] record);
+    return record[45:40];
+  endfunction
+
+  function automatic logic [39:0] record_arrival_ts(input logic [63:0] record);
+    return {record[21:0], 18'd0};
+  endfunction
+
+  // a two-state simulator leaves a missing file as zeros, so each file opens with a tag
+  localparam logic [63:0] CASE_TAG = 64'h4153_434F_4C49_5445;
+
+  task automatic case_load(input string path, output bit ok);
+    stim[0] = '0;
+    expected[0] = '0;
+    $readmemh({path, "stim.hex"}, stim);
+    $readmemh({path, "expect.hex"}, expected);
+    ok = stim[0] === CASE_TAG && expected[0] === CASE_TAG;
+    if (!ok) fail({"case files missing or unreadable in ", path});
+  endtask
+
+  // reset, configure, then a datapath reset so that frame 0 starts with the new FRAME_LEN
+  task automatic case_setup(output int position);
+    logic [39:0] start_ts;
+    int writes;
+    writes = int'(stim[1]);
+    position = 2 + writes;
+    start_ts = stim[position + 8][39:0];
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].delete();
+      lane_freeze[l] = 1'b1;
+      lane_silent[l] = 1'b0;
+      lane_stamp[l] = 1'b0;
+      lane_raw[l] = 1'b0;
+      lane_offset_slots[l] = 0;
+      lane_now_ts[l] = start_ts;
+      lane_last_ts[l] = start_ts;
+    end
+    apply_reset(100);
+    wait_clear();
+    for (int i = 2; i < 2 + writes; i++) spi_write(stim[i][38:32], stim[i][31:0]);
+    datapath_reset();
+    expect_register(REG_STATUS, 32'h0, "STATUS before traffic");
+    clear_seen();
+  endtask
+
+  task automatic case_send(input int position, output longint last_slot);
+    int count [4];
+    int offset [4];
+    int index;
+    longint slots;
+    for (int l = 0; l < 4; l++) begin
+      count[l] = int'(stim[position + l]);
+      offset[l] = int'(stim[position + 4 + l]);
+    end
+    index = position + 9;
+    @(lane_slot_start);
+    slots = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < offset[l]; k++) lane_queue[l].push_back({1'b1, 23'd0, lane_now_ts[l]});
+      for (int k = 0; k < count[l]; k++) lane_queue[l].push_back(stim[index + k]);
+      index += count[l];
+      if (offset[l] + count[l] > slots) slots = offset[l] + count[l];
+    end
+    last_slot = lane_slot_count[0] + slots;
+  endtask
+
+  task automatic case_check(input longint last_slot);
+    int pair_count;
+    int record_count;
+    int frame_count;
+    int base;
+    int seen;
+    int missing_in_frame [$];
+    logic [39:0] frame_start [$];
+    logic [63:0] model_record;
+    logic [63:0] dut_record;
+    logic [31:0] data;
+    bit flag_drop [$];
+
+    pair_count = int'(expected[1]);
+    record_count = int'(expected[2]);
+    frame_count = int'(expected[3]);
+    case_offered = longint'(expected[4]);
+    base = EXPECT_HEADER;
+
+    // traffic and the last pass
+    while (lane_slot_count[0] < last_slot) @(lane_slot_start);
+    for (int us = 0; rate_seen.size() < record_count && us < 2000; us++) #1000;
+    #5000;
+    if (rate_seen.size() != record_count)
+      fail($sformatf("%0d frame and rate records seen, expected %0d", rate_seen.size(), record_count));
+
+    // pair records: the seen list must be the model's with only drops taken out
+    seen = 0;
+    case_pair_missing = 0;
+    for (int i = 0; i < record_count; i++)
+      if (expected[base + pair_count + i][63:62] == 2'd3) frame_start.push_back(expected[base + pair_count + i][39:0]);
+    frame_start.push_back(expected[10][39:0]);
+    for (int f = 0; f <= frame_count; f++) missing_in_frame.push_back(0);
+    for (int i = 0; i < pair_count; i++) begin
+      model_record = expected[base + i];
+      if (seen < pair_seen.size() && pair_seen[seen] === model_record) begin
+        seen++;
+      end else begin
+        case_pair_missing++;
+        for (int f = frame_count; f >= 0; f--)
+          if (!ts_before(record_arrival_ts(model_record), frame_start[f])) begin
+            missing_in_frame[f]++;
+            break;
+          end
+      end
+    end
+    if (seen != pair_seen.size())
+      fail($sformatf("pair record %0d (%h) is not in the model's order; %0d of %0d matched",
+                     seen, pair_seen[seen], seen, pair_count));
+    spi_read(REG_PAIR_DROPS, data);
+    if (data != case_pair_missing)
+      fail($sformatf("PAIR_DROPS %0d, but %0d model pair records are missing", data, case_pair_missing));
+
+    // frame and rate records
+    for (int i = 0; i < record_count && i < rate_seen.size(); i++) begin
+      model_record = expected[base + pair_count + i];
+      dut_record = rate_seen[i];
+      if (model_record[63:62] == 2'd3) begin
+        if ({dut_record[63:46], dut_record[39:0]} !== {model_record[63:46], model_record[39:0]})
+          fail($sformatf("frame record %0d is %h, expected %h", flag_drop.size(), dut_record, model_record));
+        if (dut_record[42] !== model_record[42])
+          fail($sformatf("frame %0d saturation flag %b, expected %b", flag_drop.size(), dut_record[42], model_record[42]));
+        if (dut_record[40] || dut_record[43] || dut_record[44] || dut_record[45])
+          fail($sformatf("frame %0d flags %b with healthy lanes and no overrun", flag_drop.size(), frame_flags(dut_record)));
+        flag_drop.push_back(dut_record[41]);
+      end else if (dut_record !== model_record) begin
+        fail($sformatf("rate record %0d is %h, expected %h", i, dut_record, model_record));
+      end
+    end
+
+    // a drop near a boundary may be flagged in the following frame
+    for (int f = 0; f < flag_drop.size(); f++) begin
+      if (flag_drop[f] && missing_in_frame[f] == 0 && (f == 0 || missing_in_frame[f - 1] == 0))
+        fail($sformatf("frame %0d has the pair drop flag but lost no record", f));
+      if (missing_in_frame[f] > 0 && !flag_drop[f] && !(f + 1 < flag_drop.size() && flag_drop[f + 1]))
+        fail($sformatf("frame %0d lost %0d pair records without the drop flag", f, missing_in_frame[f]));
+    end
+
+    // registers of the last ended frame
+    for (int s = 0; s < 4; s++) begin
+      spi_read(REG_SECTOR_SINGLES0 + 7'(s), case_sector_singles[s]);
+      if (case_sector_singles[s] !== expected[5 + s][31:0])
+        fail($sformatf("SECTOR_SINGLES%0d %0d, expected %0d", s, case_sector_singles[s], expected[5 + s][31:0]));
+    end
+    spi_read(REG_DELAYED_TOTAL, case_delayed_total);
+    if (case_delayed_total !== expected[9][31:0])
+      fail($sformatf("DELAYED_TOTAL %0d, expected %0d", case_delayed_total, expected[9][31:0]));
+    for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
+    expect_register(REG_STATUS, 32'h0, "STATUS after traffic");
+  endtask
+
+  task automatic run_case(input string path);
+    bit ok;
+    int position;
+    longint last_slot;
+    case_load(path, ok);
+    if (!ok) return;
+    case_setup(position);
+    case_send(position, last_slot);
+    case_check(last_slot);
+  endtask
+
+  `include "tb_directed.svh"
+
+  task automatic run_workload();
+    run_case("tests/cases/workload/");
+  endtask
+
+  task automatic run_virus();
+    fail("virus run not written");
+  endtask
+
+  task automatic run_r1();
+    fail("r1 run not written");
+  endtask
+
+  task automatic run_r2();
+    fail("r2 run not written");
+  endtask
+
+  task automatic run_windows();
+    fail("windows run not written");
+  endtask
+
+  task automatic run_r9();
+    fail("r9 run not written");
+  endtask
+
+  // dispatch
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    #1;
+    fork
+      begin
+        case (test_name)
+          "workload": run_workload();
+          "virus": run_virus();
+          "r1": run_r1();
+          "r2": run_r2();
+          "windows": run_windows();
+          "r9": run_r9();
+          "resets": run_resets();
+          "bist": run_bist();
+          "r4": run_r4();
+          "r7": run_r7();
+          "spi": run_spi();
+          default: fail({"unknown test ", test_name});
+        endcase
+      end
+      begin
+        while ($realtime < time_limit_us * 1000.0) #1000;
+        fail($sformatf("time-out after %0d us", time_limit_us));
+      end
+    join_any
+    disable fork;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
