@@ -24,4 +24,157 @@ module merge
   output logic [23:0]       last_ts
 );
 
+  item_t [3:0] head;
+  item_t [3:0] successor;
+  logic [3:0] head_valid;
+  logic [3:0] successor_valid;
+
+  // pairwise order on 24-bit modular timestamps
+  logic [3:0][3:0] earlier;
+  logic [3:0] wins;
+  logic [3:0] pop;
+  logic all_heads;
+  logic stall;
+  logic go;
+  logic winner_marker;
+  logic winner_successor;
+  logic take;
+  item_t winner;
+  logic [1:0] winner_lane;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [MERGE_TS_BITS-1:0] difference;
+        difference = head[i].ts[MERGE_TS_BITS-1:0] - head[j].ts[MERGE_TS_BITS-1:0];
+        earlier[i][j] = difference[MERGE_TS_BITS-1];
+      end
+    end
+  end
+
+  // lowest lane wins on equal timestamps
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wins[i] = lane_active[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] & (~lane_active[j] | earlier[i][j]);
+        end else if (j > i) begin
+          wins[i] = wins[i] & (~lane_active[j] | ~earlier[j][i]);
+        end
+      end
+    end
+  end
+
+  assign all_heads = &(~lane_active | head_valid);
+  assign stall = dp_reset | merge_hold | pair_stall | (|bank_high);
+  assign go = ~stall & (|lane_active) & all_heads;
+
+  always_comb begin
+    winner = '0;
+    winner_lane = 2'd0;
+    winner_successor = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (wins[i]) begin
+        winner = winner | head[i];
+        winner_lane = winner_lane | 2'(i);
+        winner_successor = winner_successor | successor_valid[i];
+      end
+    end
+  end
+
+  // a marker leaves only when its successor is present
+  assign winner_marker = winner.marker;
+  assign take = go & (~winner_marker | winner_successor);
+  assign pop = take ? wins : 4'b0000;
+
+  assign select_valid = take & ~winner_marker;
+  assign select_single.sector = winner_lane;
+  assign select_single.crystal = winner.crystal;
+  assign select_single.energy = winner.energy;
+  assign select_single.ts = winner.ts;
+
+  assign fifo_ready = ~successor_valid;
+  assign lane_has_item = head_valid | successor_valid;
+
+  // heads and successors
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      head_valid <= 4'b0000;
+      successor_valid <= 4'b0000;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        logic advance;
+        advance = ~head_valid[i] | pop[i];
+        if (dp_reset || !lane_active[i]) begin
+          head_valid[i] <= 1'b0;
+          successor_valid[i] <= 1'b0;
+        end else begin
+          if (advance) begin
+            head_valid[i] <= successor_valid[i];
+          end
+          successor_valid[i] <= successor_valid[i] ? ~advance : fifo_valid[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < 4; i++) begin
+      if (~head_valid[i] | pop[i]) begin
+        head[i] <= successor[i];
+      end
+      if (!successor_valid[i]) begin
+        successor[i] <= fifo_item[i];
+      end
+    end
+  end
+
+  // merged timestamp for the frame timer and the late check
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      item_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      item_valid <= take;
+      if (dp_reset) begin
+        last_valid <= 1'b0;
+      end else if (take) begin
+        last_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (take) begin
+      item_ts <= winner.ts;
+    end
+  end
+
+  assign last_ts = item_ts[MERGE_TS_BITS-1:0];
+
+  // merged singles never go back in time
+  logic order_known;
+  logic [39:0] order_ts;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      order_known <= 1'b0;
+    end else if (dp_reset) begin
+      order_known <= 1'b0;
+    end else if (select_valid) begin
+      order_known <= 1'b1;
+      if (order_known) begin
+        assert ($signed(select_single.ts - order_ts) >= 0)
+          else $error("merge output timestamp decreased");
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (select_valid) begin
+      order_ts <= select_single.ts;
+    end
+  end
+
 endmodule

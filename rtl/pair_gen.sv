@@ -42,4 +42,223 @@ module pair_gen
   output logic [1:0]              half_pending
 );
 
+  localparam int DEPTH = WINDOW_DEPTH;
+  localparam int QUEUE = 8;
+  localparam int STALL_COUNT = 4;
+  localparam int STALL_AGE = 8;
+
+  typedef struct packed {
+    logic [DEPTH-1:0] prompt;
+    logic [DEPTH-1:0] delayed;
+    logic [1:0] sector;
+    logic [9:0] crystal;
+    logic [39:0] ts;
+    logic half;
+    logic [5:0] base;
+  } arrival_t;
+
+  // arrival update, sent as the match vectors arrive
+  always_comb begin
+    arrival_delayed = '0;
+    for (int p = 0; p < DEPTH; p++) begin
+      arrival_delayed = arrival_delayed + 6'(match_delayed[p]);
+    end
+  end
+
+  assign arrival_valid = match_valid;
+  assign arrival_sector = match_sector;
+  assign arrival_crystal = match_crystal;
+  assign arrival_half = match_half;
+
+  // queue of arrivals that still owe records
+  arrival_t [QUEUE-1:0] queue;
+  logic [QUEUE-1:0] queue_valid;
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
+
+  arrival_t incoming;
+  logic incoming_owes;
+
+  always_comb begin
+    incoming.prompt = match_prompt;
+    incoming.delayed = match_delayed;
+    incoming.sector = match_sector;
+    incoming.crystal = match_crystal;
+    incoming.ts = match_ts;
+    incoming.half = match_half;
+    incoming.base = match_base;
+  end
+
+  assign incoming_owes = match_valid & (|{match_prompt, match_delayed});
+
+  // the head of the queue is served first, a new arrival directly when the queue is empty
+  logic queue_empty;
+  logic active_valid;
+  arrival_t active;
+
+  assign queue_empty = (queue_count == 4'd0);
+  assign active_valid = queue_empty ? incoming_owes : 1'b1;
+  assign active = queue_empty ? incoming : queue[queue_head];
+
+  // newest prompt match first, then newest delayed match
+  logic is_delayed;
+  logic [DEPTH-1:0] candidates;
+  logic [4:0] age;
+  logic [DEPTH-1:0] age_bit;
+
+  assign is_delayed = ~|active.prompt;
+  assign candidates = is_delayed ? active.delayed : active.prompt;
+
+  always_comb begin
+    age = '0;
+    age_bit = '0;
+    for (int p = DEPTH - 1; p >= 0; p--) begin
+      if (candidates[p]) begin
+        age = 5'(p);
+        age_bit = '0;
+        age_bit[p] = 1'b1;
+      end
+    end
+  end
+
+  assign read_position = (write_count - active.base) + {1'b0, age};
+
+  logic form;
+  logic [15:0] time_difference;
+  logic [15:0] record_difference;
+  arrival_t remaining;
+  logic remaining_owes;
+
+  assign form = active_valid & ~(is_delayed & bank_busy[read_sector]);
+  assign time_difference = active.ts[15:0] - read_ts;
+  assign record_difference = is_delayed ? time_difference - {2'b00, delay_offset} : time_difference;
+
+  always_comb begin
+    remaining = active;
+    if (is_delayed) begin
+      remaining.delayed = active.delayed & ~age_bit;
+    end else begin
+      remaining.prompt = active.prompt & ~age_bit;
+    end
+  end
+
+  assign remaining_owes = |{remaining.prompt, remaining.delayed};
+
+  // queue update
+  logic push;
+  logic pop;
+  arrival_t push_value;
+
+  always_comb begin
+    push = 1'b0;
+    push_value = incoming;
+    if (queue_empty) begin
+      push = incoming_owes & (~form | remaining_owes);
+      if (form) begin
+        push_value = remaining;
+      end
+    end else begin
+      push = incoming_owes;
+    end
+  end
+
+  assign pop = ~queue_empty & form & ~remaining_owes;
+
+  logic [3:0] queue_count_next;
+  assign queue_count_next = queue_count + 4'(push) - 4'(pop);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      queue_valid <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else if (dp_reset) begin
+      queue_valid <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (pop) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= queue_head + 3'd1;
+      end
+      if (push) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail <= queue_tail + 3'd1;
+        assert (queue_count_next <= 4'(QUEUE))
+          else $error("pair_gen queue overflow");
+      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!queue_empty && form) begin
+      queue[queue_head] <= remaining;
+    end
+    if (push) begin
+      queue[queue_tail] <= push_value;
+    end
+  end
+
+  // record and delayed entry update
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pair_valid <= 1'b0;
+      entry_valid <= 1'b0;
+    end else begin
+      pair_valid <= form & ~dp_reset;
+      entry_valid <= form & is_delayed & ~dp_reset;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (form) begin
+      pair_record <= {(is_delayed ? REC_DELAYED : REC_PROMPT), active.sector, active.crystal,
+                      read_sector, read_crystal, record_difference, active.ts[39:18]};
+      entry_sector <= read_sector;
+      entry_crystal <= read_crystal;
+      entry_half <= active.half;
+      entry_pair <= pair_index(active.sector, read_sector);
+    end
+  end
+
+  // merge stall from registered state
+  logic [5:0] oldest_age;
+  assign oldest_age = write_count - queue[queue_head].base;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pair_stall <= 1'b0;
+    end else begin
+      pair_stall <= (queue_count_next >= 4'(STALL_COUNT)) | (~queue_empty & (oldest_age >= 6'(STALL_AGE)));
+    end
+  end
+
+  // a matched entry must still be in the window when its record is formed
+  always_ff @(posedge clk_core) begin
+    if (active_valid && !dp_reset) begin
+      assert (read_position < 6'(WINDOW_DEPTH + HISTORY))
+        else $error("window history entry overwritten while referenced");
+    end
+  end
+
+  // halves still owed to the counters
+  always_comb begin
+    half_pending = '0;
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_valid[q]) begin
+        half_pending[queue[q].half] = 1'b1;
+      end
+    end
+    if (match_valid) begin
+      half_pending[match_half] = 1'b1;
+    end
+    if (entry_valid) begin
+      half_pending[entry_half] = 1'b1;
+    end
+  end
+
 endmodule
