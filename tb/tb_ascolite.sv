@@ -465,7 +465,7 @@ module tb_ascolite;
 
     // traffic and the last pass
     while (lane_slot_count[0] < last_slot) @(lane_slot_start);
-    for (int us = 0; rate_seen.size() < record_count && us < 2000; us++) #1000;
+    for (int us = 0; rate_seen.size() < record_count && us < 300; us++) #1000;
     #5000;
     if (rate_seen.size() != record_count)
       fail($sformatf("%0d frame and rate records seen, expected %0d", rate_seen.size(), record_count));
@@ -548,8 +548,60 @@ module tb_ascolite;
 
   `include "tb_directed.svh"
 
+  // a prompt pair sent with every other lane ahead, timed from the last lane beat to the first bus beat
+  task automatic merge_latency_probe(output real cycles);
+    logic [39:0] start;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] wanted;
+    int seen_before;
+    realtime last_beat;
+    start = lane_last_ts[0];
+    for (int l = 1; l < 4; l++) if (ts_before(start, lane_last_ts[l])) start = lane_last_ts[l];
+    start = start + 2 * SLOT_LSB;
+    first = {1'b0, 3'd0, 10'd17, 10'd500, start};
+    second = {1'b0, 3'd0, 10'd901, 10'd510, start + 40'd100};
+    wanted = {2'd0, 2'd1, 10'd901, 2'd0, 10'd17, 16'd100, second[39:18]};
+    seen_before = pair_seen.size();
+    @(lane_slot_start);
+    lane_queue[0].push_back(first);
+    lane_queue[0].push_back({1'b1, 23'd0, start + 40'(10 * SLOT_LSB)});
+    lane_queue[1].push_back({1'b1, 23'd0, start + 40'd50});
+    lane_queue[1].push_back(second);
+    lane_queue[2].push_back({1'b1, 23'd0, start + 40'(10 * SLOT_LSB)});
+    lane_queue[3].push_back({1'b1, 23'd0, start + 40'(10 * SLOT_LSB)});
+    for (int i = 0; i < 100 && pair_seen.size() == seen_before; i++) #100;
+    if (pair_seen.size() != seen_before + 1) begin
+      fail($sformatf("latency probe gave %0d pair records, expected 1", pair_seen.size() - seen_before));
+      cycles = 0.0;
+      return;
+    end
+    if (pair_seen[seen_before] !== wanted)
+      fail($sformatf("latency probe record %h, expected %h", pair_seen[seen_before], wanted));
+    last_beat = lane_sent_time[1][lane_sent_time[1].size() - 1] + 80.0;
+    cycles = (pair_seen_time[seen_before] - last_beat) / period_ns;
+  endtask
+
   task automatic run_workload();
+    longint accepted;
+    real cycles;
+    real worst;
+    time_limit_us = 1500;
     run_case("tests/cases/workload/");
+    if (errors != 0 && case_offered == 0) return;
+
+    accepted = 0;
+    for (int s = 0; s < 4; s++) accepted += case_sector_singles[s];
+    if (case_offered > 0) $display("FIGURE singles_msps %.2f", 50.0 * accepted / case_offered);
+    if (accepted != case_offered)
+      fail($sformatf("%0d of %0d offered singles reached the window", accepted, case_offered));
+
+    worst = 0.0;
+    for (int probe = 0; probe < 4; probe++) begin
+      merge_latency_probe(cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE merge_latency_cycles %0d", int'(worst + 0.5));
   endtask
 
   task automatic run_virus();
