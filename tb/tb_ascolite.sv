@@ -398,29 +398,41 @@ module tb_ascolite;
     if (!ok) fail({"case files missing or unreadable in ", path});
   endtask
 
-  // reset, configure, then a datapath reset so that frame 0 starts with the new FRAME_LEN
-  task automatic case_setup(output int position);
-    logic [39:0] start_ts;
-    int writes;
-    writes = int'(stim[1]);
-    position = 2 + writes;
-    start_ts = stim[position + 8][39:0];
+  // lanes repeat one marker timestamp while the chip is reset and configured
+  task automatic hold_lanes(input logic [39:0] start_ts);
     for (int l = 0; l < 4; l++) begin
       lane_queue[l].delete();
       lane_freeze[l] = 1'b1;
       lane_silent[l] = 1'b0;
       lane_stamp[l] = 1'b0;
       lane_raw[l] = 1'b0;
+      lane_log_markers[l] = 1'b1;
       lane_offset_slots[l] = 0;
       lane_now_ts[l] = start_ts;
       lane_last_ts[l] = start_ts;
     end
-    apply_reset(100);
-    wait_clear();
-    for (int i = 2; i < 2 + writes; i++) spi_write(stim[i][38:32], stim[i][31:0]);
+  endtask
+
+  // the datapath reset makes frame 0 start with the FRAME_LEN just written
+  task automatic restart_frames();
     datapath_reset();
     expect_register(REG_STATUS, 32'h0, "STATUS before traffic");
     clear_seen();
+    for (int l = 0; l < 4; l++) begin
+      lane_sent[l].delete();
+      lane_sent_time[l].delete();
+    end
+  endtask
+
+  task automatic case_setup(output int position);
+    int writes;
+    writes = int'(stim[1]);
+    position = 2 + writes;
+    hold_lanes(stim[position + 8][39:0]);
+    apply_reset(100);
+    wait_clear();
+    for (int i = 2; i < 2 + writes; i++) spi_write(stim[i][38:32], stim[i][31:0]);
+    restart_frames();
   endtask
 
   task automatic case_send(input int position, output longint last_slot);
@@ -469,6 +481,11 @@ module tb_ascolite;
     #5000;
     if (rate_seen.size() != record_count)
       fail($sformatf("%0d frame and rate records seen, expected %0d", rate_seen.size(), record_count));
+
+    // arrivals leave the merge in time order
+    for (int i = 1; i < pair_seen.size(); i++)
+      if (22'(pair_seen[i][21:0] - pair_seen[i - 1][21:0]) >= 22'h20_0000)
+        fail($sformatf("pair record %0d has an arrival older than the record before it", i));
 
     // pair records: the seen list must be the model's with only drops taken out
     seen = 0;
@@ -604,56 +621,303 @@ module tb_ascolite;
     $display("FIGURE merge_latency_cycles %0d", int'(worst + 0.5));
   endtask
 
-  task automatic run_virus();
-    fail("virus run not written");
+  task automatic wait_lanes_empty(input int limit_us);
+    for (int us = 0; us < limit_us; us++) begin
+      if (lane_queue[0].size() == 0 && lane_queue[1].size() == 0 &&
+          lane_queue[2].size() == 0 && lane_queue[3].size() == 0) return;
+      #1000;
+    end
+    fail("lane queues not sent in time");
   endtask
 
+  function automatic realtime first_sent_at_or_after(input int l, input logic [39:0] ts);
+    for (int i = 0; i < lane_sent[l].size(); i++)
+      if (!ts_before(lane_sent[l][i][39:0], ts)) return lane_sent_time[l][i];
+    return -1.0;
+  endfunction
+
   task automatic run_r1();
-    fail("r1 run not written");
+    time_limit_us = 600;
+    run_case("tests/cases/r1/");
   endtask
 
   task automatic run_r2();
-    fail("r2 run not written");
+    time_limit_us = 900;
+    run_case("tests/cases/r2/");
+  endtask
+
+  // prompt and delayed rates of the uncorrelated crystals (0 to 15) must agree within statistics
+  task automatic check_prompt_delayed_balance();
+    int prompt;
+    int delayed;
+    real limit;
+    prompt = 0;
+    delayed = 0;
+    foreach (pair_seen[i])
+      if (pair_seen[i][59:50] < 16 && pair_seen[i][47:38] < 16) begin
+        if (pair_seen[i][63:62] == 2'd0) prompt++;
+        else delayed++;
+      end
+    limit = 4.0 * $sqrt(real'(prompt + delayed));
+    $display("uncorrelated singles: %0d prompt and %0d delayed records", prompt, delayed);
+    if (prompt < 100 || delayed < 100)
+      fail($sformatf("too few uncorrelated pairs (%0d prompt, %0d delayed)", prompt, delayed));
+    if ((prompt > delayed ? prompt - delayed : delayed - prompt) > limit)
+      fail($sformatf("prompt %0d and delayed %0d differ by more than %.0f", prompt, delayed, limit));
+  endtask
+
+  // a full pair FIFO must neither hold back the merge nor take more than half of the bus from rate records
+  task automatic check_wide_window_bus(input longint frame_lsb);
+    int frames;
+    int pairs_between;
+    int next_pair;
+    logic [39:0] boundary;
+    realtime closed;
+    realtime sent;
+    frames = 0;
+    for (int i = 0; i < rate_seen.size(); i++) begin
+      if (rate_seen[i][63:62] != 2'd3) continue;
+      frames++;
+      if (!rate_seen[i][41]) fail($sformatf("frame record %0d lacks the pair drop flag", frames - 1));
+      boundary = rate_seen[i][39:0] + 40'(frame_lsb);
+      closed = 0.0;
+      for (int l = 0; l < 4; l++) begin
+        sent = first_sent_at_or_after(l, boundary);
+        if (sent > closed) closed = sent;
+      end
+      if (closed <= 0.0 || rate_seen_time[i] - closed > 3000.0)
+        fail($sformatf("frame record %0d came %.0f ns after its boundary was sent", frames - 1, rate_seen_time[i] - closed));
+
+      next_pair = 0;
+      while (next_pair < pair_seen_time.size() && pair_seen_time[next_pair] < rate_seen_time[i]) next_pair++;
+      for (int j = i; j < i + 200 && j + 1 < rate_seen.size() && rate_seen[j + 1][63:62] == 2'd2; j++) begin
+        pairs_between = 0;
+        while (next_pair < pair_seen_time.size() && pair_seen_time[next_pair] < rate_seen_time[j + 1]) begin
+          pairs_between++;
+          next_pair++;
+        end
+        if (pairs_between > 1)
+          fail($sformatf("%0d pair records between rate records %0d and %0d", pairs_between, j, j + 1));
+      end
+    end
+    if (frames == 0) fail("no frame record in the wide window case");
   endtask
 
   task automatic run_windows();
-    fail("windows run not written");
+    logic [31:0] drops;
+    time_limit_us = 900;
+    run_case("tests/cases/windows/edges/");
+    check_prompt_delayed_balance();
+    run_case("tests/cases/windows/wide/");
+    spi_read(REG_PAIR_DROPS, drops);
+    if (drops == 0) fail("wide windows dropped no pair record");
+    check_wide_window_bus(60 * 64000);
   endtask
 
+  // frame length and delay offset are clipped as they are stored
+  task automatic check_register_limits();
+    spi_write(REG_FRAME_LEN, 32'd2_000_001);
+    expect_register(REG_FRAME_LEN, 32'd2_000_000, "FRAME_LEN after 2,000,001");
+    spi_write(REG_FRAME_LEN, 32'hFFFF_FFFF);
+    expect_register(REG_FRAME_LEN, 32'd2_000_000, "FRAME_LEN after all ones");
+    spi_write(REG_FRAME_LEN, 32'd2_000_000);
+    expect_register(REG_FRAME_LEN, 32'd2_000_000, "FRAME_LEN after 2,000,000");
+    spi_write(REG_FRAME_LEN, 32'd0);
+    expect_register(REG_FRAME_LEN, 32'd1, "FRAME_LEN after 0");
+    spi_write(REG_DELAY_OFFSET, 32'd12_801);
+    expect_register(REG_DELAY_OFFSET, 32'd12_800, "DELAY_OFFSET after 12,801");
+    spi_write(REG_DELAY_OFFSET, 32'd12_800);
+    expect_register(REG_DELAY_OFFSET, 32'd12_800, "DELAY_OFFSET after 12,800");
+  endtask
+
+  function automatic logic [17:0] randoms_estimate(input longint singles, input logic [31:0] delayed_total,
+                                                   input longint total, input longint weight);
+    logic [127:0] factor;
+    logic [127:0] estimate;
+    if (weight == 0) return 18'd0;
+    factor = (128'(delayed_total) * 128'(total) << 16) / 128'(weight);
+    if (factor > 128'(24'hFF_FFFF)) factor = 128'(24'hFF_FFFF);
+    estimate = (128'(singles) * factor) >> 14;
+    if (estimate > 128'(18'h3_FFFF)) estimate = 128'(18'h3_FFFF);
+    return estimate[17:0];
+  endfunction
+
+  // crystal 77 of sector 0 meets one single of each other sector 40 ns before and after it in every slot
   task automatic run_r9();
-    fail("r9 run not written");
+    localparam int SLOTS = 12000;
+    localparam int SPREAD = 256;
+    localparam logic [9:0] CRYSTAL = 10'd77;
+    logic [39:0] start_ts;
+    logic [39:0] ts;
+    logic [63:0] record;
+    logic [31:0] data;
+    longint delayed_total;
+    longint weight;
+    longint singles [4][1024];
+    longint delayed [4][1024];
+    logic [63:0] wanted [$];
+    int frame_index;
+    time_limit_us = 1600;
+    start_ts = 40'h10_0000_0000;
+    hold_lanes(start_ts);
+    apply_reset(100);
+    wait_clear();
+    check_register_limits();
+
+    spi_write(REG_COINC_WIDTH, 32'd2560);
+    spi_write(REG_DELAY_OFFSET, 32'd2560);
+    spi_write(REG_PAIR_MASK, 32'h0000_000E);
+    spi_write(REG_FRAME_LEN, 32'd1000);
+    restart_frames();
+
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 1024; c++) begin
+        singles[s][c] = 0;
+        delayed[s][c] = 0;
+      end
+    @(lane_slot_start);
+    for (int k = 0; k < SLOTS; k++) begin
+      ts = start_ts + 40'(SLOT_LSB) + 40'(longint'(k) * SLOT_LSB);
+      lane_queue[0].push_back({1'b0, 3'd0, CRYSTAL, 10'(k), ts});
+      singles[0][CRYSTAL]++;
+      delayed[0][CRYSTAL] += (k > 0 ? 6 : 3);
+      for (int l = 1; l < 4; l++) begin
+        lane_queue[l].push_back({1'b0, 3'd0, 10'(k % SPREAD), 10'(1023 - k % 1024), ts + 40'd2560});
+        singles[l][k % SPREAD]++;
+        delayed[l][k % SPREAD] += (k < SLOTS - 1 ? 2 : 1);
+      end
+    end
+    ts = start_ts + 40'(64_000_000);
+    for (int l = 0; l < 4; l++) lane_queue[l].push_back({1'b1, 23'd0, ts});
+    wait_lanes_empty(1100);
+
+    // the frame record, then every rate record in address order
+    for (int us = 0; us < 300 && rate_seen.size() < 1 + SPREAD * 3 + 1; us++) #1000;
+    #2000;
+    delayed_total = 6 * SLOTS - 3;
+    weight = 3 * longint'(SLOTS) * SLOTS;
+    wanted.push_back({2'd3, 16'd0, 6'b000110, start_ts});
+    for (int c = 0; c < 1024; c++)
+      for (int s = 0; s < 4; s++)
+        if (singles[s][c] != 0)
+          wanted.push_back({2'd2, 2'(s), 10'(c), 16'(singles[s][c] > 65535 ? 65535 : singles[s][c]),
+                            16'(delayed[s][c] > 65535 ? 65535 : delayed[s][c]),
+                            randoms_estimate(singles[s][c], 32'(delayed_total), s == 0 ? 3 * SLOTS : SLOTS, weight)});
+    if (rate_seen.size() != wanted.size())
+      fail($sformatf("%0d frame and rate records, expected %0d", rate_seen.size(), wanted.size()));
+    for (int i = 0; i < wanted.size() && i < rate_seen.size(); i++)
+      if (rate_seen[i] !== wanted[i]) begin
+        fail($sformatf("record %0d is %h, expected %h", i, rate_seen[i], wanted[i]));
+        break;
+      end
+    if (delayed[0][CRYSTAL] <= 65535) fail("the stimulus does not saturate crystal 77");
+
+    for (int sector = 0; sector < 4; sector++)
+      expect_register(REG_SECTOR_SINGLES0 + 7'(sector), 32'(SLOTS), $sformatf("SECTOR_SINGLES%0d", sector));
+    expect_register(REG_DELAYED_TOTAL, 32'(delayed_total), "DELAYED_TOTAL");
+    spi_read(REG_PAIR_DROPS, data);
+    if (longint'(data) + pair_seen.size() != delayed_total)
+      fail($sformatf("%0d pair records seen and %0d dropped, expected %0d delayed records",
+                     pair_seen.size(), data, delayed_total));
+    foreach (pair_seen[i])
+      if (pair_seen[i][63:62] != 2'd1 || pair_seen[i][37:22] != 16'd0) begin
+        fail($sformatf("unexpected pair record %h", pair_seen[i]));
+        break;
+      end
+  endtask
+
+  // every lane full with alternating bit patterns, wide windows and 5 us frames that overrun the pass
+  task automatic run_virus();
+    localparam int SLOTS = 400;
+    logic [39:0] start_ts;
+    logic [39:0] ts;
+    logic [9:0] crystal;
+    logic [31:0] status;
+    bit pass_seen;
+    bit overrun_seen;
+    longint valid_before;
+    longint cycles_before;
+    realtime from_ns;
+    realtime to_ns;
+    time_limit_us = 400;
+    start_ts = 40'h55_5555_0000;
+    hold_lanes(start_ts);
+    apply_reset(100);
+    wait_clear();
+    spi_write(REG_COINC_WIDTH, 32'd1000);
+    spi_write(REG_PAIR_MASK, 32'h0000_03FF);
+    spi_write(REG_FRAME_LEN, 32'd5);
+    restart_frames();
+
+    @(lane_slot_start);
+    for (int k = 0; k < SLOTS; k++) begin
+      ts = start_ts + 40'(SLOT_LSB) + 40'(longint'(k) * SLOT_LSB);
+      for (int l = 0; l < 4; l++) begin
+        crystal = (k % 2 == 0 ? 10'h2AA : 10'h155) ^ 10'(random_below(64) << 2);
+        lane_queue[l].push_back({1'b0, 3'd0, crystal, ~crystal, ts + 40'(random_below(SLOT_LSB))});
+      end
+    end
+    for (int l = 0; l < 4; l++) lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(SLOT_LSB)});
+
+    // measure once the first pass has started
+    #8000;
+    from_ns = $realtime;
+    valid_before = out_valid_cycles;
+    cycles_before = out_cycles;
+    pass_seen = 1'b0;
+    while (lane_queue[0].size() > 2) begin
+      spi_read(REG_STATUS, status);
+      if (status[9]) pass_seen = 1'b1;
+    end
+    to_ns = $realtime;
+    $display("FIGURE virus_from_ns %0d", longint'(from_ns));
+    $display("FIGURE virus_to_ns %0d", longint'(to_ns));
+    $display("FIGURE virus_bus_busy_pct %0d", (100 * (out_valid_cycles - valid_before)) / (out_cycles - cycles_before));
+    if ((out_valid_cycles - valid_before) * 10 < (out_cycles - cycles_before) * 9)
+      fail("the output bus was idle for more than a tenth of the virus window");
+    if (!pass_seen) fail("no estimator pass seen running");
+
+    wait_lanes_empty(50);
+    #20000;
+    overrun_seen = 1'b0;
+    foreach (rate_seen[i])
+      if (rate_seen[i][63:62] == 2'd3 && rate_seen[i][43]) overrun_seen = 1'b1;
+    if (!overrun_seen) fail("no frame record with the overrun flag");
+    for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
   endtask
 
   // dispatch
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     #1;
-    fork
-      begin
-        case (test_name)
-          "workload": run_workload();
-          "virus": run_virus();
-          "r1": run_r1();
-          "r2": run_r2();
-          "windows": run_windows();
-          "r9": run_r9();
-          "resets": run_resets();
-          "bist": run_bist();
-          "r4": run_r4();
-          "r7": run_r7();
-          "spi": run_spi();
-          default: fail({"unknown test ", test_name});
-        endcase
-      end
-      begin
-        while ($realtime < time_limit_us * 1000.0) #1000;
-        fail($sformatf("time-out after %0d us", time_limit_us));
-      end
-    join_any
-    disable fork;
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-    $finish;
+    case (test_name)
+      "workload": run_workload();
+      "virus": run_virus();
+      "r1": run_r1();
+      "r2": run_r2();
+      "windows": run_windows();
+      "r9": run_r9();
+      "resets": run_resets();
+      "bist": run_bist();
+      "r4": run_r4();
+      "r7": run_r7();
+      "spi": run_spi();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #2;
+    while ($realtime < time_limit_us * 1000.0) #1000;
+    fail($sformatf("time-out after %0d us", time_limit_us));
+    finish_run();
   end
 
 endmodule

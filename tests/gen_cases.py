@@ -110,8 +110,145 @@ def workload():
     write_case("workload", cfg, lanes, start_ts)
 
 
+def ns(value):
+    return round(value * 64)
+
+
+def late_lane():
+    # the sequence of design review R1, then random lanes that lag and idle
+    rng = random.Random(2)
+    cfg = Config(coinc_width=320, delay_offset=12600, pair_mask=0x16E, frame_len_us=50)
+    start_ts = 0x40_0000_0000
+    t = start_ts + ns(200)
+    lanes = [[] for _ in range(4)]
+    for slot in range(12):
+        for lane in range(4):
+            lanes[lane].append(marker(t + ns(80 * slot)))
+    lanes[0].append(single(100, 400, t + ns(1000)))
+    lanes[1].append(marker(t + ns(1000)))
+    lanes[2].append(marker(t + ns(1000)))
+    lanes[3].append(marker(t + ns(1000)))
+    lanes[0].append(single(101, 410, t + ns(2000)))
+    lanes[1].append(marker(t + ns(1500)))
+    lanes[2].append(single(102, 420, t + ns(2003)))
+    lanes[3].append(single(103, 430, t + ns(2200)))
+    lanes[0].append(marker(t + ns(2300)))
+    lanes[1].append(single(104, 440, t + ns(1800)))
+    lanes[2].append(marker(t + ns(2300)))
+    lanes[3].append(marker(t + ns(2300)))
+
+    base = t + ns(2400)
+    lag = [0, 0, 0, 0]
+    idle = [0, 0, 0, 0]
+    last = [base] * 4
+    crystals = list(range(32))
+    for slot in range(1000):
+        for lane in range(4):
+            step = rng.choice((-SLOT // 2, 0, 0, SLOT // 2))
+            lag[lane] = min(max(lag[lane] + step, 0), 40 * SLOT)
+            nominal = max(base + slot * SLOT - lag[lane], last[lane])
+            if idle[lane] > 0:
+                idle[lane] -= 1
+            elif rng.random() < 0.02:
+                idle[lane] = rng.randrange(5, 60)
+            if idle[lane] == 0 and rng.random() < 0.5:
+                ts = nominal + rng.randrange(SLOT // 2)
+                lanes[lane].append(single(rng.choice(crystals), rng.randrange(1024), ts))
+            else:
+                ts = nominal
+                lanes[lane].append(marker(ts))
+            last[lane] = ts
+    write_case("r1", cfg, lanes, start_ts)
+
+
+def skewed_lanes():
+    # lane 1 runs 20 us behind the others, first with markers only, then with singles and bursts
+    rng = random.Random(3)
+    cfg = Config(coinc_width=320, delay_offset=6400, pair_mask=0x16E, frame_len_us=100)
+    start_ts = 0x7F_FFF0_0000
+    skew = 250 * SLOT
+    crystals = list(range(32))
+    lanes = [[] for _ in range(4)]
+    burst = 0
+    for slot in range(2600):
+        base = start_ts + SLOT + slot * SLOT
+        if burst > 0:
+            burst -= 1
+        elif slot >= 1300 and rng.random() < 0.02:
+            burst = rng.randrange(10, 40)
+        for lane in range(4):
+            nominal = base + (0 if lane == 1 else skew)
+            if lane == 1 and slot < 1300:
+                lanes[lane].append(marker(nominal))
+                continue
+            if burst > 0:
+                ts = nominal + SLOT // 2 + rng.randrange(64)
+            else:
+                ts = nominal + rng.randrange(SLOT)
+            lanes[lane].append(single(rng.choice(crystals), rng.randrange(1024), ts))
+    write_case("r2", cfg, lanes, start_ts)
+
+
+def window_edges():
+    # pairs at each window edge, then uncorrelated singles for the prompt and delayed rates
+    rng = random.Random(4)
+    cfg = Config(coinc_width=640, delay_offset=5000, pair_mask=0x16E, frame_len_us=100)
+    start_ts = 0x01_0000_0000
+    width = cfg.coinc_width
+    offset = cfg.delay_offset
+    lanes = [[] for _ in range(4)]
+    t = start_ts + SLOT
+    differences = [0, 1, width - 1, width, offset - 1, offset, offset + width - 1, offset + width,
+                   (1 << 16) - 1, 1 << 16]
+    for number, difference in enumerate(differences):
+        first = t + 2 * SLOT
+        second = first + difference
+        span = second - t + SLOT
+        slots = span // SLOT + 2
+        lanes[0].append(single(1000, 300, first))
+        lanes[2].append(single(1001 + number, 310, second))
+        lanes[1].append(marker(first))
+        lanes[3].append(marker(first))
+        for lane in (0, 1, 3):
+            lanes[lane] += [marker(second + 1)] * (slots - 1)
+        lanes[2] += [marker(second + 1)] * (slots - 1)
+        t = second + 1 + 40 * SLOT
+        for lane in range(4):
+            lanes[lane] += [marker(t)] * 20
+
+    base = t + SLOT
+    for slot in range(1600):
+        for lane in range(4):
+            nominal = base + slot * SLOT
+            if rng.random() < 0.5:
+                lanes[lane].append(single(rng.randrange(16), rng.randrange(1024), nominal + rng.randrange(SLOT)))
+            else:
+                lanes[lane].append(marker(nominal))
+    write_case("windows/edges", cfg, lanes, start_ts)
+
+
+def window_wide():
+    # wide windows at half load give more pair records than the bus carries
+    rng = random.Random(5)
+    cfg = Config(coinc_width=2048, delay_offset=4096, pair_mask=0x16E, frame_len_us=60)
+    start_ts = 0x02_0000_0000
+    lanes = [[] for _ in range(4)]
+    for slot in range(1650):
+        for lane in range(4):
+            nominal = start_ts + 2 * SLOT + slot * SLOT
+            if rng.random() < 0.5:
+                lanes[lane].append(single(rng.randrange(64), rng.randrange(1024), nominal + rng.randrange(SLOT)))
+            else:
+                lanes[lane].append(marker(nominal))
+    write_case("windows/wide", cfg, lanes, start_ts)
+
+
 def main():
     workload()
+    late_lane()
+    skewed_lanes()
+    window_edges()
+    window_wide()
 
 
 if __name__ == "__main__":
