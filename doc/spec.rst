@@ -179,7 +179,8 @@ coincidence width W and the delayed offset D from the registers:
 
 Both tests also need the entry valid, the sector pair of A and E enabled in
 the sector-pair mask, and both energies within the energy window (inclusive
-limits). An arrival whose energy is outside the window is discarded in
+limits, so a low limit above the high limit passes nothing). An arrival whose
+energy is outside the window is discarded in
 cycle 1: it is not written into the window, tests nothing and is not counted.
 Entries more than 2^16 LSB (1.024 us) older than the arrival can match
 neither test, since D + W < 2^16.
@@ -219,7 +220,10 @@ matched entry readable until its records are formed.
 Every qualified arrival sends one update to its crystal's counter: singles +1
 and delayed +n, where n is the number of its delayed matches. Each delayed
 match also sends delayed +1 to the entry's crystal. So each delayed coincidence
-counts once for both crystals. Updates are never dropped.
+counts once for both crystals, and both increments, like the sector-pair
+total, count in the arrival's frame even when the entry came in the frame
+before. Updates are never dropped. The window is not cleared at a frame
+boundary.
 
 Output queue and bus
 ~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +270,8 @@ queue, an SPI counter read, the estimator pass.
 sector_totals counts, for the current frame, the qualified singles of each
 sector (25 bits, saturating) and the delayed matches of each sector pair
 (32 bits, saturating), and latches them at each frame end for the fit and for
-the registers.
+the registers. These totals saturate without a flag; frame flag 2 reports only
+the crystal counts.
 
 Frames
 ~~~~~~
@@ -277,7 +282,9 @@ clear, the first item that the merge outputs or drops starts frame 0 at its
 timestamp S. The frame ends at B = S + L, where L is FRAME_LEN (in
 microseconds) times 64,000 LSB, sampled when the frame starts. The first
 merged item with a timestamp at or after B (signed 40-bit difference) belongs
-to the next frame, which starts at B. FRAME_LEN is limited to 2,000,000 us
+to the next frame, which starts at B. Each merged item ends at most one frame,
+so a gap in the stream longer than a frame makes one long frame rather than
+empty ones. FRAME_LEN is limited to 2,000,000 us
 (2 s), so that a crystal at twice the mean rate of a fully loaded lane
 (24.4 k singles/s) reaches at most 48,800 in a frame; larger values are
 stored as 2,000,000, and zero is stored as 1.
