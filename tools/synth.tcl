@@ -1,0 +1,30 @@
+# run from the project root; inputs come from the environment that tools.mk sets
+
+set out $::env(SYNTH_DIR)
+file mkdir $out
+
+set_thread_count $::env(THREADS)
+
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
+read_lef {*}$::env(SYNTH_LEFS)
+
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+  lappend boxes -blackbox $box
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$boxes {*}$::env(RTL_FILES)
+
+# registers pair by name with the RTL for sign-off and equivalence
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+link_design $::env(DESIGN_TOP)
+read_sdc -read_dir constraints $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_netlist -flat $out/$::env(DESIGN_TOP).v
+
+report_results
+stat
+report_checks -path_count 10
