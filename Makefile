@@ -1,0 +1,141 @@
+# physical flow: synthesis to detailed placement, with its checks
+
+THREADS ?= 8
+DESIGN_TOP := ascolite
+FLOW_DIR := build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+EQUIV_DIR := $(FLOW_DIR)/equiv
+SIGN_DIR := $(FLOW_DIR)/signatures
+PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+export PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_LIBS := \
+  $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  views/process_monitor_slow.lib
+SYNTH_LEFS := \
+  $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dllrq_1
+SYNTH_SDC := constraints/func.sdc
+SYNTH_BLACKBOXES := process_monitor
+EQUIV_LIBS := $(SYNTH_LIBS)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
+POWER_GRID := $(FLOW_DIR)/2_pdn.def
+SCAN_SWAP := $(FLOW_DIR)/3_scan_swap.def
+GLOBAL_PLACE := $(FLOW_DIR)/4_global_place.def
+SCAN_STITCH := $(FLOW_DIR)/5_scan_stitch.def
+DETAIL_PLACE := $(FLOW_DIR)/6_detail_place.def
+TIMING_MODES := func mbist
+ALL_MODES := func mbist shift capture
+
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place placed_timing \
+  flow flow-ci constraints-check equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
+FORCE:
+
+# A stage reruns only when the content of its inputs changes: each one
+# depends on a signature file that is rewritten only when the sum differs.
+define signature
+$(SIGN_DIR)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call signature,synth,design.json $$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) views/process_monitor_slow.lib))
+$(eval $(call signature,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) views/process_monitor.lef))
+$(eval $(call signature,pdn,$(FLOORPLAN) flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call signature,scan_swap,$(POWER_GRID) flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call signature,global_place,$(SCAN_SWAP) flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,scan_stitch,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,placed_timing,$(DETAIL_PLACE) flow/placed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+
+$(NETLIST): $(SIGN_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+
+$(FLOORPLAN): $(SIGN_DIR)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(POWER_GRID): $(SIGN_DIR)/pdn.sum
+	$(call run_layout,flow/pdn.tcl,$(FLOW_DIR)/2_pdn.log)
+
+$(SCAN_SWAP): $(SIGN_DIR)/scan_swap.sum
+	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/3_scan_swap.log)
+
+$(GLOBAL_PLACE): $(SIGN_DIR)/global_place.sum
+	$(call run_layout,flow/global_place.tcl,$(FLOW_DIR)/4_global_place.log)
+
+$(SCAN_STITCH): $(SIGN_DIR)/scan_stitch.sum
+	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log)
+
+$(DETAIL_PLACE): $(SIGN_DIR)/detail_place.sum
+	$(call run_layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail_place.log)
+
+$(FLOW_DIR)/reports/placed_timing.txt: $(SIGN_DIR)/placed_timing.sum
+	@mkdir -p $(@D)
+	@for mode in $(TIMING_MODES); do \
+	  MODE=$$mode; export MODE; \
+	  $(call run_layout,flow/placed_timing.tcl,$(FLOW_DIR)/7_placed_timing_$$mode.log) || exit 1; \
+	done
+	cat $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/reports/placed_timing_$(mode).txt) > $@
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+pdn: $(POWER_GRID)
+scan_swap: $(SCAN_SWAP)
+global_place: $(GLOBAL_PLACE)
+scan_stitch: $(SCAN_STITCH)
+detail_place: $(DETAIL_PLACE)
+placed_timing: $(FLOW_DIR)/reports/placed_timing.txt
+flow: placed_timing check-floorplan
+
+# every mode's constraints read clean and leave no endpoint unconstrained
+constraints-check: $(SCAN_STITCH) flow/check_constraints.tcl
+	@for mode in $(ALL_MODES); do \
+	  MODE=$$mode; export MODE; \
+	  $(call run_layout,flow/check_constraints.tcl,$(FLOW_DIR)/constraints_$$mode.log) || exit 1; \
+	  echo "constraints of mode $$mode: clean"; \
+	done
+
+equiv: $(SCAN_STITCH)
+	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v)
+
+early: $(SCAN_STITCH)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(SCAN_STITCH) --out $(FLOW_DIR)/early
+
+# floorplan and scan targets on the placed design
+check-floorplan: export CHECK_DEF := $(SCAN_STITCH)
+check-floorplan: $(SCAN_STITCH) scripts/check_floorplan.tcl
+	$(call run_layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+	@grep "^check:" $(FLOW_DIR)/check_floorplan.log
+
+# the same check must fail on a floorplan that breaks its targets
+check-floorplan-bad: export CHECK_DEF := tests/cases/floorplan_bad/bad.def
+check-floorplan-bad: FLOW_DIR := $(FLOW_DIR)/bad_case
+check-floorplan-bad: scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW_DIR)
+	@if ( $(call run_layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check.log) ); then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	@grep "^check: FAIL" $(FLOW_DIR)/check.log
+	@echo "floorplan check caught the bad floorplan"
+
+# continuous integration: flow through scan stitching after global placement
+ci-flow: $(SCAN_STITCH) constraints-check check-floorplan check-floorplan-bad equiv early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# end of physical flow

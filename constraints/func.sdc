@@ -1,0 +1,15 @@
+set core_period 10.0
+set test_clocking 0
+
+source constraints/clocks.sdc
+source constraints/lanes.sdc
+source constraints/output_bus.sdc
+source constraints/spi.sdc
+source constraints/crossings.sdc
+
+# functional operation: no test clocks, no scan, no shift
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# memory BIST is idle in functional operation, so every SRAM port runs from its functional pins
+set_case_analysis 0 [get_pins {*/A_BIST_EN */B_BIST_EN}]

@@ -1,0 +1,15 @@
+set core_period 10.0
+set test_clocking 0
+
+source constraints/clocks.sdc
+source constraints/lanes.sdc
+source constraints/output_bus.sdc
+source constraints/spi.sdc
+source constraints/crossings.sdc
+
+# BIST is started over SPI in functional clocking, with no scan
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# a BIST run drives every SRAM port from its BIST pins
+set_case_analysis 1 [get_pins {*/A_BIST_EN */B_BIST_EN}]

@@ -1,0 +1,7 @@
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -max 40.0 $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+
+# miso leaves on the rising edge that samples the previous bit
+set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]

@@ -1,0 +1,224 @@
+source flow/common.tcl
+
+read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_mode_constraints func
+set block [block_of]
+
+# starting utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isPad]} {
+    if {[info exists scan_twin($name)]} {
+      set twin [[ord::get_db] findMaster $scan_twin($name)]
+      set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set derived_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+puts [format "floorplan: cells with scan flops %.0f um2, macros %.0f um2, side for %.0f%% %.1f um, set %.1f um" \
+  $cell_area $macro_area [expr {100 * $target_utilization}] $derived_side $core_side]
+
+# die and core
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL" && $site ne ""} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set ring_stack [expr {$ring_space + $io_length + $bond_pad + $seal_space}]
+set core_width [expr {floor($core_side / $site_width) * $site_width}]
+set core_height [expr {floor($core_side / $row_height) * $row_height}]
+set core_x [expr {ceil($ring_stack / $site_width) * $site_width}]
+set core_y [expr {ceil($ring_stack / $row_height) * $row_height}]
+set die_side [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $ring_stack)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!?$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!?$} -ground
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# pad ring
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
+  -corner_site sg13g2_cornerSite -offset [expr {$bond_pad + $seal_space}]
+
+array set pad_by_port {}
+foreach inst [instances_of_master sg13g2_IOPad*] {
+  set port [pad_port $inst]
+  if {$port eq ""} {
+    stage_fail "pad [$inst getName] has no port on its pad pin"
+  }
+  set pad_by_port($port) [$inst getName]
+}
+
+set row_start [expr {$bond_pad + $seal_space + $io_length}]
+set row_length [expr {$die_side - 2 * $row_start}]
+set supply_count 0
+set placed_ports {}
+foreach {row side} {IO_WEST pad_west IO_NORTH pad_north IO_EAST pad_east IO_SOUTH pad_south} {
+  set names [set $side]
+  set count [llength $names]
+  set pad_width 80.0
+  set gap [expr {floor(($row_length - $count * $pad_width) / ($count + 1))}]
+  if {$gap < 1.0} {
+    stage_fail "$count pads do not fit $row_length um on $row"
+  }
+  set position [expr {$row_start + floor(($row_length - $count * $pad_width - ($count - 1) * $gap) / 2)}]
+  foreach name $names {
+    if {[info exists supply_pad_master($name)]} {
+      incr supply_count
+      set inst_name [format "u_pad_%s_%d" [string tolower $name] $supply_count]
+      place_pad -master $supply_pad_master($name) -row $row -location $position $inst_name
+    } else {
+      if {![info exists pad_by_port($name)]} {
+        stage_fail "no pad drives port $name"
+      }
+      place_pad -row $row -location $position $pad_by_port($name)
+      lappend placed_ports $name
+    }
+    set position [expr {$position + $pad_width + $gap}]
+  }
+}
+if {[llength $placed_ports] != [array size pad_by_port]} {
+  stage_fail "[array size pad_by_port] signal pads, [llength $placed_ports] placed"
+}
+place_corners sg13g2_Corner
+place_io_fill -row IO_NORTH {*}$io_fillers
+place_io_fill -row IO_SOUTH {*}$io_fillers
+place_io_fill -row IO_EAST {*}$io_fillers
+place_io_fill -row IO_WEST {*}$io_fillers
+remove_io_rows
+global_connect
+protect_pads
+
+# macros
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc macro_named {pattern master} {
+  set found {}
+  foreach inst [instances_of_master $master] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    stage_fail "[llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+lassign [master_size $lane_sram] lane_width lane_height
+lassign [master_size $bank_sram] bank_width bank_height
+set core_left $core_x
+set core_bottom $core_y
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+
+# macro corners go down to the site and row grid, so channels only widen
+proc snap_x {x} {
+  global core_left site_width
+  return [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+}
+proc snap_y {y} {
+  global core_bottom row_height
+  return [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+}
+
+# north edge, pins face south onto the north strip
+set pmon_x [snap_x [expr {$core_right - $pmon_size}]]
+set pmon_y [snap_y [expr {$core_top - $pmon_size}]]
+set lane3_x [snap_x [expr {$pmon_x - $plain_channel - $lane_width}]]
+set lane2_x [snap_x [expr {$lane3_x - $plain_channel - $lane_width}]]
+set north_y [snap_y [expr {$core_top - $lane_height}]]
+
+# west edge, pins face the shared lane channel
+set lane1_y [snap_y [expr {$north_y - $cell_channel - $macro_halo - $lane_height}]]
+set lane0_y [snap_y [expr {$lane1_y - $cell_channel - $lane_height}]]
+
+# counter banks around the centre, pins facing it
+set bank2_y [snap_y [expr {$lane0_y - $plain_channel - $bank_height}]]
+set bank0_y [snap_y [expr {$bank2_y - $cell_channel - $bank_height}]]
+set bank1_x [expr {$core_left + ceil(($bank_width + $plain_channel) / $site_width) * $site_width}]
+set bank3_x [snap_x [expr {$core_right - $bank_width}]]
+set bank3_y [expr {$bank0_y + ceil(($bank_height + $cell_channel) / $row_height) * $row_height}]
+if {$bank0_y < $core_bottom + $macro_halo} {
+  stage_fail "west column of macros does not fit the core"
+}
+
+set macro_plan [list \
+  {^u_lane0[./]} $lane_sram $core_left $lane0_y MX \
+  {^u_lane1[./]} $lane_sram $core_left $lane1_y R0 \
+  {^u_lane2[./]} $lane_sram $lane2_x $north_y R0 \
+  {^u_lane3[./]} $lane_sram $lane3_x $north_y R0 \
+  {^u_bank0[./]} $bank_sram $core_left $bank0_y MX \
+  {^u_bank1[./]} $bank_sram $bank1_x $bank0_y MX \
+  {^u_bank2[./]} $bank_sram $core_left $bank2_y R0 \
+  {^u_bank3[./]} $bank_sram $bank3_x $bank3_y MX \
+  {^u_pmon$} $pmon_master $pmon_x $pmon_y R0]
+foreach {pattern master x y orientation} $macro_plan {
+  set inst [macro_named $pattern $master]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    stage_fail "macro [$inst getName] is not in the plan"
+  }
+}
+
+# halos and keep-out
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# capture cluster beside the link_clk pad
+set link_pad [[$block findInst $pad_by_port(link_clk)] getBBox]
+set pad_middle [expr {([microns [$link_pad yMin]] + [microns [$link_pad yMax]]) / 2}]
+set region_top [expr {min($core_top, $pad_middle + $capture_region_size / 2)}]
+set region_bottom [expr {$region_top - $capture_region_size}]
+set region [odb::dbRegion_create $block capture_cluster]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $core_left] [dbu $region_bottom] \
+  [dbu [expr {$core_left + $capture_region_size}]] [dbu $region_top]
+set group [odb::dbGroup_create $region capture_cluster]
+set captured 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane_rx[0-3][./]capture_(data|frame)} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $group addInst $inst
+    incr captured
+  }
+}
+if {$captured != 36} {
+  stage_fail "$captured lane capture flops found, 36 expected"
+}
+
+# signal layers and ports
+set_routing_layers -signal $signal_layers
+
+
+report_design_area
+save_stage 1_floorplan

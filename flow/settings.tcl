@@ -1,0 +1,107 @@
+# floorplan
+set design_top ascolite
+set target_utilization 0.53
+
+# Each die edge adds 60 um of core ring and pad connection, 180 um of I/O cell,
+# 70 um of bond pad and 70 um to the seal ring.
+set ring_space 60.0
+set io_length 180.0
+set bond_pad 70.0
+set seal_space 70.0
+
+# core side from the first full synthesis, see the runs table
+set core_side 2120.0
+
+set macro_halo 40.0
+set cell_channel 170.0
+set plain_channel 80.0
+set pmon_size 250.0
+set capture_region_size 80.0
+
+# macros by master
+set lane_sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_sram RM_IHPSG13_1P_1024x64_c2_bm_bist
+set pmon_master process_monitor
+
+# pad ring, listed from the south end of the west and east sides and from the
+# west end of the north and south sides
+set pad_west {
+  VDD VSS IOVSS IOVDD
+  lane0_data[0] lane0_data[1] lane0_data[2] lane0_data[3]
+  lane0_data[4] lane0_data[5] lane0_data[6] lane0_data[7] lane0_frame
+  VDD VSS
+  lane1_data[0] lane1_data[1] lane1_data[2] lane1_data[3]
+  lane1_data[4] lane1_data[5] lane1_data[6] lane1_data[7] lane1_frame
+  link_clk
+}
+set pad_north {
+  lane2_data[0] lane2_data[1] lane2_data[2] lane2_data[3]
+  lane2_data[4] lane2_data[5] lane2_data[6] lane2_data[7] lane2_frame
+  IOVDD IOVSS
+  lane3_data[0] lane3_data[1] lane3_data[2] lane3_data[3]
+  lane3_data[4] lane3_data[5] lane3_data[6] lane3_data[7] lane3_frame
+  IOVDD IOVSS VDD VSS
+}
+set pad_east {
+  IOVSS IOVDD
+  out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5]
+  IOVSS IOVDD
+  out_data[6] out_data[7] out_clk out_data[8] out_data[9]
+  IOVSS IOVDD
+  out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15]
+  out_valid VDD VSS pmon_out
+}
+set pad_south {
+  IOVDD IOVSS VDD VSS
+  rst_n test_mode scan_en
+  IOVDD IOVSS
+  core_clk
+  IOVSS IOVDD
+  spi_sclk spi_cs_n spi_mosi spi_miso
+  VDD VSS IOVDD IOVSS
+}
+array set supply_pad_master {
+  VDD sg13g2_IOPadVdd
+  VSS sg13g2_IOPadVss
+  IOVDD sg13g2_IOPadIOVdd
+  IOVSS sg13g2_IOPadIOVss
+}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# routing
+set signal_layers Metal1-Metal5
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 10.0
+set rail_width 0.44
+set grid_strap_width 4.0
+set grid_pitch 120.0
+set dense_pitch 60.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# scan
+set scan_chains 8
+set scan_balance 0.05
+set lockup_latch sg13g2_dllrq_1
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_fanout 24
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# placement
+set place_density 0.60
+set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1}
+
+# placed timing
+set analog_ports {pmon_out}
+set timing_modes {func mbist}
+set timing_paths 20
+set target_slack -0.5
