@@ -190,6 +190,9 @@ module pair_gen
         assert (queue_count_next <= 4'(QUEUE))
           else $error("pair_gen queue overflow");
       end
+      // without contention the first record of an arrival is formed as its match vectors arrive
+      assert (!(incoming_owes && queue_empty && !(is_delayed && bank_busy[read_sector])) || form)
+        else $error("first record of an arrival delayed without contention");
       queue_count <= queue_count_next;
     end
   end
