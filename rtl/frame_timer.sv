@@ -80,7 +80,7 @@ module frame_timer
 
   assign boundary_distance = item_ts - boundary;
   assign reached = started & item_valid & (boundary_distance >= 0);
-  assign skip = pass_busy | closing;
+  assign skip = pass_busy | closing | frame_closed;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -36,7 +36,6 @@ module pair_gen
   output logic [1:0]              entry_sector,
   output logic [9:0]              entry_crystal,
   output logic                    entry_half,
-  output logic [3:0]              entry_pair,
 
   output logic                    pair_stall,
   output logic [1:0]              half_pending
@@ -224,7 +223,6 @@ module pair_gen
       entry_sector <= read_sector;
       entry_crystal <= read_crystal;
       entry_half <= active.half;
-      entry_pair <= pair_index(active.sector, read_sector);
     end
   end
 
