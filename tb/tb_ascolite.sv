@@ -55,8 +55,10 @@ module tb_ascolite;
   longint time_limit_us = 2000;
   int unsigned random_state;
 
+  // the count goes on after 40 messages, so that a stuck output cannot flood the log
   task automatic fail(input string text);
-    $display("BENCH FAIL: %s (at %0t)", text, $time);
+    if (errors < 40) $display("BENCH FAIL: %s (at %0t)", text, $time);
+    if (errors == 40) $display("BENCH FAIL: further messages suppressed");
     errors++;
   endtask
 
@@ -595,7 +597,8 @@ module tb_ascolite;
     end
     if (pair_seen[seen_before] !== wanted)
       fail($sformatf("latency probe record %h, expected %h", pair_seen[seen_before], wanted));
-    last_beat = lane_sent_time[1][lane_sent_time[1].size() - 1] + 80.0;
+    last_beat = 0.0;
+    foreach (lane_sent[1][i]) if (lane_sent[1][i] === second) last_beat = lane_sent_time[1][i] + 80.0;
     cycles = (pair_seen_time[seen_before] - last_beat) / period_ns;
   endtask
 
