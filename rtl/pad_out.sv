@@ -7,19 +7,11 @@ module pad_out #(
 
   if (DRIVE_MA == 30) begin : g_drive30
     sg13g2_IOPadOut30mA u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss(),
       .pad(pad),
       .c2p(c2p)
     );
   end else begin : g_drive16
     sg13g2_IOPadOut16mA u_cell (
-      .iovdd(),
-      .iovss(),
-      .vdd(),
-      .vss(),
       .pad(pad),
       .c2p(c2p)
     );
