@@ -20,6 +20,12 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 link_design $::env(DESIGN_TOP)
+
+# the scan_en pad drives nothing until scan insertion, and must stay
+set_dont_touch [get_cells {u_pad_*}]
+
+# the board load sits on the pad pins; nothing may be put between pad and port
+set_dont_touch [get_nets -of_objects [get_ports *]]
 read_sdc -read_dir constraints $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages

@@ -30,13 +30,13 @@ endef
 # with its inputs one level down
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(SYNTH_TOOL) ref --all-boxes --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
 	  --threads $(THREADS) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(1) $(EQUIV_DIR)/in/net.v
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e 's|@HINTS@|$(realpath $(SYNTH_DIR))/stages|' tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+	  -e "s|@HINTS@|$$(realpath $(SYNTH_DIR))/stages|" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -30 equiv.log; exit 1; }
 endef
