@@ -75,7 +75,7 @@ foreach inst $flops {
 array set follower {}
 array set is_follower {}
 foreach inst $flops {
-  if {![regexp {stage1} [$inst getName]]} {
+  if {![regexp $synchronizer_first_stage [$inst getName]]} {
     continue
   }
   set loads {}

@@ -9,8 +9,10 @@ set io_length 180.0
 set bond_pad 70.0
 set seal_space 70.0
 
-# core side from the first full synthesis, see the runs table
-set core_side 2120.0
+# The first full synthesis gave 1,250,374 um2 of cells counted with scan
+# flops, and the macros and the monitor take 1,720,885 um2. At 53% that is a
+# square core of 2,368 um, and the die is 3,128 um.
+set core_side 2368.0
 
 set macro_halo 40.0
 set cell_channel 170.0
@@ -87,6 +89,7 @@ set sram_strap_pitch 20.0
 set scan_chains 8
 set scan_balance 0.05
 set lockup_latch sg13g2_dllrq_1
+set synchronizer_first_stage {sync[^./]*[./]stage1}
 set scan_enable_buffer sg13g2_buf_8
 set scan_enable_fanout 24
 array set scan_twin {

@@ -284,7 +284,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   lappend lengths $length
   verdict [expr {$ended && $length > 0}] chain_$k "$length flops from $port_in to $port_out"
   if {$last ne ""} {
-    verdict [expr {![regexp {stage1} [$last getName]]}] chain_end_$k "ends on [$last getName]"
+    verdict [expr {![regexp $synchronizer_first_stage [$last getName]]}] chain_end_$k "ends on [$last getName]"
   }
 }
 set longest [tcl::mathfunc::max {*}$lengths]
