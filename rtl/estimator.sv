@@ -37,11 +37,14 @@ module estimator
     FACTOR_LOAD,
     FACTOR_LIMIT,
     FACTOR_DIVIDE,
-    PASS_REQUEST,
-    PASS_SELECT,
-    PASS_MULTIPLY,
-    PASS_EMIT
+    PASS
   } state_t;
+
+  typedef enum logic [1:0] {
+    EMIT_SELECT,
+    EMIT_MULTIPLY,
+    EMIT_RECORD
+  } emit_phase_t;
 
   localparam logic [23:0] FACTOR_MAX = 24'hFF_FFFF;
   localparam logic [17:0] RANDOMS_MAX = 18'h3_FFFF;
@@ -58,6 +61,12 @@ module estimator
   logic [22:0]      quotient;
   logic [3:0][23:0] factor;
   logic [3:0]       acknowledged;
+  logic             fetch_done;
+  logic [3:0][15:0] fetched_singles;
+  logic [3:0][15:0] fetched_delayed;
+  logic             emit_valid;
+  emit_phase_t      emit_phase;
+  logic [9:0]       emit_addr;
   logic [3:0]       pending;
   logic [3:0][15:0] singles;
   logic [3:0][15:0] delayed;
@@ -77,9 +86,11 @@ module estimator
   logic [3:0]       nonzero;
   logic [3:0]       candidates;
   logic [1:0]       next_sector;
-  logic [3:0]       nibble;
+  logic             emit_free;
+  logic             all_acknowledged;
+  logic             transfer;
+  logic [7:0]       multiplier_byte;
   logic [17:0]      randoms;
-  logic             last_address;
 
   // the fit and the pass run for a small part of each frame
   clock_gate u_clock_gate (
@@ -127,7 +138,12 @@ module estimator
   assign difference = {1'b0, divide_operand} - {2'b00, weight};
   assign fits = !difference[55];
 
-  // pass: next sector with a count
+  // pass: the next address is fetched while the records of the current one go out
+  assign all_acknowledged = (acknowledged | pass_ack) == 4'hF;
+  assign emit_free = !emit_valid || (emit_phase == EMIT_SELECT && candidates == 4'd0);
+  assign transfer = state == PASS && !fetch_done && all_acknowledged && emit_free;
+
+  // next sector with a count
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       nonzero[index] = singles[index] != 16'd0 || delayed[index] != 16'd0;
@@ -136,10 +152,9 @@ module estimator
 
   assign candidates = pending & nonzero;
   assign next_sector = candidates[0] ? 2'd0 : candidates[1] ? 2'd1 : candidates[2] ? 2'd2 : 2'd3;
-  assign last_address = pass_addr == 10'd1023;
 
-  // s x F four bits per cycle, most significant first
-  assign nibble = singles[sector][15 - 4 * step[1:0] -: 4];
+  // s x F eight bits per cycle, most significant first
+  assign multiplier_byte = step[0] ? singles[sector][7:0] : singles[sector][15:8];
   assign randoms = (scaled[39:32] != 8'd0) ? RANDOMS_MAX : scaled[31:14];
 
   // records
@@ -147,16 +162,16 @@ module estimator
     if (state == FRAME_RECORD) begin
       rate_record = {REC_FRAME, closed_index, closed_flags, closed_start_ts};
     end else begin
-      rate_record = {REC_RATE, sector, pass_addr, singles[sector], delayed[sector], randoms};
+      rate_record = {REC_RATE, sector, emit_addr, singles[sector], delayed[sector], randoms};
     end
   end
 
-  assign rate_valid = state == FRAME_RECORD || state == PASS_EMIT;
+  assign rate_valid = state == FRAME_RECORD || (state == PASS && emit_valid && emit_phase == EMIT_RECORD);
   assign pass_busy = state != IDLE;
 
   always_comb begin
     pass_req = 4'd0;
-    if (state == PASS_REQUEST) begin
+    if (state == PASS && !fetch_done) begin
       pass_req = ~acknowledged;
     end
   end
@@ -170,9 +185,14 @@ module estimator
       sector <= 2'd0;
       pass_addr <= 10'd0;
       acknowledged <= 4'd0;
+      fetch_done <= 1'b0;
+      emit_valid <= 1'b0;
+      emit_phase <= EMIT_SELECT;
+      emit_addr <= 10'd0;
       pending <= 4'd0;
     end else if (dp_reset) begin
       state <= IDLE;
+      emit_valid <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -229,9 +249,11 @@ module estimator
           step <= 5'd0;
           if (weight == 54'd0 || fits) begin
             if (sector == 2'd3) begin
-              state <= PASS_REQUEST;
+              state <= PASS;
               pass_addr <= 10'd0;
               acknowledged <= 4'd0;
+              fetch_done <= 1'b0;
+              emit_valid <= 1'b0;
             end else begin
               state <= FACTOR_START;
               sector <= sector + 2'd1;
@@ -244,45 +266,64 @@ module estimator
           step <= step + 5'd1;
           if (step == 5'd23) begin
             if (sector == 2'd3) begin
-              state <= PASS_REQUEST;
+              state <= PASS;
               pass_addr <= 10'd0;
               acknowledged <= 4'd0;
+              fetch_done <= 1'b0;
+              emit_valid <= 1'b0;
             end else begin
               state <= FACTOR_START;
               sector <= sector + 2'd1;
             end
           end
         end
-        PASS_REQUEST: begin
-          acknowledged <= acknowledged | pass_ack;
-          if ((acknowledged | pass_ack) == 4'hF) begin
-            state <= PASS_SELECT;
-            pending <= 4'hF;
-          end
-        end
-        PASS_SELECT: begin
-          step <= 5'd0;
-          if (candidates != 4'd0) begin
-            state <= PASS_MULTIPLY;
-            sector <= next_sector;
-            pending[next_sector] <= 1'b0;
-          end else if (last_address) begin
+        PASS: begin
+          if (fetch_done && !emit_valid) begin
             state <= IDLE;
-          end else begin
-            state <= PASS_REQUEST;
-            pass_addr <= pass_addr + 10'd1;
+          end
+
+          // fetch
+          if (transfer) begin
             acknowledged <= 4'd0;
+            emit_addr <= pass_addr;
+            if (pass_addr == 10'd1023) begin
+              fetch_done <= 1'b1;
+            end else begin
+              pass_addr <= pass_addr + 10'd1;
+            end
+          end else if (!fetch_done) begin
+            acknowledged <= acknowledged | pass_ack;
           end
-        end
-        PASS_MULTIPLY: begin
-          step <= step + 5'd1;
-          if (step == 5'd3) begin
-            state <= PASS_EMIT;
-          end
-        end
-        PASS_EMIT: begin
-          if (rate_ready) begin
-            state <= PASS_SELECT;
+
+          // emit
+          if (transfer) begin
+            emit_valid <= 1'b1;
+            emit_phase <= EMIT_SELECT;
+            pending <= 4'hF;
+          end else if (emit_valid) begin
+            case (emit_phase)
+              EMIT_SELECT: begin
+                step <= 5'd0;
+                if (candidates != 4'd0) begin
+                  emit_phase <= EMIT_MULTIPLY;
+                  sector <= next_sector;
+                  pending[next_sector] <= 1'b0;
+                end else begin
+                  emit_valid <= 1'b0;
+                end
+              end
+              EMIT_MULTIPLY: begin
+                step <= step + 5'd1;
+                if (step == 5'd1) begin
+                  emit_phase <= EMIT_RECORD;
+                end
+              end
+              default: begin
+                if (rate_ready) begin
+                  emit_phase <= EMIT_SELECT;
+                end
+              end
+            endcase
           end
         end
         default: state <= IDLE;
@@ -330,17 +371,22 @@ module estimator
       factor[sector] <= {quotient, fits};
     end
 
+    // counts of a bank that acknowledges in the transfer cycle bypass the fetch buffer
     for (int bank = 0; bank < 4; bank++) begin
-      if (state == PASS_REQUEST && pass_ack[bank]) begin
-        singles[bank] <= pass_singles[bank];
-        delayed[bank] <= pass_delayed[bank];
+      if (pass_ack[bank]) begin
+        fetched_singles[bank] <= pass_singles[bank];
+        fetched_delayed[bank] <= pass_delayed[bank];
+      end
+      if (transfer) begin
+        singles[bank] <= pass_ack[bank] ? pass_singles[bank] : fetched_singles[bank];
+        delayed[bank] <= pass_ack[bank] ? pass_delayed[bank] : fetched_delayed[bank];
       end
     end
 
-    if (state == PASS_SELECT) begin
+    if (emit_phase == EMIT_SELECT) begin
       scaled <= 40'd0;
-    end else if (state == PASS_MULTIPLY) begin
-      scaled <= {scaled[35:0], 4'd0} + 40'(factor[sector]) * 40'(nibble);
+    end else if (emit_phase == EMIT_MULTIPLY) begin
+      scaled <= {scaled[31:0], 8'd0} + 40'(factor[sector]) * 40'(multiplier_byte);
     end
   end
 
