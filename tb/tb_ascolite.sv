@@ -48,6 +48,7 @@ module tb_ascolite;
 
   // run settings
   string test_name;
+  bit trace = 1'b0;
   int seed = 1;
   real period_ns = 10.0;
   real link_phase_ns;
@@ -76,6 +77,7 @@ module tb_ascolite;
   // clocks
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
@@ -197,6 +199,7 @@ module tb_ascolite;
   int lane_offset_slots [4];
   bit lane_silent [4];
   bit lane_freeze [4];
+  bit lane_creep [4];
   bit lane_stamp [4];
   bit lane_raw [4];
   logic [7:0] lane_raw_data [4];
@@ -220,6 +223,7 @@ module tb_ascolite;
       lane_offset_slots[l] = 0;
       lane_silent[l] = 1'b0;
       lane_freeze[l] = 1'b0;
+      lane_creep[l] = 1'b0;
       lane_stamp[l] = 1'b0;
       lane_raw[l] = 1'b0;
       lane_raw_data[l] = 8'h00;
@@ -246,6 +250,10 @@ module tb_ascolite;
       item = lane_queue[l].pop_front();
       if (lane_stamp[l] && !item[63]) item[39:0] = (item[39:0] + lane_now_ts[l]) & TS_MASK;
       if (lane_stamp[l] && item[63]) item[39:0] = lane_now_ts[l];
+    end else if (lane_creep[l]) begin
+      ts = lane_last_ts[0];
+      for (int k = 1; k < 4; k++) if (ts_before(ts, lane_last_ts[k])) ts = lane_last_ts[k];
+      item = {1'b1, 23'd0, (ts + 40'd1) & TS_MASK};
     end else begin
       ts = (lane_now_ts[l] - 40'(longint'(lane_offset_slots[l]) * SLOT_LSB)) & TS_MASK;
       if (ts_before(ts, lane_last_ts[l])) ts = lane_last_ts[l];
@@ -316,6 +324,8 @@ module tb_ascolite;
           end else begin
             rate_seen.push_back(record_word);
             rate_seen_time.push_back(record_start);
+            if (trace && record_word[63:62] == 2'd3)
+              $display("%0t: frame record %h after %0d pair records", $time, record_word, pair_seen.size());
           end
         end
       end else begin
@@ -400,25 +410,35 @@ module tb_ascolite;
     if (!ok) fail({"case files missing or unreadable in ", path});
   endtask
 
-  // lanes repeat one marker timestamp while the chip is reset and configured
+  // markers run in time up to start_ts while the chip is reset and configured
+  logic [39:0] hold_ts;
+
   task automatic hold_lanes(input logic [39:0] start_ts);
+    hold_ts = start_ts;
     for (int l = 0; l < 4; l++) begin
       lane_queue[l].delete();
-      lane_freeze[l] = 1'b1;
+      lane_freeze[l] = 1'b0;
+      lane_creep[l] = 1'b0;
       lane_silent[l] = 1'b0;
       lane_stamp[l] = 1'b0;
       lane_raw[l] = 1'b0;
       lane_log_markers[l] = 1'b1;
       lane_offset_slots[l] = 0;
-      lane_now_ts[l] = start_ts;
-      lane_last_ts[l] = start_ts;
+      lane_now_ts[l] = start_ts - 40'd12_800_000;
+      lane_last_ts[l] = lane_now_ts[l];
     end
   endtask
 
-  // the datapath reset makes frame 0 start with the FRAME_LEN just written
+  // Every lane repeats the marker at hold_ts from the datapath reset on, so that frame 0 starts
+  // exactly there. Repeated markers pile up behind the lowest lane, so traffic must follow soon.
   task automatic restart_frames();
-    datapath_reset();
-    expect_register(REG_STATUS, 32'h0, "STATUS before traffic");
+    spi_write(REG_RESET, 32'h0000_0100);
+    for (int l = 0; l < 4; l++) begin
+      lane_freeze[l] = 1'b1;
+      lane_now_ts[l] = hold_ts;
+    end
+    spi_write(REG_RESET, 32'h0000_0000);
+    wait_clear();
     clear_seen();
     for (int l = 0; l < 4; l++) begin
       lane_sent[l].delete();
@@ -452,10 +472,22 @@ module tb_ascolite;
     for (int l = 0; l < 4; l++) begin
       for (int k = 0; k < offset[l]; k++) lane_queue[l].push_back({1'b1, 23'd0, lane_now_ts[l]});
       for (int k = 0; k < count[l]; k++) lane_queue[l].push_back(stim[index + k]);
+      lane_creep[l] = 1'b1;
       index += count[l];
       if (offset[l] + count[l] > slots) slots = offset[l] + count[l];
     end
     last_slot = lane_slot_count[0] + slots;
+  endtask
+
+  // a late lane releases a burst of arrivals at the very end of its list
+  task automatic wait_output_quiet();
+    int total;
+    for (int i = 0; i < 200; i++) begin
+      total = pair_seen.size() + rate_seen.size();
+      #2000;
+      if (pair_seen.size() + rate_seen.size() == total) return;
+    end
+    fail("the output bus did not go quiet");
   endtask
 
   task automatic case_check(input longint last_slot);
@@ -480,7 +512,7 @@ module tb_ascolite;
     // traffic and the last pass
     while (lane_slot_count[0] < last_slot) @(lane_slot_start);
     for (int us = 0; rate_seen.size() < record_count && us < 300; us++) #1000;
-    #5000;
+    wait_output_quiet();
     if (rate_seen.size() != record_count)
       fail($sformatf("%0d frame and rate records seen, expected %0d", rate_seen.size(), record_count));
 
@@ -502,6 +534,7 @@ module tb_ascolite;
         seen++;
       end else begin
         case_pair_missing++;
+        if (trace) $display("missing pair record %0d: %h", i, model_record);
         for (int f = frame_count; f >= 0; f--)
           if (!ts_before(record_arrival_ts(model_record), frame_start[f])) begin
             missing_in_frame[f]++;
@@ -691,9 +724,11 @@ module tb_ascolite;
       if (closed <= 0.0 || rate_seen_time[i] - closed > 3000.0)
         fail($sformatf("frame record %0d came %.0f ns after its boundary was sent", frames - 1, rate_seen_time[i] - closed));
 
+      // the fit runs between the frame record and the first rate record
+      if (i + 1 >= rate_seen.size()) continue;
       next_pair = 0;
-      while (next_pair < pair_seen_time.size() && pair_seen_time[next_pair] < rate_seen_time[i]) next_pair++;
-      for (int j = i; j < i + 200 && j + 1 < rate_seen.size() && rate_seen[j + 1][63:62] == 2'd2; j++) begin
+      while (next_pair < pair_seen_time.size() && pair_seen_time[next_pair] < rate_seen_time[i + 1]) next_pair++;
+      for (int j = i + 1; j < i + 200 && j + 1 < rate_seen.size() && rate_seen[j + 1][63:62] == 2'd2; j++) begin
         pairs_between = 0;
         while (next_pair < pair_seen_time.size() && pair_seen_time[next_pair] < rate_seen_time[j + 1]) begin
           pairs_between++;
@@ -714,7 +749,7 @@ module tb_ascolite;
     run_case("tests/cases/windows/wide/");
     spi_read(REG_PAIR_DROPS, drops);
     if (drops == 0) fail("wide windows dropped no pair record");
-    check_wide_window_bus(60 * 64000);
+    check_wide_window_bus(150 * 64000);
   endtask
 
   // frame length and delay offset are clipped as they are stored
@@ -791,7 +826,10 @@ module tb_ascolite;
       end
     end
     ts = start_ts + 40'(64_000_000);
-    for (int l = 0; l < 4; l++) lane_queue[l].push_back({1'b1, 23'd0, ts});
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back({1'b1, 23'd0, ts});
+      lane_creep[l] = 1'b1;
+    end
     wait_lanes_empty(1100);
 
     // the frame record, then every rate record in address order
@@ -860,7 +898,10 @@ module tb_ascolite;
         lane_queue[l].push_back({1'b0, 3'd0, crystal, ~crystal, ts + 40'(random_below(SLOT_LSB))});
       end
     end
-    for (int l = 0; l < 4; l++) lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(SLOT_LSB)});
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(SLOT_LSB)});
+      lane_creep[l] = 1'b1;
+    end
 
     // measure once the first pass has started
     #8000;
@@ -880,8 +921,17 @@ module tb_ascolite;
       fail("the output bus was idle for more than a tenth of the virus window");
     if (!pass_seen) fail("no estimator pass seen running");
 
+    // once the pass is over, a boundary is crossed so that the frame with the skipped end closes
     wait_lanes_empty(50);
-    #20000;
+    for (int i = 0; i < 40; i++) begin
+      spi_read(REG_STATUS, status);
+      if (!status[9]) break;
+    end
+    if (status[9]) fail("the estimator pass did not end");
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(200 * SLOT_LSB)});
+    end
+    #10000;
     overrun_seen = 1'b0;
     foreach (rate_seen[i])
       if (rate_seen[i][63:62] == 2'd3 && rate_seen[i][43]) overrun_seen = 1'b1;

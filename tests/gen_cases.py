@@ -94,10 +94,10 @@ def write_case(name, cfg, lanes, start_ts, offsets=(0, 0, 0, 0)):
 def workload():
     # every lane carries a single in every slot; a tenth of the slots hold a true pair
     rng = random.Random(1)
-    cfg = Config(coinc_width=192, delay_offset=6400, pair_mask=0x16E, frame_len_us=60)
+    cfg = Config(coinc_width=192, delay_offset=6400, pair_mask=0x16E, frame_len_us=200)
     start_ts = 0x12_3400_0000
-    crystals = [8 * i + 3 for i in range(128)]
-    slots = 1650
+    crystals = [4 * i + 3 for i in range(256)]
+    slots = 5100
     lanes = [[] for _ in range(4)]
     for slot in range(slots):
         base = start_ts + 2 * SLOT + slot * SLOT
@@ -117,7 +117,7 @@ def ns(value):
 def late_lane():
     # the sequence of design review R1, then random lanes that lag and idle
     rng = random.Random(2)
-    cfg = Config(coinc_width=320, delay_offset=12600, pair_mask=0x16E, frame_len_us=50)
+    cfg = Config(coinc_width=320, delay_offset=12600, pair_mask=0x16E, frame_len_us=100)
     start_ts = 0x40_0000_0000
     t = start_ts + ns(200)
     lanes = [[] for _ in range(4)]
@@ -142,7 +142,7 @@ def late_lane():
     idle = [0, 0, 0, 0]
     last = [base] * 4
     crystals = list(range(32))
-    for slot in range(1000):
+    for slot in range(1600):
         for lane in range(4):
             step = rng.choice((-SLOT // 2, 0, 0, SLOT // 2))
             lag[lane] = min(max(lag[lane] + step, 0), 40 * SLOT)
@@ -164,13 +164,13 @@ def late_lane():
 def skewed_lanes():
     # lane 1 runs 20 us behind the others, first with markers only, then with singles and bursts
     rng = random.Random(3)
-    cfg = Config(coinc_width=320, delay_offset=6400, pair_mask=0x16E, frame_len_us=100)
+    cfg = Config(coinc_width=320, delay_offset=6400, pair_mask=0x16E, frame_len_us=120)
     start_ts = 0x7F_FFF0_0000
     skew = 250 * SLOT
     crystals = list(range(32))
     lanes = [[] for _ in range(4)]
     burst = 0
-    for slot in range(2600):
+    for slot in range(3200):
         base = start_ts + SLOT + slot * SLOT
         if burst > 0:
             burst -= 1
@@ -192,7 +192,7 @@ def skewed_lanes():
 def window_edges():
     # pairs at each window edge, then uncorrelated singles for the prompt and delayed rates
     rng = random.Random(4)
-    cfg = Config(coinc_width=640, delay_offset=5000, pair_mask=0x16E, frame_len_us=100)
+    cfg = Config(coinc_width=640, delay_offset=5000, pair_mask=0x16E, frame_len_us=150)
     start_ts = 0x01_0000_0000
     width = cfg.coinc_width
     offset = cfg.delay_offset
@@ -230,10 +230,10 @@ def window_edges():
 def window_wide():
     # wide windows at half load give more pair records than the bus carries
     rng = random.Random(5)
-    cfg = Config(coinc_width=2048, delay_offset=4096, pair_mask=0x16E, frame_len_us=60)
+    cfg = Config(coinc_width=2048, delay_offset=4096, pair_mask=0x16E, frame_len_us=150)
     start_ts = 0x02_0000_0000
     lanes = [[] for _ in range(4)]
-    for slot in range(1650):
+    for slot in range(2400):
         for lane in range(4):
             nominal = start_ts + 2 * SLOT + slot * SLOT
             if rng.random() < 0.5:
