@@ -58,11 +58,27 @@
     "files": [
       "tb/tb_ascolite.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=r1",
+      "+test=r2",
+      "+test=windows",
+      "+test=r9",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=bist",
+      "+test=r4",
+      "+test=r7",
+      "+test=spi"
     ]
   },
   "spec": "doc/spec.rst",
