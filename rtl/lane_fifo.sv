@@ -212,11 +212,11 @@ module lane_fifo
     end
   end
 
-  // watchdog
+  // watchdog, paused while items are on their way and cleared by a head
   logic [4:0] idle_cycles;
   logic starving;
 
-  assign starving = active & ~lane_has_item & ~item_valid & ~available & ~second_word & ~|in_flight;
+  assign starving = ~item_valid & ~available & ~second_word & ~|in_flight;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -224,8 +224,10 @@ module lane_fifo
       watchdog_fire <= 1'b0;
     end else begin
       watchdog_fire <= 1'b0;
-      if (!starving) begin
+      if (!active || lane_has_item) begin
         idle_cycles <= '0;
+      end else if (!starving) begin
+        idle_cycles <= idle_cycles;
       end else if (idle_cycles == 5'(WATCHDOG_CYCLES - 1)) begin
         idle_cycles <= '0;
         watchdog_fire <= 1'b1;
