@@ -109,8 +109,11 @@ constraints-check: $(SCAN_STITCH) flow/check_constraints.tcl
 	  echo "constraints of mode $$mode: clean"; \
 	done
 
-equiv: $(SCAN_STITCH)
-	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch.v)
+$(FLOW_DIR)/5_scan_stitch_functional.v: $(SCAN_STITCH) flow/functional_netlist.tcl
+	$(call run_layout,flow/functional_netlist.tcl,$(FLOW_DIR)/5_functional_netlist.log)
+
+equiv: $(FLOW_DIR)/5_scan_stitch_functional.v
+	$(call run_equivalence,$(FLOW_DIR)/5_scan_stitch_functional.v)
 
 early: $(SCAN_STITCH)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(SCAN_STITCH) --out $(FLOW_DIR)/early

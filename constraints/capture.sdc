@@ -13,8 +13,10 @@ set_input_delay -clock core_clk -min 10.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
-# scan capture
+# the tester holds test_mode high for the capture pulse
 set_case_analysis 1 [get_ports test_mode]
+
+# the tester holds scan_en low for the capture pulse
 set_case_analysis 0 [get_ports scan_en]
 
 # the tester holds reset inactive during capture

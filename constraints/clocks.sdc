@@ -24,7 +24,3 @@ set_timing_derate -late 1.05 -net_delay
 # board
 set_input_transition 0.5 [all_inputs]
 set_load 10.0 [all_outputs]
-
-# The monitor's oscillator has no timing arc, so no path reaches pmon_out.
-# This delay only marks the port as constrained.
-set_output_delay -clock core_clk 0.0 [get_ports pmon_out]

@@ -12,11 +12,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # With scan_en low the scan data pins carry nothing, and their paths join
-# unrelated clocks through the chains and lockup latches. The pins exist only
-# once the flops are swapped for scan flops, after synthesis.
+# unrelated clocks through the chains and lockup latches, so they are bounded
+# like crossings. The pins exist only once the flops are swapped for scan
+# flops, after synthesis.
 set scan_data_pins [get_pins -quiet {*/SCD}]
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -to $scan_data_pins
+  set_max_delay 10.0 -ignore_clock_latency -to $scan_data_pins
+  set_false_path -hold -to $scan_data_pins
 }
 
 # a BIST run drives every SRAM port from its BIST pins

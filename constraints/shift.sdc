@@ -13,8 +13,10 @@ set_input_delay -clock core_clk -min 10.0 $scan_inputs
 set_output_delay -clock core_clk -max 10.0 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
-# scan shift
+# the tester holds test_mode high while it shifts
 set_case_analysis 1 [get_ports test_mode]
+
+# the tester holds scan_en high while it shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # the tester holds reset inactive while it shifts

@@ -7,12 +7,14 @@ file mkdir $report_dir
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The platform's technology LEF carries the TopMetal2 wide-line spacing and
+# its own via rules, so the layout is built with the views that sign-off reads.
+set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list \
-  $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $pdk/sg13g2_io/lef/sg13g2_io.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
   $pdk/sg13g2_sram/lef/$lane_sram.lef \
-  $pdk/sg13g2_sram/lef/$bank_sram.lef \
+  $platform/lef/$bank_sram.lef \
   views/process_monitor.lef]
 
 array set corner_libs [list \

@@ -62,8 +62,10 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 # pad ring
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset [expr {$bond_pad + $seal_space}]
+make_fake_io_site -name io_site -width 1 -height $io_length
+make_fake_io_site -name io_corner_site -width $io_length -height $io_length
+make_io_sites -horizontal_site io_site -vertical_site io_site \
+  -corner_site io_corner_site -offset [expr {$bond_pad + $seal_space}]
 
 array set pad_by_port {}
 foreach inst [instances_of_master sg13g2_IOPad*] {

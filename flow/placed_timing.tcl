@@ -14,8 +14,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set total_negative [sta::total_negative_slack_cmd max]
-set summary [format "placed_timing mode=%s wns=%.3f tns=%.3f hold=%.3f" $mode \
-  [expr {min(0.0, $setup_slack) * 1e9}] [expr {$total_negative * 1e9}] [expr {$hold_slack * 1e9}]]
+set summary [format "placed_timing mode=%s setup=%.3f wns=%.3f tns=%.3f hold=%.3f" $mode \
+  [expr {$setup_slack * 1e9}] [expr {min(0.0, $setup_slack) * 1e9}] [expr {$total_negative * 1e9}] [expr {$hold_slack * 1e9}]]
 puts $summary
 set channel [open $report_dir/placed_timing_$mode.txt w]
 puts $channel $summary

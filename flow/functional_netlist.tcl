@@ -1,0 +1,51 @@
+source flow/common.tcl
+
+# Copy of the stitched netlist for the functional equivalence proof: scan
+# enable and the scan legs of the output muxes are tied low, as test_mode and
+# scan_en are in functional operation, so that only the inserted scan differs.
+load_stage 5_scan_stitch
+set block [block_of]
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+
+proc tie_low {name} {
+  global block tie_master
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm L_LO] connect $net
+  return $net
+}
+
+# scan enable
+set scan_low [tie_low functional_scan_en]
+foreach inst [instances_of_master sg13g2_IOPadIn] {
+  if {[pad_port $inst] ne "scan_en"} {
+    continue
+  }
+  set net [[$inst findITerm p2c] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $scan_low
+    }
+  }
+}
+
+# scan legs of the output muxes
+for {set k 0} {$k < $scan_chains} {incr k} {
+  foreach inst [instances_of_master sg13g2_IOPad*] {
+    if {[pad_port $inst] ne [format "out_data\[%d\]" $k]} {
+      continue
+    }
+    set net [[$inst findITerm c2p] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set mux [$iterm getInst]
+        set leg [$mux findITerm A1]
+        $leg disconnect
+        $leg connect [tie_low functional_scan_out_$k]
+      }
+    }
+  }
+}
+
+write_verilog $flow_dir/5_scan_stitch_functional.v
