@@ -11,7 +11,7 @@ set seal_space 70.0
 
 # The first full synthesis gave 1,250,374 um2 of cells counted with scan
 # flops, and the macros and the monitor take 1,720,885 um2. At 53% that is a
-# square core of 2,368 um, and the die is 3,128 um.
+# square core of 2,368 um, and the die is 3,129 um.
 set core_side 2368.0
 
 set macro_halo 40.0

@@ -22,7 +22,7 @@ The plan expected about 32,000 cells and 0.65 mm2 of cells, which gave a core
 near 2,120 um. The cell area is nearly twice that, so the core was set to
 2,368 um in the floorplan settings and the die grew to 3,129 um. The pad rows
 then have 2,489 um between the corner cells, and the east row of 27 pads has
-9 um between neighbouring pads.
+11 um between neighbouring pads.
 
 The first run also showed that synthesis dropped the scan_en pad, whose output
 the RTL leaves open, and later that it put inverters between output pads and
