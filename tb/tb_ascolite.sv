@@ -453,6 +453,7 @@ module tb_ascolite;
     hold_lanes(stim[position + 8][39:0]);
     apply_reset(100);
     wait_clear();
+    expect_register(REG_ID, 32'h4C43_0001, "ID");
     for (int i = 2; i < 2 + writes; i++) spi_write(stim[i][38:32], stim[i][31:0]);
     restart_frames();
   endtask
@@ -585,6 +586,31 @@ module tb_ascolite;
       fail($sformatf("DELAYED_TOTAL %0d, expected %0d", case_delayed_total, expected[9][31:0]));
     for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
     expect_register(REG_STATUS, 32'h0, "STATUS after traffic");
+
+    // the running frame counts in the half that the parity selects, the other half was cleared by the pass
+    expect_register(REG_FRAME_STATUS, {15'd0, expected[11][0], expected[11][15:0]}, "FRAME_STATUS");
+    for (int p = 12; p < 16; p++)
+      if (expected[p][63]) check_counter(expected[p][61:60], expected[p][59:50], expected[11][0], expected[p][31:16], expected[p][15:0]);
+  endtask
+
+  task automatic check_counter(input logic [1:0] sector, input logic [9:0] crystal, input logic half,
+                               input logic [15:0] singles, input logic [15:0] delayed);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] wanted;
+    spi_write(REG_COUNTER_ADDR, {20'd0, sector, crystal});
+    status = '0;
+    for (int i = 0; i < 4 && !status[31]; i++) spi_read(REG_COUNTER_ADDR, status);
+    if (!status[31] || status[11:0] !== {sector, crystal}) begin
+      fail($sformatf("COUNTER_ADDR reads %h after a read of sector %0d crystal %0d", status, sector, crystal));
+      return;
+    end
+    spi_read(REG_COUNTER_LO, low);
+    spi_read(REG_COUNTER_HI, high);
+    wanted = half ? {delayed, singles, 32'd0} : {32'd0, delayed, singles};
+    if ({high, low} !== wanted)
+      fail($sformatf("counter of sector %0d crystal %0d is %h, expected %h", sector, crystal, {high, low}, wanted));
   endtask
 
   task automatic run_case(input string path);

@@ -50,6 +50,17 @@ def write_hex(path, words, limit):
     path.write_text("\n".join(lines) + "\n")
 
 
+# the running frame's counts, which a far marker on every lane closes in the model
+def counter_probes(cfg, model_lanes, ended):
+    far = max(item_ts(items[-1]) for items in model_lanes) + cfg.frame_length()
+    closed = run(cfg, [items + [marker(far)] for items in model_lanes])
+    counts = closed.counts[ended] if len(closed.counts) > ended else {}
+    busiest = sorted(counts.items(), key=lambda entry: (-entry[1][0] - entry[1][1], entry[0]))[:4]
+    probes = [1 << 63 | sector << 60 | crystal << 50 | singles << 16 | delayed
+              for (sector, crystal), (singles, delayed) in busiest]
+    return probes + [0] * (4 - len(probes))
+
+
 def write_case(name, cfg, lanes, start_ts, offsets=(0, 0, 0, 0)):
     # every list closes with a common marker, because the bench repeats each lane's last timestamp
     end_ts = max(item_ts(items[-1]) for items in lanes if items) + 1
@@ -79,6 +90,8 @@ def write_case(name, cfg, lanes, start_ts, offsets=(0, 0, 0, 0)):
         header += [offered] + list(last.singles) + [last.DT, running_start]
     else:
         header += [0, 0, 0, 0, 0, 0, start_ts]
+    header += [len(frames)]
+    header += counter_probes(cfg, model_lanes, len(frames))
     header += [0] * (HEADER - len(header))
 
     folder = CASES / name
