@@ -429,8 +429,8 @@ module tb_ascolite;
     end
   endtask
 
-  // Every lane repeats the marker at hold_ts from the datapath reset on, so that frame 0 starts
-  // exactly there. Repeated markers pile up behind the lowest lane, so traffic must follow soon.
+  // every lane repeats the marker at hold_ts from the datapath reset on, so that frame 0 starts
+  // exactly there. equal markers pile up behind lane 0, and traffic must follow within 20 us.
   task automatic restart_frames();
     spi_write(REG_RESET, 32'h0000_0100);
     for (int l = 0; l < 4; l++) begin
@@ -587,7 +587,7 @@ module tb_ascolite;
     for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
     expect_register(REG_STATUS, 32'h0, "STATUS after traffic");
 
-    // the running frame counts in the half that the parity selects, the other half was cleared by the pass
+    // running frame in the current half, the pass cleared the other
     expect_register(REG_FRAME_STATUS, {15'd0, expected[11][0], expected[11][15:0]}, "FRAME_STATUS");
     for (int p = 12; p < 16; p++)
       if (expected[p][63]) check_counter(expected[p][61:60], expected[p][59:50], expected[11][0], expected[p][31:16], expected[p][15:0]);
@@ -728,7 +728,7 @@ module tb_ascolite;
       fail($sformatf("prompt %0d and delayed %0d differ by more than %.0f", prompt, delayed, limit));
   endtask
 
-  // a full pair FIFO must neither hold back the merge nor take more than half of the bus from rate records
+  // a full pair FIFO must neither hold back the merge nor take rate records' half of the bus
   task automatic check_wide_window_bus(input longint frame_lsb);
     int frames;
     int pairs_between;
