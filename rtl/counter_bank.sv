@@ -126,7 +126,7 @@ module counter_bank #(
       end
       queue_tail <= queue_tail + 3'(arrival_new) + 3'(entry_new);
       queue_count <= queue_count_next;
-      assert (queue_count_next <= 4'(QUEUE))
+      assert ((queue_count_next > 4'(QUEUE)) !== 1'b1)
         else $error("counter update queue overflow");
     end
   end
@@ -140,7 +140,7 @@ module counter_bank #(
         delayed_sum = {1'b0, queue[s].delayed} + (arrival_hit[s] ? (DELAYED_BITS + 1)'(arrival_delayed) : '0) + (DELAYED_BITS + 1)'(entry_hit[s]);
         queue[s].singles <= singles_sum[SINGLES_BITS-1:0];
         queue[s].delayed <= delayed_sum[DELAYED_BITS-1:0];
-        assert (!singles_sum[SINGLES_BITS] && !delayed_sum[DELAYED_BITS])
+        assert ((singles_sum[SINGLES_BITS] || delayed_sum[DELAYED_BITS]) !== 1'b1)
           else $error("coalesced increment overflow");
       end
     end

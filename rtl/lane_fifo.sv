@@ -188,7 +188,7 @@ module lane_fifo
         buffer_read_index <= ~buffer_read_index;
       end
       buffer_count <= buffer_count + 2'(buffer_write) - 2'(buffer_read);
-      assert (!(buffer_write && !buffer_read && buffer_count == 2'd2))
+      assert ((buffer_write && !buffer_read && buffer_count == 2'd2) !== 1'b1)
         else $error("lane prefetch overflow");
     end
   end

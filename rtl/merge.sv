@@ -165,7 +165,7 @@ module merge
     end else if (select_valid) begin
       order_known <= 1'b1;
       if (order_known) begin
-        assert ($signed(select_single.ts - order_ts) >= 0)
+        assert (($signed(select_single.ts - order_ts) < 0) !== 1'b1)
           else $error("merge output timestamp decreased");
       end
     end

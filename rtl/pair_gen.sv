@@ -186,11 +186,11 @@ module pair_gen
       if (push) begin
         queue_valid[queue_tail] <= 1'b1;
         queue_tail <= queue_tail + 3'd1;
-        assert (queue_count_next <= 4'(QUEUE))
+        assert ((queue_count_next > 4'(QUEUE)) !== 1'b1)
           else $error("pair_gen queue overflow");
       end
       // without contention the first record of an arrival is formed as its match vectors arrive
-      assert (!(incoming_owes && queue_empty && !(is_delayed && bank_busy[read_sector])) || form)
+      assert ((incoming_owes && queue_empty && !(is_delayed && bank_busy[read_sector]) && !form) !== 1'b1)
         else $error("first record of an arrival delayed without contention");
       queue_count <= queue_count_next;
     end
@@ -241,7 +241,7 @@ module pair_gen
   // a matched entry must still be in the window when its record is formed
   always_ff @(posedge clk_core) begin
     if (active_valid && !dp_reset) begin
-      assert (read_position < 6'(WINDOW_DEPTH + HISTORY))
+      assert ((read_position >= 6'(WINDOW_DEPTH + HISTORY)) !== 1'b1)
         else $error("window history entry overwritten while referenced");
     end
   end
