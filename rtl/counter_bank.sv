@@ -173,14 +173,12 @@ module counter_bank #(
   logic read_in_flight;
   logic pass_in_flight;
 
-  // port schedule: a read-modify-write reads in cycle c and writes in cycle c+3
+  // port schedule: a read-modify-write reads in cycle c and writes in cycle c+2
   access_t stage1;
   access_t stage2;
   logic stage1_valid;
   logic stage2_valid;
-  logic write_valid;
-  logic [9:0] write_addr;
-  logic [63:0] write_data;
+  logic write_now;
   logic retired_valid;
   logic [9:0] retired_addr;
   logic [63:0] retired_data;
@@ -192,7 +190,8 @@ module counter_bank #(
   logic issue_pass;
   access_t issue;
 
-  assign issue_free = ~clear_active & ~dp_reset & ~write_valid;
+  assign write_now = stage2_valid & (stage2.operation != OP_READ);
+  assign issue_free = ~clear_active & ~dp_reset & ~write_now;
   assign issue_update = issue_free & (queue_count != 4'd0);
   assign issue_read = issue_free & ~issue_update & read_pending & ~read_in_flight;
   assign issue_pass = issue_free & ~issue_update & ~issue_read & pass_req & ~pass_in_flight;
@@ -214,14 +213,6 @@ module counter_bank #(
     end
   end
 
-  // memory port
-  always_comb begin
-    sram_men = clear_active | (~dp_reset & (write_valid | issue_update | issue_read | issue_pass));
-    sram_wen = clear_active | (~dp_reset & write_valid);
-    sram_addr = clear_active ? clear_addr : (write_valid ? write_addr : issue.addr);
-    sram_din = clear_active ? 64'd0 : write_data;
-  end
-
   // read data straight from the macro pins
   always_ff @(posedge clk_core) begin
     read_data <= sram_dout;
@@ -231,18 +222,15 @@ module counter_bank #(
     if (!rst_core_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-      write_valid <= 1'b0;
       retired_valid <= 1'b0;
     end else if (clear_active || dp_reset) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-      write_valid <= 1'b0;
       retired_valid <= 1'b0;
     end else begin
       stage1_valid <= issue_update | issue_read | issue_pass;
       stage2_valid <= stage1_valid;
-      write_valid <= stage2_valid & (stage2.operation != OP_READ);
-      retired_valid <= write_valid;
+      retired_valid <= write_now;
     end
   end
 
@@ -251,11 +239,9 @@ module counter_bank #(
       stage1 <= issue;
     end
     stage2 <= stage1;
-    retired_addr <= write_addr;
-    retired_data <= write_data;
   end
 
-  // newest value of the word, forwarded from writes that followed the read
+  // newest value of the word, forwarded from the write that followed the read
   logic [63:0] word;
   logic [15:0] old_singles;
   logic [15:0] old_delayed;
@@ -267,9 +253,7 @@ module counter_bank #(
   logic overflow;
 
   always_comb begin
-    if (write_valid && write_addr == stage2.addr) begin
-      word = write_data;
-    end else if (retired_valid && retired_addr == stage2.addr) begin
+    if (retired_valid && retired_addr == stage2.addr) begin
       word = retired_data;
     end else begin
       word = read_data;
@@ -294,25 +278,38 @@ module counter_bank #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (stage2_valid) begin
-      write_addr <= stage2.addr;
-      write_data <= new_word;
+    if (write_now) begin
+      retired_addr <= stage2.addr;
+      retired_data <= new_word;
     end
   end
 
-  // results to the registers and the estimator
+  // memory port
+  always_comb begin
+    sram_men = clear_active | (~dp_reset & (write_now | issue_update | issue_read | issue_pass));
+    sram_wen = clear_active | (~dp_reset & write_now);
+    sram_addr = clear_active ? clear_addr : (write_now ? stage2.addr : issue.addr);
+    sram_din = clear_active ? 64'd0 : new_word;
+  end
+
+  // results to the registers and the estimator, valid in the cycle of the write
+  logic result_valid;
+
+  assign result_valid = stage2_valid & ~clear_active & ~dp_reset;
+  assign cnt_rd_valid = result_valid & (stage2.operation == OP_READ);
+  assign cnt_rd_data = word;
+  assign pass_ack = result_valid & (stage2.operation == OP_PASS);
+  assign pass_singles = old_singles;
+  assign pass_delayed = old_delayed;
+  assign saturate = result_valid & (stage2.operation == OP_UPDATE) & overflow;
+  assign saturate_half = stage2.half;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cnt_rd_valid <= 1'b0;
-      pass_ack <= 1'b0;
-      saturate <= 1'b0;
       read_pending <= 1'b0;
       read_in_flight <= 1'b0;
       pass_in_flight <= 1'b0;
     end else begin
-      cnt_rd_valid <= 1'b0;
-      pass_ack <= 1'b0;
-      saturate <= 1'b0;
       if (cnt_rd_req) begin
         read_pending <= 1'b1;
       end
@@ -322,20 +319,9 @@ module counter_bank #(
       if (issue_pass) begin
         pass_in_flight <= 1'b1;
       end
-      if (stage2_valid && !clear_active && !dp_reset) begin
-        case (stage2.operation)
-          OP_READ: begin
-            cnt_rd_valid <= 1'b1;
-            read_pending <= 1'b0;
-            read_in_flight <= 1'b0;
-          end
-          OP_PASS: begin
-            pass_ack <= 1'b1;
-          end
-          default: begin
-            saturate <= overflow;
-          end
-        endcase
+      if (cnt_rd_valid) begin
+        read_pending <= 1'b0;
+        read_in_flight <= 1'b0;
       end
       if (pass_ack) begin
         pass_in_flight <= 1'b0;
@@ -344,15 +330,6 @@ module counter_bank #(
         read_in_flight <= 1'b0;
         pass_in_flight <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (stage2_valid) begin
-      cnt_rd_data <= word;
-      pass_singles <= old_singles;
-      pass_delayed <= old_delayed;
-      saturate_half <= stage2.half;
     end
   end
 

@@ -144,10 +144,10 @@ module window
 
   always_comb begin
     for (int p = 0; p < DEPTH; p++) begin
-      logic [15:0] shifted;
-      shifted = stage2_difference[p] - {2'b00, delay_offset};
-      prompt_range[p] = ~stage2_far[p] & (stage2_difference[p] < {4'h0, coinc_width});
-      delayed_range[p] = ~stage2_far[p] & (stage2_difference[p] >= {2'b00, delay_offset}) & (shifted < {4'h0, coinc_width});
+      logic [16:0] shifted;
+      shifted = {1'b0, stage2_difference[p]} - {3'b000, delay_offset};
+      prompt_range[p] = ~stage2_far[p] & (stage2_difference[p][15:12] == 4'h0) & (stage2_difference[p][11:0] < coinc_width);
+      delayed_range[p] = ~stage2_far[p] & (shifted[16:12] == 5'h00) & (shifted[11:0] < coinc_width);
     end
   end
 
