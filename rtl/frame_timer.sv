@@ -160,12 +160,9 @@ module frame_timer
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (closing && settle == 3'd0) begin
-      closed_index <= closing_index;
-      closed_flags <= closing_flags | events_closing;
-      closed_start_ts <= closing_start_ts;
-    end
-  end
+  // the closed frame stays in these registers, because no boundary is taken while the pass runs
+  assign closed_index = closing_index;
+  assign closed_flags = closing_flags;
+  assign closed_start_ts = closing_start_ts;
 
 endmodule
