@@ -173,7 +173,7 @@ module counter_bank #(
   logic read_in_flight;
   logic pass_in_flight;
 
-  // port schedule: a read-modify-write reads in cycle c and writes in cycle c+2
+  // a read-modify-write reads in cycle c and writes in cycle c+2
   access_t stage1;
   access_t stage2;
   logic stage1_valid;

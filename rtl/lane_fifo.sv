@@ -88,7 +88,7 @@ module lane_fifo
     end
   end
 
-  // read engine: two words per item, read data registered at the pins
+  // read engine, two words per item
   logic [8:0] rd_ptr;
   logic second_word;
   logic [2:0] in_flight;

@@ -16,7 +16,7 @@ module sector_totals (
   output logic [31:0]      delayed_total
 );
 
-  // one set of totals per half; the half that is not running holds the last ended frame
+  // totals per half, the idle half holds the last ended frame
   logic [1:0][3:0][24:0] singles;
   logic [1:0][31:0] total;
 

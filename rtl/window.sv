@@ -36,14 +36,14 @@ module window
   localparam int GROUP = 8;
   localparam int GROUPS = (WINDOW_DEPTH + GROUP - 1) / GROUP;
 
-  // entries, newest at position 0; history positions keep only what records need
+  // entries, newest first, with history kept only for records
   logic [DEPTH-1:0] entry_valid;
   logic [SLOTS-1:0][1:0] entry_sector;
   logic [SLOTS-1:0][9:0] entry_crystal;
   logic [DEPTH-1:0][39:16] entry_ts_high;
   logic [SLOTS-1:0][15:0] entry_ts_low;
 
-  // cycle 1: arrival, one timestamp copy per group of entries
+  // cycle 1 arrival, one timestamp copy per group of entries
   logic arrival_valid;
   logic [1:0] arrival_sector;
   logic [9:0] arrival_crystal;
@@ -107,7 +107,7 @@ module window
     end
   end
 
-  // cycle 2: range tests
+  // cycle 2 range tests
   logic stage2_valid;
   logic [1:0] stage2_sector;
   logic [9:0] stage2_crystal;
@@ -151,7 +151,7 @@ module window
     end
   end
 
-  // cycle 3: sector pair and entry valid masks
+  // cycle 3 sector pair and entry valid masks
   logic stage3_valid;
   logic [1:0] stage3_sector;
   logic [9:0] stage3_crystal;
