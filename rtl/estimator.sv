@@ -72,6 +72,8 @@ module estimator
   logic [3:0][15:0] delayed;
   logic [39:0]      scaled;
 
+  logic [15:0]      mask_by_pair;
+  logic             pair_enabled;
   logic [1:0]       pair_first;
   logic [1:0]       pair_second;
   logic [31:0]      multiplicand;
@@ -115,6 +117,10 @@ module estimator
       default: {pair_first, pair_second} = {2'd3, 2'd3};
     endcase
   end
+
+  // indexes 10 to 15 are never reached, but must read as disabled
+  assign mask_by_pair = {6'd0, mask};
+  assign pair_enabled = mask_by_pair[pair];
 
   // T of the current sector: singles of every sector paired with it
   always_comb begin
@@ -208,7 +214,7 @@ module estimator
         end
         WEIGHT_START: begin
           step <= 5'd0;
-          if (mask[pair]) begin
+          if (pair_enabled) begin
             state <= WEIGHT_MULTIPLY;
           end else if (pair == 4'd9) begin
             state <= FACTOR_START;
