@@ -72,12 +72,12 @@ module sram_1p_1024x64 (
   );
 
   // BIST_EN moves only with both enables low the cycle before and after
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(macro_bist_en) |-> !$past(men || macro_write || macro_read) && !(men || macro_write || macro_read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $changed(macro_bist_en) |-> ($past(men || macro_write || macro_read) || (men || macro_write || macro_read)) !== 1'b1)
     else $error("sram_1p_1024x64: BIST_EN changed with MEN or BIST_MEN high");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(macro_bist_en) |=> !(men || macro_write || macro_read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $changed(macro_bist_en) |=> (men || macro_write || macro_read) !== 1'b1)
     else $error("sram_1p_1024x64: MEN or BIST_MEN high right after a BIST_EN change");
 
 endmodule

@@ -94,12 +94,12 @@ module sram_2p_512x32 (
   );
 
   // BIST_EN moves only with the enables of both ports low the cycle before and after; the lane reset holds a_men low
-  assert property (@(posedge clk_b) disable iff (!rst_n)
-    $changed(macro_bist_en) |-> !$past(a_men || b_men || macro_write || macro_read) && !(a_men || b_men || macro_write || macro_read))
+  assert property (@(posedge clk_b) disable iff (rst_n !== 1'b1)
+    $changed(macro_bist_en) |-> ($past(a_men || b_men || macro_write || macro_read) || (a_men || b_men || macro_write || macro_read)) !== 1'b1)
     else $error("sram_2p_512x32: BIST_EN changed with MEN or BIST_MEN high");
 
-  assert property (@(posedge clk_b) disable iff (!rst_n)
-    $changed(macro_bist_en) |=> !(a_men || b_men || macro_write || macro_read))
+  assert property (@(posedge clk_b) disable iff (rst_n !== 1'b1)
+    $changed(macro_bist_en) |=> (a_men || b_men || macro_write || macro_read) !== 1'b1)
     else $error("sram_2p_512x32: MEN or BIST_MEN high right after a BIST_EN change");
 
 endmodule
