@@ -95,10 +95,22 @@ module pair_gen
   logic queue_empty;
   logic active_valid;
   arrival_t active;
+  logic [DEPTH-1:0] served_prompt;
+  logic [DEPTH-1:0] served_delayed;
 
   assign queue_empty = (queue_count == 4'd0);
   assign active_valid = queue_empty ? incoming_owes : 1'b1;
-  assign active = queue_empty ? incoming : queue[queue_head];
+
+  // queue entries are written once, the records already formed for the head are masked
+  always_comb begin
+    if (queue_empty) begin
+      active = incoming;
+    end else begin
+      active = queue[queue_head];
+      active.prompt = queue[queue_head].prompt & ~served_prompt;
+      active.delayed = queue[queue_head].delayed & ~served_delayed;
+    end
+  end
 
   // newest prompt match first, then newest delayed match
   logic is_delayed;
@@ -126,41 +138,23 @@ module pair_gen
   logic form;
   logic [15:0] time_difference;
   logic [15:0] record_difference;
-  arrival_t remaining;
+  logic [DEPTH-1:0] remaining_prompt;
+  logic [DEPTH-1:0] remaining_delayed;
   logic remaining_owes;
 
   assign form = active_valid & ~(is_delayed & bank_busy[read_sector]);
   assign time_difference = active.ts[15:0] - read_ts;
   assign record_difference = is_delayed ? time_difference - {2'b00, delay_offset} : time_difference;
 
-  always_comb begin
-    remaining = active;
-    if (is_delayed) begin
-      remaining.delayed = active.delayed & ~age_bit;
-    end else begin
-      remaining.prompt = active.prompt & ~age_bit;
-    end
-  end
-
-  assign remaining_owes = |{remaining.prompt, remaining.delayed};
+  assign remaining_prompt = is_delayed ? active.prompt : active.prompt & ~age_bit;
+  assign remaining_delayed = is_delayed ? active.delayed & ~age_bit : active.delayed;
+  assign remaining_owes = |{remaining_prompt, remaining_delayed};
 
   // queue update
   logic push;
   logic pop;
-  arrival_t push_value;
 
-  always_comb begin
-    push = 1'b0;
-    push_value = incoming;
-    if (queue_empty) begin
-      push = incoming_owes & (~form | remaining_owes);
-      if (form) begin
-        push_value = remaining;
-      end
-    end else begin
-      push = incoming_owes;
-    end
-  end
+  assign push = queue_empty ? incoming_owes & (~form | remaining_owes) : incoming_owes;
 
   assign pop = ~queue_empty & form & ~remaining_owes;
 
@@ -197,11 +191,22 @@ module pair_gen
   end
 
   always_ff @(posedge clk_core) begin
-    if (!queue_empty && form) begin
-      queue[queue_head] <= remaining;
-    end
     if (push) begin
-      queue[queue_tail] <= push_value;
+      queue[queue_tail] <= incoming;
+    end
+  end
+
+  // records formed for the head, or for a new arrival that becomes the head
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      served_prompt <= '0;
+      served_delayed <= '0;
+    end else if (dp_reset || pop || (queue_empty && !form)) begin
+      served_prompt <= '0;
+      served_delayed <= '0;
+    end else if (form) begin
+      served_prompt <= queue_empty ? ~remaining_prompt & incoming.prompt : served_prompt | ~remaining_prompt & active.prompt;
+      served_delayed <= queue_empty ? ~remaining_delayed & incoming.delayed : served_delayed | ~remaining_delayed & active.delayed;
     end
   end
 
