@@ -3,7 +3,6 @@ package ascolite_pkg;
   localparam int WINDOW_DEPTH = 24;
   localparam int HISTORY = 12;
 
-  localparam int TS_BITS = 40;
   localparam int MERGE_TS_BITS = 24;
 
   typedef logic [63:0] record_t;
