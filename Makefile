@@ -142,3 +142,50 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # end of physical flow
+
+# bench, model and sign-off checks
+
+PYTHON ?= python3
+BENCH_TOP := tb_ascolite
+SIM_DIR := build/sim
+CHECK_DIR := build/check
+KIT_MODELS := \
+  $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+include tools/sim.mk
+
+.PHONY: test model-test sim function signoff-function cases
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# regenerate the bench's case files from the model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+$(SIM_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+tb $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+# every bench run in the four-state simulator
+sim: $(SIM_DIR)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+	  $(call run_sim,$$args,$$log) || exit 1; \
+	  echo "simulator: $$args: BENCH PASS"; \
+	done
+
+# sign-off of the sources: lock, design, bench and mutants
+function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+
+test: model-test function sim ci-flow
