@@ -160,7 +160,6 @@
           if (first < 0 || lane_sent_time[l][i] < first) first = lane_sent_time[l][i];
           break;
         end
-        if (lane_sent_time[l][i] < lane_sent_time[l][lane_sent[l].size() - 1] - 1.0e6) break;
       end
     return first;
   endfunction
@@ -600,7 +599,7 @@
 
   // phase shift per seed
   function automatic real seed_phase();
-    return real'(seed % 7) * 1.37;
+    return real'(seed % 3) * 3.3;
   endfunction
 
   // left without an initializer, so that it shows whether the run started from a random state
@@ -626,17 +625,17 @@
       #3000;
     end
 
-    // datapath and lane resets alone
-    for (int k = 0; k < 3; k++) begin
+    // datapath and lane resets alone, over one slot in link clock steps
+    for (int k = 0; k < 8; k++) begin
       @(lane_slot_start);
-      #(23.0 * k + seed_phase());
+      #(10.0 * k + seed_phase());
       datapath_reset_pulse();
       #3000;
     end
-    for (int l = 0; l < 4; l++) begin
+    for (int k = 0; k < 8; k++) begin
       @(lane_slot_start);
-      #(17.0 * l + seed_phase());
-      lane_reset_pulse(l, 0);
+      #(10.0 * k + seed_phase());
+      lane_reset_pulse(k % 4, 0);
       #3000;
       expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after a lane reset");
       expect_register(REG_LANE_ENABLE, 32'h0000_000F, "LANE_ENABLE after a lane reset");
@@ -996,6 +995,38 @@
     lane_counts_zero(4'hF & ~(4'(1 << lane)), 32'h0000_0FFF);
   endtask
 
+  // a frame bit four beats into an item: the partial item is dropped, a frame error is counted and the
+  // item that it starts is taken, which lane 0 then pairs with
+  task automatic frame_error(input int lane);
+    logic [63:0] item;
+    logic [39:0] offset;
+    logic [7:0] beat_data [16];
+    logic beat_frame [16];
+    @(lane_slot_start);
+    lane_silent[lane] = 1'b1;
+    offset = lane_queue[0].size() > 0 ? lane_queue[0][0][39:0] + 40'd100 : 40'd2000;
+    item = {1'b0, 3'b000, 10'd77, 10'd100, (lane_now_ts[lane] + 40'(SLOT_LSB) + offset) & TS_MASK};
+    for (int b = 0; b < 16; b++) begin
+      beat_frame[b] = b == 0 || b == 4;
+      beat_data[b] = 8'h00;
+      if (b < 4) beat_data[b] = 8'h5A + 8'(b);
+      else if (b < 12) beat_data[b] = item[63 - 8 * (b - 4) -: 8];
+    end
+    repeat (8) @(negedge link_clk);
+    lane_sent[lane].push_back(item);
+    lane_sent_time[lane].push_back($realtime);
+    lane_raw[lane] = 1'b1;
+    for (int b = 0; b < 16; b++) begin
+      lane_raw_data[lane] = beat_data[b];
+      lane_raw_frame[lane] = beat_frame[b];
+      @(negedge link_clk);
+    end
+    lane_raw[lane] = 1'b0;
+    lane_raw_frame[lane] = 1'b0;
+    lane_silent[lane] = 1'b0;
+    $display("%0.1f ns: frame bit inside an item on lane %0d", $realtime, lane);
+  endtask
+
   task automatic run_r7();
     logic [31:0] data;
     int doubt;
@@ -1036,6 +1067,12 @@
     #20000;
     lane_counts_zero(4'hF, 32'hFFFF_FFFF);
     expect_register(REG_PAIR_DROPS, 32'h0, "PAIR_DROPS");
+
+    // frame error on lane 2
+    frame_error(2);
+    #3000;
+    expect_register(REG_LANE_COUNTS0 + 7'd2, 32'h0100_0000, "LANE_COUNTS2 after a frame bit inside an item");
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after a frame error");
 
     // lane 1 stops
     lane_stop(1, doubt);
