@@ -1,0 +1,143 @@
+include = "signoff/ascolite.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ascolite.v"
+def = "build/flow/6_detail_place.def"
+gds = "build/flow/final/ascolite.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "process_monitor"
+lef = "views/process_monitor.lef"
+lib = { slow = "views/process_monitor_slow.lib", typical = "views/process_monitor_typ.lib", fast = "views/process_monitor_fast.lib" }
+model = ["rtl/process_monitor.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan capture pulse: all former domains on core_clk
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 40
+uncertainty_ns = [0.05, 0.3]
+
+[power]
+workload = "test=virus"
+
+# the oscillator of the process monitor goes straight to its pad
+[[timing.analog_port]]
+name = ["pmon_out"]
+reason = "free-running oscillator of the process monitor, observed by the tester's counter; no clock times it"
+
+# board loads of the outputs that the specification leaves open: the same 10 pF as the bus
+[[timing.port]]
+name = "out_clk"
+modes = ["func", "mbist"]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "mbist"]
+load_ff = 10000
+
+[[timing.port]]
+name = "pmon_out"
+load_ff = 10000
+optional = true
+
+# tester budgets at 40 ns, shift and capture
+[[timing.port]]
+name = "lane*"
+modes = ["shift", "capture"]
+input_ns = [10.0, 10.0]
+
+[[timing.port]]
+name = "out_data*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "out_valid"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+optional = true
+
+[[timing.port]]
+name = "out_clk"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+optional = true
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+optional = true
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["capture"]
+input_ns = [10.0, 10.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["capture"]
+input_ns = [10.0, 10.0]
+
+# lockup latches between clock trees on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the layout flow"
+
+[[mutants.keep]]
+module = "process_monitor"
+reason = "the oscillator model's delays are its function"
