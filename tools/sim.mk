@@ -9,3 +9,7 @@ define run_sim
 	  && test "$$(tail -1 $(2))" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(2) \
 	  || { echo "simulator run failed: $(1)"; tail -20 $(2); exit 1; }
 endef
+
+# runs of the check benches on netlists and RTL, four-state; the cells' zero
+# specify paths are left out
+CHECK_SIM = $(SIM_TOOL) sim --seed $(SIM_SEED) --threads $(CHECK_THREADS) -DFUNCTIONAL -nospecify
