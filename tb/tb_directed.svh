@@ -554,6 +554,7 @@
     directed_frame_us = run_frame_us;
     segment_begin(-1.0, -1);
     clear_wait(1'b1);
+    expect_register(REG_FRAME_LEN, 32'(run_frame_us), "FRAME_LEN written at once after rst_n");
   endtask
 
   task automatic datapath_reset_pulse();
@@ -796,6 +797,9 @@
   task automatic wait_frame_records(input int count);
     int seen;
     int limit;
+    logic [31:0] status;
+    logic [31:0] frame;
+    logic [31:0] length;
     seen = 0;
     limit = rate_seen.size();
     for (int us = 0; us < 400 && seen < count; us++) begin
@@ -804,7 +808,13 @@
         if (rate_seen[k][63:62] == 2'd3) seen++;
       limit = rate_seen.size();
     end
-    if (seen < count) fail($sformatf("%0d frame records in 400 us, expected %0d", seen, count));
+    if (seen < count) begin
+      spi_read(REG_STATUS, status);
+      spi_read(REG_FRAME_STATUS, frame);
+      spi_read(REG_FRAME_LEN, length);
+      fail($sformatf("%0d frame records in 400 us, expected %0d; STATUS %h, FRAME_STATUS %h, FRAME_LEN %0d, %0d records",
+                     seen, count, status, frame, length, rate_seen.size()));
+    end
   endtask
 
   // sector totals, checked once the next frame record gives the end
