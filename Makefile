@@ -189,3 +189,65 @@ function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
 
 test: model-test function sim ci-flow
+
+# project checks that sign-off does not make
+
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_NETLIST ?= $(FLOW_DIR)/5_scan_stitch.v
+SCAN_REPORT ?= $(FLOW_DIR)/5_scan_stitch.log
+TM2_INPUTS ?= $(POWER_GRID)
+CLOCK_REPORT ?= $(FLOW_DIR)/reports/clock_tree.txt
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CHECK_LEFS := \
+  $(PLATFORM_LEF)/sg13g2_tech.lef \
+  $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(PLATFORM_LEF)/sg13g2_io.lef \
+  $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  views/process_monitor.lef
+KIT_CELLS := $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+DELAYED_CELLS := $(CHECKS_DIR)/models/sg13g2_stdcell.v
+CHECK_MODELS = $(subst $(KIT_CELLS),$(DELAYED_CELLS),$(KIT_MODELS)) rtl/process_monitor.sv
+NETLIST_CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CELL_MODELS="$(CHECK_MODELS)"
+
+.PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
+  check-tm2-spacing check-tm2-spacing-bad check-targets check-targets-bad
+
+# The kit's flop and latch models give Q no delay, so a flop behind more clock
+# buffers would take its neighbour's new value. A copy gives Q 0.1 ns.
+$(DELAYED_CELLS): $(KIT_CELLS)
+	@mkdir -p $(@D)
+	sed -E 's/^([[:space:]]*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $< > $@
+	@grep -q 'buf #0.1 (Q,' $@ || { echo "no flop output found in $<"; rm $@; exit 1; }
+
+# every chain shifts a random pattern from its lane pin to its out_data pin
+check-scan-shift: $(DELAYED_CELLS)
+	$(NETLIST_CHECK_ENV) scripts/check_scan_shift.sh $(CHECK_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-bad: $(DELAYED_CELLS)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	sed -f tests/cases/scan_shift/break_chain.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_shift_bad/netlist.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/scan_shift_bad/netlist.v || { echo "no chain was broken"; exit 1; }
+	@if $(NETLIST_CHECK_ENV) scripts/check_scan_shift.sh $(CHECKS_DIR)/scan_shift_bad/netlist.v $(SCAN_REPORT) \
+	    $(CHECKS_DIR)/scan_shift_bad > $(CHECKS_DIR)/scan_shift_bad/check.log 2>&1; then \
+	  echo "scan shift check passed a broken chain"; exit 1; \
+	fi
+	@grep "^SCAN FAIL: [0-9]* bits wrong" $(CHECKS_DIR)/scan_shift_bad/sim.log
+	@echo "scan shift check caught the broken chain"
+
+# no control output is unknown from a few cycles after reset
+check-reset-x: $(DELAYED_CELLS)
+	$(NETLIST_CHECK_ENV) scripts/check_reset_x.sh $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x
+
+check-reset-x-bad: $(DELAYED_CELLS)
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	sed -f tests/cases/reset_x/cut_reset.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/reset_x_bad/netlist.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x_bad/netlist.v || { echo "no reset pin was cut"; exit 1; }
+	@if $(NETLIST_CHECK_ENV) scripts/check_reset_x.sh $(CHECKS_DIR)/reset_x_bad/netlist.v \
+	    $(CHECKS_DIR)/reset_x_bad > $(CHECKS_DIR)/reset_x_bad/check.log 2>&1; then \
+	  echo "reset check passed a cut reset"; exit 1; \
+	fi
+	@grep "^RESET X FAIL: [0-9]* samples" $(CHECKS_DIR)/reset_x_bad/sim.log
+	@echo "reset check caught the cut reset"
+
