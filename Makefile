@@ -251,3 +251,19 @@ check-reset-x-bad: $(DELAYED_CELLS)
 	@grep "^RESET X FAIL: [0-9]* samples" $(CHECKS_DIR)/reset_x_bad/sim.log
 	@echo "reset check caught the cut reset"
 
+# TopMetal2 wide-line spacing on the power grid and the final layout
+check-tm2-spacing:
+	@test -n "$(PYTHON_EXE)" || { echo "tm2 spacing: FAIL: no Python with the layout module"; exit 1; }
+	@for input in $(TM2_INPUTS); do \
+	  $(PYTHON_EXE) scripts/check_tm2_spacing.py $$input $(PLATFORM_LEF)/sg13g2_tech.lef || exit 1; \
+	done
+
+check-tm2-spacing-bad:
+	@mkdir -p $(CHECKS_DIR)/tm2_spacing_bad
+	@if $(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_spacing/close_lines.def \
+	    > $(CHECKS_DIR)/tm2_spacing_bad/check.log 2>&1; then \
+	  echo "spacing check passed two close lines"; exit 1; \
+	fi
+	@grep "FAIL: 1 places" $(CHECKS_DIR)/tm2_spacing_bad/check.log
+	@echo "spacing check caught the close lines"
+
