@@ -267,3 +267,28 @@ check-tm2-spacing-bad:
 	@grep "FAIL: 1 places" $(CHECKS_DIR)/tm2_spacing_bad/check.log
 	@echo "spacing check caught the close lines"
 
+# floorplan utilization, clock tree, merge latency and clock-path slew
+$(CHECKS_DIR)/targets/latency.log: $(SIM_DIR)/files.f scripts/merge_latency_monitor.sv FORCE
+	@mkdir -p $(@D)
+	@(cat $(SIM_DIR)/files.f; echo scripts/merge_latency_monitor.sv) > $(@D)/latency.f
+	-$(CHECK_SIM) -f $(@D)/latency.f --top $(BENCH_TOP) +test=workload +period_ns=10 > $@ 2>&1
+
+TARGETS_CHECK = $(PYTHON) scripts/check_targets.py --floorplan $(SCAN_SWAP) --lef $(CHECK_LEFS) --constraints constraints
+
+check-targets: $(CHECKS_DIR)/targets/latency.log
+	$(TARGETS_CHECK) --clock-report $(CLOCK_REPORT) --latency-log $<
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)/targets_bad
+	@if $(TARGETS_CHECK) --clock-report tests/cases/targets/clock_tree.txt \
+	    --latency-log tests/cases/targets/latency.log > $(CHECKS_DIR)/targets_bad/check.log 2>&1; then \
+	  echo "targets check passed figures over their limits"; exit 1; \
+	fi
+	@grep -E "^target (skew_core_clk|insertion_lane_capture|merge_to_out_queue): limit .*, measured [0-9.]+ .*FAIL$$" \
+	  $(CHECKS_DIR)/targets_bad/check.log | tee $(CHECKS_DIR)/targets_bad/caught.txt
+	@test "$$(wc -l < $(CHECKS_DIR)/targets_bad/caught.txt)" -eq 3
+	@echo "targets check caught the figures over their limits"
+
+checks-bad: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-targets-bad
+
+checks: checks-bad check-scan-shift check-reset-x check-tm2-spacing check-targets
