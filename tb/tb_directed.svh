@@ -35,12 +35,8 @@
 
   // spi clock edges
   realtime spi_last_rise = 0;
-  int spi_rises = 0;
 
-  always @(posedge spi_sclk) begin
-    spi_last_rise = $realtime;
-    spi_rises++;
-  end
+  always @(posedge spi_sclk) spi_last_rise = $realtime;
 
   // stamped traffic
   bit traffic_on [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -544,6 +540,7 @@
     directed_frame_us = run_frame_us;
     segment_begin(traffic ? released : -1.0, doubt);
     clear_wait(1'b1);
+    expect_register(REG_FRAME_LEN, 32'(run_frame_us), "FRAME_LEN written at once after rst_n");
   endtask
 
   task automatic directed_power_up();
@@ -674,7 +671,7 @@
     for (int k = 0; k < 12; k++) begin
       int doubt;
       realtime delay;
-      delay = -150.0 + 25.0 * k + seed_phase();
+      delay = -40.0 + 10.0 * k + seed_phase();
       doubt = doubt_open(4'hF, $realtime - 2000.0);
       fork
         spi_write(REG_COINC_WIDTH, 32'h0000_0155);
@@ -695,11 +692,11 @@
       clear_wait(1'b0);
     end
 
-    // rst_n over a read handshake
-    for (int k = 0; k < 6; k++) begin
+    // rst_n over a read handshake: the request at clock 8, the answer by clock 16
+    for (int k = 0; k < 8; k++) begin
       int doubt;
       realtime delay;
-      delay = 800.0 + 150.0 * k + seed_phase();
+      delay = (k < 4 ? 800.0 + 15.0 * k : 600.0 + 100.0 * k) + seed_phase();
       doubt = doubt_open(4'hF, $realtime - 2000.0);
       fork
         spi_read(REG_ID, data);
