@@ -214,8 +214,9 @@ NETLIST_CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CELL_MODELS="$(CHECK_MODELS)"
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
   check-tm2-spacing check-tm2-spacing-bad check-targets check-targets-bad
 
-# The kit's flop and latch models give Q no delay, so a flop behind more clock
-# buffers would take its neighbour's new value. A copy gives Q 0.1 ns.
+# The kit's flop and latch models give Q no delay, so in an event simulator a
+# flop behind more clock buffers can take its neighbour's new value. A copy
+# gives Q 0.1 ns.
 $(DELAYED_CELLS): $(KIT_CELLS)
 	@mkdir -p $(@D)
 	sed -E 's/^([[:space:]]*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $< > $@

@@ -21,6 +21,9 @@ done
 lengths=$(sed -n 's/^scan: chain \([0-9]*\) from .*, \([0-9]*\) flops$/+chain\1=\2/p' "$report")
 chains=$(echo "$lengths" | grep -c chain)
 [ "$chains" -eq 8 ] || fail "$report lists $chains chains, not 8"
+listed=$(( $(echo "$lengths" | sed "s/.*=//" | paste -sd+) ))
+found=$(grep -c '\.SCD(' "$netlist")
+[ "$listed" -eq "$found" ] || fail "$report lists $listed scan flops, $netlist has $found"
 
 printf '%s\n' $CELL_MODELS "$netlist" scripts/scan_shift_tb.sv > "$out/files.f"
 $CHECK_SIM -f "$out/files.f" --top scan_shift_tb $lengths > "$out/sim.log" 2>&1

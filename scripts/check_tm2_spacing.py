@@ -1,5 +1,3 @@
-"""TopMetal2 wide-line spacing (TM2.bR) on a DEF or a GDS."""
-
 import re
 import sys
 
