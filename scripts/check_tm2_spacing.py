@@ -140,7 +140,9 @@ def gds_region(path):
     layer = layout.find_layer(*GDS_LAYER)
     if layer is None:
         sys.exit("tm2 spacing: FAIL: %s has no layer %d/%d" % (path, *GDS_LAYER))
-    return db.Region(top.begin_shapes_rec(layer)), round(1.0 / layout.dbu)
+    region = db.Region()
+    region.insert(top.begin_shapes_rec(layer))
+    return region, round(1.0 / layout.dbu)
 
 
 def main():
