@@ -543,9 +543,17 @@
     expect_register(REG_FRAME_LEN, 32'(run_frame_us), "FRAME_LEN written at once after rst_n");
   endtask
 
+  // rst_n starts low, so it is raised for a nanosecond before the first reset: the SPI flops have no
+  // clock during reset, and their asynchronous clear acts in simulation only on the falling edge
+  task automatic power_up_reset();
+    rst_n = 1'b1;
+    #1;
+    apply_reset(30);
+  endtask
+
   task automatic directed_power_up();
     directed_log_start();
-    apply_reset(30);
+    power_up_reset();
     directed_defaults();
     spi_write(REG_FRAME_LEN, 32'(run_frame_us));
     directed_frame_us = run_frame_us;
@@ -1146,7 +1154,7 @@
     logic [6:0] unused_addr [6];
     time_limit_us = 3000;
     directed_log_start();
-    apply_reset(30);
+    power_up_reset();
     spi_raw({1'b0, REG_ID}, 32'h0, 48, data);
     if (data !== 32'h4C43_0001) fail($sformatf("ID %h in the first read after rst_n", data));
     expect_bits(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS bit 8 during the clear");
