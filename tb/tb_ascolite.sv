@@ -807,21 +807,78 @@ module tb_ascolite;
   endfunction
 
   // crystal 77 of sector 0 meets one single of each other sector 40 ns before and after it in every slot
-  task automatic run_r9();
-    localparam int SLOTS = 12000;
-    localparam int SPREAD = 256;
-    localparam logic [9:0] CRYSTAL = 10'd77;
-    logic [39:0] start_ts;
+  localparam int R9_SPREAD = 256;
+  localparam logic [9:0] R9_CRYSTAL = 10'd77;
+  longint r9_singles [4][1024];
+  longint r9_delayed [4][1024];
+
+  task automatic r9_traffic(input logic [39:0] first_ts, input int slots, input logic [39:0] close_ts);
     logic [39:0] ts;
-    logic [63:0] record;
-    logic [31:0] data;
+    for (int s = 0; s < 4; s++)
+      for (int c = 0; c < 1024; c++) begin
+        r9_singles[s][c] = 0;
+        r9_delayed[s][c] = 0;
+      end
+    @(lane_slot_start);
+    for (int k = 0; k < slots; k++) begin
+      ts = first_ts + 40'(longint'(k) * SLOT_LSB);
+      lane_queue[0].push_back({1'b0, 3'd0, R9_CRYSTAL, 10'(k), ts});
+      r9_singles[0][R9_CRYSTAL]++;
+      r9_delayed[0][R9_CRYSTAL] += (k > 0 ? 6 : 3);
+      for (int l = 1; l < 4; l++) begin
+        lane_queue[l].push_back({1'b0, 3'd0, 10'(k % R9_SPREAD), 10'(1023 - k % 1024), ts + 40'd2560});
+        r9_singles[l][k % R9_SPREAD]++;
+        r9_delayed[l][k % R9_SPREAD] += (k < slots - 1 ? 2 : 1);
+      end
+    end
+    // the merge orders items only within 131 us, so markers climb to the boundary in 100 us steps
+    for (longint step = 6_400_000; step < longint'(close_ts - ts); step += 6_400_000)
+      for (int l = 0; l < 4; l++) lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(step)});
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back({1'b1, 23'd0, close_ts});
+      lane_creep[l] = 1'b1;
+    end
+    wait_lanes_empty(1100);
+  endtask
+
+  // the frame record, then every rate record in address order, with the fit of the singles counts
+  task automatic r9_check_frame(input int first, input logic [15:0] index, input logic [5:0] flags,
+                                input logic [39:0] start_ts, input int slots);
     longint delayed_total;
     longint weight;
-    longint singles [4][1024];
-    longint delayed [4][1024];
     logic [63:0] wanted [$];
-    int frame_index;
-    time_limit_us = 1600;
+    delayed_total = 6 * slots - 3;
+    weight = 3 * longint'(slots) * slots;
+    wanted.push_back({2'd3, index, flags, start_ts});
+    for (int c = 0; c < 1024; c++)
+      for (int s = 0; s < 4; s++)
+        if (r9_singles[s][c] != 0)
+          wanted.push_back({2'd2, 2'(s), 10'(c), 16'(r9_singles[s][c] > 65535 ? 65535 : r9_singles[s][c]),
+                            16'(r9_delayed[s][c] > 65535 ? 65535 : r9_delayed[s][c]),
+                            randoms_estimate(r9_singles[s][c], 32'(delayed_total), s == 0 ? 3 * slots : slots, weight)});
+    for (int us = 0; us < 300 && rate_seen.size() < first + wanted.size(); us++) #1000;
+    wait_output_quiet();
+    if (rate_seen.size() != first + wanted.size())
+      fail($sformatf("%0d frame and rate records, expected %0d", rate_seen.size(), first + wanted.size()));
+    for (int i = 0; i < wanted.size() && first + i < rate_seen.size(); i++)
+      if (rate_seen[first + i] !== wanted[i]) begin
+        fail($sformatf("record %0d is %h, expected %h", first + i, rate_seen[first + i], wanted[i]));
+        break;
+      end
+    for (int sector = 0; sector < 4; sector++)
+      expect_register(REG_SECTOR_SINGLES0 + 7'(sector), 32'(slots), $sformatf("SECTOR_SINGLES%0d", sector));
+    expect_register(REG_DELAYED_TOTAL, 32'(delayed_total), "DELAYED_TOTAL");
+  endtask
+
+  task automatic run_r9();
+    localparam int SLOTS = 12000;
+    localparam int NEXT_SLOTS = 20;
+    localparam longint FRAME_LSB = 64_000_000;
+    logic [39:0] start_ts;
+    logic [31:0] drops;
+    logic [31:0] next_drops;
+    int first;
+    time_limit_us = 1800;
     start_ts = 40'h10_0000_0000;
     hold_lanes(start_ts);
     apply_reset(100);
@@ -834,74 +891,45 @@ module tb_ascolite;
     spi_write(REG_FRAME_LEN, 32'd1000);
     restart_frames();
 
-    for (int s = 0; s < 4; s++)
-      for (int c = 0; c < 1024; c++) begin
-        singles[s][c] = 0;
-        delayed[s][c] = 0;
-      end
-    @(lane_slot_start);
-    for (int k = 0; k < SLOTS; k++) begin
-      ts = start_ts + 40'(SLOT_LSB) + 40'(longint'(k) * SLOT_LSB);
-      lane_queue[0].push_back({1'b0, 3'd0, CRYSTAL, 10'(k), ts});
-      singles[0][CRYSTAL]++;
-      delayed[0][CRYSTAL] += (k > 0 ? 6 : 3);
-      for (int l = 1; l < 4; l++) begin
-        lane_queue[l].push_back({1'b0, 3'd0, 10'(k % SPREAD), 10'(1023 - k % 1024), ts + 40'd2560});
-        singles[l][k % SPREAD]++;
-        delayed[l][k % SPREAD] += (k < SLOTS - 1 ? 2 : 1);
-      end
-    end
-    ts = start_ts + 40'(64_000_000);
-    for (int l = 0; l < 4; l++) begin
-      lane_queue[l].push_back({1'b1, 23'd0, ts});
-      lane_creep[l] = 1'b1;
-    end
-    wait_lanes_empty(1100);
-
-    // the frame record, then every rate record in address order
-    for (int us = 0; us < 300 && rate_seen.size() < 1 + SPREAD * 3 + 1; us++) #1000;
-    #2000;
-    delayed_total = 6 * SLOTS - 3;
-    weight = 3 * longint'(SLOTS) * SLOTS;
-    wanted.push_back({2'd3, 16'd0, 6'b000110, start_ts});
-    for (int c = 0; c < 1024; c++)
-      for (int s = 0; s < 4; s++)
-        if (singles[s][c] != 0)
-          wanted.push_back({2'd2, 2'(s), 10'(c), 16'(singles[s][c] > 65535 ? 65535 : singles[s][c]),
-                            16'(delayed[s][c] > 65535 ? 65535 : delayed[s][c]),
-                            randoms_estimate(singles[s][c], 32'(delayed_total), s == 0 ? 3 * SLOTS : SLOTS, weight)});
-    if (rate_seen.size() != wanted.size())
-      fail($sformatf("%0d frame and rate records, expected %0d", rate_seen.size(), wanted.size()));
-    for (int i = 0; i < wanted.size() && i < rate_seen.size(); i++)
-      if (rate_seen[i] !== wanted[i]) begin
-        fail($sformatf("record %0d is %h, expected %h", i, rate_seen[i], wanted[i]));
-        break;
-      end
-    if (delayed[0][CRYSTAL] <= 65535) fail("the stimulus does not saturate crystal 77");
-
-    for (int sector = 0; sector < 4; sector++)
-      expect_register(REG_SECTOR_SINGLES0 + 7'(sector), 32'(SLOTS), $sformatf("SECTOR_SINGLES%0d", sector));
-    expect_register(REG_DELAYED_TOTAL, 32'(delayed_total), "DELAYED_TOTAL");
-    spi_read(REG_PAIR_DROPS, data);
-    if (longint'(data) + pair_seen.size() != delayed_total)
+    // frame 0 saturates crystal 77, and its pair records overflow the bus
+    r9_traffic(start_ts + 40'(SLOT_LSB), SLOTS, start_ts + 40'(FRAME_LSB));
+    r9_check_frame(0, 16'd0, 6'b000110, start_ts, SLOTS);
+    if (r9_delayed[0][R9_CRYSTAL] <= 65535) fail("the stimulus does not saturate crystal 77");
+    spi_read(REG_PAIR_DROPS, drops);
+    if (longint'(drops) + pair_seen.size() != 6 * SLOTS - 3)
       fail($sformatf("%0d pair records seen and %0d dropped, expected %0d delayed records",
-                     pair_seen.size(), data, delayed_total));
+                     pair_seen.size(), drops, 6 * SLOTS - 3));
     foreach (pair_seen[i])
       if (pair_seen[i][63:62] != 2'd1 || pair_seen[i][37:22] != 16'd0) begin
         fail($sformatf("unexpected pair record %h", pair_seen[i]));
         break;
       end
+
+    // frame 1 is short, so no saturation flag may carry over into it
+    first = rate_seen.size();
+    pair_seen.delete();
+    r9_traffic(start_ts + 40'(FRAME_LSB + 2 * SLOT_LSB), NEXT_SLOTS, start_ts + 40'(2 * FRAME_LSB));
+    wait_output_quiet();
+    spi_read(REG_PAIR_DROPS, next_drops);
+    if (longint'(next_drops - drops) + pair_seen.size() != 6 * NEXT_SLOTS - 3)
+      fail($sformatf("frame 1: %0d pair records seen and %0d dropped, expected %0d",
+                     pair_seen.size(), next_drops - drops, 6 * NEXT_SLOTS - 3));
+    r9_check_frame(first, 16'd1, {4'd0, next_drops != drops, 1'b0}, start_ts + 40'(FRAME_LSB), NEXT_SLOTS);
+
+    // nothing of frame 1 may be left in the counters of frame 2
+    for (int l = 1; l < 4; l++) check_counter(2'(l), 10'(NEXT_SLOTS - 1), 1'b0, 16'd0, 16'd0);
+    for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
   endtask
 
   // every lane full with alternating bit patterns, wide windows and 5 us frames that overrun the pass
   task automatic run_virus();
-    localparam int SLOTS = 400;
+    localparam int SLOTS = 500;
     logic [39:0] start_ts;
     logic [39:0] ts;
     logic [9:0] crystal;
     logic [31:0] status;
     bit pass_seen;
-    bit overrun_seen;
+    logic [63:0] frames [$];
     longint valid_before;
     longint cycles_before;
     realtime from_ns;
@@ -930,7 +958,8 @@ module tb_ascolite;
     end
 
     // measure once the first pass has started
-    #8000;
+    for (int us = 0; us < 20 && rate_seen.size() == 0; us++) #1000;
+    #5000;
     from_ns = $realtime;
     valid_before = out_valid_cycles;
     cycles_before = out_cycles;
@@ -958,10 +987,17 @@ module tb_ascolite;
       lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(200 * SLOT_LSB)});
     end
     #10000;
-    overrun_seen = 1'b0;
-    foreach (rate_seen[i])
-      if (rate_seen[i][63:62] == 2'd3 && rate_seen[i][43]) overrun_seen = 1'b1;
-    if (!overrun_seen) fail("no frame record with the overrun flag");
+    // frame 0 ends before any pass, frame 1 runs until the pass is over
+    frames.delete();
+    foreach (rate_seen[i]) if (rate_seen[i][63:62] == 2'd3) frames.push_back(rate_seen[i]);
+    if (frames.size() != 2) begin
+      fail($sformatf("%0d frame records in the virus run, expected 2", frames.size()));
+    end else begin
+      if (frames[0][61:46] != 16'd0 || frames[0][43] || frames[0][39:0] != start_ts)
+        fail($sformatf("first virus frame record %h", frames[0]));
+      if (frames[1][61:46] != 16'd1 || !frames[1][43] || frames[1][39:0] != start_ts + 40'd320_000)
+        fail($sformatf("second virus frame record %h lacks the overrun flag or its start", frames[1]));
+    end
     for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
   endtask
 

@@ -18,6 +18,7 @@ SLOT = 5120
 HEADER = 16
 STIM_WORDS = 1 << 17
 EXPECT_WORDS = 1 << 16
+MERGE_RANGE = 1 << 23
 
 
 def marker(ts):
@@ -61,11 +62,24 @@ def counter_probes(cfg, model_lanes, ended):
     return probes + [0] * (4 - len(probes))
 
 
+# every lane is time-sorted, and items sent in one slot lie within the merge's 131 us compare range
+def check_order(name, model_lanes):
+    for items in model_lanes:
+        for earlier, later in zip(items, items[1:]):
+            if (item_ts(later) - item_ts(earlier)) & TS_MASK >= MERGE_RANGE:
+                raise SystemExit(f"{name}: lane items out of order or too far apart")
+    for slot in range(max(len(items) for items in model_lanes)):
+        times = [item_ts(items[min(slot, len(items) - 1)]) for items in model_lanes]
+        if max(times) - min(times) >= MERGE_RANGE:
+            raise SystemExit(f"{name}: lanes more than 131 us apart in slot {slot}")
+
+
 def write_case(name, cfg, lanes, start_ts, offsets=(0, 0, 0, 0)):
     # every list closes with a common marker, because the bench repeats each lane's last timestamp
     end_ts = max(item_ts(items[-1]) for items in lanes if items) + 1
     sent = [list(items) + [marker(end_ts)] for items in lanes]
     model_lanes = [[marker(start_ts)] * (1 + offsets[lane]) + sent[lane] for lane in range(4)]
+    check_order(name, model_lanes)
     result = run(cfg, model_lanes)
 
     stim = [TAG, len(register_writes(cfg))]
