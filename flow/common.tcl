@@ -36,14 +36,23 @@ proc stage_fail {message} {
   exit 1
 }
 
-proc read_libraries {{corner slow}} {
+proc read_libraries {{corners slow}} {
   global tech_lef cell_lefs corner_libs
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  foreach lib $corner_libs($corner) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $corner_libs($corners) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -52,9 +61,9 @@ proc set_parasitic_model {} {
   source $platform/setRC.tcl
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
   global flow_dir
-  read_libraries slow
+  read_libraries $corners
   read_db $flow_dir/$name.odb
   set_parasitic_model
 }
@@ -237,10 +246,48 @@ proc protect_pads {} {
   foreach bterm [[block_of] getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL"} {
-      $net setDoNotTouch 1
+      $net setDoNotTouch [expr {[$net getSigType] ni {POWER GROUND}}]
     }
   }
   foreach inst [instances_of_master sg13g2_IOPad*] {
     $inst setDoNotTouch 1
   }
+}
+
+# markers in a router DRC report; a missing report counts as a failure
+proc drc_count {report} {
+  if {![file exists $report]} {
+    stage_fail "no DRC report $report"
+  }
+  set channel [open $report r]
+  set count [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+  return $count
+}
+
+# Every mode is read as a mode of its own and timed at every corner, so that
+# repair sees all of them. The first mode takes the place of the default one
+# and keeps the corner names as its scenes.
+proc read_all_modes {modes corners} {
+  global corner_libs
+  foreach mode $modes {
+    with_output_to_variable messages {
+      read_sdc -mode $mode constraints/$mode.sdc
+    }
+    puts -nonewline $messages
+    regsub -all -line {^.*(STA-3451|STA-1556).*$} $messages "" messages
+    if {[regexp -nocase {warning|error} $messages]} {
+      stage_fail "constraints of mode $mode do not read clean"
+    }
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  foreach mode [lrange $modes 1 end] {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner)
+    }
+  }
+  set_mode [lindex $modes 0]
 }

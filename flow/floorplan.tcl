@@ -113,6 +113,9 @@ place_io_fill -row IO_SOUTH {*}$io_fillers
 place_io_fill -row IO_EAST {*}$io_fillers
 place_io_fill -row IO_WEST {*}$io_fillers
 remove_io_rows
+
+# each port gets its pin on the pad pin of its pad
+place_io_terminals */pad
 global_connect
 protect_pads
 

@@ -108,3 +108,22 @@ set analog_ports {pmon_out}
 set timing_modes {func mbist}
 set timing_paths 20
 set target_slack -0.5
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_slew 0.15
+set capture_buffer sg13g2_buf_2
+set capture_cluster_size 6
+set capture_isolation_buffer sg13g2_buf_2
+set capture_max_insertion 0.6
+set mux_clearance 5.0
+set timing_corners {slow fast}
+set hold_margin 0.1
+
+# global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
+set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set all_modes {func mbist shift capture}

@@ -1,0 +1,131 @@
+# Sourced by a stage once clocks are propagated. Writes insertion and skew per
+# clock at each corner, and the spread of the registers behind each port
+# budget around their own mean.
+
+set clock_report_file $report_dir/clock_tree.txt
+set scenes [lmap scene [sta::scenes] {expr {[$scene name] in $timing_corners ? $scene : [continue]}}]
+
+# rising-edge arrival of a clock at a pin: {early late}, or {} if it does not reach it
+proc clock_arrival {pin scene {clock *}} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 4 $pin
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {^\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
+proc spread {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0.0
+  foreach value $values {
+    set worst [expr {max($worst, abs($value - $mean))}]
+  }
+  return [list $mean $worst [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  return [get_pins -of_objects $cell -filter "is_clock == 1"]
+}
+
+set channel [open $clock_report_file w]
+puts $channel [format "%-12s %-14s %8s %8s %8s %8s %7s" clock scene min_ns mean_ns max_ns skew_ns sinks]
+
+# Insertion and skew per clock at the register clock pins, with the lane
+# capture cluster apart from the rest of link_clk. SRAM clock pins are left
+# out, because the tree clocks them early by the macros' own insertion.
+set capture_cells [get_cells -of_objects [get_nets link_capture_clk_*]]
+set capture_pins [get_pins -of_objects $capture_cells -filter "is_clock == 1"]
+set capture_names [lmap pin $capture_pins {get_full_name $pin}]
+set groups {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    continue
+  }
+  set name [get_name $clock]
+  set pins {}
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {![$master isBlock]} {
+      lappend pins $pin
+    }
+  }
+  lappend groups $name $name $pins
+  if {$name eq "link_clk"} {
+    set others [lmap pin $pins {expr {[get_full_name $pin] in $capture_names ? [continue] : $pin}}]
+    lappend groups lane_capture link_clk $capture_pins link_other link_clk $others
+  }
+}
+foreach {group name pins} $groups {
+  foreach scene $scenes {
+    set late {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $scene $name]
+      if {$arrival ne ""} {
+        lappend late [lindex $arrival 1]
+      }
+    }
+    if {[llength $late] == 0} {
+      continue
+    }
+    lassign [spread $late] mean worst low high
+    puts $channel [format "%-12s %-14s %8.3f %8.3f %8.3f %8.3f %7d" $group [$scene name] $low $mean $high [expr {$high - $low}] [llength $late]]
+  }
+}
+
+# registers behind each port budget
+proc port_registers {ports direction} {
+  set found {}
+  foreach port [get_ports $ports] {
+    if {$direction eq "in"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port] || [get_property $end lib_pin_name] in {SCD SCE}} {
+        continue
+      }
+      foreach pin [register_clock_pin $end] {
+        dict set found [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+puts $channel ""
+puts $channel [format "%-12s %-14s %6s %8s %10s" budget scene pins mean_ns spread_ns]
+set budgets {
+  lanes {lane*_data[*] lane*_frame} in
+  output_bus {out_data[*] out_valid} out
+  spi_in {spi_mosi spi_cs_n} in
+  spi_out {spi_miso} out
+}
+foreach {budget ports direction} $budgets {
+  set pins [port_registers $ports $direction]
+  foreach scene $scenes {
+    set middle {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $scene]
+      if {$arrival ne ""} {
+        lappend middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+      }
+    }
+    if {[llength $middle] == 0} {
+      puts $channel [format "%-12s %-14s %6d %8s %10s" $budget [$scene name] 0 - -]
+      continue
+    }
+    lassign [spread $middle] mean worst
+    puts $channel [format "%-12s %-14s %6d %8.3f %10.3f" $budget [$scene name] [llength $middle] $mean $worst]
+  }
+}
+close $channel
+
+set channel [open $clock_report_file r]
+puts -nonewline [read $channel]
+close $channel

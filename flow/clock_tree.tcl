@@ -1,0 +1,182 @@
+source flow/common.tcl
+
+load_stage 6_detail_place $timing_corners
+read_mode_constraints func
+set_dont_use $dont_use_cells
+protect_pads
+set block [block_of]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+proc pad_for_port {port} {
+  foreach inst [instances_of_master sg13g2_IOPad*] {
+    if {[pad_port $inst] eq $port} {
+      return $inst
+    }
+  }
+  stage_fail "no pad for port $port"
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the clock mux that a functional clock pad feeds
+proc clock_mux_of {port} {
+  set net [[[pad_for_port $port] findITerm p2c] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  stage_fail "the $port pad feeds no clock mux"
+}
+
+set clock_muxes {}
+
+# Each test clock mux is placed at the core edge beside its pad, so that the
+# functional clock reaches it over a short wire and the tree starts there.
+# The link mux keeps clear of the capture cluster region.
+foreach {port inset} [list link_clk [expr {$capture_region_size + $mux_clearance}] spi_sclk $mux_clearance] {
+  set mux [clock_mux_of $port]
+  lassign [box_centre [[pad_for_port $port] getBBox]] x y
+  set x [expr {max([$core xMin] + [dbu $inset], min($x, [$core xMax] - [dbu $inset]))}]
+  set y [expr {max([$core yMin] + [dbu $mux_clearance], min($y, [$core yMax] - [dbu $mux_clearance]))}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  lappend clock_muxes $mux
+  puts "clock tree: [$mux getName] placed beside the $port pad"
+}
+detailed_placement
+foreach mux $clock_muxes {
+  $mux setPlacementStatus FIRM
+}
+
+# The test inputs of the muxes leave the core tree while it is built, so that
+# the link and SPI trees start at their own pads and are not balanced against
+# the core tree through the muxes.
+set link_mux [clock_mux_of link_clk]
+set spi_mux [clock_mux_of spi_sclk]
+set test_clock_pins {}
+foreach mux [list $link_mux $spi_mux] {
+  set pin [$mux findITerm A1]
+  lappend test_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
+
+# The out_clk pad stays on the core clock, where the tree takes it as one more
+# sink and balances it with the output registers, so data and forwarded clock
+# leave through the same leaf level.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer -max_slew $clock_max_slew -no_gate_clones
+
+# the test inputs join the core clock again at its root, and repair buffers the way there
+foreach {pin net} $test_clock_pins {
+  $pin connect $net
+}
+
+# Capture cluster branch. The 36 lane capture flops leave the balanced link
+# tree and hang on their own buffers right behind the mux, so that their
+# insertion stays short against the pin budget of the lanes.
+set link_root [[$link_mux findITerm X] getNet]
+set capture_group [$block findGroup capture_cluster]
+set capture_flops {}
+foreach inst [$capture_group getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend capture_flops $inst
+  }
+}
+if {[llength $capture_flops] != 36} {
+  stage_fail "[llength $capture_flops] flops in the capture cluster, 36 expected"
+}
+
+proc compare_height {a b} {
+  return [expr {[lindex [box_centre [$a getBBox]] 1] - [lindex [box_centre [$b getBBox]] 1]}]
+}
+
+set emptied {}
+foreach flop $capture_flops {
+  set clock_pin [$flop findITerm CLK]
+  lappend emptied [$clock_pin getNet]
+  $clock_pin disconnect
+}
+
+# the rest of the link tree goes behind a small buffer, which leaves the mux a light load
+set isolation [odb::dbInst_create $block [$db findMaster $capture_isolation_buffer] link_tree_isolation]
+lassign [box_centre [$link_mux getBBox]] x y
+$isolation setLocation $x $y
+$isolation setPlacementStatus PLACED
+set tree_net [odb::dbNet_create $block link_tree_clk]
+$tree_net setSigType CLOCK
+foreach iterm [$link_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $tree_net
+  }
+}
+[$isolation findITerm A] connect $link_root
+[$isolation findITerm X] connect $tree_net
+
+set buffer_master [$db findMaster $capture_buffer]
+set capture_flops [lsort -command compare_height $capture_flops]
+set branch 0
+for {set first 0} {$first < [llength $capture_flops]} {incr first $capture_cluster_size} {
+  set cluster [lrange $capture_flops $first [expr {$first + $capture_cluster_size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $cluster {
+    lassign [box_centre [$flop getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "link_capture_buffer_$branch"]
+  $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+  $buffer setPlacementStatus PLACED
+  $capture_group addInst $buffer
+  [$buffer findITerm A] connect $link_root
+  set branch_net [odb::dbNet_create $block "link_capture_clk_$branch"]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm X] connect $branch_net
+  foreach flop $cluster {
+    [$flop findITerm CLK] connect $branch_net
+  }
+  incr branch
+}
+
+# tree buffers left without loads go, up to the first that still drives something
+foreach net [lsort -unique $emptied] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      break
+    }
+    set upstream [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+global_connect
+detailed_placement
+
+# Timing with the built tree, in every mode at both corners. Port budgets are
+# pin budgets at the pads, so the constraints are read again with every clock
+# propagated from its port.
+set ::clock_tree_built 1
+read_all_modes $all_modes $timing_corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+source flow/clock_report.tcl
+require_legal_macros
+require_connected_supplies
+save_stage 7_clock_tree

@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/route_report.tcl
+
+load_stage 7_clock_tree $timing_corners
+set ::clock_tree_built 1
+read_all_modes $all_modes $timing_corners
+set_dont_use $dont_use_cells
+protect_pads
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers
+global_route -congestion_report_file $report_dir/congestion_global_route.rpt -verbose
+estimate_parasitics -global_routing
+stage_summary global_route_before_repair ""
+
+# repair on global routes, then diodes where the ratios need them
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+stage_summary global_route ""
+require_legal_macros
+require_connected_supplies
+save_stage 8_global_route
