@@ -109,6 +109,7 @@
   int doubt_segment [$];
   bit doubt_resolved [$];
 
+  // a reset over SPI acts at the end of its 4 us write, so its doubt starts 2 us after the write does
   function automatic int doubt_open(input logic [3:0] lanes, input realtime from);
     doubt_from.push_back(from);
     doubt_lost.push_back(1.0e15);
@@ -477,7 +478,10 @@
       return;
     end
     start = rate_seen[here][39:0];
-    if (!frame_sure(start, 40'(segment_frame_us[segment]) * 40'd64000)) return;
+    if (!frame_sure(start, 40'(segment_frame_us[segment]) * 40'd64000)) begin
+      fail("the frame of the cut pass has doubtful singles, so the cut is not checked");
+      return;
+    end
     frame_counts(start, 40'(segment_frame_us[segment]) * 40'd64000);
     frame_records(directed_mask, records);
     if (last - here - 1 >= records.size())
@@ -564,7 +568,7 @@
 
   task automatic datapath_reset_pulse();
     int doubt;
-    doubt = doubt_open(4'hF, $realtime - 2000.0);
+    doubt = doubt_open(4'hF, $realtime + 2000.0);
     spi_write(REG_RESET, 32'h0000_0100);
     doubt_lost[doubt] = spi_last_rise + 100.0;
     $display("%0.1f ns: datapath reset", spi_last_rise);
@@ -575,7 +579,7 @@
 
   task automatic lane_reset_pulse(input int lane, input realtime hold_ns);
     int doubt;
-    doubt = doubt_open(4'(1 << lane), $realtime - 1000.0);
+    doubt = doubt_open(4'(1 << lane), $realtime + 2000.0);
     spi_write(REG_RESET, 32'(1 << lane));
     $display("%0.1f ns: lane %0d reset", spi_last_rise, lane);
     if (hold_ns > 0) #(hold_ns);
@@ -652,7 +656,7 @@
     datapath_reset_pulse();
     begin
       int doubt;
-      doubt = doubt_open(4'hF, $realtime - 2000.0);
+      doubt = doubt_open(4'hF, $realtime + 2000.0);
       spi_write(REG_RESET, 32'h0000_010F);
       doubt_lost[doubt] = spi_last_rise + 100.0;
       $display("%0.1f ns: datapath and lane resets together", spi_last_rise);
@@ -664,7 +668,7 @@
     #3000;
     begin
       int doubt;
-      doubt = doubt_open(4'hF, $realtime - 2000.0);
+      doubt = doubt_open(4'hF, $realtime + 2000.0);
       spi_write(REG_RESET, 32'h0000_010F);
       doubt_lost[doubt] = spi_last_rise + 100.0;
       segment_begin(-1.0, -1);
@@ -680,7 +684,7 @@
       int doubt;
       realtime delay;
       delay = -40.0 + 10.0 * k + seed_phase();
-      doubt = doubt_open(4'hF, $realtime - 2000.0);
+      doubt = doubt_open(4'hF, $realtime + 2000.0);
       fork
         spi_write(REG_COINC_WIDTH, 32'h0000_0155);
         begin
@@ -746,7 +750,7 @@
     for (int k = 0; k < 3; k++) begin
       @(lane_slot_start);
       #(3.3 * k + 31.0 * k + seed_phase());
-      doubt = doubt_open(4'hF, $realtime - 2000.0);
+      doubt = doubt_open(4'hF, $realtime + 2000.0);
       spi_write(REG_BIST_CTRL, 32'h0000_0001);
       started = spi_last_rise;
       doubt_lost[doubt] = started + 200.0;
