@@ -182,6 +182,16 @@ module tb_ascolite;
     rst_n = 1'b1;
   endtask
 
+  // rst_n starts low, and the asynchronous clear of flops without a running clock acts in
+  // simulation only on a falling edge
+  task automatic reset_from_start();
+    if (rst_n !== 1'b1) begin
+      rst_n = 1'b1;
+      #1;
+    end
+    apply_reset(100);
+  endtask
+
   task automatic wait_clear();
     logic [31:0] status;
     repeat (1100) @(posedge core_clk);
@@ -451,7 +461,7 @@ module tb_ascolite;
     writes = int'(stim[1]);
     position = 2 + writes;
     hold_lanes(stim[position + 8][39:0]);
-    apply_reset(100);
+    reset_from_start();
     wait_clear();
     expect_register(REG_ID, 32'h4C43_0001, "ID");
     for (int i = 2; i < 2 + writes; i++) spi_write(stim[i][38:32], stim[i][31:0]);
@@ -881,7 +891,7 @@ module tb_ascolite;
     time_limit_us = 1800;
     start_ts = 40'h10_0000_0000;
     hold_lanes(start_ts);
-    apply_reset(100);
+    reset_from_start();
     wait_clear();
     check_register_limits();
 
@@ -937,7 +947,7 @@ module tb_ascolite;
     time_limit_us = 400;
     start_ts = 40'h55_5555_0000;
     hold_lanes(start_ts);
-    apply_reset(100);
+    reset_from_start();
     wait_clear();
     spi_write(REG_COINC_WIDTH, 32'd1000);
     spi_write(REG_PAIR_MASK, 32'h0000_03FF);
