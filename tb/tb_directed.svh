@@ -1065,6 +1065,18 @@
     expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after one silent slot");
     expect_register(REG_LANE_ENABLE, 32'h0000_000F, "LANE_ENABLE after one silent slot");
 
+    // three silent slots leave the merge without a lane 3 head for about 300 ns, past the 0.2 us limit
+    @(lane_slot_start);
+    doubt = doubt_open(4'h8, $realtime - 1000.0);
+    lane_silent[3] = 1'b1;
+    repeat (3) @(lane_slot_start);
+    lane_silent[3] = 1'b0;
+    #3000;
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0000_0008, "STATUS after three silent slots");
+    expect_bits(REG_LANE_ENABLE, 32'h0000_000F, 32'h0000_0007, "LANE_ENABLE after three silent slots");
+    lane_resume(3, doubt);
+    #10000;
+
     // lane 3 stops
     stopped = $realtime;
     lane_stop(3, doubt);
