@@ -77,7 +77,7 @@ class Config:
     energy_high: int = 1023
     pair_mask: int = 0x16E
     frame_len_us: int = 1000
-    window_depth: int = 24
+    window_depth: int = 16
 
     def width(self):
         return regs_store(COINC_WIDTH, self.coinc_width)

@@ -1,6 +1,6 @@
 package ascolite_pkg;
 
-  localparam int WINDOW_DEPTH = 24;
+  localparam int WINDOW_DEPTH = 16;
   localparam int HISTORY = 12;
 
   localparam int MERGE_TS_BITS = 24;
