@@ -168,9 +168,12 @@ timer, in merge order. Singles go on to the window as the arrival of cycle 0.
 Window and coincidence tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window holds the latest WINDOW_DEPTH (24) singles that passed the energy
-gate, as entries with sector, crystal and timestamp, plus history entries that
-are never tested. For an arrival A and a tested entry E the difference is
+The window holds the latest WINDOW_DEPTH (16) singles that passed the energy
+gate, as entries with sector, crystal and timestamp, plus 12 history entries
+that are never tested. WINDOW_DEPTH was set once after the first synthesis, as
+the value within 16 to 32 whose cell count comes nearest 32,000; at 16 entries
+the tested window covers 320 ns of merged singles at 50 M/s, more than the
+widest window of 264 ns, so it is complete at the average full rate. For an arrival A and a tested entry E the difference is
 d = (A.ts - E.ts) mod 2^40, which is never negative in merge order. With the
 coincidence width W and the delayed offset D from the registers:
 
