@@ -51,7 +51,7 @@ module sector_totals (
 
   // no update of a half may arrive in the cycle that clears it
   always_ff @(posedge clk_core) begin
-    if (frame_boundary && !dp_reset) begin
+    if (rst_core_n && frame_boundary && !dp_reset) begin
       assert (((arrival_valid && arrival_half == frame_parity) || (entry_valid && entry_half == frame_parity)) !== 1'b1)
         else $error("sector total update lost in a frame boundary");
     end
