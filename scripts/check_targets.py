@@ -39,9 +39,9 @@ def lef_macros(paths):
         text = read(path)
         if isinstance(text, OSError):
             return text
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+)", body)
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
             if size:
                 macros[name] = (float(size.group(1)) * float(size.group(2)), kind.group(1) if kind else "CORE")
     return macros
@@ -59,16 +59,16 @@ def utilization(def_path, lefs):
 
     # the core is the box of the rows
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    site = re.search(r"^\s*SITE CoreSite\b.*?SIZE ([\d.]+) BY ([\d.]+)", "\n".join(read(path) for path in lefs), re.S | re.M)
+    site = re.search(r"^SITE\s+CoreSite\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+).*?^END\s+CoreSite",
+                     "\n".join(read(path) for path in lefs), re.S | re.M)
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not rows or not components:
-        cannot_run(name, limit, "no rows or components in %s" % def_path)
+    if not rows or not components or not site:
+        cannot_run(name, limit, "no rows, components or CoreSite in %s and the LEF files" % def_path)
         return
-    site_height = float(site.group(2)) * units if site else 0
     left = min(int(x) for x, y, *_ in rows)
     bottom = min(int(y) for x, y, *_ in rows)
-    right = max(int(x) + (int(count) - 1) * int(step) + int(step) for x, y, o, count, one, step, _ in rows)
-    top = max(int(y) for x, y, *_ in rows) + site_height
+    right = max(int(x) + int(count) * int(step) for x, y, orient, count, one, step, zero in rows)
+    top = max(int(y) for x, y, *_ in rows) + float(site.group(2)) * units
     core_area = (right - left) * (top - bottom) / units / units
 
     cell_area = 0.0
