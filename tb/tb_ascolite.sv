@@ -74,17 +74,30 @@ module tb_ascolite;
     return next_random() % limit;
   endfunction
 
-  // clocks
+  // clocks, each set up from the plusargs in its own block, since initial blocks run in any order
+  function automatic real read_period();
+    real value;
+    value = 10.0;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  function automatic int read_seed();
+    int value;
+    value = 1;
+    void'($value$plusargs("seed=%d", value));
+    return value;
+  endfunction
+
   initial begin
-    void'($value$plusargs("seed=%d", seed));
+    seed = read_seed();
     trace = $test$plusargs("trace");
-    void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
-    link_phase_ns = (((seed * 7919) % 1000) + 1) / 100.0;
   end
 
   initial begin
+    period_ns = read_period();
     #(period_ns / 2.0);
     forever begin
       core_clk = ~core_clk;
@@ -93,6 +106,7 @@ module tb_ascolite;
   end
 
   initial begin
+    link_phase_ns = (((read_seed() * 7919) % 1000) + 1) / 100.0;
     #(link_phase_ns);
     forever begin
       link_clk = ~link_clk;
@@ -199,7 +213,7 @@ module tb_ascolite;
       spi_read(7'h03, status);
       if (!status[8]) return;
     end
-    fail("counter clear still running 40 us after the reset");
+    fail("counter clear still running after 1,100 cycles and eight STATUS reads");
   endtask
 
   // lane drivers
