@@ -135,8 +135,12 @@ def def_region(path, lefs):
 
 def gds_region(path):
     layout = db.Layout()
-    layout.read(path)
-    top = layout.top_cell()
+    options = db.LoadLayoutOptions()
+    options.layer_map.map(db.LayerInfo(*GDS_LAYER), 0)
+    options.create_other_layers = False
+    layout.read(path, options)
+    # stray library cells can stand beside the chip as further top cells
+    top = max(layout.top_cells(), key=lambda cell: cell.bbox().area())
     layer = layout.find_layer(*GDS_LAYER)
     if layer is None:
         sys.exit("tm2 spacing: FAIL: %s has no layer %d/%d" % (path, *GDS_LAYER))
