@@ -36,10 +36,18 @@ SCAN_SWAP := $(FLOW_DIR)/3_scan_swap.def
 GLOBAL_PLACE := $(FLOW_DIR)/4_global_place.def
 SCAN_STITCH := $(FLOW_DIR)/5_scan_stitch.def
 DETAIL_PLACE := $(FLOW_DIR)/6_detail_place.def
+CLOCK_TREE := $(FLOW_DIR)/7_clock_tree.def
+GLOBAL_ROUTE := $(FLOW_DIR)/8_global_route.def
+DETAIL_ROUTE := $(FLOW_DIR)/9_detail_route.def
+ECO := $(FLOW_DIR)/10_eco.def
+FINISH := $(FLOW_DIR)/11_finish.def
+FINAL_DIR := $(FLOW_DIR)/final
+GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 TIMING_MODES := func mbist
 ALL_MODES := func mbist shift capture
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place placed_timing \
+  clock_tree global_route detail_route eco finish gds pictures signoff \
   flow flow-ci constraints-check equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
 FORCE:
 
@@ -60,6 +68,12 @@ $(eval $(call signature,global_place,$(SCAN_SWAP) flow/global_place.tcl $(FLOW_C
 $(eval $(call signature,scan_stitch,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,placed_timing,$(DETAIL_PLACE) flow/placed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,gds,$(FINISH) flow/gds.py views/process_monitor.lef))
 
 $(NETLIST): $(SIGN_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -91,6 +105,57 @@ $(FLOW_DIR)/reports/placed_timing.txt: $(SIGN_DIR)/placed_timing.sum
 	done
 	cat $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/reports/placed_timing_$(mode).txt) > $@
 
+$(CLOCK_TREE): $(SIGN_DIR)/clock_tree.sum
+	$(call run_layout,flow/clock_tree.tcl,$(FLOW_DIR)/7_clock_tree.log)
+
+$(GLOBAL_ROUTE): $(SIGN_DIR)/global_route.sum
+	$(call run_layout,flow/global_route.tcl,$(FLOW_DIR)/8_global_route.log)
+
+$(DETAIL_ROUTE): $(SIGN_DIR)/detail_route.sum
+	$(call run_layout,flow/detail_route.tcl,$(FLOW_DIR)/9_detail_route.log)
+
+$(ECO): $(SIGN_DIR)/eco.sum
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+
+$(FINISH): $(SIGN_DIR)/finish.sum
+	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/11_finish.log)
+
+# layout merge, seal ring and metal fill in KLayout with the kit's technology
+KLAYOUT_BATCH := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+UNFILLED_GDS := $(FINAL_DIR)/$(DESIGN_TOP)_unfilled.gds
+
+$(UNFILLED_GDS): $(SIGN_DIR)/gds.sum
+	FLOW_DIR=$(FLOW_DIR) $(KLAYOUT_BATCH) -r flow/gds.py > $(FLOW_DIR)/12_gds.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_gds.log; exit 1; }
+
+# The kit's Activ and GatPoly fill does not finish on a die of this size, so
+# only the metals are filled.
+$(GDS): $(UNFILLED_GDS)
+	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$@.partial.gds -rd no_activ $< > $(FLOW_DIR)/13_fill.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
+	mv $@.partial.gds $@
+
+SIGNOFF_ODB := $(FINAL_DIR)/$(DESIGN_TOP)_signoff.odb
+$(SIGNOFF_ODB): $(FINISH) flow/export_odb.tcl flow/settings.tcl
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/export_odb.tcl > $(FLOW_DIR)/12_export_odb.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/12_export_odb.log; exit 1; }
+
+# pictures for the documents, from the placed and the final DEF
+pictures: $(DETAIL_PLACE) $(FINISH) flow/picture.py
+	PICTURE_SOURCE=$(DETAIL_PLACE) PICTURE_KIND=placed PICTURE_PNG=doc/$(DESIGN_TOP)_placed.png klayout -zz -r flow/picture.py
+	PICTURE_SOURCE=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_KIND=routed PICTURE_PNG=doc/$(DESIGN_TOP)_layout.png klayout -zz -r flow/picture.py
+
+# full sign-off of the GDS, then the project's own checks on the routed files;
+# both always run, and either failing fails the target
+SIGNOFF_DIR := build/signoff/full
+signoff: $(GDS) $(SIGNOFF_ODB)
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def" \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_routed.txt || status=1; \
+	exit $$status
+
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 pdn: $(POWER_GRID)
@@ -99,6 +164,12 @@ global_place: $(GLOBAL_PLACE)
 scan_stitch: $(SCAN_STITCH)
 detail_place: $(DETAIL_PLACE)
 placed_timing: $(FLOW_DIR)/reports/placed_timing.txt
+clock_tree: $(CLOCK_TREE)
+global_route: $(GLOBAL_ROUTE)
+detail_route: $(DETAIL_ROUTE)
+eco: $(ECO)
+finish: $(FINISH)
+gds: $(GDS)
 flow: placed_timing check-floorplan
 
 # every mode's constraints read clean and leave no endpoint unconstrained

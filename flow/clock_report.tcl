@@ -2,7 +2,9 @@
 # clock at each corner, and the spread of the registers behind each port
 # budget around their own mean.
 
-set clock_report_file $report_dir/clock_tree.txt
+if {![info exists clock_report_file]} {
+  set clock_report_file $report_dir/clock_tree.txt
+}
 set scenes [lmap scene [sta::scenes] {expr {[$scene name] in $timing_corners ? $scene : [continue]}}]
 
 # rising-edge arrival of a clock at a pin: {early late}, or {} if it does not reach it

@@ -36,9 +36,14 @@ set clock_muxes {}
 
 # Each test clock mux is placed at the core edge beside its pad, so that the
 # functional clock reaches it over a short wire and the tree starts there.
-# The link mux keeps clear of the capture cluster region.
-foreach {port inset} [list link_clk [expr {$capture_region_size + $mux_clearance}] spi_sclk $mux_clearance] {
+# The link mux joins the capture cluster region, where its branch is.
+set capture_group [$block findGroup capture_cluster]
+foreach port {link_clk spi_sclk} {
   set mux [clock_mux_of $port]
+  set inset $mux_clearance
+  if {$port eq "link_clk"} {
+    $capture_group addInst $mux
+  }
   lassign [box_centre [[pad_for_port $port] getBBox]] x y
   set x [expr {max([$core xMin] + [dbu $inset], min($x, [$core xMax] - [dbu $inset]))}]
   set y [expr {max([$core yMin] + [dbu $mux_clearance], min($y, [$core yMax] - [dbu $mux_clearance]))}]
@@ -80,7 +85,6 @@ foreach {pin net} $test_clock_pins {
 # tree and hang on their own buffers right behind the mux, so that their
 # insertion stays short against the pin budget of the lanes.
 set link_root [[$link_mux findITerm X] getNet]
-set capture_group [$block findGroup capture_cluster]
 set capture_flops {}
 foreach inst [$capture_group getInsts] {
   if {[[$inst getMaster] isSequential]} {

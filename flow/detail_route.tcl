@@ -13,6 +13,7 @@ set violations [drc_count $report_dir/detail_route_check.rpt]
 check_antennas -report_file $report_dir/detail_route_antennas.rpt
 global_connect
 
+# Extraction drops the router's patches, so the stage is saved first.
+save_stage 9_detail_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_summary detail_route "drc=$violations"
-save_stage 9_detail_route

@@ -9,10 +9,10 @@ set io_length 180.0
 set bond_pad 70.0
 set seal_space 70.0
 
-# The first full synthesis gave 1,250,374 um2 of cells counted with scan
-# flops, and the macros and the monitor take 1,720,885 um2. At 53% that is a
-# square core of 2,368 um, and the die is 3,129 um.
-set core_side 2368.0
+# Synthesis at a window depth of 16 gives 1,090,756 um2 of cells counted
+# with scan flops, and the macros and the monitor take 1,720,885 um2. At 53%
+# that is a square core of 2,303 um, and the die is about 3,064 um.
+set core_side 2304.0
 
 set macro_halo 40.0
 set cell_channel 170.0
@@ -127,3 +127,6 @@ set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set all_modes {func mbist shift capture}
+
+# finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,10 +1,17 @@
 include = "signoff/ascolite.limits.toml"
 design = "design.json"
+# a flat 3 mm die with about 80,000 instances; every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/synth/ascolite.v"
-def = "build/flow/6_detail_place.def"
+odb = "build/flow/final/ascolite_signoff.odb"
 gds = "build/flow/final/ascolite.gds"
+
+# The extra rules run on one core and add over half an hour at this die size;
+# the release run still checks them.
+[decks]
+extra_rules = false
 
 [[corner]]
 name = "slow_1p08V_125C"
