@@ -217,28 +217,35 @@ def skewed_lanes():
 
 
 def window_edges():
-    # pairs at each window edge, then uncorrelated singles for the prompt and delayed rates
+    # pairs at each window, energy and mask edge, then uncorrelated singles for the prompt and delayed rates
     rng = random.Random(4)
-    cfg = Config(coinc_width=640, delay_offset=5000, pair_mask=0x16E, frame_len_us=150)
+    cfg = Config(coinc_width=640, delay_offset=5000, energy_low=100, energy_high=900, pair_mask=0x12E,
+                 frame_len_us=150)
     start_ts = 0x01_0000_0000
     width = cfg.coinc_width
     offset = cfg.delay_offset
+    cases = [(0, 2, difference, 300, 310) for difference in (
+        0, 1, width - 1, width, offset - 1, offset, offset + width - 1, offset + width, (1 << 16) - 1, 1 << 16)]
+    cases += [(0, 2, 10, 300, energy) for energy in (99, 100, 900, 901)]
+    cases += [(0, 2, 10, energy, 300) for energy in (99, 100, 900, 901)]
+    cases += [(1, 3, 10, 300, 310), (3, 1, 10, 300, 310), (1, 2, 10, 300, 310), (0, 0, 10, 300, 310)]
     lanes = [[] for _ in range(4)]
     t = start_ts + SLOT
-    differences = [0, 1, width - 1, width, offset - 1, offset, offset + width - 1, offset + width,
-                   (1 << 16) - 1, 1 << 16]
-    for number, difference in enumerate(differences):
+    for number, (lane_a, lane_b, difference, energy_a, energy_b) in enumerate(cases):
         first = t + 2 * SLOT
         second = first + difference
-        span = second - t + SLOT
-        slots = span // SLOT + 2
-        lanes[0].append(single(1000, 300, first))
-        lanes[2].append(single(1001 + number, 310, second))
-        lanes[1].append(marker(first))
-        lanes[3].append(marker(first))
-        for lane in (0, 1, 3):
-            lanes[lane] += [marker(second + 1)] * (slots - 1)
-        lanes[2] += [marker(second + 1)] * (slots - 1)
+        slots = (second - t + SLOT) // SLOT + 2
+        if lane_a == lane_b:
+            lanes[lane_a] += [single(1000, energy_a, first), single(1001 + number, energy_b, second)]
+        else:
+            lanes[lane_a].append(single(1000, energy_a, first))
+            lanes[lane_b].append(single(1001 + number, energy_b, second))
+        for lane in range(4):
+            if lane not in (lane_a, lane_b):
+                lanes[lane].append(marker(first))
+        length = max(len(items) for items in lanes)
+        for lane in range(4):
+            lanes[lane] += [marker(second + 1)] * (length + slots - 1 - len(lanes[lane]))
         t = second + 1 + 40 * SLOT
         for lane in range(4):
             lanes[lane] += [marker(t)] * 20
