@@ -201,8 +201,12 @@ module tb_ascolite;
   task automatic reset_from_start();
     if (rst_n !== 1'b1) begin
       rst_n = 1'b1;
+      spi_cs_n = 1'b0;
       #1;
     end
+    // the spi transfer clear is rst_n and spi_cs_n together, so it needs its own falling edge
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     apply_reset(100);
   endtask
 

@@ -548,10 +548,13 @@
   endtask
 
   // rst_n starts low, so it is raised for a nanosecond before the first reset: the SPI flops have no
-  // clock during reset, and their asynchronous clear acts in simulation only on the falling edge
+  // clock during reset, and their asynchronous clear acts in simulation only on the falling edge;
+  // the transfer clear is rst_n and spi_cs_n together, so spi_cs_n is low for that nanosecond too
   task automatic power_up_reset();
     rst_n = 1'b1;
+    spi_cs_n = 1'b0;
     #1;
+    spi_cs_n = 1'b1;
     apply_reset(30);
   endtask
 
