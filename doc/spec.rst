@@ -490,6 +490,78 @@ sram_2p_512x32 and sram_1p_1024x64; clock gates, clock muxes, synchronizers
 and pads sit behind clock_gate, clock_mux, sync_2ff, reset_sync, pad_in and
 pad_out.
 
+Pads and floorplan
+------------------
+
+The chip has 96 pads, each 80 um wide and 180 um deep, in four rows between
+corner cells. Signal pads follow the data flow: lanes enter on the west and
+north, the output bus leaves on the east, and SPI, test and reset sit on the
+south. Lists run from the south end of the west and east rows and from the
+west end of the north and south rows.
+
+=====  ==============================================================
+Side   Pads in order
+=====  ==============================================================
+West   VDD, VSS, IOVSS, IOVDD, lane0_data[0] to [7], lane0_frame, VDD,
+       VSS, lane1_data[0] to [7], lane1_frame, link_clk (25)
+North  lane2_data[0] to [7], lane2_frame, IOVDD, IOVSS, lane3_data[0]
+       to [7], lane3_frame, IOVDD, IOVSS, VDD, VSS (24)
+East   IOVSS, IOVDD, out_data[0] to [5], IOVSS, IOVDD, out_data[6],
+       out_data[7], out_clk, out_data[8], out_data[9], IOVSS, IOVDD,
+       out_data[10] to [15], out_valid, VDD, VSS, pmon_out (27)
+South  IOVDD, IOVSS, VDD, VSS, rst_n, test_mode, scan_en, IOVDD, IOVSS,
+       core_clk, IOVSS, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso,
+       VDD, VSS, IOVDD, IOVSS (20)
+=====  ==============================================================
+
+Inputs use sg13g2_IOPadIn. out_data, out_valid and out_clk use
+sg13g2_IOPadOut30mA for the 10 pF board load, with out_clk in the middle of
+the bus so that data and clock see matched pads; spi_miso and pmon_out use
+sg13g2_IOPadOut16mA. Six VDD and six VSS core pads feed the core ring at their
+sides: two pairs west, one east, one north and two south. An I/O filler stands
+between abutting supply pads.
+
+The core is square, sized for 53% starting utilization from the synthesized
+cells with scan flops (1,090,756 um2 at WINDOW_DEPTH 16) and the macros with
+the process monitor (1,720,885 um2): a core of 2,304 um and a die of about
+3,064 um after the 380 um ring stack on each side. Macros keep orientations R0,
+MX, MY or R180, with the pin edge towards the logic that uses it:
+
+* u_lane0 and u_lane1 stacked on the west edge, facing a shared 170 um
+  channel with the word assembly and the FIFO read sides of both lanes;
+* u_lane2 and u_lane3 on the north edge in R0, pins facing south onto a
+  170 um strip with their lane logic;
+* the merge where the west channel and the north strip meet, with the window,
+  pair_gen and the counter update paths east and south of it;
+* u_bank0 at the southwest corner, u_bank1 along the south edge to its east,
+  u_bank2 on the west edge below the lanes and u_bank3 on the east edge below
+  the output logic, each facing the centre;
+* out_queue and out_tx beside the east pads; SPI, registers, BIST control,
+  frame timer and reset synchronizers between the south banks and the south
+  pads;
+* u_pmon in a 250 x 250 um keep-out at the northeast core corner, which blocks
+  cells and Metal1 to Metal5.
+
+Macro halos are 40 um; channels with cells are 170 um and plain channels
+80 um. The 36 lane capture flops stand in an 80 um region beside the link_clk
+pad, on their own short clock branch. Signals route on Metal1 to Metal5.
+
+Power
+-----
+
+The core ring (10 um lines, 5 um apart) and grid use TopMetal1 vertically and
+TopMetal2 horizontally, with Metal1 rails on the rows. Grid straps are 4 um
+wide at a 120 um pitch, and at 60 um over the counter banks and in the
+northeast quarter, which is fed from the north and east pads across the
+process monitor. Metal5 straps, 2 um at a 20 um pitch, cross the Metal4
+VDD!, VDDARRAY! and VSS! pins of every SRAM. TopMetal2 lines wider than 5 um
+keep 5 um from a neighbour that runs beside them for over 50 um.
+
+The limit is 2% static drop per rail at 1.25 times power-virus power, which is
+1.6% at the virus power that sign-off computes from the ``virus`` bench run.
+That run keeps all four lanes full with toggling data, every SRAM at its
+highest functional access rate and the estimator pass running.
+
 Test
 ----
 
