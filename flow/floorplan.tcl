@@ -116,7 +116,23 @@ remove_io_rows
 
 # each port gets its pin on the pad pin of its pad
 place_io_terminals */pad
+
 global_connect
+
+# Each supply net gets a port on every one of its supply pads, where the
+# package feeds it.
+foreach {net_name pin type} {VDD vdd POWER VSS vss GROUND IOVDD iovdd POWER IOVSS iovss GROUND} {
+  set net [[block_of] findNet $net_name]
+  if {[llength [$net getBTerms]] == 0} {
+    set port [odb::dbBTerm_create $net $net_name]
+    $port setSigType $type
+    $port setIoType INOUT
+  }
+  place_io_terminals u_pad_[string tolower $net_name]_*/$pin
+}
+if {[llength [[[block_of] findNet VDD] getBTerms]] == 0} {
+  stage_fail "no port on the supply pads"
+}
 protect_pads
 
 # macros
