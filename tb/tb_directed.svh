@@ -1018,8 +1018,9 @@
   endtask
 
   // a frame bit four beats into an item: the partial item is dropped, a frame error is counted and the
-  // item that it starts is taken, which lane 0 then pairs with
-  task automatic frame_error(input int lane);
+  // item that it starts is taken, which lane 0 then pairs with; up to three more frame bits before it
+  // restart the partial item and count one error each
+  task automatic frame_error(input int lane, input int errors);
     logic [63:0] item;
     logic [39:0] offset;
     logic [7:0] beat_data [16];
@@ -1029,7 +1030,7 @@
     offset = lane_queue[0].size() > 0 ? lane_queue[0][0][39:0] + 40'd100 : 40'd2000;
     item = {1'b0, 3'b000, 10'd77, 10'd100, (lane_now_ts[lane] + 40'(SLOT_LSB) + offset) & TS_MASK};
     for (int b = 0; b < 16; b++) begin
-      beat_frame[b] = b == 0 || b == 4;
+      beat_frame[b] = b == 0 || (b >= 5 - errors && b <= 4);
       beat_data[b] = 8'h00;
       if (b < 4) beat_data[b] = 8'h5A + 8'(b);
       else if (b < 12) beat_data[b] = item[63 - 8 * (b - 4) -: 8];
@@ -1046,7 +1047,7 @@
     lane_raw[lane] = 1'b0;
     lane_raw_frame[lane] = 1'b0;
     lane_silent[lane] = 1'b0;
-    $display("%0.1f ns: frame bit inside an item on lane %0d", $realtime, lane);
+    $display("%0.1f ns: %0d frame bits inside an item on lane %0d", $realtime, errors, lane);
   endtask
 
   task automatic run_r7();
@@ -1103,10 +1104,19 @@
     expect_register(REG_PAIR_DROPS, 32'h0, "PAIR_DROPS");
 
     // frame error on lane 2
-    frame_error(2);
+    frame_error(2, 1);
     #3000;
     expect_register(REG_LANE_COUNTS0 + 7'd2, 32'h0100_0000, "LANE_COUNTS2 after a frame bit inside an item");
     expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after a frame error");
+
+    // 20 more on every lane, so that each lane's four-bit Gray count to the core side wraps
+    for (int k = 0; k < 5; k++)
+      for (int l = 0; l < 4; l++) frame_error(l, 4);
+    #3000;
+    for (int l = 0; l < 4; l++)
+      expect_register(REG_LANE_COUNTS0 + 7'(l), l == 2 ? 32'h1500_0000 : 32'h1400_0000,
+                      $sformatf("LANE_COUNTS%0d after bursts of frame bits", l));
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after bursts of frame bits");
 
     // lane 1 stops
     lane_stop(1, doubt);
