@@ -65,12 +65,16 @@
     endcase
   endfunction
 
+  // packed crystals fill the lowest 64 addresses of every sector, so that the pass spends its first
+  // thousand cycles forming rate records
+  bit traffic_packed = 1'b0;
+
   function automatic logic [63:0] traffic_single(input int lane, input longint slot);
     logic [39:0] offset;
     logic [9:0] crystal;
     logic [9:0] energy;
     offset = 40'(traffic_offset(lane, slot)) - 40'(traffic_late[lane]) * 40'(SLOT_LSB);
-    crystal = 10'((slot % 16) * 64 + lane * 3);
+    crystal = traffic_packed ? 10'(slot % 64) : 10'((slot % 16) * 64 + lane * 3);
     energy = 10'(random_below(1024));
     return {1'b0, 3'b000, crystal, energy, offset & TS_MASK};
   endfunction
@@ -486,6 +490,7 @@
     frame_records(directed_mask, records);
     if (last - here - 1 >= records.size())
       fail($sformatf("pass of %0d records was not cut by the reset", records.size()));
+    if (last - here - 1 == 0) fail("the reset came before the pass sent its first rate record");
     for (int k = here + 1; k < last; k++)
       if (k - here - 1 >= records.size() || rate_seen[k] !== records[k - here - 1]) begin
         fail($sformatf("cut pass: record %h is not the expected %0dth", rate_seen[k], k - here - 1));
@@ -882,6 +887,7 @@
     int key;
     int crystal;
     time_limit_us = 3000;
+    traffic_packed = 1'b1;
     directed_power_up();
     spi_write(REG_PAIR_MASK, 32'h0000_017E);
     directed_mask = 10'h17E;
@@ -900,7 +906,7 @@
     datapath_reset_pulse();
     wait_frame_records(3);
 
-    // reset in mid-pass
+    // reset in mid-pass, while rate records are formed, after which the next pass must start afresh
     wait_frame_records(1);
     #500;
     datapath_reset_pulse();
@@ -919,7 +925,7 @@
     end
     if (status[9]) fail("estimator pass still running 100 us after the frame end");
     spi_read(REG_FRAME_STATUS, status);
-    crystal = 5 * 64 + 1 * 3;
+    crystal = 35;
     spi_write(REG_COUNTER_ADDR, 32'(1024 + crystal));
     for (int poll = 0; poll < 4; poll++) begin
       spi_read(REG_COUNTER_ADDR, data);
