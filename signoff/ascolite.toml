@@ -148,3 +148,48 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow"
 [[mutants.keep]]
 module = "process_monitor"
 reason = "the oscillator model's delays are its function"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.rd_ptr_gray", "u_lane_rx*.frame_error_gray", "u_lane_rx*.overflow_gray", "u_lane_rx*.wr_ptr_gray", "u_spi_slave.acknowledge_toggle", "u_spi_slave.request_toggle"]
+reason = "Gray-coded FIFO pointers and event counts, and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.read_data"]
+to = ["u_spi_slave.transmit_shift"]
+reason = "read data held in the core domain until the acknowledge toggle, synchronized into the SPI clock, enables the load of the shift register at clock 16"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.command", "u_spi_slave.data_shift"]
+reason = "a completed command and its data are held in flops that only rst_n clears; the core copies them when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave.*"]
+modes = ["func", "mbist"]
+reason = "the SPI domain has no free-running clock, so rst_n clears its flops directly; spi_sclk is idle while rst_n is released, and the interface reference asks for no transfer during reset"
+
+# in mode func the case analysis shuts the BIST clock gates, so the collars and the controller have no clock
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.u_collar.*", "u_bank*.u_collar.*", "u_mbist.*"]
+modes = ["func"]
+reason = "the BIST controller and collars run on core clocks gated by BIST enables, which the functional case analysis holds off; they take the synchronized core reset, which the next entry verifies for the rest of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_reset_ctrl.lane_hold"]
+modes = ["func"]
+reason = "rst_n and the lane reset requests assert asynchronously and are released through two-flop reset synchronizers in the core and link clocks"
+
+# the mbist mode holds every BIST_EN at 1, and the search then takes the gated BIST clocks as domains of their own
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_reset_ctrl.lane_hold"]
+modes = ["mbist"]
+reason = "the same reset synchronizers as in mode func, whose structure is verified there; the BIST controller and collars take the synchronized core reset on their gated core clock"
