@@ -164,10 +164,13 @@ on one word                     increments go to the current half; both are
                                 applied, the order is free.
 SPI counter read and pending    The value read may or may not include updates
 updates of that word            that are still queued; the order is free.
-SPI counter read during a       The read completes after the clear with value
-clear or BIST                   0 in both halves.
+SPI counter read during a       The read is made after the clear and returns
+reset, clear or BIST            0 in both halves; a read cut by a reset is made
+                                again after it.
 Watchdog and SPI write to       The watchdog wins: the bit reads 0 and the
 LANE_ENABLE in one cycle        status bit is set.
+Watchdog and a write of 1 to    The watchdog wins: the status bit stays set.
+STATUS in one cycle
 SPI write to COINC_WIDTH,       Takes effect from the next core cycle. Arrivals
 DELAY_OFFSET, ENERGY_WINDOW,    already in cycles 1 to 3 may use the old or new
 PAIR_MASK                       value; change them under datapath reset for

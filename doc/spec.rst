@@ -125,8 +125,9 @@ visible to the read side. A ``frame`` beat inside an item discards the partial
 item, counts a frame error and starts a new item. Beats with ``frame`` low
 outside an item are ignored.
 
-The FIFO holds 256 items (512 words). An item that completes while the FIFO
-is full is dropped and counted as an overflow drop. The write pointer crosses
+The FIFO holds 256 items (512 words). An item whose upper word finds the FIFO
+full at the fourth beat is dropped and counted as an overflow drop, since its
+slot must be free when the first word is written. The write pointer crosses
 to core_clk in Gray code through two flops, and the read pointer crosses back
 the same way. The read side reads both words of an item in two cycles and
 keeps up to two items in prefetch registers, so that a lane can deliver one
@@ -140,10 +141,11 @@ The watchdog of a lane counts core cycles in which the lane is in the merge
 and the merge has no head item for it. It counts only once the lane's queued
 items have been used, so a late lane with a full FIFO never triggers it. At
 20 cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
-status bit and the frame flag. When software sets the enable bit again, the
-lane's items whose timestamp is older than the last item that the merge output
-(24-bit modular compare) are dropped and counted as late drops, until the
-first item that is not older.
+status bit and the frame flag. Whenever a lane enters the merge again, after
+software sets its enable bit or after its lane reset ends, the lane's items
+whose timestamp is older than the last item that the merge output (24-bit
+modular compare) are dropped and counted as late drops, until the first item
+that is not older.
 
 Merge
 ~~~~~
@@ -286,8 +288,9 @@ timestamp S. The frame ends at B = S + L, where L is FRAME_LEN (in
 microseconds) times 64,000 LSB, sampled when the frame starts. The first
 merged item with a timestamp at or after B (signed 40-bit difference) belongs
 to the next frame, which starts at B. Each merged item ends at most one frame,
-so a gap in the stream longer than a frame makes one long frame rather than
-empty ones. FRAME_LEN is limited to 2,000,000 us
+so after a gap in the stream longer than a frame, the frame that starts at B
+also takes the first item beyond B + L, and the next item ends it; no empty
+frames are made. FRAME_LEN is limited to 2,000,000 us
 (2 s), so that a crystal at twice the mean rate of a fully loaded lane
 (24.4 k singles/s) reaches at most 48,800 in a frame; larger values are
 stored as 2,000,000, and zero is stored as 1.
@@ -298,9 +301,9 @@ makes one pass over the 1,024 addresses of the four banks. At each address it
 reads the previous half of the four words, clears that half, and writes a rate
 record for each of the four crystals (sector 0 to 3) whose singles or delayed
 count is not zero. The pass must end before the next frame end. A frame end
-that comes while the pass is still running is skipped: the running frame
-continues to the following boundary and its frame record has the overrun flag
-set.
+that comes while the pass is still running, or before the previous frame has
+been closed, is skipped: the running frame continues to the following boundary
+and its frame record has the overrun flag set.
 
 Frame flags
 ~~~~~~~~~~~
@@ -457,8 +460,9 @@ for a read, bits 6:0 the register address.
   core_clk and the data back. Data bit 31 is launched at the rising edge of
   clock 16 and bit 0 at clock 47, so the host samples them at clocks 17 to 48.
 
-spi_miso is low outside a read's data bits. A transaction cut short by
-spi_cs_n rising has no effect; clocks beyond the 40th or 48th are ignored.
+spi_miso is low outside a read's data bits, and sends zeros if the read data
+has not crossed back by clock 16. A transaction cut short by spi_cs_n rising
+has no effect; clocks beyond the 40th or 48th are ignored.
 
 The request crosses to core_clk as a toggle through two flops; the core then
 copies the held address and data. Read data returns in a core register, and
