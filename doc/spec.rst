@@ -13,9 +13,7 @@ memory BIST.
 
 The chip is one flat level, ``ascolite``, in IHP SG13G2 with the kit's
 standard cells, SRAMs and I/O cells in a ring of 96 pads, at 100 MHz. Ports
-and registers are specified in the interface reference (doc/interface.rst is
-its source). This document gives the formats, the units and their pipeline,
-clocks, resets, modes, memories, test, floorplan, power and the budgets.
+and registers are specified in the Ascolite-CP interface reference.
 
 Formats
 -------
