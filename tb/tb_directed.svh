@@ -1296,10 +1296,24 @@
     spi_raw({1'b0, REG_ID}, 32'h0, 48, data);
     if (data !== 32'h4C43_0001) fail($sformatf("ID %h", data));
 
+    // clocks while deselected
+    spi_mosi = 1'b1;
+    repeat (12) begin
+      #50;
+      spi_sclk = 1'b1;
+      #50;
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    #100;
+    expect_register(REG_PAIR_MASK, 32'h0000_02AA, "PAIR_MASK after clocks with spi_cs_n high");
+    spi_write(REG_PAIR_MASK, 32'h0000_0155);
+    expect_register(REG_PAIR_MASK, 32'h0000_0155, "PAIR_MASK written after clocks with spi_cs_n high");
+
     // process monitor
     pmon_check(0);
     pmon_check(7);
-    pmon_check(3);
+    for (int select = 1; select < 7; select++) pmon_check(select);
     spi_write(REG_PMON_CTRL, 32'h0000_000E);
     #100;
     for (int t = 0; t < 500; t++) begin
@@ -1310,6 +1324,25 @@
       end
     end
     expect_register(REG_PMON_CTRL, 32'h0000_000E, "PMON_CTRL");
+
+    // lane counts saturate: lane 3 holds one time stamp, so the merge takes only its markers and the
+    // other lanes drop every item once their FIFOs are full; lane 2 also sees 256 frame errors
+    lane_freeze[3] = 1'b1;
+    for (int k = 0; k < 64; k++) frame_error(2, 4);
+    #345000;
+    for (int l = 0; l < 4; l++)
+      expect_register(REG_LANE_COUNTS0 + 7'(l), l == 3 ? 32'h0 : l == 2 ? 32'hFF00_0FFF : 32'h0000_0FFF,
+                      $sformatf("LANE_COUNTS%0d after overflow and frame errors", l));
+
+    // lane resets clear the counts and restart the FIFOs with lane 3 back in time
+    spi_write(REG_RESET, 32'h0000_000F);
+    lane_now_ts[3] = lane_now_ts[0];
+    lane_last_ts[3] = lane_now_ts[0];
+    lane_freeze[3] = 1'b0;
+    spi_write(REG_RESET, 32'h0);
+    #3000;
+    lane_counts_zero(4'hF, 32'hFFFF_FFFF);
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after the lane resets");
 
     // rst_n in mid-write
     fork
