@@ -1,0 +1,141 @@
+Ascolite-CP verification
+========================
+
+The reference model and the specification came before the RTL. The model is
+a bit-exact Python description of the merge order, the window tests, the
+records, the counters, the frames and the estimator's integer arithmetic, with
+hand-computed unit tests. The top-level testbench was written from the
+specification by authors other than the RTL's, and checks the chip at its
+ports only. Its model-checked runs read stimulus and expected records that
+the case generator writes from the model; its directed runs compute their
+expected records from the specification's formulas themselves.
+
+Testbench runs
+--------------
+
+The bench has twelve runs. Each ends with BENCH PASS or a list of failures.
+
+================  ============================================================
+Run               What it shows
+================  ============================================================
+workload          four lanes at line rate over two frames; pair, frame and
+                  rate records against the model; the accepted singles rate
+                  (figure singles_msps) and the port-to-port latency
+virus             all lanes full with toggling data, wide windows, every
+                  pair enabled and 5 us frames, so that every SRAM is busy and
+                  the estimator pass runs; the overrun flag on the frame that
+                  overran; the activity for power and IR drop
+r1                the review's marker sequence against the model, then random
+                  lagging and idle lanes
+r2                one lane 20 us late with markers only for 104 us, then all
+                  lanes full at that skew with coincidence bursts; no drops
+windows           pairs at every window edge, energy limits and pair-mask
+                  cases; prompt against delayed rate for uncorrelated singles
+                  (within 4 sigma); wide windows that overfill the bus, with
+                  dropped pair records counted and flagged and rate records
+                  keeping their share
+r9                register clipping; a delayed count saturating in frame 0,
+                  the flag, and a clean frame 1
+resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
+                  crossing, datapath and lane resets stepped over a slot, all
+                  resets together, rst_n over the SPI handshakes, an access at
+                  once after each reset, frame 0 after each clear; from random
+                  start states
+bist              BIST three times in mid-traffic at shifted phases; status;
+                  a second start ignored; a counter read during BIST
+r4                counter clear after rst_n, a datapath reset in mid-frame and
+                  in mid-pass, and the next frames record for record
+r7                a stopped lane taken out by the watchdog (one silent slot
+                  does not fire it, three do), a stale lane late-dropped, a
+                  200 us lane reset, frame errors on every lane
+spi               reset values, field masks, clipping, spi_cs_n rising 1 to
+                  200 ns after the last clock of a write, cut and long
+                  transfers, the process monitor's eight periods, saturated
+                  lane counts cleared by lane resets
+================  ============================================================
+
+The runs also pass in the four-state simulator (``make sim``), and the sign-off
+runs them on the synthesized and the routed netlists from three random starts
+and from all ones.
+
+Review cases
+------------
+
+Each finding of the design review has its run in the review table. Two of the
+second review's cases are checked only in part by the bench: the six-cycle
+merge-to-out_queue bound is an assertion in pair_gen for the first record and
+a monitor of the project's target check for the whole path (five cycles in
+the workload run), and the 150 ns bound on a stall episode from the skew
+budget is not measured.
+
+Mutants and coverage
+--------------------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic; the
+bars are 26 and 14 caught. Tests were added for every survivor that a port can
+show (mutants 7 and 105, in the r7 and r4 runs). Four survivors remain, each
+with no effect at the ports that the specification defines:
+
+====  ============================================  ============================
+No.   Mutant                                        Why no port shows it
+====  ============================================  ============================
+0     counter bank read-in-flight bit inverted      repeats an SPI counter read
+      after a clear                                 with the same word; only the
+                                                    pass request's cycle moves
+24    link clock inverted at a FIFO SRAM's write    the write happens half a
+      port                                          cycle early with the same
+                                                    inputs; the read side waits
+                                                    for the pointer crossing
+29    a bank's SRAM enabled in every cycle          idle reads are registered
+                                                    and never used; power only
+99    one path that sets the overrun flag           the frame record and the
+                                                    pass move one cycle later,
+                                                    which the specification
+                                                    leaves free
+====  ============================================  ============================
+
+Coverage of all runs together reached 99.1% of lines and 98.2% of branches.
+Not reached: the else arms of the estimator and BIST blocks behind their own
+clock gates, default arms of unused state codes, a full rate FIFO when a frame
+record is written, a saturated fit factor, a BIST failure (the bench cannot
+make a faulty memory), a clear that meets a waiting counter read, and the
+reset synchronizer's test-mode arm.
+
+Own checks
+----------
+
+Each check of the project's own is seen to fail on a bad input kept in the
+test cases.
+
+=================================  ===========================================
+Check                              Bad input that it fails
+=================================  ===========================================
+simulator runs (``make sim``)      an unknown run name
+floorplan and scan targets         a floorplan that breaks its targets
+scan shift through eight chains    a netlist with one chain broken
+no unknown output after reset      a netlist with one reset pin cut
+TopMetal2 spacing                  two wide lines 3 um apart over 80 um
+targets (utilization, skew,        a clock report and a latency over their
+insertion, latency)                limits
+model tests                        a prompt test changed from < to <=
+=================================  ===========================================
+
+Known weaknesses
+----------------
+
+* A design that drops and counts pair records while its FIFO is not full
+  would pass: only the drop count is checked against the missing records.
+* A drop near a frame boundary may be flagged in either frame, and the frame
+  still running when a run ends has no flag check.
+* The bus-share check holds while rate records are dense, over the first 200
+  rate records after each frame record of the wide-window case.
+* Saturation is tested only in a frame of parity 0, and the virus run does not
+  check record contents.
+* The directed pair check compares record sets, not their order within one
+  arrival, and does not model the window depth or the energy gate.
+* No bench case reaches more than 16 entries back in the window, so the depth
+  itself is covered only by the model's tests and the RTL's unit tests.
+* With lane 3 frozen for 100 us instead of 360 us in the spi run, all four
+  lanes counted two late drops and all four watchdogs fired after the lane
+  resets; the cause was not found. The committed length passes for five link
+  phases.
