@@ -18,7 +18,14 @@ module reset_sync (
     end
   end
 
-  // scan shifting must not reset flops through the synchronizer
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan shifting must not reset flops through the synchronizer. The bypass is
+  // one kit mux because synthesis builds a plain select with a consensus term
+  // that carries rst_n around the synchronizer even with test_mode held low.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule
