@@ -173,23 +173,9 @@ to = ["u_spi_slave.*"]
 modes = ["func", "mbist"]
 reason = "the SPI domain has no free-running clock, so rst_n clears its flops directly; spi_sclk is idle while rst_n is released, and the interface reference asks for no transfer during reset"
 
-# in mode func the case analysis shuts the BIST clock gates, so the collars and the controller have no clock
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_lane*.u_collar.*", "u_bank*.u_collar.*", "u_mbist.*"]
-modes = ["func"]
-reason = "the BIST controller and collars run on core clocks gated by BIST enables, which the functional case analysis holds off; they take the synchronized core reset, which the next entry verifies for the rest of the core"
-
+# the SPI entry above takes rst_n into the SPI domain, so it must stay ahead of this one
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_reset_ctrl.lane_hold"]
-modes = ["func"]
+modes = ["func", "mbist"]
 reason = "rst_n and the lane reset requests assert asynchronously and are released through two-flop reset synchronizers in the core and link clocks"
-
-# the mbist mode holds every BIST_EN at 1, and the search then takes the gated BIST clocks as domains of their own
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_reset_ctrl.lane_hold"]
-modes = ["mbist"]
-reason = "the same reset synchronizers as in mode func, whose structure is verified there; the BIST controller and collars take the synchronized core reset on their gated core clock"
