@@ -47,7 +47,7 @@ TIMING_MODES := func mbist
 ALL_MODES := func mbist shift capture
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place placed_timing \
-  clock_tree global_route detail_route eco finish gds pictures signoff \
+  clock_tree global_route detail_route eco finish gds pictures ir-maps signoff \
   flow flow-ci constraints-check equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
 FORCE:
 
@@ -129,10 +129,17 @@ $(UNFILLED_GDS): $(SIGN_DIR)/gds.sum
 	FLOW_DIR=$(FLOW_DIR) $(KLAYOUT_BATCH) -r flow/gds.py > $(FLOW_DIR)/12_gds.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_gds.log; exit 1; }
 
-# The kit's Activ and GatPoly fill does not finish on a die of this size, so
-# only the metals are filled.
-$(GDS): $(UNFILLED_GDS)
-	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$@.partial.gds -rd no_activ $< > $(FLOW_DIR)/13_fill.log 2>&1 \
+# The kit's fill runs on the real layout for the metals. Its Activ and
+# GatPoly fill does not finish on a die of this size, so it runs on a
+# stand-in that holds every instance as a box, and the result is merged.
+$(GDS): $(UNFILLED_GDS) flow/fill_proxy.py flow/fill_merge.py
+	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_metal_filled.gds -rd no_activ $< \
+	  > $(FLOW_DIR)/13_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
+	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_proxy.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
+	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$(FINAL_DIR)/fill_proxy_filled.gds -rd no_metal -rd no_topmetal \
+	  $(FINAL_DIR)/fill_proxy.gds >> $(FLOW_DIR)/13_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
+	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_merge.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
 	mv $@.partial.gds $@
 
@@ -146,9 +153,16 @@ pictures: $(DETAIL_PLACE) $(FINISH) flow/picture.py
 	PICTURE_SOURCE=$(DETAIL_PLACE) PICTURE_KIND=placed PICTURE_PNG=doc/$(DESIGN_TOP)_placed.png klayout -zz -r flow/picture.py
 	PICTURE_SOURCE=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_KIND=routed PICTURE_PNG=doc/$(DESIGN_TOP)_layout.png klayout -zz -r flow/picture.py
 
+SIGNOFF_DIR := build/signoff/full
+
+# drop maps of both rails at 1.25 times the power-virus power, from the node
+# voltages of the sign-off run's drop analysis
+ir-maps: flow/ir_map.py
+	$(PYTHON) flow/ir_map.py $(SIGNOFF_DIR)/ir $(FLOW_DIR)/reports/ir
+	cp $(FLOW_DIR)/reports/ir/ir_VDD.png $(FLOW_DIR)/reports/ir/ir_VSS.png doc/
+
 # full sign-off of the GDS, then the project's own checks on the routed files;
 # both always run, and either failing fails the target
-SIGNOFF_DIR := build/signoff/full
 signoff: $(GDS) $(SIGNOFF_ODB)
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_DIR) || status=1; \

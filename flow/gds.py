@@ -73,6 +73,11 @@ for name, number, box in monitor_pins:
 for number in (1, 5, 8, 10, 30, 50, 67):
     monitor_cell.shapes(layout.layer(number, 23)).insert(boundary)
 
+# library cells that the design does not use are dropped
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
 placed = {instance.cell_index for instance in top.each_inst()}
 empty = [layout.cell(index).name for index in placed if layout.cell(index).is_empty()]
 if empty:
@@ -104,4 +109,4 @@ for index in layout.layer_indexes():
 save_options = pya.SaveLayoutOptions()
 save_options.write_context_info = False
 layout.write(os.path.join(final_dir, top_name + "_unfilled.gds"), save_options)
-print("gds: wrote %s with %d cells" % (top_name + "_unfilled.gds", layout.cells()))
+print("gds: wrote %s with %d cells under %d top cell" % (top_name + "_unfilled.gds", layout.cells(), len(layout.top_cells())))

@@ -1,11 +1,3 @@
-"""Drop maps of both supply rails at 1.25 times the power-virus power.
-
-Reads the node voltages that sign-off's drop analysis wrote at the virus
-power, scales the drop by 1.25 (static drop is linear in current) and writes
-a PNG map and the worst drop with its place for each rail.
-
-usage: python3 flow/ir_map.py IR_FOLDER OUT_FOLDER [SUPPLY_VOLTS]
-"""
 import csv
 import pathlib
 import struct
@@ -14,6 +6,8 @@ import zlib
 
 import numpy
 
+# static drop is linear in current, so the map at 1.25 times the virus power
+# scales the drop that sign-off finds at the virus power
 SCALE = 1.25
 PIXELS = 400
 
@@ -48,7 +42,7 @@ def write_png(path, rgb):
 
 
 def colour(fraction):
-    # blue for no drop through green and yellow to red at the limit and beyond
+    # blue for no drop through green and yellow to red
     stops = numpy.array([[40, 60, 200], [40, 180, 80], [240, 220, 40], [220, 40, 40]], dtype=float)
     position = numpy.clip(fraction, 0.0, 1.0) * (len(stops) - 1)
     low = numpy.floor(position).astype(int).clip(0, len(stops) - 2)
@@ -56,7 +50,7 @@ def colour(fraction):
     return stops[low] * (1 - share) + stops[low + 1] * share
 
 
-def rail_map(points, ground, supply, limit_pct, picture):
+def rail_map(points, ground, supply, picture):
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
     drop = (volts if ground else supply - volts) * SCALE
     worst = int(numpy.argmax(drop))
@@ -66,13 +60,22 @@ def rail_map(points, ground, supply, limit_pct, picture):
     rows = numpy.clip(((y - bottom) / span * (PIXELS - 1)).astype(int), 0, PIXELS - 1)
     grid = numpy.full((PIXELS, PIXELS), -1.0)
     numpy.maximum.at(grid, (PIXELS - 1 - rows, columns), drop)
-    limit = supply * limit_pct / 100.0
-    rgb = numpy.where(grid[..., None] < 0, 255.0, colour(grid / limit))
+
+    # each node also covers its neighbouring pixels, which closes the gaps between rows
+    spread = grid.copy()
+    for shift_row in (-1, 0, 1):
+        for shift_column in (-1, 0, 1):
+            spread = numpy.maximum(spread, numpy.roll(numpy.roll(grid, shift_row, 0), shift_column, 1))
+
+    # colours run from no drop to the worst drop of the rail
+    rgb = numpy.where(spread[..., None] < 0, 255.0, colour(spread / max(drop.max(), 1e-9)))
     write_png(picture, rgb)
     return drop[worst], x[worst], y[worst]
 
 
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: ir_map.py IR_FOLDER OUT_FOLDER [SUPPLY_VOLTS]")
     ir_folder = pathlib.Path(sys.argv[1])
     out_folder = pathlib.Path(sys.argv[2])
     supply = float(sys.argv[3]) if len(sys.argv) > 3 else 1.2
@@ -84,7 +87,7 @@ def main():
         source = ir_folder / f"{net}.voltage.csv"
         if not source.exists():
             sys.exit(f"ir_map: no {source}")
-        drop, x, y = rail_map(read_voltages(source), ground, supply, limit_pct, out_folder / f"ir_{net}.png")
+        drop, x, y = rail_map(read_voltages(source), ground, supply, out_folder / f"ir_{net}.png")
         percent = 100.0 * drop / supply
         worst_pct = max(worst_pct, percent)
         lines.append(f"{net} worst drop {1000 * drop:.2f} mV ({percent:.3f}% of {supply} V) at ({x:.1f}, {y:.1f}) um, "
