@@ -68,6 +68,9 @@ uncertainty_ns = [0.05, 0.3]
 
 [power]
 workload = "test=virus"
+# power is taken while the estimator pass runs, between the figures that the virus run prints
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 # the oscillator of the process monitor goes straight to its pad
 [[timing.analog_port]]
@@ -179,3 +182,16 @@ scheme = "reset"
 from = ["rst_n", "u_reset_ctrl.lane_hold"]
 modes = ["func", "mbist"]
 reason = "rst_n and the lane reset requests assert asynchronously and are released through two-flop reset synchronizers in the core and link clocks"
+
+# The lane capture flops sit on their own short branch beside the link_clk pad,
+# so that the lane inputs meet their pin budget in hold; they are clocked about
+# 1.2 ns before the rest of the link domain on purpose.
+[[timing.offset]]
+name = ["u_lane_rx*.capture_*"]
+reason = "lane capture flops on the short clock branch beside the link_clk pad, for the pin budget of the lane inputs"
+
+# The board load of 10 pF lies beyond the output pads' own Liberty limits,
+# while their delay tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_spi_miso*/pad", "u_pad_pmon_out*/pad"]
+reason = "output pads drive the 10 pF board load of the specification, which their delay tables cover beyond their Liberty limits"
