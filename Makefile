@@ -166,7 +166,7 @@ ir-maps: flow/ir_map.py
 signoff: $(GDS) $(SIGNOFF_ODB)
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def" \
+	$(MAKE) checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def $(GDS)" \
 	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_routed.txt || status=1; \
 	exit $$status
 

@@ -38,8 +38,10 @@ set channel [open $clock_report_file w]
 puts $channel [format "%-12s %-14s %8s %8s %8s %8s %7s" clock scene min_ns mean_ns max_ns skew_ns sinks]
 
 # Insertion and skew per clock at the register clock pins, with the lane
-# capture cluster apart from the rest of link_clk. SRAM clock pins are left
-# out, because the tree clocks them early by the macros' own insertion.
+# capture cluster apart from the rest of link_clk. Each arrival is taken
+# midway between its early and late derated values, as sign-off takes the
+# clock arrival. SRAM clock pins are left out, because the tree clocks them
+# early by the macros' own insertion.
 set capture_cells [get_cells -of_objects [get_nets link_capture_clk_*]]
 set capture_pins [get_pins -of_objects $capture_cells -filter "is_clock == 1"]
 set capture_names [lmap pin $capture_pins {get_full_name $pin}]
@@ -64,18 +66,18 @@ foreach clock [all_clocks] {
 }
 foreach {group name pins} $groups {
   foreach scene $scenes {
-    set late {}
+    set middle {}
     foreach pin $pins {
       set arrival [clock_arrival $pin $scene $name]
       if {$arrival ne ""} {
-        lappend late [lindex $arrival 1]
+        lappend middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
       }
     }
-    if {[llength $late] == 0} {
+    if {[llength $middle] == 0} {
       continue
     }
-    lassign [spread $late] mean worst low high
-    puts $channel [format "%-12s %-14s %8.3f %8.3f %8.3f %8.3f %7d" $group [$scene name] $low $mean $high [expr {$high - $low}] [llength $late]]
+    lassign [spread $middle] mean worst low high
+    puts $channel [format "%-12s %-14s %8.3f %8.3f %8.3f %8.3f %7d" $group [$scene name] $low $mean $high [expr {$high - $low}] [llength $middle]]
   }
 }
 
