@@ -3,3 +3,6 @@ first_synthesis,synthesis,65531,-0.57 (synthesis estimate),,,,,1249107 (cells wi
 placement_1,detailed placement,65442,-0.049,-0.049,-0.654,0.0996,not routed,not recorded,placement_1.rst
 placement_2,detailed placement,66773,0.000 (worst +0.190),0.000,-0.663,0.0993,not routed,1330977,placement_2.rst
 window_depth,synthesis,56803,,,,,,,window_depth.rst
+clock_tree_1,clock tree (placement estimate),not recorded,0.000 (worst +0.241),0.000,+0.100,not routed,not routed,not recorded,clock_tree_1.rst
+routing_1,detailed route (all modes),not recorded,0.000 (worst +0.650),0.000,-0.322 in the test modes then +0.059,0 (2356 tracks over the adjusted capacity),0 router markers,1309182 (cells),routing_1.rst
+routing_2,GDS and full sign-off,68303,0.000 (worst +0.514),0.000,+0.066,0 (22 tracks over the adjusted capacity),0 router markers and 8 density rules in DRC,1191422 (cells),routing_2.rst
