@@ -269,11 +269,11 @@ sim: $(SIM_DIR)/files.f
 	  echo "simulator: $$args: BENCH PASS"; \
 	done
 
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench, mutants and coverage
 function:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage --out $(CHECK_DIR)/function
 
-test: model-test function sim ci-flow
+test: model-test function sim ci-flow checks-bad
 
 # project checks that sign-off does not make
 
