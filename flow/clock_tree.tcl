@@ -8,15 +8,6 @@ set block [block_of]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-proc pad_for_port {port} {
-  foreach inst [instances_of_master sg13g2_IOPad*] {
-    if {[pad_port $inst] eq $port} {
-      return $inst
-    }
-  }
-  stage_fail "no pad for port $port"
-}
-
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -167,6 +167,15 @@ proc pad_port {inst} {
   return ""
 }
 
+proc pad_for_port {port} {
+  foreach inst [instances_of_master sg13g2_IOPad*] {
+    if {[pad_port $inst] eq $port} {
+      return $inst
+    }
+  }
+  stage_fail "no pad for port $port"
+}
+
 # Macros must sit inside the core on the grid, in an allowed orientation and
 # without overlap, and every supply pin must be on a supply net.
 proc require_legal_macros {} {

@@ -21,9 +21,41 @@ proc failing_scenes {} {
   return $failing
 }
 
+# Inputs that every mode holds constant are timed in none, so their buffer
+# trees were sized for fanout alone, and their far pins can see a slow edge.
+# The weak buffers and inverters of those trees are sized up.
+proc weak_constant_tree_cells {} {
+  global constant_inputs constant_tree_sizes
+  set weak {}
+  foreach port $constant_inputs {
+    set nets [list [[[pad_for_port $port] findITerm p2c] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+          continue
+        }
+        if {[dict exists $constant_tree_sizes $master]} {
+          lappend weak $cell
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $weak
+}
+
 set failing [failing_scenes]
 set hot_spots [file exists flow/hot_spots.tcl]
-if {[llength $failing] == 0 && !$hot_spots} {
+set weak_cells [weak_constant_tree_cells]
+if {[llength $failing] == 0 && !$hot_spots && [llength $weak_cells] == 0} {
   # Extraction has dropped the router's patches from this session, so the
   # routed database goes on unchanged.
   puts "eco: every mode meets setup and hold at both corners, no edit"
@@ -40,6 +72,12 @@ if {[llength $failing] == 0 && !$hot_spots} {
     puts "eco: timing fails in [join $failing {, }]"
     repair_timing -setup -repair_tns 100
     repair_timing -hold
+  }
+
+  foreach cell $weak_cells {
+    set stronger [dict get $constant_tree_sizes [[$cell getMaster] getName]]
+    puts "eco: [$cell getName] sized up to $stronger"
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
   }
 
   # supply hot spots that the drop map names

@@ -3,10 +3,14 @@ design = "design.json"
 # a flat 3 mm die with about 80,000 instances; every tool gets three times its time-out
 patience = 3
 
+[vars]
+# the layout folder, which a check of an ECO trial may point elsewhere (-D flow=...)
+flow = "build/flow"
+
 [files]
 synth = "build/flow/synth/ascolite.v"
-odb = "build/flow/final/ascolite_signoff.odb"
-gds = "build/flow/final/ascolite.gds"
+odb = "$flow/final/ascolite_signoff.odb"
+gds = "$flow/final/ascolite.gds"
 
 # The extra rules run on one core and add over half an hour at this die size;
 # the release run still checks them.
