@@ -67,10 +67,23 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -max_slew $clock_max_slew -no_gate_clones
 
-# the test inputs join the core clock again at its root, and repair buffers the way there
+# The test inputs join the core clock again behind one buffer at the core_clk
+# pad, which keeps their long way off the pad's output.
+set core_pad [pad_for_port core_clk]
+set test_clock_buffer [odb::dbInst_create $block [$db findMaster $test_clock_buffer_master] test_clock_buffer]
+lassign [box_centre [$core_pad getBBox]] x y
+$test_clock_buffer setLocation [expr {max([$core xMin], min($x, [$core xMax]))}] [$core yMin]
+$test_clock_buffer setPlacementStatus PLACED
+set test_clock [odb::dbNet_create $block test_clock]
+$test_clock setSigType CLOCK
 foreach {pin net} $test_clock_pins {
-  $pin connect $net
+  if {$net ne [[$core_pad findITerm p2c] getNet]} {
+    stage_fail "a test clock input is not on the core_clk pad"
+  }
+  $pin connect $test_clock
 }
+[$test_clock_buffer findITerm A] connect [[$core_pad findITerm p2c] getNet]
+[$test_clock_buffer findITerm X] connect $test_clock
 
 # Capture cluster branch. The 36 lane capture flops leave the balanced link
 # tree and hang on their own buffers right behind the mux, so that their

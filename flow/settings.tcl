@@ -117,6 +117,7 @@ set clock_max_slew 0.15
 set capture_buffer sg13g2_buf_2
 set capture_cluster_size 6
 set capture_isolation_buffer sg13g2_buf_2
+set test_clock_buffer_master sg13g2_buf_8
 set capture_max_insertion 0.6
 set mux_clearance 5.0
 set timing_corners {slow fast}
