@@ -1,32 +1,38 @@
 Supply drop and hot spots
 =========================
 
-The drop of both rails was analysed by the sign-off run on the final layout
-(routing_2), at the power of the power-virus bench run and with each rail fed
-at the pin shapes of its six supply pads. Static drop is linear in current,
-so the maps at 1.25 times the virus power scale the node drops by 1.25. They
-are drawn by ``flow/ir_map.py`` from the run's node voltages into
-``doc/ir_VDD.png`` and ``doc/ir_VSS.png``, coloured from no drop to the
-rail's worst drop.
+The drop of both rails was analysed by the sign-off runs, at the power of
+the power-virus bench run and with each rail fed at the pin shapes of its six
+supply pads. Static drop is linear in current, so the maps at 1.25 times the
+virus power scale the node drops by 1.25. They are drawn by
+``flow/ir_map.py`` from the run's node voltages into ``doc/ir_VDD.png`` and
+``doc/ir_VSS.png``, coloured from no drop to the rail's worst drop.
 
-===========  ================  ===============  =====================  =======
-Rail         Worst drop (mV)   Share of 1.2 V   Place (um)             Limit
-===========  ================  ===============  =====================  =======
-VDD          7.85              0.654%           (1666.0, 1792.1)       2%
-VSS          6.67              0.556%           (1551.8, 1568.7)       2%
-===========  ================  ===============  =====================  =======
+The second full run (routing_3) took the power while the estimator pass runs,
+from 68,129 to 93,129 ns of the virus run, which raised the instances' sum to
+166 mW at the typical corner and the drop with it.
 
-Both worst places lie in the dense logic in the middle of the core, which is
+=====================  ===========  ===============  =================  =======
+Run and rail           Drop (mV)    Share of 1.2 V   Place (um)         Limit
+=====================  ===========  ===============  =================  =======
+routing_2, VDD         7.85         0.654%           (1666.0, 1792.1)   2%
+routing_2, VSS         6.67         0.556%           (1551.8, 1568.7)   2%
+routing_3, VDD         10.06        0.838%           (1206.7, 1323.0)   2%
+routing_3, VSS         8.31         0.692%           (1794.5, 1871.1)   2%
+=====================  ===========  ===============  =================  =======
+
+The worst places lie in the dense logic in the middle of the core, which is
 farthest from every supply pad, and not in the northeast quarter behind the
-process monitor. No place comes near the limit, so no hot spot
-was cleared on the routed database and the ECO stage made no grid edit.
+process monitor. No place comes near the limit, so no hot spot was cleared on
+the routed database and the ECO stage made no grid edit.
 
 ::
 
-  PASS  ir           2 of 2 items passed, 714 s
+  PASS  ir           2 of 2 items passed, 767 s
         note: static, with ideal supplies: VDD over its 6 pin shapes on TopMetal2, at pads; VSS over its 6 pin shapes on TopMetal2, at pads
 
 Not covered: the process monitor draws only what its Liberty view states, so
 its share is an estimate; the pads' own current and the I/O rails (IOVDD,
 IOVSS), which feed no core cell, are left out; current density was not
-judged.
+judged. The last ECO (routing_4) changed the clock root and 19 buffer sizes
+and was not analysed again.
