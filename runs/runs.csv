@@ -7,3 +7,4 @@ clock_tree_1,clock tree (placement estimate),not recorded,0.000 (worst +0.241),0
 routing_1,detailed route (all modes),not recorded,0.000 (worst +0.650),0.000,-0.322 in the test modes then +0.059,0 (2356 tracks over the adjusted capacity),0 router markers,1309182 (cells),routing_1.rst
 routing_2,GDS and full sign-off,68303,0.000 (worst +0.514),0.000,+0.066,0 (22 tracks over the adjusted capacity),0 router markers and 8 density rules in DRC,1191422 (cells),routing_2.rst
 routing_3,GDS and final sign-off,68120,0.000 (worst +0.409),0.000,+0.031,0 (18 tracks over the adjusted capacity),0 router markers,1197377 (cells),routing_3.rst
+routing_4,ECO and partial sign-off,67977,0.000 (worst +0.432),0.000,+0.063,0 (30 tracks over the adjusted capacity),0 router markers,1189582 (cells),routing_4.rst
