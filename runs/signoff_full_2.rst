@@ -29,7 +29,19 @@ density rules, Activ and GatPoly now pass with the fill on the stand-in::
 The 32 density markers left are M2.j (global Metal2) and M2Fil.h to M5Fil.h
 (6 to 9 windows each), all of metal. They stand in signoff/pending.
 
+LVS compared every pin of every instance with the database and passed, with
+the process monitor as a black box (no transistors drawn)::
+
+  PASS  lvs          25 of 25 items passed, 2483 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL ascolite (not signed off): 26 passed; failed: electrical; open: routing, drc
+
+The run took 47 minutes, 41 of them in LVS and DRC. Its figures (setup slack
+0.542 ns, hold slack 0.027 ns, power 166 mW, 56,552 cells from synthesis)
+stand in runs/signoff.csv.
+
 The electrical miss (eight pins of the test_mode tree) and the slow edge of
-the core_clk pad found after it were mended in routing_4, which a partial
-run checked. LVS had not finished its extraction when this record was
-written, so it, the goals and the record of figures are not reported here.
+the core_clk pad found after it were mended in routing_4, which a run of
+electrical, slack, clocks and routing checked. The whole configuration has
+not run on routing_4.
