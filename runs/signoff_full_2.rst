@@ -37,9 +37,9 @@ the process monitor as a black box (no transistors drawn)::
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF FAIL ascolite (not signed off): 26 passed; failed: electrical; open: routing, drc
 
-The run took 47 minutes, 41 of them in LVS and DRC. Its figures (setup slack
-0.542 ns, hold slack 0.027 ns, power 166 mW, 56,552 cells from synthesis)
-stand in runs/signoff.csv.
+The run took about 44 minutes, and LVS alone 41 beside the other checks. Its
+figures (setup slack 0.542 ns, hold slack 0.027 ns, power 166 mW, 56,552
+cells from synthesis) stand in runs/signoff.csv.
 
 The electrical miss (eight pins of the test_mode tree) and the slow edge of
 the core_clk pad found after it were mended in routing_4, which a run of
