@@ -27,7 +27,7 @@ specification and the reference model.
        enabled lane with no head stalls the merge.
      - bench run ``r1`` (the review's sequence, checked against the model);
        assertion that merged timestamps never decrease
-     - RESULT_R1
+     - pass: run ``r1`` and the order assertion, in the bench of sign-off run signoff_full_2
    * - R2
      - One lane 20 us late sending only sparse markers overflows the early
        lanes' FIFOs.
@@ -36,7 +36,7 @@ specification and the reference model.
        specification covers the marker gap, crossing, watchdog and stalls.
      - bench run ``r2`` (one lane 20 us late with markers only, then all
        lanes full with 20 us skew); drop counters must stay 0
-     - RESULT_R2
+     - pass: no drops in run ``r2`` (signoff_full_2)
    * - R3
      - BIST started during traffic corrupts the FIFOs, breaks the SRAMs'
        BIST_EN rule and lets March data out as singles.
@@ -45,7 +45,7 @@ specification and the reference model.
        changes with MEN and BIST_MEN low one cycle either side; the FIFOs
        restart empty.
      - bench run ``bist``; assertion in the SRAM wrappers
-     - RESULT_R3
+     - pass: run ``bist`` and the wrapper assertion (signoff_full_2)
    * - R4
      - Counter banks keep power-up or March contents after reset, and the
        first frames emit them.
@@ -53,47 +53,47 @@ specification and the reference model.
      - Every bank writes zero to all words after rst_n, a datapath reset and
        BIST, as part of the reset.
      - bench run ``r4``; gate-level runs from all ones and random starts
-     - RESULT_R4
+     - pass: run ``r4`` on RTL and on both netlists from all ones and random starts (signoff_full_2)
    * - R5
      - Shift mode constrains no port, so sign-off fails it.
      - serious
      - Tester delays of 10 ns in and out on the scan ports at 40 ns; other
        ports held by case analysis or port false paths with reasons.
      - early sign-off of the placed database in mode shift
-     - RESULT_R5
+     - pass: mode shift timed clean at all corners (signoff_full_2)
    * - R6
      - A 2,700 um die cannot hold the east pad row.
      - serious
      - The die is derived from the pad rows and the ring stack.
      - floorplan check of the pad rows and the core inside the ring
-     - RESULT_R6
+     - pass: die of about 3,064 um, every pad row fits (floorplan check in CI)
    * - R7
      - One stopped lane stalls the merge for good.
      - serious
      - Lane enable bits, a watchdog that disables a lane without a head, late
        drops on re-enable.
      - bench run ``r7`` (lane 3 frame held low; lane 3 reset held 200 us)
-     - RESULT_R7
+     - pass: run ``r7`` (signoff_full_2)
    * - R8
      - A balanced link_clk tree across two sides breaks lane capture hold.
      - serious
      - Pin budgets from the link_clk pad; the capture flops in one cluster on
        a short local branch.
      - placed timing at both corners with the pin budgets
-     - RESULT_R8
+     - pass: setup and hold met at both corners (signoff_full_2); capture branch 0.552 to 0.567 ns against 0.6 ns (clock report of layout run routing_3)
    * - R9
      - 16-bit counts saturate in long frames.
      - serious
      - FRAME_LEN limited to 2 s; a saturated count sets a frame flag.
      - bench run ``r9`` (one crystal past 65,535; FRAME_LEN clipping)
-     - RESULT_R9
+     - pass: run ``r9`` (signoff_full_2)
    * - R10
      - Channels at the minimum halo leave no room for the read-data
        registers.
      - minor
      - Cell channels of twice the halo plus the cell band.
      - floorplan check of channel widths; capacitance of the SRAM DOUT nets
-     - RESULT_R10
+     - pass: channels of 170 um at every SRAM pin edge (floorplan check in CI); DOUT capacitance within limits (signoff_full_2)
    * - S1
      - With 10 ns windows at 50 M singles/s the pair records exceed the
        bus's 25 M/s; a stall on a full out_queue slows the merge and the
@@ -103,21 +103,21 @@ specification and the reference model.
        flagged; rate and frame records have their own FIFO and at least half
        of the bus.
      - bench run ``windows`` (wide windows)
-     - RESULT_S1
+     - pass: run ``windows`` (signoff_full_2)
    * - S2
      - A symmetric delayed window doubles the randoms estimate.
      - serious
      - Prompt 0 <= d < W and delayed D <= d < D + W with one W.
      - bench run ``windows`` (uncorrelated singles, prompt against delayed
        rate); model tests of both edges
-     - RESULT_S2
+     - pass: run ``windows``, rates within 4 sigma; model edge tests
    * - S3
      - A datapath reset alone leaves the FIFO pointers inconsistent, and the
        lane port accepts singles while the merge is in reset.
      - serious
      - A datapath reset and the counter clear hold all four lanes in reset.
      - bench run ``resets``
-     - RESULT_S3
+     - pass: run ``resets`` (signoff_full_2)
    * - S4
      - Scan capture joins three asynchronous domains on core_clk and is
        timed in no mode.
@@ -125,7 +125,7 @@ specification and the reference model.
      - A capture mode (test_mode 1, scan_en 0, core_clk 40 ns) signed off at
        both corners.
      - sign-off timing in mode capture
-     - RESULT_S4
+     - pass: mode capture timed clean at all corners (signoff_full_2)
    * - S5
      - A 1 us watchdog that counts from the lane input either exceeds the
        FIFO margin or discards a late lane's queued singles.
@@ -133,7 +133,7 @@ specification and the reference model.
      - The watchdog counts only while the merge lacks the lane's head, after
        its queued items are used, and fires at 0.2 us, inside the budget.
      - bench runs ``r7`` and ``r2``
-     - RESULT_S5
+     - pass: runs ``r7`` and ``r2`` (signoff_full_2)
    * - S6
      - spi_cs_n rising soon after a write's last clock erases the request
        before the core has taken it.
@@ -141,14 +141,14 @@ specification and the reference model.
      - The completed request, address and data are held in flops that only
        rst_n clears.
      - bench run ``spi`` (spi_cs_n 10 ns and 25 ns after the last edge)
-     - RESULT_S6
+     - pass: run ``spi``, spi_cs_n 1 to 200 ns after the last edge (signoff_full_2)
    * - D1
      - Frames timed on core_clk cycles put singles into the wrong frame by up
        to the lane skew (20 us).
      - minor
      - Frames are defined on the merged timestamps.
      - model tests of the boundary; bench run ``workload``
-     - RESULT_D1
+     - pass: model tests and run ``workload``
    * - D2
      - At full load the output bus needs up to 4,096 x 8 cycles (328 us) for
        one frame's rate records, so a shorter frame would overrun.
@@ -156,7 +156,7 @@ specification and the reference model.
      - Rate records only for crystals with a count; a frame end during the
        pass is skipped and flagged.
      - bench run ``virus`` (short frames, overrun flag)
-     - RESULT_D2
+     - pass: overrun flag on the overrun frame in run ``virus``
    * - D3
      - A delayed match whose entry came in the previous frame could count in
        either frame.
@@ -164,7 +164,7 @@ specification and the reference model.
      - Both crystals' increments and the pair total count in the arrival's
        frame.
      - model and bench run ``workload`` across the frame boundary
-     - RESULT_D3
+     - pass: model and run ``workload``
    * - D4
      - Heads exactly 2^23 LSB (131 us) apart have no defined order under the
        24-bit compare.
