@@ -94,12 +94,13 @@ No.   Mutant                                        Why no port shows it
                                                     leaves free
 ====  ============================================  ============================
 
-Coverage of all runs together reached 99.1% of lines and 98.2% of branches.
-Not reached: the else arms of the estimator and BIST blocks behind their own
-clock gates, default arms of unused state codes, a full rate FIFO when a frame
-record is written, a saturated fit factor, a BIST failure (the bench cannot
-make a faulty memory), a clear that meets a waiting counter read, and the
-reset synchronizer's test-mode arm.
+Coverage of all runs together reached 99.1% of lines and 98.4% of branches
+(sign-off run signoff_full_2). Not reached: the else arms of the estimator and
+BIST blocks behind their own clock gates, default arms of unused state codes,
+a full rate FIFO when a frame record is written, a saturated fit factor, a
+BIST failure (the bench cannot make a faulty memory), and a clear that meets
+a waiting counter read. In that run 27 of 30 mutants and 19 of 20 control
+mutants were caught; the survivors were numbers 0, 24 and 29 below.
 
 Own checks
 ----------
