@@ -12,34 +12,34 @@ a process monitor and 96 pads.
 
 ![Routed layout of ascolite](doc/ascolite_layout.png)
 
-**Status: not signed off.** The RTL is frozen (last RTL change at
-commit 73c993a). The whole sign-off ran on the routed layout and GDS and ended
-SIGNOFF FAIL with 26 checks passed, one failed (electrical, mended since) and
-two open (routing and drc, in `signoff/pending`). Figures below come from
-sign-off run signoff_full_2 on layout run routing_3 (commit 543f8ca) and from
-layout run routing_4 with its partial sign-off (commit 56761e4), as each row
-says; the run records in `runs/` give the report lines.
+**Status: not signed off.** The RTL is frozen (last RTL change at commit
+73c993a). The whole sign-off ran on the routed layout and GDS of layout run
+routing_4 (commit 88ca9f0) and ended SIGNOFF OPEN: 28 checks passed and two
+stand open in `signoff/pending` (metal density in DRC, and a tool row on the
+port pins' layer). Figures below come from that run, signoff_full_3, unless a
+row names another; `runs/` gives the report lines.
 
 ## Targets and results
 
-| Target | Limit | Result | Run (commit) |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode at slow and fast | setup +0.672 ns, hold +0.063 ns, 72 of 72 slack items | routing_4, sign-off `--only electrical,slack,clocks,routing` (56761e4) |
-| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_2 bench (543f8ca) |
-| Merge output to out_queue, no contention | at most 6 cycles | 5 cycles over 3,342 arrivals | own target check, `make checks` on routing_4 (56761e4) |
-| Standard cells | about 32,000 | 56,552 after synthesis (WINDOW_DEPTH 16); **open** | signoff_full_2 (543f8ca) |
-| Square core, 53% starting utilization | 53% | 2,304 x 2,302 um at 53.0%; core 5,303,854 um2, die 9,394,225 um2 | floorplan check, signoff_full_2 |
-| Static IR drop at 1.25 x virus power | 2% per rail | VDD 0.84% (10.06 mV), VSS 0.69% (8.31 mV) | routing_3 drop maps (ebb3fc2) |
-| Lane capture clock insertion | at most 0.6 ns, slow | 0.554 to 0.568 ns | routing_4 clock report (56761e4) |
-| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching, own scan check (56761e4) |
-| TopMetal2 wide-line spacing | 5 um | 5.000 um closest, DEF and filled GDS | own spacing check (56761e4) |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | no wire above Metal5; sign-off counts the port pins on the pads' TopMetal2 (**open**, tool row) | signoff_full_2 |
-| DRC, IHP main and density decks | no marker | front-end and back-end clean; metal density under its minimum (**open**) | signoff_full_2 |
-| LVS | clean | 25 of 25 | signoff_full_2 |
-| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_2 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_2 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | signoff_full_2 |
-| Power of the virus run | (reported) | 166 mW, 76 mW of it in the pads | signoff_full_2 |
+| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.672 ns, hold +0.063 ns, 72 of 72 slack items | signoff_full_3 |
+| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_3 |
+| Merge output to out_queue, no contention | at most 6 cycles | 5 cycles over 3,342 arrivals | own target check on routing_4 |
+| Standard cells | about 32,000 | 56,552 after synthesis at WINDOW_DEPTH 16; **open** | signoff_full_3 |
+| Square core, 53% starting utilization | 53% | 2,304 x 2,302 um at 53.0%; core 5,303,854 um2, die 9,394,225 um2 | floorplan check; signoff_full_3 |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.84% (10.04 mV) worst rail | signoff_full_3 |
+| Lane capture clock insertion | at most 0.6 ns, slow | 0.554 to 0.568 ns | routing_4 clock report |
+| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching; own scan check on routing_4 |
+| TopMetal2 wide-line spacing | 5 um | 5.000 um closest, DEF and filled GDS | own spacing check on routing_4 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | no wire above Metal5; sign-off counts the 64 port pins on the pads' TopMetal2 (**open**, tool row) | signoff_full_3 |
+| DRC, IHP main deck with density | no marker | front-end and back-end clean; metal density under its minimum (**open**) | signoff_full_3 |
+| LVS | clean | passes | signoff_full_3 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_3 |
+| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from three random starts and all ones | signoff_full_3 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_3 |
+| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_3 |
+| Power of the virus run | reported | 165.8 mW, 76.0 mW of it in the pads | signoff_full_3 |
 
 ## RTL freeze
 
@@ -47,7 +47,7 @@ The RTL is frozen at commit 73c993a, after the last change that the sign-off
 runs called for (the reset synchronizer's test bypass as one kit mux, which
 the crossing check showed). The floorplan at 53% starting utilization gives a
 core of 5,303,854 um2 and a die of 9,394,225 um2 (die_area_um2 of run
-signoff_full_2). A later RTL change needs a reason from a report, a review or
+signoff_full_3). A later RTL change needs a reason from a report, a review or
 a failing test.
 
 ## Open items
@@ -66,9 +66,6 @@ Open, each with its figure in `signoff/pending` or here:
 - **Routing top layer** (tool row): sign-off counts the 64 port pins on the
   pads' own TopMetal2 pad pins as nets above Metal5; no wire is above Metal5,
   and the floorplan check's routing-layer item stands in.
-- **Whole sign-off on routing_4**: the electrical fix of the test_mode tree and
-  the core_clk pad load was checked with electrical, slack, clocks and routing
-  only; DRC, LVS, power and drop were read on routing_3.
 - **Cell count**: 56,552 against about 32,000 planned; the window, pair_gen,
   the counter banks and the record FIFOs in flip-flops are larger than the
   plan's estimates (runs/window_depth.rst). Inferred clock gating was not
