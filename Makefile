@@ -132,9 +132,21 @@ $(UNFILLED_GDS): $(SIGN_DIR)/gds.sum
 # The kit's fill runs on the real layout for the metals. Its Activ and
 # GatPoly fill does not finish on a die of this size, so it runs on a
 # stand-in that holds every instance as a box, and the result is merged.
-$(GDS): $(UNFILLED_GDS) flow/fill_proxy.py flow/fill_merge.py
-	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$(FINAL_DIR)/$(DESIGN_TOP)_metal_filled.gds -rd no_activ $< \
+METAL_FILLED_GDS := $(FINAL_DIR)/$(DESIGN_TOP)_metal_filled.gds
+$(METAL_FILLED_GDS): $(UNFILLED_GDS)
+	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$@.partial.gds -rd no_activ $< \
 	  > $(FLOW_DIR)/13_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
+	mv $@.partial.gds $@
+
+# The kit's metal fill leaves Metal2 to Metal5 short of the density rules
+# over the routed logic, so a second pass per metal fills the gaps between
+# routes. The four passes can run in parallel (make -j4).
+DENSE_FILL := $(foreach metal,Met2 Met3 Met4 Met5,$(FINAL_DIR)/dense_fill_$(metal).gds)
+$(FINAL_DIR)/dense_fill_%.gds: $(METAL_FILLED_GDS) flow/fill_dense.py
+	FILL_METAL=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_dense.py > $(FLOW_DIR)/13_fill_$*.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/13_fill_$*.log; exit 1; }
+
+$(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_proxy.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
 	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$(FINAL_DIR)/fill_proxy_filled.gds -rd no_metal -rd no_topmetal \

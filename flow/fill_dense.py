@@ -1,0 +1,89 @@
+import os
+import sys
+import time
+
+import pya
+
+final_dir = os.path.join(os.environ["FLOW_DIR"], "final")
+top_name = "ascolite"
+metal = os.environ["FILL_METAL"]
+number = {"Met2": 10, "Met3": 30, "Met4": 50, "Met5": 67}[metal]
+start = time.time()
+
+layout = pya.Layout()
+layout.read(os.path.join(final_dir, top_name + "_metal_filled.gds"))
+top = layout.cell(top_name)
+dbu = layout.dbu
+store = pya.DeepShapeStore()
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def deep(datatype, layer_number=number):
+    found = layout.find_layer(layer_number, datatype)
+    if found is None:
+        return pya.Region()
+    return pya.Region(top.begin_shapes_rec(found), store)
+
+
+def flat(region):
+    return pya.Region(list(region.each()))
+
+
+# Fill shapes are 1 to 5 um wide and keep 0.42 um from wires and from other
+# fill (MFil.a1, MFil.a2, MFil.b, MFil.c), which the kit's own fill pattern
+# leaves unused in most gaps between routes.
+clearance = 0.42
+inside = deep(0, 39).merged().holes()
+if inside.is_empty():
+    sys.exit("dense fill: no seal ring")
+blocked = (deep(0) + deep(2) + deep(22)).sized(um(clearance))
+free = flat(inside - blocked)
+
+# The second pass stays off the SRAMs and the pad cells to leave the
+# foundry views as delivered.
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "bondpad")):
+        free -= pya.Region(instance.bbox())
+free -= flat(deep(0, 26).sized(um(1.0)))
+for datatype, layer_number in ((23, number), (24, number), (0, 160)):
+    free -= flat(deep(datatype, layer_number))
+free.merge()
+free_area = free.area() * dbu * dbu
+
+# larger shapes first, then strips both ways, then minimum squares
+fill = pya.Layout()
+fill.dbu = dbu
+fill_top = fill.create_cell(top_name)
+filler = fill.layer(number, 22)
+for width, height in ((4.5, 4.5), (1.0, 4.5), (4.5, 1.0), (1.0, 1.0)):
+    cell = fill.create_cell("%s_D%dx%d_FILL_CELL" % (metal, width * 10, height * 10))
+    footprint = pya.Box(0, 0, um(width), um(height))
+    cell.shapes(filler).insert(footprint)
+    remaining = pya.Region()
+    unfilled = pya.Region()
+    fill_top.fill_region(free, cell.cell_index(), footprint,
+                         pya.Vector(um(width + clearance), 0), pya.Vector(0, um(height + clearance)),
+                         None, remaining, pya.Vector(um(clearance), um(clearance)), unfilled)
+    free = remaining + unfilled
+
+# Shapes from neighbouring fill polygons can land closer than 0.42 um or
+# overlap, so every fill instance (one shape or a row of them) that is not
+# alone within half that distance is dropped.
+reach = um(clearance / 2) - 1
+grown = pya.Region([instance.bbox().enlarged(reach, reach) for instance in fill_top.each_inst()])
+alone = set(str(polygon.bbox()) for polygon in grown.merged().each() if polygon.is_box())
+dropped = 0
+for instance in list(fill_top.each_inst()):
+    if str(instance.bbox().enlarged(reach, reach)) not in alone:
+        dropped += 1
+        instance.delete()
+
+added = pya.Region(fill_top.begin_shapes_rec(filler)).area() * dbu * dbu
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+fill.write(os.path.join(final_dir, "dense_fill_%s.gds" % metal), options)
+print("dense fill: %s %.0f um2 free, %.0f um2 added, %d instances dropped, %.0f s" % (metal, free_area, added, dropped, time.time() - start))
