@@ -60,9 +60,12 @@ equivalence, gate-level simulation, coverage and mutants in sign-off.
 
 Open, each with its figure in `signoff/pending` or here:
 
-- **DRC metal density**: global Metal2 34.68% against 35%, and Metal2 to
-  Metal5 under 25% in 6 to 9 windows of 800 um; the kit's metal fill keeps
-  1.5 to 2 um from every wire.
+- **DRC metal density**: in signoff_full_3, global Metal2 34.68% against 35%,
+  and Metal2 to Metal5 under 25% in 6 to 9 windows of 800 um, because the
+  kit's fill squares seldom fit between routes. A second fill pass of the
+  flow's own (commit 4063e6d, runs/density_1.rst) gives 39.27% global Metal2
+  and no density marker in the kit's density deck, but the whole sign-off has
+  not run on that GDS, so the item stays open.
 - **Routing top layer** (tool row): sign-off counts the 64 port pins on the
   pads' own TopMetal2 pad pins as nets above Metal5; no wire is above Metal5,
   and the floorplan check's routing-layer item stands in.
