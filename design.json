@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=r4",
       "+test=r7",
-      "+test=spi"
+      "+test=spi",
+      "+test=freeze"
     ]
   },
   "spec": "doc/spec.rst",

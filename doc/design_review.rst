@@ -168,8 +168,12 @@ specification and the reference model.
    * - D4
      - Heads exactly 2^23 LSB (131 us) apart have no defined order under the
        24-bit compare.
-     - minor
-     - None needed: the skew budget is 20 us, and the watchdog disables a
-       lane long before such a gap.
-     - none
-     - not tested
+     - serious
+     - Fixed after the RTL freeze: the merge order and the late check compare
+       whole 40-bit timestamps (8.6 s). The first answer, that the watchdog
+       disables a lane long before such a gap, missed a lane that repeats one
+       timestamp, which holds the merge without firing it. After a 140 us
+       stall every restarted lane was dropped as late and taken out.
+     - bench run ``freeze`` (stalls of 100, 140, 200 and 360 us, then lane
+       resets of all lanes and of lane 3 alone)
+     - fail on the frozen RTL at 140 and 200 us; pass after the fix

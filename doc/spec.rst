@@ -37,8 +37,7 @@ Bits    Field
 A lane sends one item, a single or a marker, in every 8-beat slot, so a
 healthy idle lane delivers a marker at least every 80 ns. Markers pass through
 the lane FIFO like singles. Timestamps are compared as differences modulo
-2^40, and the merge compares the low 24 bits modulo 2^24, which orders any
-two items less than 131 us apart.
+2^40, in the merge too, which orders any two items less than 8.6 s apart.
 
 Records
 ~~~~~~~
@@ -141,9 +140,12 @@ items have been used, so a late lane with a full FIFO never triggers it. At
 20 cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
 status bit and the frame flag. Whenever a lane enters the merge again, after
 software sets its enable bit or after its lane reset ends, the lane's items
-whose timestamp is older than the last item that the merge output (24-bit
+whose timestamp is older than the last item that the merge output (40-bit
 modular compare) are dropped and counted as late drops, until the first item
-that is not older.
+that is not older. The compare takes the whole timestamp, because a lane that
+repeats one timestamp holds the merge on that item for as long as it does so.
+After such a stall of 140 us, a compare of the low 24 bits (131 us) found every
+restarted lane late, and the watchdog took all four out (run freeze).
 
 Merge
 ~~~~~

@@ -13,7 +13,7 @@ expected records from the specification's formulas themselves.
 Testbench runs
 --------------
 
-The bench has twelve runs. Each ends with BENCH PASS or a list of failures.
+The bench has thirteen runs. Each ends with BENCH PASS or a list of failures.
 
 ================  ============================================================
 Run               What it shows
@@ -52,6 +52,10 @@ spi               reset values, field masks, clipping, spi_cs_n rising 1 to
                   200 ns after the last clock of a write, cut and long
                   transfers, the process monitor's eight periods, saturated
                   lane counts cleared by lane resets
+freeze            lane 3 repeating one timestamp for 100, 140, 200 and 360 us
+                  while the other FIFOs overflow, then lane resets of all
+                  lanes, and after 200 us of lane 3 alone; no late drop, no
+                  watchdog, and the merge flows again
 ================  ============================================================
 
 The runs also pass in the four-state simulator (``make sim``), and the sign-off
@@ -137,6 +141,7 @@ Known weaknesses
 * No bench case reaches more than 16 entries back in the window, so the depth
   itself is covered only by the model's tests and the RTL's unit tests.
 * With lane 3 frozen for 100 us instead of 360 us in the spi run, all four
-  lanes counted two late drops and all four watchdogs fired after the lane
-  resets; the cause was not found. The committed length passes for five link
-  phases.
+  lanes counted late drops and all four watchdogs fired after the lane resets.
+  The cause was the 24-bit late check against a merge output that had stood
+  still for more than 131 us. Run freeze now covers stalls on both sides of
+  that range, and the RTL compares whole timestamps.

@@ -97,7 +97,7 @@ module ascolite
 
   // merge and window
   logic             last_valid;
-  logic [23:0]      last_ts;
+  logic [MERGE_TS_BITS-1:0] last_ts;
   logic             select_valid;
   single_t          select_single;
   logic             item_valid;

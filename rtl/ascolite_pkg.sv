@@ -3,7 +3,10 @@ package ascolite_pkg;
   localparam int WINDOW_DEPTH = 16;
   localparam int HISTORY = 12;
 
-  localparam int MERGE_TS_BITS = 24;
+  // the merge order and the late check compare whole timestamps modulo 2^40, so that they hold for
+  // items up to 8.6 s apart; with 24 bits a merge that stood still for over 131 us (a lane that holds
+  // one timestamp) threw every lane out after the lane resets
+  localparam int MERGE_TS_BITS = 40;
 
   typedef logic [63:0] record_t;
 

@@ -21,7 +21,7 @@ module lane_fifo
   input  logic        item_ready,
   input  logic        lane_has_item,
   input  logic        last_valid,
-  input  logic [23:0] last_ts,
+  input  logic [MERGE_TS_BITS-1:0] last_ts,
 
   output logic        watchdog_fire,
   output logic        flag_overflow,
@@ -149,14 +149,14 @@ module lane_fifo
   item_t fetched;
   logic fetched_valid;
   logic fetched_late;
-  logic signed [23:0] late_difference;
+  logic signed [MERGE_TS_BITS-1:0] late_difference;
 
   assign fetched.marker = upper_marker;
   assign fetched.crystal = upper_fields[27:18];
   assign fetched.energy = upper_fields[17:8];
   assign fetched.ts = {upper_fields[7:0], read_data};
   assign fetched_valid = in_flight[2] & active;
-  assign late_difference = fetched.ts[23:0] - last_ts;
+  assign late_difference = fetched.ts[MERGE_TS_BITS-1:0] - last_ts;
   assign fetched_late = late_mode & last_valid & (late_difference < 0);
 
   // two-item prefetch buffer

@@ -21,7 +21,7 @@ module merge
   output logic              item_valid,
   output logic [39:0]       item_ts,
   output logic              last_valid,
-  output logic [23:0]       last_ts
+  output logic [MERGE_TS_BITS-1:0] last_ts
 );
 
   item_t [3:0] head;
@@ -29,7 +29,7 @@ module merge
   logic [3:0] head_valid;
   logic [3:0] successor_valid;
 
-  // pairwise order on 24-bit modular timestamps
+  // pairwise order on modular timestamps of MERGE_TS_BITS
   logic [3:0][3:0] earlier;
   logic [3:0] wins;
   logic [3:0] pop;

@@ -6,8 +6,10 @@ cells = 64000
 # 2% at 1.25 times power-virus power; static drop scales with current
 ir_drop_pct = 1.6
 
+# Signals on Metal1 to Metal5 is held by the two goals on the signal wire
+# lengths below. The routing check's top_layer counts port pins too, and a
+# port of this chip is its pad's bond-pad pin on TopMetal2, so it is not used.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -77,3 +79,18 @@ against = "pin"
 [[goal]]
 figure = "bench_singles_msps"
 min = 50.0
+
+# no signal or clock wire on the top metals
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0.0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0.0
+
+# outline at RTL freeze: 53% starting utilization, square core of 2,304 um,
+# die of 3,065 um
+[[goal]]
+figure = "die_area_um2"
+max = 9394225.0

@@ -1051,6 +1051,7 @@ module tb_ascolite;
       "r4": run_r4();
       "r7": run_r7();
       "spi": run_spi();
+      "freeze": run_freeze();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

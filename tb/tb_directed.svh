@@ -1357,3 +1357,77 @@
     expect_register(REG_PMON_CTRL, 32'h0, "PMON_CTRL after rst_n");
     clear_wait(1'b0);
   endtask
+
+  // freeze run: lane 3 holds one timestamp while lanes 0 to 2 send markers and lane 2 some singles, so
+  // the merge takes only lane 3's markers and the other FIFOs fill and overflow. Lane resets then start
+  // the lanes again at lane 0's time: all four for each length, and then lane 3 alone, so that the merge
+  // must order lane 3's new items after the old items still queued in lanes 0 to 2. Whatever the length
+  // of the freeze, no item may be dropped as late afterwards, no watchdog may fire, the merge output
+  // stays in time order (the merge's own assertion) and the merge must flow again.
+  task automatic run_freeze();
+    int lengths_us [$];
+    bit lane3_only [$];
+    int value;
+    logic [31:0] early [4];
+    logic [31:0] data;
+    string what;
+    time_limit_us = 4000;
+    lengths_us = '{100, 140, 200, 360, 200};
+    lane3_only = '{0, 0, 0, 0, 1};
+    if ($value$plusargs("freeze_us=%d", value)) begin
+      lengths_us = '{value, value};
+      lane3_only = '{0, 1};
+    end
+    directed_log_start();
+    power_up_reset();
+    clear_wait(1'b0);
+    foreach (lengths_us[k]) begin
+      realtime frozen;
+      frozen = $realtime;
+      what = $sformatf("a freeze of %0d us ended by %s", lengths_us[k],
+                       lane3_only[k] ? "the reset of lane 3" : "the resets of all lanes");
+      $display("%0.1f ns: lane 3 holds its timestamp for %0d us", frozen, lengths_us[k]);
+      lane_freeze[3] = 1'b1;
+      for (int e = 0; e < 16; e++) frame_error(2, 1);
+      #((lengths_us[k] * 1000.0) - ($realtime - frozen));
+      expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, $sformatf("STATUS after a freeze of %0d us", lengths_us[k]));
+
+      spi_write(REG_RESET, lane3_only[k] ? 32'h0000_0008 : 32'h0000_000F);
+      for (int l = 0; l < 4; l++) begin
+        if (!lane3_only[k] || l == 3) begin
+          lane_now_ts[l] = lane_now_ts[0];
+          lane_last_ts[l] = lane_now_ts[0];
+        end
+      end
+      lane_freeze[3] = 1'b0;
+      spi_write(REG_RESET, 32'h0);
+      #3000;
+      for (int l = 0; l < 4; l++) begin
+        spi_read(REG_LANE_COUNTS0 + 7'(l), early[l]);
+        if (early[l][23:12] != 12'd0) fail($sformatf("LANE_COUNTS%0d %h: late drops after %s", l, early[l], what));
+        if ((l == 3 || !lane3_only[k]) && early[l] != 32'h0)
+          fail($sformatf("LANE_COUNTS%0d %h 3 us after %s", l, early[l], what));
+      end
+      expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, $sformatf("STATUS 3 us after %s", what));
+      expect_register(REG_LANE_ENABLE, 32'h0000_000F, $sformatf("LANE_ENABLE 3 us after %s", what));
+
+      // the merge must flow again: a stalled merge would let the 256-item FIFOs overflow within 21 us
+      #30000;
+      for (int l = 0; l < 4; l++) begin
+        spi_read(REG_LANE_COUNTS0 + 7'(l), data);
+        if (data != early[l]) fail($sformatf("LANE_COUNTS%0d %h 33 us after %s, %h at 3 us", l, data, what, early[l]));
+      end
+      expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, $sformatf("STATUS 33 us after %s", what));
+
+      // the next case starts from cleared counts
+      spi_write(REG_RESET, 32'h0000_000F);
+      for (int l = 0; l < 4; l++) begin
+        lane_now_ts[l] = lane_now_ts[0];
+        lane_last_ts[l] = lane_now_ts[0];
+      end
+      spi_write(REG_RESET, 32'h0);
+      spi_write(REG_STATUS, 32'h0000_000F);
+      spi_write(REG_LANE_ENABLE, 32'h0000_000F);
+      #3000;
+    end
+  endtask
