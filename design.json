@@ -72,11 +72,10 @@
       "+test=r1",
       "+test=r2",
       "+test=windows",
-      "+test=r9",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=bist",
-      "+test=r4",
+      "+test=counters",
       "+test=r7",
       "+test=spi",
       "+test=freeze"

@@ -52,8 +52,8 @@ specification and the reference model.
      - serious
      - Every bank writes zero to all words after rst_n, a datapath reset and
        BIST, as part of the reset.
-     - bench run ``r4``; gate-level runs from all ones and random starts
-     - pass: run ``r4`` on RTL and on both netlists from all ones and random starts (signoff_full_2)
+     - bench run ``counters``; gate-level runs from all ones and random starts
+     - pass: run ``counters`` (then r4) on RTL and on both netlists from all ones and random starts (signoff_full_2)
    * - R5
      - Shift mode constrains no port, so sign-off fails it.
      - serious
@@ -85,8 +85,8 @@ specification and the reference model.
      - 16-bit counts saturate in long frames.
      - serious
      - FRAME_LEN limited to 2 s; a saturated count sets a frame flag.
-     - bench run ``r9`` (one crystal past 65,535; FRAME_LEN clipping)
-     - pass: run ``r9`` (signoff_full_2)
+     - bench run ``counters`` (one crystal past 65,535; FRAME_LEN clipping)
+     - pass: run ``counters`` (then r9, signoff_full_2)
    * - R10
      - Channels at the minimum halo leave no room for the read-data
        registers.

@@ -145,7 +145,9 @@ modular compare) are dropped and counted as late drops, until the first item
 that is not older. The compare takes the whole timestamp, because a lane that
 repeats one timestamp holds the merge on that item for as long as it does so.
 After such a stall of 140 us, a compare of the low 24 bits (131 us) found every
-restarted lane late, and the watchdog took all four out (run freeze).
+restarted lane late, and the watchdog took all four out (run freeze). A
+datapath reset forgets the merge's last item, so that lanes whose time base has
+gone back resume after it with no late drop.
 
 Merge
 ~~~~~

@@ -34,8 +34,6 @@ windows           pairs at every window edge, energy limits and pair-mask
                   (within 4 sigma); wide windows that overfill the bus, with
                   dropped pair records counted and flagged and rate records
                   keeping their share
-r9                register clipping; a delayed count saturating in frame 0,
-                  the flag, and a clean frame 1
 resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
                   crossing, datapath and lane resets stepped over a slot, all
                   resets together, rst_n over the SPI handshakes, an access at
@@ -43,8 +41,10 @@ resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
                   start states
 bist              BIST three times in mid-traffic at shifted phases; status;
                   a second start ignored; a counter read during BIST
-r4                counter clear after rst_n, a datapath reset in mid-frame and
-                  in mid-pass, and the next frames record for record
+counters          counter clear after rst_n, a datapath reset in mid-frame and
+                  in mid-pass, and the next frames record for record (review
+                  item R4); then register clipping, a delayed count saturating
+                  in frame 0, the flag, and a clean frame 1 (review item R9)
 r7                a stopped lane taken out by the watchdog (one silent slot
                   does not fire it, three do), a stale lane late-dropped, a
                   200 us lane reset, frame errors on every lane
@@ -55,7 +55,8 @@ spi               reset values, field masks, clipping, spi_cs_n rising 1 to
 freeze            lane 3 repeating one timestamp for 100, 140, 200 and 360 us
                   while the other FIFOs overflow, then lane resets of all
                   lanes, and after 200 us of lane 3 alone; no late drop, no
-                  watchdog, and the merge flows again
+                  watchdog, and the merge flows again; a datapath reset with
+                  the lanes' time base 1 ms back, again with no late drop
 ================  ============================================================
 
 The runs also pass in the four-state simulator (``make sim``), and the sign-off

@@ -906,7 +906,7 @@ module tb_ascolite;
     logic [31:0] drops;
     logic [31:0] next_drops;
     int first;
-    time_limit_us = 1800;
+    time_limit_us = longint'($realtime / 1000.0) + 1800;
     start_ts = 40'h10_0000_0000;
     hold_lanes(start_ts);
     reset_from_start();
@@ -1045,10 +1045,12 @@ module tb_ascolite;
       "r1": run_r1();
       "r2": run_r2();
       "windows": run_windows();
-      "r9": run_r9();
       "resets": run_resets();
       "bist": run_bist();
-      "r4": run_r4();
+      "counters": begin
+        run_r4();
+        run_r9();
+      end
       "r7": run_r7();
       "spi": run_spi();
       "freeze": run_freeze();

@@ -1370,6 +1370,7 @@
     int value;
     logic [31:0] early [4];
     logic [31:0] data;
+    logic [39:0] rewound;
     string what;
     time_limit_us = 4000;
     lengths_us = '{100, 140, 200, 360, 200};
@@ -1429,5 +1430,28 @@
       spi_write(REG_STATUS, 32'h0000_000F);
       spi_write(REG_LANE_ENABLE, 32'h0000_000F);
       #3000;
+    end
+
+    // a datapath reset forgets the merge's last item, so lanes whose time base went back 1 ms resume,
+    // and so does rst_n
+    for (int restart = 0; restart < 2; restart++) begin
+      what = restart == 0 ? "a datapath reset" : "rst_n";
+      if (restart == 0) spi_write(REG_RESET, 32'h0000_0100);
+      rewound = (lane_now_ts[0] - 40'd64_000_000) & TS_MASK;
+      for (int l = 0; l < 4; l++) begin
+        lane_now_ts[l] = rewound;
+        lane_last_ts[l] = rewound;
+      end
+      if (restart == 0) spi_write(REG_RESET, 32'h0);
+      else apply_reset(30);
+      wait_clear();
+      for (int wait_us = 3; wait_us <= 33; wait_us += 30) begin
+        #(wait_us == 3 ? 3000 : 30000);
+        for (int l = 0; l < 4; l++)
+          expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0,
+                          $sformatf("LANE_COUNTS%0d %0d us after %s with the time base 1 ms back", l, wait_us, what));
+        expect_bits(REG_STATUS, 32'h0000_000F, 32'h0,
+                    $sformatf("STATUS %0d us after %s with the time base 1 ms back", wait_us, what));
+      end
     end
   endtask
