@@ -41,13 +41,15 @@ GLOBAL_ROUTE := $(FLOW_DIR)/8_global_route.def
 DETAIL_ROUTE := $(FLOW_DIR)/9_detail_route.def
 ECO := $(FLOW_DIR)/10_eco.def
 FINISH := $(FLOW_DIR)/11_finish.def
+HOTSPOTS := $(FLOW_DIR)/reports/hotspots.csv
+GRID_ECO := $(FLOW_DIR)/12_grid_eco.def
 FINAL_DIR := $(FLOW_DIR)/final
 GDS := $(FINAL_DIR)/$(DESIGN_TOP).gds
 TIMING_MODES := func mbist
 ALL_MODES := func mbist shift capture
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place placed_timing \
-  clock_tree global_route detail_route eco finish gds pictures ir-maps signoff \
+  clock_tree global_route detail_route eco finish hotspots grid_eco gds pictures ir-maps signoff \
   flow flow-ci constraints-check equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
 FORCE:
 
@@ -73,7 +75,8 @@ $(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/ro
 $(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,gds,$(FINISH) flow/gds.py views/process_monitor.lef))
+$(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,gds,$(GRID_ECO) flow/gds.py views/process_monitor.lef))
 
 $(NETLIST): $(SIGN_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -120,6 +123,26 @@ $(ECO): $(SIGN_DIR)/eco.sum
 $(FINISH): $(SIGN_DIR)/finish.sum
 	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/11_finish.log)
 
+# Drop analysis of the finished layout before the grid ECO, by the sign-off's
+# own drop check on a database exported from it; its hot spots drive the ECO.
+IR_BEFORE_DIR := $(FLOW_DIR)/ir_before
+IR_BEFORE_SIGNOFF := build/signoff/ir_before
+$(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb: $(FINISH) flow/export_odb.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=$(FLOW_DIR) EXPORT_DEF=$(FINISH) EXPORT_ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl \
+	  > $(IR_BEFORE_DIR)/export_odb.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/export_odb.log; exit 1; }
+
+$(IR_BEFORE_SIGNOFF)/report.json: $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb
+	signoff run signoff/$(DESIGN_TOP).toml --only ir -D flow=$(IR_BEFORE_DIR) --out $(IR_BEFORE_SIGNOFF) \
+	  > $(IR_BEFORE_DIR)/signoff_ir.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/signoff_ir.log; exit 1; }
+
+$(HOTSPOTS): $(IR_BEFORE_SIGNOFF)/report.json flow/hotspots.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/hotspots.py $(IR_BEFORE_SIGNOFF)/ir $(FINISH) $@
+
+$(GRID_ECO): $(SIGN_DIR)/grid_eco.sum
+	HOTSPOTS=$(HOTSPOTS) $(call run_layout,flow/grid_eco.tcl,$(FLOW_DIR)/12_grid_eco.log)
+
 # layout merge, seal ring and metal fill in KLayout with the kit's technology
 KLAYOUT_BATCH := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
@@ -156,12 +179,12 @@ $(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
 	mv $@.partial.gds $@
 
 SIGNOFF_ODB := $(FINAL_DIR)/$(DESIGN_TOP)_signoff.odb
-$(SIGNOFF_ODB): $(FINISH) flow/export_odb.tcl flow/settings.tcl
+$(SIGNOFF_ODB): $(GRID_ECO) flow/export_odb.tcl flow/settings.tcl
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/export_odb.tcl > $(FLOW_DIR)/12_export_odb.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_export_odb.log; exit 1; }
 
 # pictures for the documents, from the placed and the final DEF
-pictures: $(DETAIL_PLACE) $(FINISH) flow/picture.py
+pictures: $(DETAIL_PLACE) $(GRID_ECO) flow/picture.py
 	PICTURE_SOURCE=$(DETAIL_PLACE) PICTURE_KIND=placed PICTURE_PNG=doc/$(DESIGN_TOP)_placed.png klayout -zz -r flow/picture.py
 	PICTURE_SOURCE=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_KIND=routed PICTURE_PNG=doc/$(DESIGN_TOP)_layout.png klayout -zz -r flow/picture.py
 
@@ -195,6 +218,8 @@ global_route: $(GLOBAL_ROUTE)
 detail_route: $(DETAIL_ROUTE)
 eco: $(ECO)
 finish: $(FINISH)
+hotspots: $(HOTSPOTS)
+grid_eco: $(GRID_ECO)
 gds: $(GDS)
 flow: placed_timing check-floorplan
 
@@ -300,6 +325,7 @@ CHECK_LEFS := \
   $(PLATFORM_LEF)/sg13g2_tech.lef \
   $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   $(PLATFORM_LEF)/sg13g2_io.lef \
+  $(PLATFORM_LEF)/bondpad_70x70.lef \
   $(PDK_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   views/process_monitor.lef
@@ -390,3 +416,6 @@ check-targets-bad:
 checks-bad: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-targets-bad
 
 checks: checks-bad check-scan-shift check-reset-x check-tm2-spacing check-targets
+
+# further targets, one file each
+include $(sort $(wildcard mk/*.mk))

@@ -13,6 +13,7 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list \
   $platform/lef/sg13g2_stdcell.lef \
   $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
   $pdk/sg13g2_sram/lef/$lane_sram.lef \
   $platform/lef/$bank_sram.lef \
   views/process_monitor.lef]

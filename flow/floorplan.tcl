@@ -114,10 +114,25 @@ place_io_fill -row IO_EAST {*}$io_fillers
 place_io_fill -row IO_WEST {*}$io_fillers
 remove_io_rows
 
+# bond pads on the 70 um between each pad and the seal ring
+set pad_names [lmap inst [instances_of_master sg13g2_IOPad*] {$inst getName}]
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] {*}$pad_names
+set bond_pad_count [llength [instances_of_master bondpad_70x70]]
+if {$bond_pad_count != [llength [instances_of_master sg13g2_IOPad*]]} {
+  stage_fail "$bond_pad_count bond pads for [llength [instances_of_master sg13g2_IOPad*]] pads"
+}
+
 # each port gets its pin on the pad pin of its pad
 place_io_terminals */pad
 
 global_connect
+
+# a supply pad's bond pad joins its supply net
+foreach inst [instances_of_master bondpad_70x70] {
+  if {[regexp {^IO_BOND_u_pad_(vdd|vss|iovdd|iovss)_} [$inst getName] -> supply]} {
+    [$inst findITerm pad] connect [[block_of] findNet [string toupper $supply]]
+  }
+}
 
 # Each supply net gets a port on every one of its supply pads, where the
 # package feeds it.

@@ -14,6 +14,7 @@ cell_lefs = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform, "lef", "sg13g2_io.lef"),
+    os.path.join(platform, "lef", "bondpad_70x70.lef"),
     os.path.join(pdk, "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
     os.path.join(platform, "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
     os.path.abspath("views/process_monitor.lef"),
@@ -21,6 +22,7 @@ cell_lefs = [
 cell_layouts = [
     os.path.join(pdk, "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
     os.path.join(pdk, "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds"),
+    os.path.join(platform, "gds", "bondpad_70x70.gds"),
     os.path.join(pdk, "libs.ref", "sg13g2_sram", "gds", "RM_IHPSG13_2P_512x32_c2_bm_bist.gds"),
     os.path.join(pdk, "libs.ref", "sg13g2_sram", "gds", "RM_IHPSG13_1P_1024x64_c2_bm_bist.gds"),
 ]

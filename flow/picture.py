@@ -15,6 +15,7 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform, "lef", "sg13g2_io.lef"),
+    os.path.join(platform, "lef", "bondpad_70x70.lef"),
     os.path.join(pdk, "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
     os.path.join(platform, "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
     os.path.abspath("views/process_monitor.lef"),
