@@ -52,10 +52,24 @@ proc weak_constant_tree_cells {} {
   return $weak
 }
 
+# Hold into the SRAMs keeps the placement's margin, because their fast views
+# are characterized at -55 C against -40 C for the cells, and their hold
+# requirements move by up to 0.4 ns across the input slew table.
+proc short_hold_scenes {} {
+  global hold_margin
+  set short {}
+  foreach scene [sta::scenes] {
+    if {[worst_slack -min -scene [$scene name]] < $hold_margin} {
+      lappend short [$scene name]
+    }
+  }
+  return $short
+}
+
 set failing [failing_scenes]
-set hot_spots [file exists flow/hot_spots.tcl]
+set short_hold [short_hold_scenes]
 set weak_cells [weak_constant_tree_cells]
-if {[llength $failing] == 0 && !$hot_spots && [llength $weak_cells] == 0} {
+if {[llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cells] == 0} {
   # Extraction has dropped the router's patches from this session, so the
   # routed database goes on unchanged.
   puts "eco: every mode meets setup and hold at both corners, no edit"
@@ -71,7 +85,10 @@ if {[llength $failing] == 0 && !$hot_spots && [llength $weak_cells] == 0} {
   if {[llength $failing] > 0} {
     puts "eco: timing fails in [join $failing {, }]"
     repair_timing -setup -repair_tns 100
-    repair_timing -hold
+  }
+  if {[llength $failing] > 0 || [llength $short_hold] > 0} {
+    puts "eco: hold below $hold_margin ns in [join $short_hold {, }]"
+    repair_timing -hold -hold_margin $hold_margin
   }
 
   foreach cell $weak_cells {
@@ -80,10 +97,6 @@ if {[llength $failing] == 0 && !$hot_spots && [llength $weak_cells] == 0} {
     $cell swapMaster [[ord::get_db] findMaster $stronger]
   }
 
-  # supply hot spots that the drop map names
-  if {$hot_spots} {
-    source flow/hot_spots.tcl
-  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
