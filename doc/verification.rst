@@ -121,10 +121,44 @@ floorplan and scan targets         a floorplan that breaks its targets
 scan shift through eight chains    a netlist with one chain broken
 no unknown output after reset      a netlist with one reset pin cut
 TopMetal2 spacing                  two wide lines 3 um apart over 80 um
+signal and clock wire on Metal1    a routed DEF with one signal wire on
+to Metal5                          TopMetal1
 targets (utilization, skew,        a clock report and a latency over their
 insertion, latency)                limits
 model tests                        a prompt test changed from < to <=
 =================================  ===========================================
+
+The routing layer check (``make check-routing-layers``) reads the routed
+database, by default the final DEF with the flow's LEF views, and walks the
+wires of every net but VDD, VSS, IOVDD and IOVSS. It counts wire segments,
+patches, special wires and vias per layer, names the first offending nets,
+and fails when any of them lies above Metal5 or when no routed signal wire is
+found. Port pins are reported apart and are not counted as wire, because each
+port has its pin on its pad's or bond pad's own pin on TopMetal2. A port pin
+above Metal5 that lies outside every pad and bond pad fails the check. The
+shapes of the pad and bond pad cells belong to their masters and are not
+read. The bad input is a small generated DEF with one TopMetal1 wire on a
+signal net, beside a port pin on a bond pad and supply straps on both top
+metals. The check was seen to fail on it with exactly that one wire, which is
+what ``make check-routing-layers-bad`` requires.
+
+On the final layout of routing_4 the check passed with the figures below. Of
+68,585 signal and clock nets, 68,393 carry routing. The other 192 need none:
+64 port nets whose port pin lies on the pad pin, and 128 nets with one
+terminal. That layout predates the bond pads, so the rule for port pins on
+bond pads has so far been exercised by the bad input alone.
+
+==========  =============  ===========  ===================================
+Layer       Wire segments  Length (um)  Vias to the layer above
+==========  =============  ===========  ===================================
+Metal1      119,098        109,980      245,287 (Via1)
+Metal2      367,044        1,036,375    217,358 (Via2)
+Metal3      185,880        1,396,170    55,086 (Via3)
+Metal4      45,819         1,208,164    15,302 (Via4)
+Metal5      13,587         711,452      0 (TopVia1)
+TopMetal1   0              0            0 (TopVia2)
+TopMetal2   0              0
+==========  =============  ===========  ===================================
 
 Known weaknesses
 ----------------

@@ -180,13 +180,7 @@ foreach inst $cells {
 }
 verdict [expr {$intruders == 0}] halos "$intruders cells inside a halo"
 
-# routing layers
-set limits [open signoff/ascolite.limits.toml]
-set top_layer ""
-regexp {top_layer\s*=\s*"([^"]+)"} [read $limits] -> top_layer
-close $limits
-verdict [expr {[lindex [split $signal_layers -] end] eq $top_layer}] routing_layers \
-  "flow routes signals on $signal_layers, the limit is $top_layer"
+# routing layers are measured on the routed database by check_routing_layers.tcl
 
 # scan chains, followed through the buffers and inverters that repair adds
 proc is_buffer {inst} {
