@@ -1,5 +1,4 @@
 import os
-import sys
 import time
 
 import pya
@@ -38,7 +37,7 @@ def flat(region):
 clearance = 0.42
 inside = deep(0, 39).merged().holes()
 if inside.is_empty():
-    sys.exit("dense fill: no seal ring")
+    raise RuntimeError("dense fill: no seal ring")
 blocked = (deep(0) + deep(2) + deep(22)).sized(um(clearance))
 free = flat(inside - blocked)
 

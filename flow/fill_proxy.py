@@ -1,5 +1,4 @@
 import os
-import sys
 
 import pya
 
@@ -32,7 +31,7 @@ for number, datatype in ((1, 23), (5, 23)):
 # the seal ring's own front-end layers, which the fill keeps its distance to
 seal = layout.cell("sealring")
 if seal is None:
-    sys.exit("fill proxy: no seal ring")
+    raise RuntimeError("fill proxy: no seal ring")
 for instance in top.each_inst():
     if instance.cell_index == seal.cell_index():
         placement = instance.cplx_trans

@@ -41,7 +41,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("gds: no top cell " + top_name)
+    raise RuntimeError("gds: no top cell " + top_name)
 
 # The abstracts are emptied and the kit's layouts read over them by name.
 # Via cells made from the DEF keep their shapes.
@@ -91,7 +91,7 @@ if empty:
 die = top.dbbox()
 seal_library = pya.Library.library_by_name("SG13_dev")
 if seal_library is None:
-    sys.exit("gds: the kit's device library is not loaded")
+    raise RuntimeError("gds: the kit's device library is not loaded")
 seal_declaration = seal_library.layout().pcell_declaration("sealring")
 defaults = seal_declaration.params_as_hash(seal_declaration.get_parameters())
 margin = float(str(defaults["edgeBox"].default).rstrip("u"))

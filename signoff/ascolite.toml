@@ -12,8 +12,10 @@ synth = "build/flow/synth/ascolite.v"
 odb = "$flow/final/ascolite_signoff.odb"
 gds = "$flow/final/ascolite.gds"
 
-# The extra rules run on one core and add over half an hour at this die size;
-# the release run still checks them.
+# The kit's extra rules run on one core and add over an hour at this die
+# size. A release of over 10,000 cells leaves them out too, so they are run
+# once on the final GDS by make drc-extra, which sets this key to true in a
+# copy of this file.
 [decks]
 extra_rules = false
 
