@@ -19,6 +19,8 @@ routing_2, VDD         7.85         0.654%           (1666.0, 1792.1)   2%
 routing_2, VSS         6.67         0.556%           (1551.8, 1568.7)   2%
 routing_3, VDD         10.06        0.838%           (1206.7, 1323.0)   2%
 routing_3, VSS         8.31         0.692%           (1794.5, 1871.1)   2%
+routing_4, VDD         10.04        0.837%           (1230.5, 1323.3)   2%
+routing_4, VSS         8.50         0.708%           (1795.3, 1870.9)   2%
 =====================  ===========  ===============  =================  =======
 
 The worst places lie in the dense logic in the middle of the core, which is
@@ -34,5 +36,6 @@ the routed database and the ECO stage made no grid edit.
 Not covered: the process monitor draws only what its Liberty view states, so
 its share is an estimate; the pads' own current and the I/O rails (IOVDD,
 IOVSS), which feed no core cell, are left out; current density was not
-judged. The last ECO (routing_4) changed the clock root and 19 buffer sizes
-and was not analysed again.
+judged. The routing_4 rows come from the drop check of sign-off run
+signoff_full_3 on that layout (8.03 mV and 6.80 mV at the virus power), after
+its ECO had changed the clock root and 19 buffer sizes.
