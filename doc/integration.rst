@@ -1,0 +1,240 @@
+Ascolite-CP integration notes
+=============================
+
+Ascolite-CP is handed to chip integration as one finished die, ``ascolite``,
+in IHP SG13G2. The die is square, with 96 pads in four rows between corner
+cells, a seal ring, metal fill and a 70 x 70 um bond pad (bondpad_70x70)
+placed 70 um outside every pad. The function is given in the Ascolite-CP
+specification, and what is seen at the ports and registers in the Ascolite-CP
+interface reference.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views from the final layout (``build/flow``) and
+from the whole sign-off run of that layout (``build/signoff/full``) into
+``build/handoff``, which it empties first. It fails on any missing input, and
+it fails when the GDS or the database differs from the files that the
+sign-off report names as its inputs. ``HANDOFF_OTHER_SIGNOFF=1`` hands off
+such a pair anyway and records the mismatch in the manifest.
+
+==================================  ===========================================
+File                                Contents
+==================================  ===========================================
+``gds/ascolite.gds``                final layout with seal ring, fill and bond
+                                    pads
+``netlist/ascolite.v``              final netlist without supply pins
+``netlist/ascolite_power.v``        final netlist with supply pins
+``spef/ascolite_CORNER.spef``       parasitics extracted by the sign-off run,
+                                    one file per corner
+``sdc/ascolite_MODE.sdc``           constraints of each mode, with the files
+                                    that the mode sources written in place
+``lef/ascolite.lef``                abstract of the die from the sign-off
+                                    database, with every used layer blocked
+``lib/ascolite_CORNER.lib``         timing view of the func mode at one corner
+``ir/ir_VDD.png``, ``ir_VSS.png``   static drop maps of both core rails at
+                                    1.25 times the power-virus power
+``hotspot_log.rst``                 hot spots of the final layout, with their
+                                    drop before and after
+``signoff/report.json``             report of the whole sign-off run, with a
+                                    text excerpt in ``signoff/excerpt.txt``
+``MANIFEST.txt``                    commit, source and SHA-256 of every file
+==================================  ===========================================
+
+The corners are slow_1p08V_125C (maximum RC), typ_1p20V_25C (nominal RC) and
+fast_1p32V_m40C (minimum RC). The LEF, Liberty and SDC files carry the commit
+of the hand-off in their first line.
+
+Each timing view is written in an OpenROAD session of its own, from the
+func-mode constraints with propagated clocks and the sign-off parasitics of
+its corner. With several corners loaded in one session, the fast view would
+take the slow corner's delays and hide hold misses at the next level. The
+constraints that the views read hold no driving cell, which would otherwise
+be counted into every arc. The SDC files themselves keep ideal clocks, as the
+constraints of the project do, and a routed analysis sets them propagated.
+
+Pads and bonding
+----------------
+
+Every pad is 80 um wide and 180 um deep. Rows run from the south end of the
+west and east sides and from the west end of the north and south sides.
+Positions are in um from the lower-left corner of the die. Inputs use
+sg13g2_IOPadIn. out_data, out_valid and out_clk use sg13g2_IOPadOut30mA, and
+spi_miso and pmon_out use sg13g2_IOPadOut16mA. The constraints of every mode
+put 10 pF on every output.
+
+There are two supply domains:
+
+======  ===============  ============  ===================================
+Domain  Nets             Pads          Sign-off corners (slow, typ, fast)
+======  ===============  ============  ===================================
+core    VDD, VSS         6 and 6       1.08 V, 1.20 V, 1.32 V
+I/O     IOVDD, IOVSS     10 and 10     3.0 V, 3.3 V, 3.6 V
+======  ===============  ============  ===================================
+
+Every signal pad switches in the I/O domain. The drop analysis feeds each core
+rail at all six of its pads (run record Supply drop and hot spots), so every
+VDD and VSS pad must be bonded. The I/O rails were not analysed for drop.
+
+``make pad-table LAYOUT_RUN=NAME`` writes the table below from the final DEF
+of the named layout run. It takes the centres of the bond pads where the
+layout has them, and fails on a missing pad, on a pad out of the order of the
+floorplan settings, or on a count other than 96.
+
+.. include:: pad_table.rst
+
+Power-up and reset
+------------------
+
+rst_n is the only reset that clears every flop, so it must be asserted after
+the supplies are up. The specification sets no order between the core and I/O
+supplies.
+
+rst_n asserts asynchronously in every domain. Its minimum length is 30 ns,
+which covers three cycles of core_clk and link_clk at 100 MHz. The core and
+link domains leave reset through two-flop reset synchronizers on their own
+clocks, so core_clk and link_clk must run when rst_n rises. The SPI domain is
+cleared asynchronously and needs no spi_sclk edge. It has no release
+synchronizer, so spi_sclk must be idle while rst_n rises.
+
+=====  ========================================  ==============================
+Step   Action                                    Before the next step
+=====  ========================================  ==============================
+1      supplies up, rst_n low, test_mode and     supplies stable
+       scan_en low
+2      core_clk and link_clk running, spi_sclk   at least 30 ns of rst_n low
+       idle
+3      rst_n high                                none
+4      counter clear of all 1,024 words in the   STATUS bit 8 reads 0
+       four banks (1,024 core cycles, 10.24 us)
+5      registers written under a datapath reset  the clear that follows the
+       (RESET bit 8 set, then cleared)           datapath reset has ended
+6      lane traffic                              none
+=====  ========================================  ==============================
+
+The SPI port ignores spi_sclk while rst_n is low and takes transactions as
+soon as rst_n is high, during the clear too. A counter read during the clear
+is made after it and returns 0. spi_cs_n must be high for at least 100 ns
+between transactions.
+
+The lanes are held in reset, and the merge is held, until the clear has
+ended. Until then every beat on a lane port is ignored. The four lanes are
+enabled at reset (LANE_ENABLE = 0xF). Each lane must already be sending items,
+singles or markers, when the clear ends. A lane that is in the merge without a
+head item for 20 core cycles (0.2 us) is taken out by its watchdog, which
+clears its enable bit and sets its watchdog bit in STATUS. The first item that
+the merge outputs after the clear starts frame 0.
+
+COINC_WIDTH, DELAY_OFFSET, ENERGY_WINDOW and PAIR_MASK take effect in the next
+core cycle, and arrivals already in the pipeline may use either value. Step 5
+writes them under a datapath reset, which gives exact results from the first
+arrival. A datapath reset is followed by the same 1,024-cycle clear as rst_n.
+
+Clocks and modes
+----------------
+
+==========  ======  ======================  ===================================
+Clock       Pad     Frequency               Use
+==========  ======  ======================  ===================================
+core_clk    south   100 MHz, 25 MHz in      merge to output, registers, BIST,
+                    shift and capture       FIFO read ports, counter banks
+link_clk    west    100 MHz, asynchronous   lane capture and FIFO write ports
+spi_sclk    south   up to 10 MHz,           SPI shift register and handshake
+                    asynchronous
+out_clk     east    as core_clk             forwarded core_clk, output
+==========  ======  ======================  ===================================
+
+The board captures each out_data beat on the rising edge of out_clk that
+follows its launch.
+
+=======  =========  =======  ===========  ============================
+Mode     test_mode  scan_en  core_clk     Use
+=======  =========  =======  ===========  ============================
+func     0          0        10 ns        normal operation
+mbist    0          0        10 ns        memory BIST, started over SPI
+shift    1          1        40 ns        scan shift
+capture  1          0        40 ns        scan capture pulse
+=======  =========  =======  ===========  ============================
+
+test_mode and scan_en must be held low in normal operation. In test mode a
+clock mux gives the link and SPI domains core_clk, and every internal reset
+follows rst_n.
+
+Scan test
+---------
+
+Eight chains, balanced within 5%, are stitched by location, with lockup
+latches where a chain changes clock tree. Chain k enters on
+lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
+selected by test_mode. The lengths below are those of the scan stitching of
+layout run routing_4, which gave 10,458 flops and 2 lockup latches in all.
+
+=====  ==============  ============  =====
+Chain  Scan-in         Scan-out      Flops
+=====  ==============  ============  =====
+0      lane0_data[0]   out_data[0]   1,308
+1      lane0_data[1]   out_data[1]   1,307
+2      lane1_data[0]   out_data[2]   1,307
+3      lane1_data[1]   out_data[3]   1,307
+4      lane2_data[0]   out_data[4]   1,308
+5      lane2_data[1]   out_data[5]   1,307
+6      lane3_data[0]   out_data[6]   1,307
+7      lane3_data[1]   out_data[7]   1,307
+=====  ==============  ============  =====
+
+A full load takes 1,308 shift cycles, since the lockup latches add none.
+Through the whole test, test_mode is held high, rst_n high, and link_clk and
+spi_sclk low.
+
+To shift, scan_en is held high and core_clk runs at 25 MHz. The tester drives
+the scan-ins 10 ns after each rising edge of core_clk and strobes out_data[7:0]
+10 ns before the next one. spi_cs_n is held high, and spi_mosi and the lane
+inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
+and spi_miso are not strobed.
+
+To capture, scan_en is held low and core_clk gives the capture pulse at the
+same 40 ns period. The former link, SPI and core domains all run on core_clk
+then. The tester applies the lane inputs, spi_mosi and spi_cs_n 10 ns after
+the edge and strobes out_data, out_valid, out_clk and spi_miso 10 ns before
+the next. Shift and capture are timed at both corners in the sign-off.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all eight SRAMs, the four lane FIFOs in parallel and
+the four counter banks in parallel, through their BIST ports at 100 MHz. It
+is started and read over SPI.
+
+1. Write 0x0000_0001 to BIST_CTRL (address 0x20). The command byte is 0xA0.
+2. The controller asserts the four lane resets and the datapath reset. Lane
+   traffic is dropped from then on and the FIFO contents are lost.
+3. Read BIST_STATUS (address 0x21, command byte 0x21) until bit 1 (done) is
+   set. Bit 0, like STATUS bit 10, reads 1 while the BIST runs.
+4. Bit 2 set means a failure. Bits 6:4 then give the first failing memory and
+   bits 25:16 its address.
+5. The resets are released after the run and the counter banks are cleared.
+   The lanes take traffic again once that clear has ended.
+
+===============  ==================================================
+Failing memory   SRAM
+===============  ==================================================
+0 to 3           FIFO of lane 0 to 3 (u_lane0 to u_lane3, 512x32)
+4 to 7           counter bank 0 to 3 (u_bank0 to u_bank3, 1024x64)
+===============  ==================================================
+
+A write to BIST_CTRL while the BIST runs is ignored. The run acts on the lanes
+and the datapath as a datapath reset and four lane resets do, so it also
+clears LANE_COUNTS0..3 and PAIR_DROPS.
+
+Registers
+---------
+
+Register addresses, reset values and fields are given in the Ascolite-CP
+interface reference, section Registers, and the SPI transactions in its
+section SPI protocol. The outcome of requests that meet on one register or
+resource is given in its section Where requests meet.
+
+Sign-off status
+---------------
+
+This section is filled in from the whole sign-off run of the final layout.
