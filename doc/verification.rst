@@ -13,7 +13,7 @@ expected records from the specification's formulas themselves.
 Testbench runs
 --------------
 
-The bench has thirteen runs. Each ends with BENCH PASS or a list of failures.
+The bench has twelve runs. Each ends with BENCH PASS or a list of failures.
 
 ================  ============================================================
 Run               What it shows
@@ -21,10 +21,13 @@ Run               What it shows
 workload          four lanes at line rate over two frames; pair, frame and
                   rate records against the model; the accepted singles rate
                   (figure singles_msps) and the port-to-port latency
-virus             all lanes full with toggling data, wide windows, every
-                  pair enabled and 5 us frames, so that every SRAM is busy and
-                  the estimator pass runs; the overrun flag on the frame that
-                  overran; the activity for power and IR drop
+virus             all lanes full with beats that complement each other, wide
+                  windows, every pair enabled and 5 us frames, so that every
+                  SRAM is busy and the estimator pass runs; the overrun flag
+                  on the frame that overran; the activity for power and IR
+                  drop, with each lane's singles rate, its pin toggle rate
+                  and the pass's share of the power window held to floors
+                  (see `Virus load`_)
 r1                the review's marker sequence against the model, then random
                   lagging and idle lanes
 r2                one lane 20 us late with markers only for 104 us, then all
@@ -62,6 +65,71 @@ freeze            lane 3 repeating one timestamp for 100, 140, 200 and 360 us
 The runs also pass in the four-state simulator (``make sim``), and the sign-off
 runs them on the synthesized and the routed netlists from three random starts
 and from all ones.
+
+Virus load
+~~~~~~~~~~
+
+The sign-off takes the power for the drop analysis between the times that the
+virus run prints as ``virus_from_ns`` and ``virus_to_ns``. This window opens
+2 us after the first rate record of the estimator pass and closes while every
+lane still holds more than one STATUS read (63 slots) of singles. The run
+measures the following at the ports over the same window, and fails when a
+figure is below its floor.
+
+==========================  ==================  ========  ================
+Figure                      Highest rate        Floor     Measured
+==========================  ==================  ========  ================
+``virus_laneN_msps``        12.5 M singles/s    12.375    12.48 (each lane)
+``virus_laneN_toggle_pct``  about 78%           70        76.1 to 76.7
+``virus_pass_pct``          100                 100       100.0
+``virus_bus_busy_pct``      100                 90        100
+==========================  ==================  ========  ================
+
+A full lane carries one single in each 80 ns slot, and the window's edges cut
+less than one slot, so the rate floor is 99%. The toggle rate is the share of
+link cycles in which a lane data pin changes. Each free field of a virus
+single is the complement of the beat before it, which gives about 78% once the
+zero bits of beat 0 and the upper timestamp bytes, which move only with time,
+are counted. Random beats give 50%, and the floor is 90% of 78%. The pass
+share is the part of the window between the first and the last rate record of
+the pass, which must cover all of it. The measured figures are from the
+four-state simulator (seed 1) and match the sign-off's bench run.
+
+The sign-off's bench may not reach inside the design, so the SRAM access
+rates are measured by a monitor that binds counters to the SRAM macros' pins,
+``scripts/virus_sram_monitor.sv``. It is added to the bench's file list in
+the four-state simulator and run with ``+test=virus``. It fails with an error
+when a rate is below its floor or a macro has no counter.
+
+================================  =======  ======  ==============
+Figure (accesses per core cycle)  Highest  Floor   Measured
+================================  =======  ======  ==============
+``virus_fifoN_write_per_cycle``   0.25     0.2475  0.250
+``virus_fifoN_read_per_cycle``    0.25     0.225   0.250
+``virus_bankN_access_per_cycle``  1        0.6     0.728 to 0.754
+================================  =======  ======  ==============
+
+A lane FIFO writes both words of every item and reads them back, one item per
+eight link cycles. The write floor is 99% for the window's edges, and the read
+floor 90%, because the merge can take twice the offered rate and reads trail
+the writes only by the change of the FIFO's fill. A counter bank takes one
+access per cycle. At the virus load its updates (12.5 M singles/s per sector
+and 0.78 delayed entries per single at the 15.6 ns width, a read and a write
+each) give at most 0.45, so the floor of 0.6 also needs the pass's reads and
+clears. make does not run the monitor yet, and the figures above come from one
+run of it by hand (seed 1).
+
+With ``+virus_idle_lane=2`` lane 2 sends markers only. The run then fails
+with::
+
+  BENCH FAIL: lane 2 carried 0.00 M singles/s in the virus window, floor 12.375
+  BENCH FAIL: lane 2 pins toggled in 41.3% of link cycles, floor 70.0%
+
+and the monitor with::
+
+  SRAM ACTIVITY FAIL: bank 2 SRAM took 0.402 accesses per cycle, floor 0.60 of 1.00
+
+The plusarg is read only by the virus run.
 
 Review cases
 ------------
@@ -175,6 +243,9 @@ Known weaknesses
   arrival, and does not model the window depth or the energy gate.
 * No bench case reaches more than 16 entries back in the window, so the depth
   itself is covered only by the model's tests and the RTL's unit tests.
+* The SRAM access rates of the virus window are checked only by the monitor
+  in the four-state simulator, which make does not run. The sign-off's bench
+  and its netlist runs check the port figures alone.
 * With lane 3 frozen for 100 us instead of 360 us in the spi run, all four
   lanes counted late drops and all four watchdogs fired after the lane resets.
   The cause was the 24-bit late check against a merge output that had stood

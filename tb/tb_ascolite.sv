@@ -323,6 +323,24 @@ module tb_ascolite;
     lane_beat = (lane_beat + 1) % 8;
   end
 
+  // lane pin activity over the virus window
+  bit virus_window = 1'b0;
+  longint lane_pin_toggles [4] = '{0, 0, 0, 0};
+  longint lane_singles_in [4] = '{0, 0, 0, 0};
+  logic [7:0] lane_data_before [4];
+  longint window_link_cycles = 0;
+
+  always @(posedge link_clk) begin
+    if (virus_window) begin
+      window_link_cycles++;
+      for (int l = 0; l < 4; l++) begin
+        lane_pin_toggles[l] += $countones(lane_data[l] ^ lane_data_before[l]);
+        if (lane_frame[l] === 1'b1 && lane_data[l][7] === 1'b0) lane_singles_in[l]++;
+      end
+    end
+    for (int l = 0; l < 4; l++) lane_data_before[l] = lane_data[l];
+  end
+
   // output monitor
   logic [63:0] pair_seen [$];
   logic [63:0] rate_seen [$];
@@ -949,12 +967,101 @@ module tb_ascolite;
     for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
   endtask
 
-  // every lane full with alternating bit patterns, wide windows and 5 us frames that overrun the pass
+  // each free field is the complement of the beat before it, so that the lane pins toggle as often as
+  // the format allows; the low timestamp bytes take the best of five places in the slot
+  logic [7:0] virus_last_low [4];
+
+  function automatic logic [63:0] virus_single(input int lane, input logic [39:0] slot_ts);
+    logic [9:0] crystal;
+    logic [9:0] energy;
+    logic [7:0] second;
+    logic [7:0] low;
+    logic [39:0] ts;
+    logic [39:0] best_ts;
+    int first;
+    int score;
+    int best;
+    crystal[9:6] = ~virus_last_low[lane][3:0];
+    crystal[5:2] = 4'(random_below(16));
+    crystal[1:0] = ~crystal[9:8];
+    energy[9:8] = ~crystal[7:6];
+    second = {crystal[5:0], energy[9:8]};
+    energy[7:0] = ~second;
+    low = {4'hF, 4'(random_below(16))};
+    first = random_below(16);
+    best = -1;
+    best_ts = slot_ts;
+    for (int j = first; j < first + 5; j++) begin
+      ts = slot_ts + 40'(j * 256) + 40'(low);
+      score = $countones(ts[31:24] ^ ts[23:16]) + $countones(ts[23:16] ^ ts[15:8]) + $countones(ts[15:8] ^ ts[7:0]);
+      if (score > best) begin
+        best = score;
+        best_ts = ts;
+      end
+    end
+    virus_last_low[lane] = low;
+    return {1'b0, 3'd0, crystal, energy, best_ts};
+  endfunction
+
+  // virus floors: a full lane carries one single per 80 ns slot and the window's edges cut less than
+  // one slot, so 99% of 12.5 M/s. complementing every free field toggles about 78% of the lane pins
+  // per link cycle once the zero bits of beat 0 and the slow upper timestamp bytes are counted, and
+  // random beats toggle 50%, so 90% of 78%. the pass must cover the whole window.
+  localparam real VIRUS_LANE_MSPS = 12.375;
+  localparam real VIRUS_TOGGLE_PCT = 70.0;
+  localparam real VIRUS_PASS_PCT = 100.0;
+
+  task automatic check_virus_window(input realtime from_ns, input realtime to_ns);
+    real msps;
+    real toggle_pct;
+    real pass_pct;
+    realtime pass_from;
+    realtime pass_to;
+    if (window_link_cycles == 0) begin
+      fail("no link cycle counted in the virus window");
+      return;
+    end
+    for (int l = 0; l < 4; l++) begin
+      msps = 1000.0 * lane_singles_in[l] / (to_ns - from_ns);
+      toggle_pct = 100.0 * lane_pin_toggles[l] / (8.0 * window_link_cycles);
+      $display("FIGURE virus_lane%0d_msps %.2f", l, msps);
+      $display("FIGURE virus_lane%0d_toggle_pct %.1f", l, toggle_pct);
+      if (msps < VIRUS_LANE_MSPS)
+        fail($sformatf("lane %0d carried %.2f M singles/s in the virus window, floor %.3f", l, msps, VIRUS_LANE_MSPS));
+      if (toggle_pct < VIRUS_TOGGLE_PCT)
+        fail($sformatf("lane %0d pins toggled in %.1f%% of link cycles, floor %.1f%%", l, toggle_pct, VIRUS_TOGGLE_PCT));
+    end
+
+    // the pass runs from before its first rate record to after its last
+    pass_from = -1.0;
+    pass_to = -1.0;
+    foreach (rate_seen[i])
+      if (rate_seen[i][63:62] == 2'd2) begin
+        if (pass_from < 0) pass_from = rate_seen_time[i];
+        pass_to = rate_seen_time[i];
+      end
+    if (pass_from < 0) begin
+      fail("no rate record from the estimator pass");
+      return;
+    end
+    if (pass_from < from_ns) pass_from = from_ns;
+    if (pass_to > to_ns) pass_to = to_ns;
+    pass_pct = pass_to > pass_from ? 100.0 * (pass_to - pass_from) / (to_ns - from_ns) : 0.0;
+    $display("FIGURE virus_pass_pct %.1f", pass_pct);
+    if (pass_pct < VIRUS_PASS_PCT)
+      fail($sformatf("the estimator pass covered %.1f%% of the virus window, floor %.1f%%", pass_pct, VIRUS_PASS_PCT));
+  endtask
+
+  function automatic bit rate_record_seen();
+    foreach (rate_seen[i]) if (rate_seen[i][63:62] == 2'd2) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // every lane full with toggling beats, wide windows and 5 us frames that overrun the pass
   task automatic run_virus();
-    localparam int SLOTS = 500;
+    localparam int SLOTS = 560;
     logic [39:0] start_ts;
     logic [39:0] ts;
-    logic [9:0] crystal;
     logic [31:0] status;
     bit pass_seen;
     logic [63:0] frames [$];
@@ -962,8 +1069,15 @@ module tb_ascolite;
     longint cycles_before;
     realtime from_ns;
     realtime to_ns;
+    int idle_lane;
     time_limit_us = 400;
-    start_ts = 40'h55_5555_0000;
+
+    // an idle lane, with markers only, is the bad input that the floors must catch
+    idle_lane = -1;
+    void'($value$plusargs("virus_idle_lane=%d", idle_lane));
+
+    // upper timestamp bytes AA and 55, so that beats 3 and 4 differ in every pin
+    start_ts = 40'hAA_5595_0000;
     hold_lanes(start_ts);
     reset_from_start();
     wait_clear();
@@ -972,31 +1086,33 @@ module tb_ascolite;
     spi_write(REG_FRAME_LEN, 32'd5);
     restart_frames();
 
+    for (int l = 0; l < 4; l++) virus_last_low[l] = 8'h00;
     @(lane_slot_start);
     for (int k = 0; k < SLOTS; k++) begin
       ts = start_ts + 40'(SLOT_LSB) + 40'(longint'(k) * SLOT_LSB);
-      for (int l = 0; l < 4; l++) begin
-        crystal = (k % 2 == 0 ? 10'h2AA : 10'h155) ^ 10'(random_below(64) << 2);
-        lane_queue[l].push_back({1'b0, 3'd0, crystal, ~crystal, ts + 40'(random_below(SLOT_LSB))});
-      end
+      for (int l = 0; l < 4; l++)
+        lane_queue[l].push_back(l == idle_lane ? {1'b1, 23'd0, ts} : virus_single(l, ts));
     end
     for (int l = 0; l < 4; l++) begin
       lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(SLOT_LSB)});
       lane_creep[l] = 1'b1;
     end
 
-    // measure once the first pass has started
-    for (int us = 0; us < 20 && rate_seen.size() == 0; us++) #1000;
-    #5000;
+    // measure from soon after the first rate record of the pass, and stop while the lanes still hold
+    // more than one STATUS read (5 us, 63 slots) of singles
+    for (int us = 0; us < 30 && !rate_record_seen(); us++) #1000;
+    #2000;
     from_ns = $realtime;
+    virus_window = 1'b1;
     valid_before = out_valid_cycles;
     cycles_before = out_cycles;
     pass_seen = 1'b0;
-    while (lane_queue[0].size() > 2) begin
+    while (lane_queue[0].size() > 80) begin
       spi_read(REG_STATUS, status);
       if (status[9]) pass_seen = 1'b1;
     end
     to_ns = $realtime;
+    virus_window = 1'b0;
     $display("FIGURE virus_from_ns %0d", longint'(from_ns));
     $display("FIGURE virus_to_ns %0d", longint'(to_ns));
     $display("FIGURE virus_bus_busy_pct %0d", (100 * (out_valid_cycles - valid_before)) / (out_cycles - cycles_before));
@@ -1011,6 +1127,7 @@ module tb_ascolite;
       if (!status[9]) break;
     end
     if (status[9]) fail("the estimator pass did not end");
+    check_virus_window(from_ns, to_ns);
     for (int l = 0; l < 4; l++) begin
       lane_queue[l].push_back({1'b1, 23'd0, ts + 40'(200 * SLOT_LSB)});
     end
