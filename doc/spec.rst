@@ -215,6 +215,34 @@ Cycle  Stage
 The merge-to-out_queue latency without contention is therefore five cycles
 after cycle 0, within the six cycles that the architecture fixes.
 
+An entry more than 16 qualified singles back is never tested, even when it
+lies within D + W of the arrival, so a burst of singles can push a matching
+entry out of the window. Lanes that carry each single in its own 80 ns slot
+put at most 19 singles into the widest reach of 264 ns, and singles with
+Poisson arrival times at the same mean rate bunch further. The table gives the
+share of pairs that 16 and 24 tested entries miss against an unlimited window,
+for four full lanes (50 M singles/s in all) with random crystals, energies
+inside the energy window and the reset pair mask. The figures come from
+``model/window_depth_loss.py`` with seed 1 and 25,000 singles per lane.
+
+==========  ======  ======  =====  =============  =========================
+Arrivals    W       D       Depth  Prompt missed  Delayed missed
+==========  ======  ======  =====  =============  =========================
+slot-bound  4,095   12,800  16     0              0.007% (16 of 240,042)
+slot-bound  4,095   12,800  24     0              0
+slot-bound  320     6,400   16     0              0
+slot-bound  320     6,400   24     0              0
+Poisson     4,095   12,800  16     0              13.6% (32,373 of 238,120)
+Poisson     4,095   12,800  24     0              0.14% (338 of 238,120)
+Poisson     320     6,400   16     0              0.038% (7 of 18,618)
+Poisson     320     6,400   24     0              0
+==========  ======  ======  =====  =============  =========================
+
+No prompt pair was missed, because 17 singles within W (at most 64 ns) are
+very rare at this rate. With the widest delayed window and Poisson singles at
+the full rate, the delayed counts, and with them the randoms estimate, are low
+by up to 13.6%. At the reset values the loss is below 0.04%.
+
 Records and delayed increments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -567,6 +595,57 @@ The limit is 2% static drop per rail at 1.25 times power-virus power, which is
 1.6% at the virus power that sign-off computes from the ``virus`` bench run.
 That run keeps all four lanes full with toggling data, every SRAM at its
 highest functional access rate and the estimator pass running.
+
+Hot spots
+~~~~~~~~~
+
+Hot spots are found on the drop map of each rail at 1.25 times the virus
+power, from the node voltages of the sign-off's drop analysis of the finished
+layout before the grid ECO. The map holds one node for each supply pin of an
+instance. A hot spot is one of the following:
+
+* a local maximum, which is a node with the highest drop within 120 um, whose
+  drop is at least 95% of the rail's worst drop. Of two maxima less than
+  240 um apart only the worse is kept.
+* the worst node of each known risk area, whatever its drop. The areas are
+  each counter bank SRAM with the cells up to 170 um around it, and the
+  northeast quarter of the core.
+
+The radius of 120 um is the strap pitch of one rail. The drop rises and falls
+once per pitch between the straps, so a maximum with a higher node less than a
+pitch away is only that ripple. The share of 95% follows from the accuracy of
+the analysis. Its power comes from one bench run at the typical corner, and
+the currents of the SRAMs and of the process monitor are estimates from their
+Liberty views, so nodes within about 5% of the worst drop cannot be ranked and
+each is treated like the worst. The edit of a spot widens the nearest straps
+on either side of it, which lie at most one pitch away, so two spots less than
+two pitches (240 um) apart share a strap in each direction and are merged. The
+update queue and the read-modify-write logic of a counter bank sit in the
+170 um channel in front of it, which sets the reach of a bank's area. A risk
+area whose worst node lies within 240 um of a local maximum takes the edit of
+that maximum.
+
+For each hot spot with an edit of its own, the grid ECO stage widens the
+straps of the spot's rail that pass nearest to it on either side, on
+TopMetal1 and on TopMetal2, from 4 um to 20 um over their whole length from
+ring to ring. A strap carries the most current where it leaves the ring, and
+most of the drop builds up there, so a short strap over the spot would gain
+little. Every crossing of a widened strap with a strap or ring line of the
+same rail gets a TopVia2 array that fills the crossing, in place of the cuts
+there before. The widened parts keep 5 um from every other shape on their
+layer and are cut back where they cannot, which also keeps the TopMetal2
+wide-line rule. At 20 um they stay below the 30 um width at which the kit
+asks for slits. Only TopMetal1, TopVia2 and TopMetal2 are changed. They carry
+no signal, so no cell, signal wire or routing track moves, and the merge loop
+and the timestamp broadcast between the counter banks keep their tracks.
+
+A hot spot counts as cleared when its drop after the ECO is below 95% of the
+rail's worst drop before it. The stage fails when an added shape comes within
+5 um of a shape of another net or of an obstruction, when a new via leaves its
+crossing, when the router's rule check finds more markers along a widened
+strap than before the edit, or when a supply pin or a rail is no longer
+connected. The hot spots of the last layout, with their drop before and after,
+are listed in the run record Drop hot spots and grid ECO.
 
 Test
 ----

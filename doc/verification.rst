@@ -36,7 +36,9 @@ windows           pairs at every window edge, energy limits and pair-mask
                   cases; prompt against delayed rate for uncorrelated singles
                   (within 4 sigma); wide windows that overfill the bus, with
                   dropped pair records counted and flagged and rate records
-                  keeping their share
+                  keeping their share; an arrival whose 16th entry back
+                  matches while the 17th would, once in the prompt and once
+                  in the delayed window, with exactly one record each
 resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
                   crossing, datapath and lane resets stepped over a slot, all
                   resets together, rst_n over the SPI handshakes, an access at
@@ -130,6 +132,21 @@ and the monitor with::
   SRAM ACTIVITY FAIL: bank 2 SRAM took 0.402 accesses per cycle, floor 0.60 of 1.00
 
 The plusarg is read only by the virus run.
+
+Window depth
+~~~~~~~~~~~~
+
+The last case of the windows run sends 17 qualified singles ahead of an
+arrival, with the 16th and the 17th back in its sector pair and the 15 newer
+ones in disabled pairs, once for each window. In a copy of the RTL that tests
+17 entries the case fails with::
+
+  BENCH FAIL: window depth case: pair record 01951d4032080000 does not come from a 16th entry back
+  BENCH FAIL: window depth case: pair record 4199364190080000 does not come from a 16th entry back
+
+and in a copy that tests 15 it fails on the missing records of the 16th entry.
+Both copies passed the run's model-checked cases, which do not reach that
+deep.
 
 Review cases
 ------------
@@ -241,8 +258,6 @@ Known weaknesses
   check record contents.
 * The directed pair check compares record sets, not their order within one
   arrival, and does not model the window depth or the energy gate.
-* No bench case reaches more than 16 entries back in the window, so the depth
-  itself is covered only by the model's tests and the RTL's unit tests.
 * The SRAM access rates of the virus window are checked only by the monitor
   in the four-state simulator, which make does not run. The sign-off's bench
   and its netlist runs check the port figures alone.

@@ -144,6 +144,19 @@ def test_window_holds_latest_entries_only():
     assert [entry for _, _, _, _, entry, _ in summary] == list(range(24, 0, -1))
 
 
+def test_default_depth_tests_sixteen_entries():
+    lanes = [[single(100, 400)], [single(117, 200), single(116, 210)],
+             [single(200 + i, 210 + 12 * i) for i in range(1, 16, 2)],
+             [single(200 + i, 210 + 12 * i) for i in range(2, 16, 2)]]
+    cfg = Config(coinc_width=4095, pair_mask=0x002)
+    assert Config().window_depth == 16
+    assert pair_summary(run(cfg, lanes)) == [(0, 0, 100, 1, 116, 190)]
+    assert pair_summary(run(Config(coinc_width=4095, pair_mask=0x002, window_depth=17), lanes)) == [
+        (0, 0, 100, 1, 116, 190),
+        (0, 0, 100, 1, 117, 200),
+    ]
+
+
 def test_sector_pair_mask():
     lanes = lanes_of((0, single(1, 100)), (0, single(2, 110)), (1, single(3, 120)))
     assert pair_summary(run(Config(pair_mask=0x16E), lanes)) == [(0, 1, 3, 0, 2, 10), (0, 1, 3, 0, 1, 20)]

@@ -813,15 +813,73 @@ module tb_ascolite;
     if (frames == 0) fail("no frame record in the wide window case");
   endtask
 
+  // an arrival whose 16th entry back matches and whose 17th would, in the prompt and then in the
+  // delayed window. only sectors 0 and 1 form a pair, the 15 entries between come from sectors 2 and 3,
+  // and every energy passes the gate, so the 16th entry gives the only record and the 17th lies in the
+  // history, which is never tested.
+  task automatic check_window_depth();
+    logic [39:0] start_ts;
+    logic [39:0] prompt_ts;
+    logic [39:0] delayed_ts;
+    logic [63:0] wanted [2];
+    logic [31:0] drops;
+    start_ts = 40'h20_0000_0000;
+    prompt_ts = start_ts + 40'(10 * SLOT_LSB);
+    delayed_ts = prompt_ts + 40'd100_000;
+    hold_lanes(start_ts);
+    reset_from_start();
+    wait_clear();
+    spi_write(REG_COINC_WIDTH, 32'd4095);
+    spi_write(REG_DELAY_OFFSET, 32'd6400);
+    spi_write(REG_ENERGY_WINDOW, 32'h03FF_0000);
+    spi_write(REG_PAIR_MASK, 32'h0000_0002);
+    restart_frames();
+
+    @(lane_slot_start);
+    lane_queue[1].push_back({1'b0, 3'd0, 10'd117, 10'd500, prompt_ts - 40'd200});
+    lane_queue[1].push_back({1'b0, 3'd0, 10'd116, 10'd500, prompt_ts - 40'd190});
+    for (int i = 1; i <= 15; i++)
+      lane_queue[2 + i % 2].push_back({1'b0, 3'd0, 10'(300 + i), 10'd500, prompt_ts - 40'd190 + 40'(12 * i)});
+    lane_queue[0].push_back({1'b0, 3'd0, 10'd101, 10'd500, prompt_ts});
+
+    lane_queue[1].push_back({1'b0, 3'd0, 10'd217, 10'd500, delayed_ts - 40'd8000});
+    lane_queue[1].push_back({1'b0, 3'd0, 10'd216, 10'd500, delayed_ts - 40'd7990});
+    for (int i = 1; i <= 15; i++)
+      lane_queue[2 + i % 2].push_back({1'b0, 3'd0, 10'(400 + i), 10'd500, delayed_ts - 40'd7990 + 40'(499 * i)});
+    lane_queue[0].push_back({1'b0, 3'd0, 10'd102, 10'd500, delayed_ts});
+    for (int l = 0; l < 4; l++) lane_creep[l] = 1'b1;
+
+    wanted[0] = {2'd0, 2'd0, 10'd101, 2'd1, 10'd116, 16'd190, prompt_ts[39:18]};
+    wanted[1] = {2'd1, 2'd0, 10'd102, 2'd1, 10'd216, 16'd1590, delayed_ts[39:18]};
+    // the lanes' hold markers drain from the FIFOs first, which takes some microseconds
+    wait_lanes_empty(20);
+    for (int us = 0; us < 50 && pair_seen.size() < 2; us++) #1000;
+    wait_output_quiet();
+    foreach (pair_seen[i])
+      if (pair_seen[i] !== wanted[0] && pair_seen[i] !== wanted[1])
+        fail($sformatf("window depth case: pair record %h does not come from a 16th entry back", pair_seen[i]));
+    for (int k = 0; k < 2; k++) begin
+      int found;
+      found = 0;
+      foreach (pair_seen[i]) if (pair_seen[i] === wanted[k]) found++;
+      if (found != 1)
+        fail($sformatf("window depth case: %0d %s records from the 16th entry back, expected 1", found,
+                       k == 0 ? "prompt" : "delayed"));
+    end
+    spi_read(REG_PAIR_DROPS, drops);
+    if (drops != 0) fail($sformatf("window depth case: %0d pair records dropped", drops));
+  endtask
+
   task automatic run_windows();
     logic [31:0] drops;
-    time_limit_us = 900;
+    time_limit_us = 1000;
     run_case("tests/cases/windows/edges/");
     check_prompt_delayed_balance();
     run_case("tests/cases/windows/wide/");
     spi_read(REG_PAIR_DROPS, drops);
     if (drops == 0) fail("wide windows dropped no pair record");
     check_wide_window_bus(150 * 64000);
+    check_window_depth();
   endtask
 
   // frame length and delay offset are clipped as they are stored
