@@ -118,8 +118,10 @@ the writes only by the change of the FIFO's fill. A counter bank takes one
 access per cycle. At the virus load its updates (12.5 M singles/s per sector
 and 0.78 delayed entries per single at the 15.6 ns width, a read and a write
 each) give at most 0.45, so the floor of 0.6 also needs the pass's reads and
-clears. make does not run the monitor yet, and the figures above come from one
-run of it by hand (seed 1).
+clears. ``make check-virus-sram`` runs the monitor, and
+``make check-virus-sram-bad`` runs it on the idle lane below and passes only
+when it fails on bank 2; both are part of ``make checks``, and the bad case
+of ``make test``. The figures above come from its run at seed 1.
 
 With ``+virus_idle_lane=2`` lane 2 sends markers only. The run then fails
 with::
@@ -259,8 +261,8 @@ Known weaknesses
 * The directed pair check compares record sets, not their order within one
   arrival, and does not model the window depth or the energy gate.
 * The SRAM access rates of the virus window are checked only by the monitor
-  in the four-state simulator, which make does not run. The sign-off's bench
-  and its netlist runs check the port figures alone.
+  in the four-state simulator on the RTL. The sign-off's bench and its
+  netlist runs check the port figures alone.
 * With lane 3 frozen for 100 us instead of 360 us in the spi run, all four
   lanes counted late drops and all four watchdogs fired after the lane resets.
   The cause was the 24-bit late check against a merge output that had stood
