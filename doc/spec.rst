@@ -252,6 +252,16 @@ entry to the oldest. Arrivals with no match take no pair_gen cycle. Match
 vectors wait in pair_gen's queue, and the window's history entries keep every
 matched entry readable until its records are formed.
 
+One record per cycle limits the width that the full rate allows. Uncorrelated
+singles at 50 M/s give each arrival 0.05 prompt and 0.05 delayed matches per
+ns of W, with every sector pair enabled, and arrivals come every other cycle,
+so pair_gen needs 0.05 cycles per cycle for each ns of W. Above W = 20 ns
+(1,280 LSB) it falls behind, asks the merge to stall, and at the full rate
+the lane FIFOs overflow. A trial of the virus run at W = 2,000 LSB (31 ns)
+overflowed every lane, and it was not kept as a run. The virus run sets
+W = 1,000 LSB (15.6 ns), 0.78 records per cycle. A narrower sector-pair mask
+raises the width that keeps up in proportion.
+
 Every qualified arrival sends one update to its crystal's counter: singles +1
 and delayed +n, where n is the number of its delayed matches. Each delayed
 match also sends delayed +1 to the entry's crystal. So each delayed coincidence
