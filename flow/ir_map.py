@@ -50,7 +50,7 @@ def colour(fraction):
     return stops[low] * (1 - share) + stops[low + 1] * share
 
 
-def rail_map(points, ground, supply, picture):
+def rail_map(points, ground, supply, picture, top=None, marks=()):
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
     drop = (volts if ground else supply - volts) * SCALE
     worst = int(numpy.argmax(drop))
@@ -67,8 +67,18 @@ def rail_map(points, ground, supply, picture):
         for shift_column in (-1, 0, 1):
             spread = numpy.maximum(spread, numpy.roll(numpy.roll(grid, shift_row, 0), shift_column, 1))
 
-    # colours run from no drop to the worst drop of the rail
-    rgb = numpy.where(spread[..., None] < 0, 255.0, colour(spread / max(drop.max(), 1e-9)))
+    # colours run from no drop to the worst drop of the rail, or to a top
+    # that several maps share
+    rgb = numpy.where(spread[..., None] < 0, 255.0, colour(spread / max(top or drop.max(), 1e-9)))
+
+    # marked places as black crosses
+    for mark_x, mark_y in marks:
+        column = int(numpy.clip((mark_x - left) / span * (PIXELS - 1), 0, PIXELS - 1))
+        row = PIXELS - 1 - int(numpy.clip((mark_y - bottom) / span * (PIXELS - 1), 0, PIXELS - 1))
+        for step in range(-4, 5):
+            for across in (-1, 0, 1):
+                rgb[numpy.clip(row + step, 0, PIXELS - 1), numpy.clip(column + across, 0, PIXELS - 1)] = 0
+                rgb[numpy.clip(row + across, 0, PIXELS - 1), numpy.clip(column + step, 0, PIXELS - 1)] = 0
     write_png(picture, rgb)
     return drop[worst], x[worst], y[worst]
 
