@@ -122,8 +122,8 @@ if {$bond_pad_count != [llength [instances_of_master sg13g2_IOPad*]]} {
   stage_fail "$bond_pad_count bond pads for [llength [instances_of_master sg13g2_IOPad*]] pads"
 }
 
-# each port gets its pin on the pad pin of its pad
-place_io_terminals */pad
+# each port gets one pin, on its bond pad
+place_io_terminals IO_BOND_*/pad
 
 global_connect
 
