@@ -214,13 +214,17 @@ proc strap_strip {layer strap} {
 proc strip_markers {tag} {
   global selected report_dir
   set count 0
-  set number 0
+  set strip_report $report_dir/grid_eco_drc_strip.rpt
+  set channel [open $report_dir/grid_eco_drc_$tag.rpt w]
   dict for {key entry} $selected {
-    incr number
-    set report $report_dir/grid_eco_drc_${tag}_$number.rpt
-    drt::check_drc -box [strap_strip [dict get $entry layer] [dict get $entry strap]] -output_file $report
-    incr count [drc_count $report]
+    drt::check_drc -box [strap_strip [dict get $entry layer] [dict get $entry strap]] -output_file $strip_report
+    incr count [drc_count $strip_report]
+    set strip_channel [open $strip_report r]
+    puts -nonewline $channel [read $strip_channel]
+    close $strip_channel
   }
+  close $channel
+  file delete $strip_report
   return $count
 }
 set markers_before [strip_markers before]
