@@ -621,9 +621,9 @@ instance. A hot spot is one of the following:
   each counter bank SRAM with the cells up to 170 um around it, and the
   northeast quarter of the core.
 
-The radius of 120 um is the strap pitch of one rail. The drop rises and falls
-once per pitch between the straps, so a maximum with a higher node less than a
-pitch away is only that ripple. The share of 95% follows from the accuracy of
+The radius of 120 um is the regular strap pitch of one rail. The drop rises
+and falls once per pitch between the straps, so a maximum with a higher node
+less than a pitch away is only that ripple. The share of 95% follows from the accuracy of
 the analysis. Its power comes from one bench run at the typical corner, and
 the currents of the SRAMs and of the process monitor are estimates from their
 Liberty views, so nodes within about 5% of the worst drop cannot be ranked and
@@ -651,8 +651,8 @@ and the timestamp broadcast between the counter banks keep their tracks.
 
 A hot spot counts as cleared when its drop after the ECO is below 95% of the
 rail's worst drop before it. The stage fails when an added shape comes within
-5 um of a shape of another net or of an obstruction, when a new via leaves its
-crossing, when the router's rule check finds more markers along a widened
+5 um of a shape that it does not join, of any net or obstruction, when a new
+via leaves its crossing, when the router's rule check finds more markers along a widened
 strap than before the edit, or when a supply pin or a rail is no longer
 connected. The hot spots of the last layout, with their drop before and after,
 are listed in the run record Drop hot spots and grid ECO.
