@@ -595,9 +595,10 @@ Power
 
 The core ring (10 um lines, 5 um apart) and grid use TopMetal1 vertically and
 TopMetal2 horizontally, with Metal1 rails on the rows. Grid straps are 4 um
-wide at a 120 um pitch, and at 60 um over the counter banks and in the
-northeast quarter, which is fed from the north and east pads across the
-process monitor. Metal5 straps, 2 um at a 20 um pitch, cross the Metal4
+wide, each rail at a 120 um pitch with VDD and VSS straps 60 um apart, and
+each rail at 60 um (30 um apart) over the counter banks and in the northeast
+quarter, which is fed from the north and east pads across the process
+monitor. Metal5 straps, 2 um at a 20 um pitch, cross the Metal4
 VDD!, VDDARRAY! and VSS! pins of every SRAM. TopMetal2 lines wider than 5 um
 keep 5 um from a neighbour that runs beside them for over 50 um.
 
