@@ -212,8 +212,18 @@ signal and clock wire on Metal1    a routed DEF with one signal wire on
 to Metal5                          TopMetal1
 targets (utilization, skew,        a clock report and a latency over their
 insertion, latency)                limits
+scan enable of every scan flop     a netlist with one SCE pin fed by a gate
 model tests                        a prompt test changed from < to <=
 =================================  ===========================================
+
+The functional and BIST constraints drop the hold check to every scan flop's
+SCD pin and bound its setup path by a maximum delay, because scan_en is held
+at 0 in those modes and SCD then cannot reach Q. These are exceptions inside
+one clock, and ``make check-scan-enable`` gives their proof on the final
+netlist: it traces each scan flop's SCE pin back through buffers, inverters
+and the scan_en input pad, and fails unless every one reaches the scan_en port
+with an even number of inversions. On the final netlist all 10,458 scan flops
+pass. Its bad input is a netlist whose second flop takes SCE from a NAND gate.
 
 The routing layer check (``make check-routing-layers``) reads the routed
 database, by default the final DEF with the flow's LEF views, and walks the
