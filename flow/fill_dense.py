@@ -33,8 +33,10 @@ def flat(region):
 
 # Fill shapes are 1 to 5 um wide and keep 0.42 um from wires and from other
 # fill (MFil.a1, MFil.a2, MFil.b, MFil.c), which the kit's own fill pattern
-# leaves unused in most gaps between routes.
-clearance = 0.42
+# leaves unused in most gaps between routes. The 10 nm above that leave room
+# to move each fill instance onto the 5 nm grid afterwards.
+clearance = 0.43
+grid = um(0.005)
 inside = deep(0, 39).merged().holes()
 if inside.is_empty():
     raise RuntimeError("dense fill: no seal ring")
@@ -67,6 +69,13 @@ for width, height in ((4.5, 4.5), (1.0, 4.5), (4.5, 1.0), (1.0, 1.0)):
                          pya.Vector(um(width + clearance), 0), pya.Vector(0, um(height + clearance)),
                          None, remaining, pya.Vector(um(clearance), um(clearance)), unfilled)
     free = remaining + unfilled
+
+# each fill polygon gets its own origin, so instances are snapped to the grid
+for instance in list(fill_top.each_inst()):
+    displacement = instance.trans.disp
+    snapped = pya.Vector(grid * round(displacement.x / grid), grid * round(displacement.y / grid))
+    if snapped != displacement:
+        instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
 
 # Shapes from neighbouring fill polygons can land closer than 0.42 um or
 # overlap, so every fill instance (one shape or a row of them) that is not
