@@ -189,6 +189,8 @@ pictures: $(DETAIL_PLACE) $(GRID_ECO) flow/picture.py
 	PICTURE_SOURCE=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_KIND=routed PICTURE_PNG=doc/$(DESIGN_TOP)_layout.png klayout -zz -r flow/picture.py
 
 SIGNOFF_DIR := build/signoff/full
+# --release for the release run, --record to write runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # drop maps of both rails at 1.25 times the power-virus power, from the node
 # voltages of the sign-off run's drop analysis
@@ -200,7 +202,7 @@ ir-maps: flow/ir_map.py
 # both always run, and either failing fails the target
 signoff: $(GDS) $(SIGNOFF_ODB)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def $(GDS)" \
 	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_routed.txt || status=1; \
 	exit $$status
