@@ -333,7 +333,7 @@ CHECK_LEFS := \
   views/process_monitor.lef
 KIT_CELLS := $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 DELAYED_CELLS := $(CHECKS_DIR)/models/sg13g2_stdcell.v
-CHECK_MODELS = $(subst $(KIT_CELLS),$(DELAYED_CELLS),$(KIT_MODELS)) rtl/process_monitor.sv
+CHECK_MODELS = $(subst $(KIT_CELLS),$(DELAYED_CELLS),$(KIT_MODELS)) rtl/process_monitor.sv scripts/bondpad_model.sv
 NETLIST_CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CELL_MODELS="$(CHECK_MODELS)"
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \

@@ -6,7 +6,9 @@ through it. Each finding below has its failing case, its severity, the fix now
 in the specification, and the test or run that covers it with the result of
 the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
-specification and the reference model.
+specification and the reference model. C1 to C10 were found while closing
+the sign-off items after the first full pass, and H1 to H5 while preparing
+the hand-off. Results marked RESULT_RUN come from the final sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,125 @@ specification and the reference model.
      - bench run ``freeze`` (stalls of 100, 140, 200 and 360 us, then lane
        resets of all lanes and of lane 3 alone)
      - fail on the frozen RTL at 140 and 200 us; pass after the fix
+   * - C1
+     - Sign-off's routing top layer counts port pins, and each port is its
+       bond pad's pin on TopMetal2, so no padded layout could pass it.
+     - minor
+     - The limit is two goals on signal and clock wire length on TopMetal1
+       and TopMetal2 (at most 0). The project's routed layer check measures
+       every signal wire and via on the routed database.
+     - goals in sign-off; ``make check-routing-layers`` and its bad input
+     - pass: 0 um on both top metals (RESULT_RUN); no wire or via above
+       Metal5 in the routed check
+   * - C2
+     - The kit's metal fill keeps 1.5 to 2 um from every wire, so Metal2 was
+       at 34.68% against 35% and Metal2 to Metal5 under 25% in 6 to 9 windows.
+     - serious
+     - A second fill pass fills the gaps between routes with shapes of 1 to
+       4.5 um, 0.43 um from wires, on the 5 nm grid.
+     - drc in sign-off
+     - pass: no density marker (signoff_full_4 and RESULT_RUN)
+   * - C3
+     - Fill within 0.43 um of signal wires adds capacitance that the
+       extraction, which reads the database, does not see.
+     - serious
+     - Bound: every wire edge facing fill within 2 um adds twice the
+       parallel-plate value with the fill grounded, on every net, in copies
+       of the sign-off's parasitics; every mode is timed at both corners with
+       and without it.
+     - ``make fill-timing``
+     - FILL_RESULT
+   * - C4
+     - The GDS had no bond pads, so it could not be bonded.
+     - serious
+     - The kit's 70 um bond pad on all 96 pads, 5 um in from the pad's side,
+       in the database and the GDS; each port has its pin on its bond pad and
+       the supply bond pads are on their nets.
+     - drc and lvs in sign-off
+     - pass: LVS clean, 1,282 Pad.fR markers where a bond pad meets its I/O
+       cell noted and not counted, no other marker (RESULT_RUN)
+   * - C5
+     - Hold into the SRAMs was 0.063 ns after routing, against the 0.1 ns that
+       the placement repair aimed for. The SRAMs' fast views are at -55 C
+       against -40 C for the cells, and their hold needs move by up to 0.4 ns
+       across the slew table.
+     - minor
+     - 0.1 ns is kept at sign-off: the ECO stage repairs hold to that margin
+       on the routed database.
+     - slack in sign-off
+     - pass: HOLD_RESULT
+   * - C6
+     - With bond pads, each port got a pin on both its pad cell and its bond
+       pad, which the router's check in sign-off refuses (DRT-0302).
+     - serious
+     - Port pins on the bond pads alone.
+     - routing in sign-off
+     - pass (RESULT_RUN), error in signoff_full_4
+   * - C7
+     - The second fill pass placed Metal3 to Metal5 fill off the 5 nm grid
+       (4,160 markers a layer).
+     - serious
+     - Each fill instance is snapped to the grid, with 10 nm more clearance.
+     - drc in sign-off
+     - pass (RESULT_RUN), fail in signoff_full_4
+   * - C8
+     - The layout merge and fill scripts exit with status 0 when they stop
+       with a message in KLayout's batch mode, so make would go on.
+     - serious
+     - They raise an error instead.
+     - seen by hand on a message exit and an exception
+     - fixed
+   * - C9
+     - The kit's extra DRC rules and the stricter antenna deck had not been
+       run.
+     - minor
+     - Both run once on the final GDS (``make drc-extra``,
+       ``make antenna-strict``).
+     - the two runs
+     - EXTRA_RESULT
+   * - C10
+     - The functional and BIST constraints drop the hold check to every
+       scan flop's SCD pin inside one clock, with no proof.
+     - minor
+     - ``make check-scan-enable`` traces every SCE pin to the scan_en port.
+     - the check and its bad input
+     - pass: 10,458 scan flops
+   * - H1
+     - Hot spots of the virus load were not cleared, since none came near the
+       limit, although the counter banks and the northeast quarter are known
+       risks.
+     - minor
+     - A hot spot is defined in the specification; a grid ECO stage widens
+       the nearest straps of each and fills their crossings with vias.
+     - hot-spot log, ir in sign-off
+     - HOTSPOT_RESULT
+   * - H2
+     - The virus run did not show that all of its load was there at once,
+       and its stimulus toggled 40% of the lane pins.
+     - minor
+     - FIGURE lines with floors for each lane's rate and toggles and the
+       pass; a monitor for the SRAM access rates; stimulus at 76%.
+     - run ``virus``; ``make check-virus-sram`` and its bad input
+     - pass (RESULT_RUN)
+   * - H3
+     - A 16-entry window misses delayed pairs in bursts.
+     - minor
+     - None; the loss is stated in the specification (13.6% of delayed pairs
+       with Poisson singles and the widest windows, none at slot-bound
+       arrivals with the reset values).
+     - model study; run ``windows`` checks the 16th and 17th entries
+     - pass
+   * - H4
+     - pair_gen forms one record per cycle, so above W = 20 ns at the full
+       rate with every sector pair the merge stalls and the lanes overflow.
+     - minor
+     - None; the limit is stated in the specification.
+     - trial of run ``virus`` at 31 ns (not kept)
+     - not tested by a kept run
+   * - H5
+     - The mutant in which the merge's last item survives rst_n was not
+       caught after the 40-bit compare.
+     - minor
+     - Run ``freeze`` restarts after rst_n with the time base 1 ms back.
+     - mutants in sign-off
+     - pass: the mutant is caught (RESULT_RUN)
