@@ -167,7 +167,7 @@ Eight chains, balanced within 5%, are stitched by location, with lockup
 latches where a chain changes clock tree. Chain k enters on
 lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. The lengths below are those of the scan stitching of
-layout run routing_4, which gave 10,458 flops and 2 lockup latches in all.
+layout run routing_5, which gave 10,458 flops and 2 lockup latches in all.
 
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops

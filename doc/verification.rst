@@ -239,20 +239,20 @@ signal net, beside a port pin on a bond pad and supply straps on both top
 metals. The check was seen to fail on it with exactly that one wire, which is
 what ``make check-routing-layers-bad`` requires.
 
-On the final layout of routing_4 the check passed with the figures below. Of
-68,585 signal and clock nets, 68,393 carry routing. The other 192 need none:
-64 port nets whose port pin lies on the pad pin, and 128 nets with one
-terminal. That layout predates the bond pads, so the rule for port pins on
-bond pads has so far been exercised by the bad input alone.
+On the final layout of routing_5 the check passed with the figures below.
+Of 70,189 signal and clock nets, 69,997 carry routing, and the rest need none
+(port nets whose pin lies on the bond pad, and nets with one terminal). All
+64 port pins lie on TopMetal2 on their bond pads, and the 387 pad cells and
+96 bond pads were named apart.
 
 ==========  =============  ===========  ===================================
 Layer       Wire segments  Length (um)  Vias to the layer above
 ==========  =============  ===========  ===================================
-Metal1      119,098        109,980      245,287 (Via1)
-Metal2      367,044        1,036,375    217,358 (Via2)
-Metal3      185,880        1,396,170    55,086 (Via3)
-Metal4      45,819         1,208,164    15,302 (Via4)
-Metal5      13,587         711,452      0 (TopVia1)
+Metal1      121,803        114,197      249,019 (Via1)
+Metal2      370,892        1,025,362    219,181 (Via2)
+Metal3      188,979        1,438,489    56,654 (Via3)
+Metal4      47,506         1,239,329    15,863 (Via4)
+Metal5      14,544         731,608      0 (TopVia1)
 TopMetal1   0              0            0 (TopVia2)
 TopMetal2   0              0
 ==========  =============  ===========  ===================================
