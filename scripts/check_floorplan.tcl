@@ -238,7 +238,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set port_out [format "out_data\[%d\]" $k]
   set net ""
   set out_mux ""
-  foreach inst [$block getInsts] {
+  foreach inst [instances_of_master sg13g2_IOPad*] {
     if {[pad_port $inst] eq $port_in} {
       set net [[$inst findITerm p2c] getNet]
     }
@@ -290,7 +290,7 @@ verdict [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] chain_coverage \
 
 # capture cluster beside the link_clk pad
 set link_pad ""
-foreach inst [$block getInsts] {
+foreach inst [instances_of_master sg13g2_IOPad*] {
   if {[pad_port $inst] eq "link_clk"} {
     set link_pad $inst
   }
