@@ -48,4 +48,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 }
 
+# bond pads are metal only, and the proof has no view of them
+foreach inst [instances_of_master bondpad_70x70] {
+  [[$inst findITerm pad] getNet] setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+
 write_verilog $flow_dir/5_scan_stitch_functional.v
