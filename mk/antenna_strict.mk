@@ -14,7 +14,7 @@ $(ANTENNA_DIR)/strict.drc: $(KIT_ANTENNA_DECKS)/antenna.drc
 	test "$$(diff $< $@ | grep -c '^>')" -eq 4
 
 $(ANTENNA_DIR)/antenna.lyrdb: $(GDS) $(ANTENNA_DIR)/strict.drc
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(GDS) -rd topcell=$(DESIGN_TOP) -rd report=$@.partial \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(GDS)) -rd topcell=$(DESIGN_TOP) -rd report=$(abspath $@.partial) \
 	  > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	mv $@.partial $@
 	@echo "strict antenna deck: $$(grep -c '<item>' $@) markers in $@"
