@@ -2,18 +2,27 @@ name,figure,value
 ascolite,bench_merge_latency_cycles,19
 ascolite,bench_singles_msps,50
 ascolite,bench_virus_bus_busy_pct,100
-ascolite,bench_virus_from_ns,68129
-ascolite,bench_virus_to_ns,93129
-ascolite,cell_area_um2,1.19738e+06
+ascolite,bench_virus_from_ns,70129
+ascolite,bench_virus_lane0_msps,12.48
+ascolite,bench_virus_lane0_toggle_pct,76.4
+ascolite,bench_virus_lane1_msps,12.48
+ascolite,bench_virus_lane1_toggle_pct,76.1
+ascolite,bench_virus_lane2_msps,12.48
+ascolite,bench_virus_lane2_toggle_pct,76.7
+ascolite,bench_virus_lane3_msps,12.48
+ascolite,bench_virus_lane3_toggle_pct,76.5
+ascolite,bench_virus_pass_pct,100
+ascolite,bench_virus_to_ns,95129
+ascolite,cell_area_um2,1.20364e+06
 ascolite,core_area_um2,5.30385e+06
 ascolite,die_area_um2,9.39422e+06
-ascolite,excepted_endpoints,43703
+ascolite,excepted_endpoints,43707
 ascolite,exceptions,41
-ascolite,hold_slack_ns,0.026844
+ascolite,hold_slack_ns,0.119739
 ascolite,max_delays_ns,10
 ascolite,period_ns,10
-ascolite,power_mw,165.956
-ascolite,setup_slack_ns,0.541654
-ascolite,synth_cells,56552
-ascolite,timed_endpoints,91299
-ascolite,wire_length_um,4.4616e+06
+ascolite,power_mw,161.281
+ascolite,setup_slack_ns,0.872999
+ascolite,synth_cells,57415
+ascolite,timed_endpoints,91301
+ascolite,wire_length_um,4.54898e+06
