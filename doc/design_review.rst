@@ -8,7 +8,7 @@ the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
 specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, and H1 to H5 while preparing
-the hand-off. Results marked RESULT_RUN come from the final sign-off run.
+the hand-off. The final sign-off run is signoff_full_5.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
        and TopMetal2 (at most 0). The project's routed layer check measures
        every signal wire and via on the routed database.
      - goals in sign-off; ``make check-routing-layers`` and its bad input
-     - pass: 0 um on both top metals (RESULT_RUN); no wire or via above
+     - pass: 0 um on both top metals (signoff_full_5); no wire or via above
        Metal5 in the routed check
    * - C2
      - The kit's metal fill keeps 1.5 to 2 um from every wire, so Metal2 was
@@ -196,7 +196,7 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - A second fill pass fills the gaps between routes with shapes of 1 to
        4.5 um, 0.43 um from wires, on the 5 nm grid.
      - drc in sign-off
-     - pass: no density marker (signoff_full_4 and RESULT_RUN)
+     - pass: no density marker (signoff_full_4 and signoff_full_5)
    * - C3
      - Fill within 0.43 um of signal wires adds capacitance that the
        extraction, which reads the database, does not see.
@@ -206,7 +206,9 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
        of the sign-off's parasitics; every mode is timed at both corners with
        and without it.
      - ``make fill-timing``
-     - FILL_RESULT
+     - pass under the bound: closest fill 0.42 um, setup -0.314 ns and hold
+       -0.006 ns, leaving +0.559 ns and +0.114 ns (parasitics of
+       signoff_full_5)
    * - C4
      - The GDS had no bond pads, so it could not be bonded.
      - serious
@@ -215,7 +217,7 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
        the supply bond pads are on their nets.
      - drc and lvs in sign-off
      - pass: LVS clean, 1,282 Pad.fR markers where a bond pad meets its I/O
-       cell noted and not counted, no other marker (RESULT_RUN)
+       cell noted and not counted, no other marker (signoff_full_5)
    * - C5
      - Hold into the SRAMs was 0.063 ns after routing, against the 0.1 ns that
        the placement repair aimed for. The SRAMs' fast views are at -55 C
@@ -225,21 +227,22 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - 0.1 ns is kept at sign-off: the ECO stage repairs hold to that margin
        on the routed database.
      - slack in sign-off
-     - pass: HOLD_RESULT
+     - pass: +0.120 ns worst, into u_bank1's SRAM at the fast corner
+       (signoff_full_5)
    * - C6
      - With bond pads, each port got a pin on both its pad cell and its bond
        pad, which the router's check in sign-off refuses (DRT-0302).
      - serious
      - Port pins on the bond pads alone.
      - routing in sign-off
-     - pass (RESULT_RUN), error in signoff_full_4
+     - pass (signoff_full_5), error in signoff_full_4
    * - C7
      - The second fill pass placed Metal3 to Metal5 fill off the 5 nm grid
        (4,160 markers a layer).
      - serious
      - Each fill instance is snapped to the grid, with 10 nm more clearance.
      - drc in sign-off
-     - pass (RESULT_RUN), fail in signoff_full_4
+     - pass (signoff_full_5), fail in signoff_full_4
    * - C8
      - The layout merge and fill scripts exit with status 0 when they stop
        with a message in KLayout's batch mode, so make would go on.
@@ -254,7 +257,8 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - Both run once on the final GDS (``make drc-extra``,
        ``make antenna-strict``).
      - the two runs
-     - EXTRA_RESULT
+     - extra rules: no marker (make drc-extra on the routing_5 GDS); stricter
+       antenna deck: no marker (make antenna-strict)
    * - C10
      - The functional and BIST constraints drop the hold check to every
        scan flop's SCD pin inside one clock, with no proof.
@@ -270,7 +274,9 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - A hot spot is defined in the specification; a grid ECO stage widens
        the nearest straps of each and fills their crossings with vias.
      - hot-spot log, ir in sign-off
-     - HOTSPOT_RESULT
+     - 22 hot spots, all cleared; worst drop at 1.25 times the virus power
+       from 10.28 to 8.37 mV on VDD and 8.12 to 6.47 mV on VSS (hot-spot log,
+       signoff_full_5)
    * - H2
      - The virus run did not show that all of its load was there at once,
        and its stimulus toggled 40% of the lane pins.
@@ -278,7 +284,7 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - FIGURE lines with floors for each lane's rate and toggles and the
        pass; a monitor for the SRAM access rates; stimulus at 76%.
      - run ``virus``; ``make check-virus-sram`` and its bad input
-     - pass (RESULT_RUN)
+     - pass (signoff_full_5)
    * - H3
      - A 16-entry window misses delayed pairs in bursts.
      - minor
@@ -300,4 +306,4 @@ the hand-off. Results marked RESULT_RUN come from the final sign-off run.
      - minor
      - Run ``freeze`` restarts after rst_n with the time base 1 ms back.
      - mutants in sign-off
-     - pass: the mutant is caught (RESULT_RUN)
+     - pass: the mutant is caught (signoff_full_5)

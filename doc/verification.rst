@@ -165,7 +165,8 @@ Mutants and coverage
 
 The sign-off draws 30 mutants over all modules and 20 in control logic; the
 bars are 26 and 14 caught. Tests were added for every survivor that a port can
-show (mutants 7 and 105, in the r7 and r4 runs). Four survivors remain, each
+show (mutants 7 and 105, in the r7 and r4 runs, and mutant 91, the merge's
+last item kept through rst_n, in the freeze run). Four survivors remain, each
 with no effect at the ports that the specification defines:
 
 ====  ============================================  ============================
@@ -187,12 +188,13 @@ No.   Mutant                                        Why no port shows it
 ====  ============================================  ============================
 
 Coverage of all runs together reached 99.1% of lines and 98.4% of branches
-(sign-off run signoff_full_2). Not reached: the else arms of the estimator and
+(sign-off run signoff_full_5, as in signoff_full_2). Not reached: the else arms of the estimator and
 BIST blocks behind their own clock gates, default arms of unused state codes,
 a full rate FIFO when a frame record is written, a saturated fit factor, a
 BIST failure (the bench cannot make a faulty memory), and a clear that meets
-a waiting counter read. In that run 27 of 30 mutants and 19 of 20 control
-mutants were caught; the survivors were numbers 0, 24 and 29 below.
+a waiting counter read. In signoff_full_5, 27 of 30 mutants and 19 of 20
+control mutants were caught (90% and 95%); the survivors were numbers 0, 24,
+29 and 99 above.
 
 Own checks
 ----------

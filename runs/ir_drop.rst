@@ -21,12 +21,18 @@ routing_3, VDD         10.06        0.838%           (1206.7, 1323.0)   2%
 routing_3, VSS         8.31         0.692%           (1794.5, 1871.1)   2%
 routing_4, VDD         10.04        0.837%           (1230.5, 1323.3)   2%
 routing_4, VSS         8.50         0.708%           (1795.3, 1870.9)   2%
+routing_5, VDD         8.37         0.698%           (1224.5, 1178.9)   2%
+routing_5, VSS         6.47         0.539%           (1303.3, 2218.6)   2%
 =====================  ===========  ===============  =================  =======
 
 The worst places lie in the dense logic in the middle of the core, which is
 farthest from every supply pad, and not in the northeast quarter behind the
-process monitor. No place comes near the limit, so no hot spot was cleared on
-the routed database and the ECO stage made no grid edit.
+process monitor. No place comes near the limit. Up to routing_4 no grid edit
+was made. From routing_5 on, hot spots are defined in the specification and
+cleared by the grid ECO stage whatever their drop; the routing_5 rows come
+from sign-off run signoff_full_5 after that stage (6.70 mV and 5.18 mV at the
+virus power, a new power window of the virus run), and ``runs/hotspot_log.rst``
+gives every hot spot before and after.
 
 ::
 
