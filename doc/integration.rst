@@ -237,4 +237,24 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-This section is filled in from the whole sign-off run of the final layout.
+The final layout is layout run routing_5. Sign-off run signoff_full_5 ended
+SIGNOFF PASS on its GDS with 29 checks passed, and release run release_1
+ended SIGNOFF PASS with the release bars (commit 759b765); both are recorded in the run records.
+
+=====================================  =======================================  ==================
+Item                                   Result                                   Run
+=====================================  =======================================  ==================
+Setup and hold, four modes, slow and   +0.873 ns setup, +0.120 ns hold           signoff_full_5
+fast
+Static drop at 1.25 x virus power      0.698% VDD, 0.539% VSS (limit 2%)         signoff_full_5
+DRC with density, LVS                  clean; Pad.fR at bond pads noted          signoff_full_5
+Kit's extra DRC rules                  clean                                     make drc-extra
+Stricter antenna deck                  no marker                                 make antenna-strict
+Hot spots                              22, all cleared                           hot-spot log
+Fill capacitance bound                 +0.559 ns setup, +0.114 ns hold left      make fill-timing
+=====================================  =======================================  ==================
+
+Open: nothing in the pending list. Estimates remain in the drop analysis (the
+process monitor's power, no I/O rails, no current density), and the SRAMs'
+fast views are characterized at -55 C. The window depth and the widest window
+at the full rate are limits stated in the specification.

@@ -8,103 +8,157 @@ four SRAM counter banks, estimates each crystal's randoms from the singles at
 the end of each frame, and sends prompt, delayed, rate and frame records on a
 16-bit output bus. An SPI port holds the registers and starts the memory BIST.
 It is one flat level, `ascolite`, in IHP SG13G2 at 100 MHz, with eight SRAMs,
-a process monitor and 96 pads.
+a process monitor and 96 pads with bond pads.
 
 ![Routed layout of ascolite](doc/ascolite_layout.png)
 
-**Status: not signed off.** The RTL is frozen (last RTL change at commit
-73c993a). The whole sign-off ran on the routed layout and GDS of layout run
-routing_4 (commit 88ca9f0) and ended SIGNOFF OPEN: 28 checks passed and two
-stand open in `signoff/pending` (metal density in DRC, and a tool row on the
-port pins' layer). Figures below come from that run, signoff_full_3, unless a
-row names another; `runs/` gives the report lines.
+**Status: signed off, release 1.0.** Sign-off run signoff_full_5 ended
+SIGNOFF PASS on the final GDS of layout run routing_5, after the last grid,
+clock-tree and ECO change, and release run release_1 (`make signoff
+SIGNOFF_FLAGS=--release`, commit 759b765) ended SIGNOFF PASS with the release
+bars. Both ran in a clean checkout that `make signoff` had built from
+synthesis to GDS from committed files at commit 3d24f94; the commits between
+changed nothing that the build or the sign-off reads. The figures below come
+from signoff_full_5 unless a row names another run. Later commits change
+documents, records and check scripts outside the build (`runs/signoff_full_5.rst`,
+`runs/release_1.rst`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.672 ns, hold +0.063 ns, 72 of 72 slack items | signoff_full_3 |
-| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_3 |
-| Merge output to out_queue, no contention | at most 6 cycles | 5 cycles over 3,342 arrivals | own target check on routing_4 |
-| Standard cells | about 32,000 | 56,552 after synthesis at WINDOW_DEPTH 16; **open** | signoff_full_3 |
-| Square core, 53% starting utilization | 53% | 2,304 x 2,302 um at 53.0%; core 5,303,854 um2, die 9,394,225 um2 | floorplan check; signoff_full_3 |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.84% (10.04 mV) worst rail | signoff_full_3 |
-| Lane capture clock insertion | at most 0.6 ns, slow | 0.554 to 0.568 ns | routing_4 clock report |
-| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching; own scan check on routing_4 |
-| TopMetal2 wide-line spacing | 5 um | 5.000 um closest, DEF and filled GDS | own spacing check on routing_4 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | no wire above Metal5; sign-off counts the 64 port pins on the pads' TopMetal2 (**open**, tool row) | signoff_full_3 |
-| DRC, IHP main deck with density | no marker | front-end and back-end clean; metal density under its minimum (**open**) | signoff_full_3 |
-| LVS | clean | passes | signoff_full_3 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_3 |
-| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from three random starts and all ones | signoff_full_3 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_3 |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_3 |
-| Power of the virus run | reported | 165.8 mW, 76.0 mW of it in the pads | signoff_full_3 |
+| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.873 ns, hold +0.120 ns, 72 of 72 slack items | signoff_full_5 |
+| Hold margin kept by the ECO stage | 0.1 ns | +0.120 ns worst, into a counter bank SRAM | signoff_full_5 |
+| Metal fill beside signal wires | bounded | closest 0.42 um; at the bound setup -0.314 ns and hold -0.006 ns, leaving +0.559 and +0.114 ns | make fill-timing on signoff_full_5 |
+| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_5 |
+| Merge output to out_queue, no contention | at most 6 cycles | 5 cycles over 3,342 arrivals | own target check on routing_5 |
+| Square core, 53% starting utilization | 53% | 53.12% at the floorplan; core 5,303,854 um2, die 9,394,225 um2 (goal at most 9,394,225) | floorplan check; signoff_full_5 |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.698% (8.37 mV) VDD, 0.539% (6.47 mV) VSS | signoff_full_5 |
+| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 22 hot spots, all cleared (VDD 10.28 to 8.37 mV, VSS 8.12 to 6.47 mV) | hot-spot log, routing_5 and signoff_full_5 |
+| Lane capture clock insertion | at most 0.6 ns, slow | 0.576 ns | own target check on routing_5 |
+| Core clock skew | at most 0.3 ns | 0.242 ns | own target check on routing_5 |
+| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching and own scan check on routing_5 |
+| TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS | own spacing check on routing_5 |
+| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); no wire or via above Metal5 | signoff_full_5; own routed layer check |
+| DRC, IHP main deck with density | no marker | no marker; 1,282 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_5 |
+| DRC, kit's extra rules | no marker | no marker | make drc-extra on routing_5 |
+| Stricter antenna deck | no marker | no marker | make antenna-strict on routing_5 |
+| LVS | clean | passes, bond pads included | signoff_full_5 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_5 |
+| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_5 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_5 |
+| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_5 |
+| Power of the virus run | reported | 161.3 mW, 72.2 mW of it in the pads | signoff_full_5 |
 
-## RTL freeze
+## Cell count
 
-The RTL is frozen at commit 73c993a, after the last change that the sign-off
-runs called for (the reset synchronizer's test bypass as one kit mux, which
-the crossing check showed). The floorplan at 53% starting utilization gives a
-core of 5,303,854 um2 and a die of 9,394,225 um2 (die_area_um2 of run
-signoff_full_3). A later RTL change needs a reason from a report, a review or
-a failing test.
+The planned size of about 32,000 cells was an early estimate. Synthesis at
+WINDOW_DEPTH 16, the depth within the allowed 16 to 32 nearest that estimate,
+gave 56,552 cells at the RTL freeze, and every depth from 16 to 32 lies above
+it (`runs/window_depth.rst`). The merge's 40-bit compares added 872, for
+57,424 cells in the synthesis report (57,415 in sign-off's count, which leaves
+out the pads). This measured count is the design's size; the design is
+neither padded nor cut to move it. By unit (`runs/cell_count.rst`, from
+`make cell-count`):
 
-## Open items
+| Unit | Cells | Share |
+|---|---|---|
+| u_window | 12,943 | 22.5% |
+| u_counter_bank | 10,642 | 18.5% |
+| u_estimator | 6,775 | 11.8% |
+| u_pair_gen | 4,979 | 8.7% |
+| u_out_queue | 4,926 | 8.6% |
+| u_lane_fifo | 4,263 | 7.4% |
+| u_merge | 2,388 | 4.2% |
+| u_frame_timer | 2,000 | 3.5% |
+| u_sector_totals | 1,482 | 2.6% |
+| u_out_tx | 1,423 | 2.5% |
+| u_regfile | 1,195 | 2.1% |
+| u_spi_slave | 1,040 | 1.8% |
+| u_bank | 972 | 1.7% |
+| u_lane_rx | 927 | 1.6% |
+| u_lane | 650 | 1.1% |
+| (top level) | 395 | 0.7% |
+| u_mbist | 279 | 0.5% |
+| pads | 72 | 0.1% |
+| u_reset_ctrl | 72 | 0.1% |
+| u_pmon | 1 | 0.0% |
+| Total | 57,424 | 100.0% |
 
-Closed: specification, interface reference and review table; model; full RTL
-with WINDOW_DEPTH set; testbench with twelve runs; constraints for func, mbist,
-shift and capture; the flow from synthesis to GDS with saved databases; CI;
-the project's own checks; crossings, timing, clocks, power, drop, LVS,
-equivalence, gate-level simulation, coverage and mutants in sign-off.
+## RTL
 
-Open, each with its figure in `signoff/pending` or here:
+The RTL was frozen at commit 73c993a. One change came after the freeze, with
+a failing bench run as its reason: the merge order and the late check now
+compare whole 40-bit timestamps (commit 5784ead), because after a lane held
+one timestamp for more than 131 us the 24-bit check dropped every restarted
+lane as late (bench run `freeze`). The whole bench, the mutants and the layout
+from synthesis ran again after it. The core is 5,303,854 um2 and the die
+9,394,225 um2, the outline of the freeze.
 
-- **DRC metal density**: in signoff_full_3, global Metal2 34.68% against 35%,
-  and Metal2 to Metal5 under 25% in 6 to 9 windows of 800 um, because the
-  kit's fill squares seldom fit between routes. A second fill pass of the
-  flow's own (commit 4063e6d, runs/density_1.rst) gives 39.27% global Metal2
-  and no density marker in the kit's density deck, but the whole sign-off has
-  not run on that GDS, so the item stays open.
-- **Routing top layer** (tool row): sign-off counts the 64 port pins on the
-  pads' own TopMetal2 pad pins as nets above Metal5; no wire is above Metal5,
-  and the floorplan check's routing-layer item stands in.
-- **Cell count**: 56,552 against about 32,000 planned; the window, pair_gen,
-  the counter banks and the record FIFOs in flip-flops are larger than the
-  plan's estimates (runs/window_depth.rst). Inferred clock gating was not
-  tried.
-- **Hold margin into the SRAMs**: 0.063 ns at the fast corner, below the
-  0.1 ns margin wanted.
-- **Not run**: the kit's extra DRC rules (`extra_rules = false` for run time)
-  and the stricter antenna deck; no bond pads are drawn in the GDS.
-- **Bench weaknesses** and the four mutants that no port can show are listed
-  in the verification document.
+## Closed and open
 
-The sign-off command is the project's sign-off; only SIGNOFF PASS counts, and
-this design is **not signed off**.
+Closed: specification, interface reference and review table; model; RTL;
+a twelve-run bench with model-checked and directed runs; constraints for
+func, mbist, shift and capture; the flow from synthesis to GDS with saved
+databases, the ECO stage and the grid ECO stage; bond pads, seal ring and
+fill; CI; the project's own checks; the hot-spot log; the hand-off views and
+integration notes; and every check of the sign-off command.
+
+Nothing stands in `signoff/pending`. These limits and weaknesses are known
+and written down:
+
+- **Window depth**: 16 entries miss up to 13.6% of delayed pairs with Poisson
+  singles at the full rate and the widest windows (specification, window
+  section); prompt pairs are not missed.
+- **Widest window at the full rate**: pair_gen forms one record per cycle, so
+  above a 20 ns coincidence width with every sector pair the merge stalls and
+  the lanes overflow at 50 M singles/s (specification). Seen in a trial run
+  that was not kept.
+- **Metal fill**: extraction does not see it; its bound takes 0.314 ns of
+  setup and leaves +0.559 ns (`make fill-timing`).
+- **Estimates**: the process monitor's power is only what its Liberty view
+  states, the I/O rails and the pads' own current are not in the drop
+  analysis, current density is not judged, and the SRAMs' fast views are at
+  -55 C against -40 C for the cells.
+- **Bond pads**: the kit's I/O cells give less than the bond pad's 7 um of
+  exit metal; sign-off notes these 1,282 Pad.fR markers and does not count
+  them.
+- **Grid ECO**: it widens 31 straps from ring to ring, more than a local edit
+  would; a lighter edit was not tried.
+- **Bench**: four mutants survive with no port-visible effect (0, 24, 29 and
+  99), and the SRAM access rates of the virus run are checked in the
+  four-state simulator on the RTL only; the verification document lists these
+  and the other weaknesses.
+
+The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
 ## Documents
 
 - Ascolite-CP specification (`doc/spec.rst`): formats, units and pipeline,
-  clocks, resets, modes, memories, pads, floorplan, power, test and budgets.
+  clocks, resets, modes, memories, pads, floorplan, power and hot spots, test
+  and budgets, and the design's stated limits (window depth, widest window at
+  the full rate).
 - Ascolite-CP interface reference (`doc/interface.rst`): ports, registers and
   the outcome wherever requests meet.
+- Ascolite-CP integration notes (`doc/integration.rst`): hand-off views, pad
+  and bonding table, power-up and reset, clocks and modes, scan, memory BIST.
 - Design review (`doc/design_review.rst`): every finding with its test or run
   and result.
 - Ascolite-CP verification (`doc/verification.rst`): bench runs, mutants,
   coverage, the project's own checks and the known weaknesses.
-- Run records (`runs/`): one table of the layout runs and a short record of
-  each run that decided something.
+- Run records (`runs/`): one table of the layout runs, the hot-spot log, and a
+  short record of each run that decided something.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists them |
-| `model/` | bit-exact reference model and its tests |
+| `model/` | bit-exact reference model, its tests and the window depth study |
 | `tb/`, `tests/` | top-level testbench, case generator and generated cases, bad inputs of the own checks |
 | `constraints/` | SDC by mode (func, mbist, shift, capture), arranged by clock and interface |
-| `flow/` | one Tcl script per layout stage, settings by stage |
+| `flow/` | one Tcl script per layout stage, settings by stage, fill and hot-spot scripts |
+| `mk/` | make targets for the checks and views added after the first pass |
 | `scripts/` | the project's own checks |
 | `views/` | LEF and Liberty of the process monitor black box |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -112,10 +166,11 @@ this design is **not signed off**.
 
 ## Building and testing
 
-The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in
-`tools/README.rst` (synthesis, place and route, simulator, equivalence),
-OpenROAD, KLayout, Verilator, Python 3 with pytest, and the `signoff` command,
-which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in
+`$FLOW_HOME`, the tools listed in `tools/README.rst` (synthesis, place and
+route, simulator, equivalence), OpenROAD, KLayout, Verilator, Python 3 with
+pytest, and the `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off.
 
 Make `build/` a link to a folder outside the checkout before the first run
 (for example `ln -s /var/cache/ascolite/build build`), or let make create it.
@@ -125,8 +180,12 @@ Make `build/` a link to a folder outside the checkout before the first run
 | `make test` | the test command, run by CI: model tests; sign-off of the sources (lock, design, bench, mutants, coverage); every bench run in the four-state simulator; the layout flow through scan stitching after global placement, with the constraint check of every mode, the floorplan and scan target check and its bad case, equivalence of the stitched netlist with the RTL and the early sign-off run; and the bad inputs of the own checks |
 | `make sim` | the twelve bench runs in the four-state simulator |
 | `make flow` | synthesis to detailed placement, with placed timing |
-| `make gds` | the whole layout: clock trees, routing, ECO, fill, GDS |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the whole sign-off and the project's own checks |
+| `make gds` | the whole layout: clock trees, routing, ECO, fill cells, drop analysis, grid ECO, bond pads, seal ring, metal fill, GDS |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handoff` | gathers the hand-off views of the final run into `build/handoff` |
+| `make hotspot-log` | the hot-spot log and the drop maps before and after the grid ECO |
+| `make fill-timing` | every mode timed with the bound on fill capacitance |
+| `make drc-extra`, `make antenna-strict` | the kit's extra DRC rules and the stricter antenna deck on the final GDS |
 | `make cases` | writes the bench's case files again from the model |
 
 A stage runs again when the content of its inputs changes.
