@@ -16,8 +16,11 @@ set_output_delay -clock core_clk -min 0.0 $scan_outputs
 # the tester holds test_mode high while it shifts
 set_case_analysis 1 [get_ports test_mode]
 
-# the tester holds scan_en high while it shifts
-set_case_analysis 1 [get_ports scan_en]
+# The tester changes scan_en 10 ns after a core_clk edge, as it does the
+# scan-ins, so that the scan-enable tree to every scan flop is timed here
+# against the next edge. Shift and capture paths are both timed in this mode.
+set_input_delay -clock core_clk -max 10.0 [get_ports scan_en]
+set_input_delay -clock core_clk -min 10.0 [get_ports scan_en]
 
 # the tester holds reset inactive while it shifts
 set_case_analysis 1 [get_ports rst_n]

@@ -7,19 +7,6 @@ if {![info exists clock_report_file]} {
 }
 set scenes [lmap scene [sta::scenes] {expr {[$scene name] in $timing_corners ? $scene : [continue]}}]
 
-# rising-edge arrival of a clock at a pin: {early late}, or {} if it does not reach it
-proc clock_arrival {pin scene {clock *}} {
-  with_output_to_variable text {
-    report_arrival -scene $scene -digits 4 $pin
-  }
-  foreach line [split $text "\n"] {
-    if {[regexp {^\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
-      return [list $early $late]
-    }
-  }
-  return {}
-}
-
 proc spread {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set worst 0.0
@@ -128,6 +115,41 @@ foreach {budget ports direction} $budgets {
     puts $channel [format "%-12s %-14s %6d %8.3f %10.3f" $budget [$scene name] [llength $middle] $mean $worst]
   }
 }
+# Test-mode balance: in capture mode the link and SPI registers run on
+# core_clk through the muxes' test inputs, and are compared with the core
+# registers' mean arrival.
+set scene_names [lmap scene [sta::scenes] {$scene name}]
+puts $channel ""
+puts $channel [format "%-12s %-14s %8s %10s" test_tree scene mean_ns offset_ns]
+foreach corner $timing_corners {
+  set scene capture_$corner
+  if {$scene ni $scene_names} {
+    continue
+  }
+  set means {}
+  foreach {group name pins} $groups {
+    if {$group ni {core_clk link_clk spi_sclk}} {
+      continue
+    }
+    set middle {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $scene core_clk]
+      if {$arrival ne ""} {
+        lappend middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+      }
+    }
+    if {[llength $middle] == 0} {
+      puts $channel [format "%-12s %-14s %8s %10s" $group $scene - -]
+      continue
+    }
+    dict set means $group [lindex [spread $middle] 0]
+  }
+  foreach group [dict keys $means] {
+    set offset [expr {[dict exists $means core_clk] ? [format %10.3f [expr {[dict get $means $group] - [dict get $means core_clk]}]] : "-"}]
+    puts $channel [format "%-12s %-14s %8.3f %10s" $group $scene [dict get $means $group] $offset]
+  }
+}
+
 close $channel
 
 set channel [open $clock_report_file r]

@@ -1,7 +1,11 @@
 source flow/common.tcl
 
+# The tree is built in the capture mode, where core_clk reaches every register
+# through the test inputs of the link and SPI clock muxes. The tree builder
+# then balances the trees behind the muxes against the core tree, and the
+# functional link and SPI clocks use the same trees from their own pads.
 load_stage 6_detail_place $timing_corners
-read_mode_constraints func
+read_mode_constraints capture
 set_dont_use $dont_use_cells
 protect_pads
 set block [block_of]
@@ -48,17 +52,8 @@ foreach mux $clock_muxes {
   $mux setPlacementStatus FIRM
 }
 
-# The test inputs of the muxes leave the core tree while it is built, so that
-# the link and SPI trees start at their own pads and are not balanced against
-# the core tree through the muxes.
 set link_mux [clock_mux_of link_clk]
 set spi_mux [clock_mux_of spi_sclk]
-set test_clock_pins {}
-foreach mux [list $link_mux $spi_mux] {
-  set pin [$mux findITerm A1]
-  lappend test_clock_pins $pin [$pin getNet]
-  $pin disconnect
-}
 
 # The out_clk pad stays on the core clock, where the tree takes it as one more
 # sink and balances it with the output registers, so data and forwarded clock
@@ -66,24 +61,6 @@ foreach mux [list $link_mux $spi_mux] {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers \
   -root_buf $clock_root_buffer -max_slew $clock_max_slew -no_gate_clones
-
-# The test inputs join the core clock again behind one buffer at the core_clk
-# pad, which keeps their long way off the pad's output.
-set core_pad [pad_for_port core_clk]
-set test_clock_buffer [odb::dbInst_create $block [$db findMaster $test_clock_buffer_master] test_clock_buffer]
-lassign [box_centre [$core_pad getBBox]] x y
-$test_clock_buffer setLocation [expr {max([$core xMin], min($x, [$core xMax]))}] [$core yMin]
-$test_clock_buffer setPlacementStatus PLACED
-set test_clock [odb::dbNet_create $block test_clock]
-$test_clock setSigType CLOCK
-foreach {pin net} $test_clock_pins {
-  if {$net ne [[$core_pad findITerm p2c] getNet]} {
-    stage_fail "a test clock input is not on the core_clk pad"
-  }
-  $pin connect $test_clock
-}
-[$test_clock_buffer findITerm A] connect [[$core_pad findITerm p2c] getNet]
-[$test_clock_buffer findITerm X] connect $test_clock
 
 # Capture cluster branch. The 36 lane capture flops leave the balanced link
 # tree and hang on their own buffers right behind the mux, so that their
@@ -169,6 +146,23 @@ foreach net [lsort -unique $emptied] {
   }
 }
 global_connect
+
+# SRAM clock pins get strong leaf buffers. A sharp clock edge lowers the
+# SRAMs' hold requirement, which grows by 0.1 ns from a 0.02 ns to a 0.15 ns
+# clock slew in the lane SRAMs' fast view.
+foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank_sram]] {
+  foreach iterm [$inst getITerms] {
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set cell [$driver getInst]
+      if {[$driver isOutputSignal] && [[$cell getMaster] getName] in $sram_leaf_weak_buffers} {
+        $cell swapMaster [$db findMaster $sram_leaf_buffer]
+      }
+    }
+  }
+}
 detailed_placement
 
 # Timing with the built tree, in every mode at both corners. Port budgets are

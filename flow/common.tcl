@@ -301,3 +301,16 @@ proc read_all_modes {modes corners} {
   }
   set_mode [lindex $modes 0]
 }
+
+# rising-edge arrival of a clock at a pin: {early late}, or {} if it does not reach it
+proc clock_arrival {pin scene {clock *}} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 4 $pin
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {^\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> name early late] && [string match $clock $name]} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}

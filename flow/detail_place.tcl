@@ -5,10 +5,14 @@ read_mode_constraints func
 set_dont_use $dont_use_cells
 protect_pads
 
-# buffer trees for fan-out, slew and capacitance, scan_en among them
+source flow/scan_enable_tree.tcl
+
+# buffer trees for fan-out, slew and capacitance
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+source flow/spare_cells.tcl
 
 detailed_placement
 optimize_mirroring

@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 read_all_modes $all_modes $timing_corners
 protect_pads
 
+source flow/decap.tcl
+
 set_routing_layers -signal $signal_layers
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 detailed_route -check_only -output_drc $report_dir/detail_route_check.rpt

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/route_report.tcl
+source tools/hold_repair.tcl
 
 load_stage 9_detail_route $timing_corners
 set ::clock_tree_built 1
@@ -52,9 +53,9 @@ proc weak_constant_tree_cells {} {
   return $weak
 }
 
-# Hold into the SRAMs keeps the placement's margin, because their fast views
-# are characterized at -55 C against -40 C for the cells, and their hold
-# requirements move by up to 0.4 ns across the input slew table.
+# Hold into the SRAMs keeps the placement's margin, because the lane SRAMs'
+# fast views ask 0.31 to 0.38 ns of hold, and the requirement grows as the
+# clock edge slows.
 proc short_hold_scenes {} {
   global hold_margin
   set short {}
@@ -88,7 +89,7 @@ if {[llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cell
   }
   if {[llength $failing] > 0 || [llength $short_hold] > 0} {
     puts "eco: hold below $hold_margin ns in [join $short_hold {, }]"
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   }
 
   foreach cell $weak_cells {

@@ -197,15 +197,21 @@ set north_y [snap_y [expr {$core_top - $lane_height}]]
 set lane1_y [snap_y [expr {$north_y - $cell_channel - $macro_halo - $lane_height}]]
 set lane0_y [snap_y [expr {$lane1_y - $cell_channel - $lane_height}]]
 
-# counter banks around the centre, pins facing it
+# Counter banks on the south corners and below the lanes. bank0 and bank1 sit
+# in the south corners, pins up, with the south logic and the core_clk entry
+# between them; bank2 and bank3 sit on the west and east edges, pins down, so
+# that each pair faces one band of counter update logic next to the south and
+# side supply pads.
+set bank0_y $core_bottom
+set bank1_x [snap_x [expr {$core_right - $bank_width}]]
 set bank2_y [snap_y [expr {$lane0_y - $plain_channel - $bank_height}]]
-set bank0_y [snap_y [expr {$bank2_y - $cell_channel - $bank_height}]]
-set bank1_x [expr {$core_left + ceil(($bank_width + $plain_channel) / $site_width) * $site_width}]
 set bank3_x [snap_x [expr {$core_right - $bank_width}]]
-set bank3_y [expr {$bank0_y + ceil(($bank_height + $cell_channel) / $row_height) * $row_height}]
-if {$bank0_y < $core_bottom + $macro_halo} {
-  stage_fail "west column of macros does not fit the core"
+set band_height [expr {$bank2_y - ($bank0_y + $bank_height)}]
+if {$band_height < $cell_channel} {
+  stage_fail "counter band of $band_height um below the $cell_channel um channel"
 }
+puts [format "floorplan: counter bands %.1f um high, south gap %.1f um wide" \
+  $band_height [expr {$bank1_x - $core_left - $bank_width}]]
 
 set macro_plan [list \
   {^u_lane0[./]} $lane_sram $core_left $lane0_y MX \
@@ -215,7 +221,7 @@ set macro_plan [list \
   {^u_bank0[./]} $bank_sram $core_left $bank0_y MX \
   {^u_bank1[./]} $bank_sram $bank1_x $bank0_y MX \
   {^u_bank2[./]} $bank_sram $core_left $bank2_y R0 \
-  {^u_bank3[./]} $bank_sram $bank3_x $bank3_y MX \
+  {^u_bank3[./]} $bank_sram $bank3_x $bank2_y R0 \
   {^u_pmon$} $pmon_master $pmon_x $pmon_y R0]
 foreach {pattern master x y orientation} $macro_plan {
   set inst [macro_named $pattern $master]

@@ -42,14 +42,17 @@ proc add_extra_straps {layer from to} {
 add_extra_straps TopMetal1 [expr {$core_width / 2}] [expr {$core_width - $grid_pitch}]
 add_extra_straps TopMetal2 [expr {$core_height / 2}] [expr {$core_height - $grid_pitch}]
 
-# extra TopMetal2 straps across each row of counter banks, which draw the most current
+# extra TopMetal2 straps from the south bank row to the top of the west and
+# east banks, over the banks and the counter logic between them, which draw
+# the most current
+set bank_bottom {}
+set bank_top {}
 foreach bank [instances_of_master $bank_sram] {
   set box [$bank getBBox]
-  set bank_rows([expr {[microns [$box yMin]] - $core_bottom}]) [expr {[microns [$box yMax]] - $core_bottom}]
+  lappend bank_bottom [expr {[microns [$box yMin]] - $core_bottom}]
+  lappend bank_top [expr {[microns [$box yMax]] - $core_bottom}]
 }
-foreach bottom [lsort -real [array names bank_rows]] {
-  add_extra_straps TopMetal2 $bottom [expr {$bank_rows($bottom) - $grid_pitch / 2}]
-}
+add_extra_straps TopMetal2 [tcl::mathfunc::min {*}$bank_bottom] [expr {[tcl::mathfunc::max {*}$bank_top] - $grid_pitch / 2}]
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

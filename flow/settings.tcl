@@ -89,9 +89,10 @@ set sram_strap_pitch 20.0
 set scan_chains 8
 set scan_balance 0.05
 set lockup_latch sg13g2_dllrq_1
+
+# scan-enable tree, fanout and buffer per level from the leaves up
+set scan_enable_levels {24 sg13g2_buf_4 16 sg13g2_buf_8 8 sg13g2_buf_16 8 sg13g2_buf_16}
 set synchronizer_first_stage {sync[^./]*[./]stage1}
-set scan_enable_buffer sg13g2_buf_8
-set scan_enable_fanout 24
 array set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -100,7 +101,20 @@ array set scan_twin {
 }
 
 # placement
-set place_density 0.60
+set place_growth 1.10
+set place_headroom 0.08
+
+# spare cells
+set spare_tile 240.0
+set spare_groups 48
+set spare_mix {
+  sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4
+  sg13g2_and2_2 sg13g2_or2_2 sg13g2_xor2_1 sg13g2_a21oi_2 sg13g2_o21ai_1
+  sg13g2_mux2_2 sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1}
 
 # placed timing
@@ -117,17 +131,29 @@ set clock_max_slew 0.15
 set capture_buffer sg13g2_buf_2
 set capture_cluster_size 6
 set capture_isolation_buffer sg13g2_buf_2
-set test_clock_buffer_master sg13g2_buf_8
+set test_clock_buffer_master sg13g2_buf_4
+set test_tap_radius 400.0
+set test_tap_delay 0.15
 set capture_max_insertion 0.6
 set mux_clearance 5.0
 set timing_corners {slow fast}
-set hold_margin 0.1
+set sram_leaf_buffer sg13g2_buf_8
+set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# 0.1 ns of hold wanted at the fast corner with the fill's bound included
+set hold_margin 0.11
 
 # global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
 set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set all_modes {func mbist shift capture}
+
+# decap before detailed routing
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_units {^(u_counter_bank[0-3]|u_window|u_pair_gen)[./]}
+set decap_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set decap_reach 5.0
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
