@@ -68,37 +68,57 @@ $(eval $(call signature,pdn,$(FLOORPLAN) flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call signature,scan_swap,$(POWER_GRID) flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call signature,global_place,$(SCAN_SWAP) flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,scan_stitch,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,placed_timing,$(DETAIL_PLACE) flow/placed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/decap.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,gds,$(GRID_ECO) flow/gds.py views/process_monitor.lef))
 
+# Every stage that make signoff runs appends its start and end to a log,
+# which flow/stage_times.py turns into a table. The log is no signature input.
+STAGE_LOG := $(FLOW_DIR)/reports/stage_times.log
+stage_start = @mkdir -p $(dir $(STAGE_LOG)) && echo "$(1) start $$(date +%s)" >> $(STAGE_LOG)
+stage_end = @echo "$(1) end $$(date +%s)" >> $(STAGE_LOG)
+
 $(NETLIST): $(SIGN_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
+	$(call stage_start,synthesis)
 	$(run_synthesis)
+	$(call stage_end,synthesis)
 
 $(FLOORPLAN): $(SIGN_DIR)/floorplan.sum
+	$(call stage_start,floorplan)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	$(call stage_end,floorplan)
 
 $(POWER_GRID): $(SIGN_DIR)/pdn.sum
+	$(call stage_start,pdn)
 	$(call run_layout,flow/pdn.tcl,$(FLOW_DIR)/2_pdn.log)
+	$(call stage_end,pdn)
 
 $(SCAN_SWAP): $(SIGN_DIR)/scan_swap.sum
+	$(call stage_start,scan_swap)
 	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/3_scan_swap.log)
+	$(call stage_end,scan_swap)
 
 $(GLOBAL_PLACE): $(SIGN_DIR)/global_place.sum
+	$(call stage_start,global_place)
 	$(call run_layout,flow/global_place.tcl,$(FLOW_DIR)/4_global_place.log)
+	$(call stage_end,global_place)
 
 $(SCAN_STITCH): $(SIGN_DIR)/scan_stitch.sum
+	$(call stage_start,scan_stitch)
 	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log)
+	$(call stage_end,scan_stitch)
 
 $(DETAIL_PLACE): $(SIGN_DIR)/detail_place.sum
+	$(call stage_start,detail_place)
 	$(call run_layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail_place.log)
+	$(call stage_end,detail_place)
 
 $(FLOW_DIR)/reports/placed_timing.txt: $(SIGN_DIR)/placed_timing.sum
 	@mkdir -p $(@D)
@@ -109,19 +129,29 @@ $(FLOW_DIR)/reports/placed_timing.txt: $(SIGN_DIR)/placed_timing.sum
 	cat $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/reports/placed_timing_$(mode).txt) > $@
 
 $(CLOCK_TREE): $(SIGN_DIR)/clock_tree.sum
+	$(call stage_start,clock_tree)
 	$(call run_layout,flow/clock_tree.tcl,$(FLOW_DIR)/7_clock_tree.log)
+	$(call stage_end,clock_tree)
 
 $(GLOBAL_ROUTE): $(SIGN_DIR)/global_route.sum
+	$(call stage_start,global_route)
 	$(call run_layout,flow/global_route.tcl,$(FLOW_DIR)/8_global_route.log)
+	$(call stage_end,global_route)
 
 $(DETAIL_ROUTE): $(SIGN_DIR)/detail_route.sum
+	$(call stage_start,detail_route)
 	$(call run_layout,flow/detail_route.tcl,$(FLOW_DIR)/9_detail_route.log)
+	$(call stage_end,detail_route)
 
 $(ECO): $(SIGN_DIR)/eco.sum
+	$(call stage_start,eco)
 	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+	$(call stage_end,eco)
 
 $(FINISH): $(SIGN_DIR)/finish.sum
+	$(call stage_start,finish)
 	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/11_finish.log)
+	$(call stage_end,finish)
 
 # Drop analysis of the finished layout before the grid ECO, by the sign-off's
 # own drop check on a database exported from it; its hot spots drive the ECO.
@@ -129,19 +159,27 @@ IR_BEFORE_DIR := $(FLOW_DIR)/ir_before
 IR_BEFORE_SIGNOFF := build/signoff/ir_before
 $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb: $(FINISH) flow/export_odb.tcl
 	@mkdir -p $(@D)
+	$(call stage_start,ir_before_export)
 	FLOW_DIR=$(FLOW_DIR) EXPORT_DEF=$(FINISH) EXPORT_ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl \
 	  > $(IR_BEFORE_DIR)/export_odb.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/export_odb.log; exit 1; }
+	$(call stage_end,ir_before_export)
 
 $(IR_BEFORE_SIGNOFF)/report.json: $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb
+	$(call stage_start,ir_before)
 	signoff run signoff/$(DESIGN_TOP).toml --only ir -D flow=$(IR_BEFORE_DIR) --out $(IR_BEFORE_SIGNOFF) \
 	  > $(IR_BEFORE_DIR)/signoff_ir.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/signoff_ir.log; exit 1; }
+	$(call stage_end,ir_before)
 
 $(HOTSPOTS): $(IR_BEFORE_SIGNOFF)/report.json flow/hotspots.py
 	@mkdir -p $(@D)
+	$(call stage_start,hotspots)
 	$(PYTHON) flow/hotspots.py $(IR_BEFORE_SIGNOFF)/ir $(FINISH) $@
+	$(call stage_end,hotspots)
 
 $(GRID_ECO): $(SIGN_DIR)/grid_eco.sum
+	$(call stage_start,grid_eco)
 	HOTSPOTS=$(HOTSPOTS) $(call run_layout,flow/grid_eco.tcl,$(FLOW_DIR)/12_grid_eco.log)
+	$(call stage_end,grid_eco)
 
 # layout merge, seal ring and metal fill in KLayout with the kit's technology
 KLAYOUT_BATCH := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -149,27 +187,34 @@ KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 UNFILLED_GDS := $(FINAL_DIR)/$(DESIGN_TOP)_unfilled.gds
 
 $(UNFILLED_GDS): $(SIGN_DIR)/gds.sum
+	$(call stage_start,gds_merge)
 	FLOW_DIR=$(FLOW_DIR) $(KLAYOUT_BATCH) -r flow/gds.py > $(FLOW_DIR)/12_gds.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_gds.log; exit 1; }
+	$(call stage_end,gds_merge)
 
 # The kit's fill runs on the real layout for the metals. Its Activ and
 # GatPoly fill does not finish on a die of this size, so it runs on a
 # stand-in that holds every instance as a box, and the result is merged.
 METAL_FILLED_GDS := $(FINAL_DIR)/$(DESIGN_TOP)_metal_filled.gds
 $(METAL_FILLED_GDS): $(UNFILLED_GDS)
+	$(call stage_start,kit_fill)
 	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$@.partial.gds -rd no_activ $< \
 	  > $(FLOW_DIR)/13_fill.log 2>&1 || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
 	mv $@.partial.gds $@
+	$(call stage_end,kit_fill)
 
 # The kit's metal fill leaves Metal2 to Metal5 short of the density rules
 # over the routed logic, so a second pass per metal fills the gaps between
-# routes. The four passes can run in parallel (make -j4).
+# routes. make signoff runs the four passes side by side.
 DENSE_FILL := $(foreach metal,Met2 Met3 Met4 Met5,$(FINAL_DIR)/dense_fill_$(metal).gds)
 $(FINAL_DIR)/dense_fill_%.gds: $(METAL_FILLED_GDS) flow/fill_dense.py
+	$(call stage_start,dense_fill_$*)
 	FILL_METAL=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_dense.py > $(FLOW_DIR)/13_fill_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill_$*.log; exit 1; }
+	$(call stage_end,dense_fill_$*)
 
 $(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
+	$(call stage_start,fill_merge)
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_proxy.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
 	$(KLAYOUT_BATCH) -r $(KIT_FILLER) -rd output_file=$(FINAL_DIR)/fill_proxy_filled.gds -rd no_metal -rd no_topmetal \
@@ -177,11 +222,14 @@ $(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_merge.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
 	mv $@.partial.gds $@
+	$(call stage_end,fill_merge)
 
 SIGNOFF_ODB := $(FINAL_DIR)/$(DESIGN_TOP)_signoff.odb
 $(SIGNOFF_ODB): $(GRID_ECO) flow/export_odb.tcl flow/settings.tcl
+	$(call stage_start,export_odb)
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/export_odb.tcl > $(FLOW_DIR)/12_export_odb.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_export_odb.log; exit 1; }
+	$(call stage_end,export_odb)
 
 # pictures for the documents, from the placed and the final DEF
 pictures: $(DETAIL_PLACE) $(GRID_ECO) flow/picture.py
@@ -195,17 +243,35 @@ SIGNOFF_FLAGS ?=
 # drop maps of both rails at 1.25 times the power-virus power, from the node
 # voltages of the sign-off run's drop analysis
 ir-maps: flow/ir_map.py
-	$(PYTHON) flow/ir_map.py $(SIGNOFF_DIR)/ir $(FLOW_DIR)/reports/ir
+	$(PYTHON) flow/ir_map.py $(SIGNOFF_DIR)/ir $(FLOW_DIR)/reports/ir --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(CHECK_LEFS)
 	cp $(FLOW_DIR)/reports/ir/ir_VDD.png $(FLOW_DIR)/reports/ir/ir_VSS.png doc/
 
-# full sign-off of the GDS, then the project's own checks on the routed files;
-# both always run, and either failing fails the target
-signoff: $(GDS) $(SIGNOFF_ODB)
-	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def $(GDS)" \
-	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_routed.txt || status=1; \
-	exit $$status
+SIGNOFF_STAGES := synthesis floorplan pdn scan_swap global_place scan_stitch detail_place clock_tree global_route \
+  detail_route eco finish ir_before_export ir_before hotspots grid_eco gds_merge kit_fill \
+  $(foreach metal,Met2 Met3 Met4 Met5,dense_fill_$(metal)) fill_merge export_odb signoff_run own_checks
+STAGE_TABLE = $(PYTHON) flow/stage_times.py $(STAGE_LOG) $(FLOW_DIR)/reports/stage_times.txt $(SIGNOFF_STAGES)
+
+# The GDS is built in three sub-makes, so that the four dense fill passes run
+# side by side and every other stage runs alone on THREADS threads. Sign-off
+# and the project's own checks then both run, and either failing fails the
+# target. The sign-off command has a line of its own, because make -n runs
+# every line that calls make.
+signoff:
+	@mkdir -p $(dir $(STAGE_LOG)) && echo "run start $$(date +%s)" > $(STAGE_LOG)
+	@$(MAKE) --no-print-directory $(METAL_FILLED_GDS) || { $(STAGE_TABLE); exit 1; }
+	@$(MAKE) --no-print-directory -j4 $(DENSE_FILL) || { $(STAGE_TABLE); exit 1; }
+	@$(MAKE) --no-print-directory $(GDS) $(SIGNOFF_ODB) || { $(STAGE_TABLE); exit 1; }
+	$(call stage_start,signoff_run)
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
+	  || echo "signoff_run failed $$(date +%s)" >> $(STAGE_LOG)
+	$(call stage_end,signoff_run)
+	$(call stage_start,own_checks)
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v \
+	  TM2_INPUTS="$(POWER_GRID) $(FINAL_DIR)/$(DESIGN_TOP).def $(GDS)" CLOCK_REPORT=$(FLOW_DIR)/reports/clock_routed.txt \
+	  || echo "own_checks failed $$(date +%s)" >> $(STAGE_LOG)
+	$(call stage_end,own_checks)
+	@$(STAGE_TABLE)
+	@! grep -E "^(signoff_run|own_checks) failed" $(STAGE_LOG)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)

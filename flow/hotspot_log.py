@@ -11,7 +11,7 @@ import textwrap
 import numpy
 
 from hotspots import SHARE
-from ir_map import SCALE, rail_map, read_voltages
+from ir_map import RADIUS_UM, SCALE, rail_map, read_blocks, read_voltages
 
 SUPPLY_V = 1.2
 LIMIT_PCT = 2.0
@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--before", type=pathlib.Path, required=True)
     parser.add_argument("--after", type=pathlib.Path, required=True)
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, required=True)
+    parser.add_argument("--lef", type=pathlib.Path, nargs="+", required=True, help="LEF views that size the macros")
     parser.add_argument("--layout", help="name of the layout run")
     parser.add_argument("--note", action="append", default=[], help="paragraph on how the runs were made")
     parser.add_argument("--before-database", type=pathlib.Path)
@@ -182,16 +183,17 @@ def main():
     before = rail_drops(arguments.before)
     after = rail_drops(arguments.after)
 
-    # maps of both rails before and after on one colour scale
+    # maps before and after, on one colour scale for each rail
     arguments.maps.mkdir(parents=True, exist_ok=True)
-    top = max(drop.max() for runs in (before, after) for _, drop in runs.values())
+    blocks = read_blocks(arguments.def_path, arguments.lef)
+    top = {rail: max(before[rail][1].max(), after[rail][1].max()) for rail, _ in RAILS}
     worst = {}
     for stage, runs in (("before", before), ("after", after)):
         for rail, ground in RAILS:
             points = runs[rail][0]
             marks = [(float(spot["x_um"]), float(spot["y_um"])) for spot in spots if spot["rail"] == rail]
-            worst[stage, rail] = rail_map(points, ground, SUPPLY_V, arguments.maps / f"ir_{rail}_{stage}.png",
-                                          top=top, marks=marks)
+            worst[stage, rail] = rail_map(points, ground, SUPPLY_V, arguments.maps / f"ir_{rail}_{stage}.png", blocks,
+                                          top=top[rail], marks=marks)
 
     places = instance_places(arguments.def_path)
     timing = {}
@@ -332,9 +334,12 @@ def main():
     # maps
     lines += ["Maps", "----", ""]
     lines += [
-        f"Both rails before and after the ECO share one colour scale, from no drop",
-        f"(blue) to {1000 * top:.2f} mV (red) at 1.25 times the virus power. Crosses mark the",
-        f"hot spots. The maps are drawn from the runs in the first table.", ""]
+        "The maps of a rail before and after the ECO share one colour scale, from no",
+        f"drop (blue) to the rail's worst drop of either run (red), {1000 * top['VDD']:.2f} mV on VDD and",
+        f"{1000 * top['VSS']:.2f} mV on VSS, at 1.25 times the virus power. Crosses mark the hot spots.",
+        f"Grey areas hold no node within {RADIUS_UM:.0f} um. The outlined SRAMs and the process",
+        "monitor's keep-out show only their own supply pins. The maps are drawn from",
+        "the runs in the first table.", ""]
     relative = pathlib.Path("..") / arguments.maps
     for rail, _ in RAILS:
         for stage in ("before", "after"):

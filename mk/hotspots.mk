@@ -47,7 +47,7 @@ hotspot-slack-before: $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb
 # a trial sets HOTSPOT_MAPS to a folder of its own.
 hotspot-log: flow/hotspot_log.py flow/ir_map.py
 	$(PYTHON) flow/hotspot_log.py --hotspots $(HOTSPOTS) --edits $(FLOW_DIR)/reports/grid_eco.csv \
-	  --before $(HOTSPOT_IR_BEFORE) --after $(HOTSPOT_IR_AFTER) --def $(FINISH) \
+	  --before $(HOTSPOT_IR_BEFORE) --after $(HOTSPOT_IR_AFTER) --def $(FINISH) --lef $(CHECK_LEFS) \
 	  --before-database $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb --after-database $(SIGNOFF_ODB) \
 	  --timing-before $(HOTSPOT_TIMING_BEFORE) --timing-after $(HOTSPOT_TIMING_AFTER) \
 	  --stage-log $(FLOW_DIR)/12_grid_eco.log --layout $(HOTSPOT_LAYOUT) --maps $(HOTSPOT_MAPS) --out $(HOTSPOT_LOG)
