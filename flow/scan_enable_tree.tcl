@@ -54,10 +54,10 @@ foreach {fanout master_name} $scan_enable_levels {
     }
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
-    set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$index"]
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
     [$buffer findITerm X] connect $net
     foreach item $cluster {
       set iterm [lindex $item 2]

@@ -109,7 +109,7 @@ foreach key [lsort [array names groups]] {
     foreach {master_name pins} $ties {
       set tie [spare_inst $master_name "spare_${group}_tie_$tie_index" $x $centre_y]
       lappend fixed $tie
-      set net [odb::dbNet_create $block "spare_${group}_tie_$tie_index"]
+      set net [odb::dbNet_create $block "spare_${group}_tie_net_$tie_index"]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net
