@@ -1,0 +1,114 @@
+Hold repair in the ECO stage of routing_5
+=========================================
+
+The ECO stage of layout run routing_5 repaired hold to the 0.1 ns margin on
+the routed database and inserted 760 cells, 758 of them sg13g2_buf_1, while
+worst hold went from 0.064 to 0.139 ns at the fast corner and from 0.127 to
+0.313 ns at the slow corner::
+
+  [INFO RSZ-0046] Found 52 endpoints with hold violations.
+      final |      91 |     760 |  ...  |   0.137 |   0.000 | u_lane_fifo1.u_sync_frame_error.q\[0\]$_DFF_PN0_/SCD
+  [INFO RSZ-0032] Inserted 760 hold buffers.
+
+``make hold-endpoints`` lists the endpoints below the margin at the fast
+corner in every mode, with the fast libraries alone loaded, and counts the
+cells that a later database has on each path. It ran on copies of the
+9_detail_route and 10_eco databases of routing_5, with the same extraction as
+the ECO stage. Loaded together with the slow corner, as in the ECO stage, the
+fast scenes give the same 188 rows, so the mixing of corners plays no part
+here.
+
+Endpoints
+---------
+
+The 52 endpoints are all on the lane SRAMs or on scan data pins of the SRAM
+collars. Each appears below with its worst mode. Skew is the clock arrival at
+the SRAM or flop clock pin minus that at the launching flop, and the data
+delay is the data arrival minus the launching clock.
+
+========================================  ====  ======  =========  ===========  ==========  =====  =====
+Kind (pins)                               Ends  Slack   Hold       Skew         Data delay  Cells  Slack
+                                                before  required                                   after
+========================================  ====  ======  =========  ===========  ==========  =====  =====
+Lane SRAM write data (A_DIN)              24    0.072   0.32-0.37  -0.18/-0.16  0.24-0.30   26     0.148
+Lane SRAM BIST (A_BIST_DIN, B_BIST_ADDR)  15    0.081   0.32-0.38  +0.06        0.46-0.52   4      0.162
+Lane SRAM read address (B_ADDR)           3     0.064   0.31-0.34  +0.10/+0.12  0.47-0.53   2      0.177
+Collar flops, scan data (SCD, shift)      10    0.087   -0.09      +0.13/+0.16  0.14-0.17   19     0.149
+========================================  ====  ======  =========  ===========  ==========  =====  =====
+
+Times are in ns at the fast corner. The cells column counts cells inserted on
+the listed path. The ECO also resized 91 cells, 73 of them delay cells made
+slower, which the count leaves out. No bank SRAM pin and no functional flop
+input was below the margin.
+
+Cause
+-----
+
+The lane SRAMs need 0.31 to 0.38 ns of hold in their fast view, which the
+flops that drive them do not cover with clock-to-output and wire alone. At
+the read address the SRAM clock pin also arrives 0.10 to 0.12 ns after the
+FIFO pointer flops, and at the BIST pins 0.06 ns after the collar flops. At
+the write data pins the SRAM clock is 0.16 to 0.18 ns early, which helps,
+but the paths from the assembly registers are only 0.24 to 0.30 ns long.
+
+The hold tables of the SRAM are indexed by clock slew and data slew, and the
+requirement falls as the data slew grows. For B_ADDR[5] of u_lane1 (clock
+slew 0.046 ns), the fast view gives:
+
+==================  =====  =====  =====  =====  =====
+Data slew (ns)      0.02   0.05   0.057  0.10   0.20
+==================  =====  =====  =====  =====  =====
+Hold required (ns)  0.359  0.334  0.327  0.293  0.208
+==================  =====  =====  =====  =====  =====
+
+A sharper data edge therefore raises the requirement. A sharper clock edge
+lowers it: at a clock slew of 0.02 ns it is 0.304 ns, and at 0.15 ns it is
+0.415 ns. The kit has no SRAM view at -40 C, so the gap to the -55 C of the
+fast view was not measured. The requirement grows toward the slower corners
+(0.327 fast, 0.509 typical and 0.837 ns slow at the same slews), so a -40 C
+view would probably ask for a little more, not less.
+
+The 52 endpoints missed the margin by 0.036 ns at most, and their paths
+received 51 of the 760 cells. The other cells went to about 650 endpoints
+that already met 0.1 ns at the fast corner, most of them scan data pins with
+0.10 to 0.20 ns of slack, because the place-and-route tool's hold repair
+also pads ends that meet the margin narrowly unless it is told to repair
+missed ends only. That padding is what raised
+slow hold to 0.313 ns.
+
+Trials
+------
+
+The repair of the ECO stage was run again in scratch sessions on the
+9_detail_route database of routing_5, with the same constraints, extraction
+and margin. The figures after repair rest on estimated wires for the touched
+nets, because no trial was routed.
+
+==============================================  ========  =========  =========
+Trial                                           Inserted  Fast hold  Slow hold
+==============================================  ========  =========  =========
+As the ECO stage, both corners                  757       0.137      0.326
+As the ECO stage, fast corner alone             739       0.137      not run
+Missed ends only, both corners                  27        0.101      0.209
+SRAM clock leaf buffers at sg13g2_buf_8         674       0.128      0.311
+Both of the above                               17        0.101      0.199
+==============================================  ========  =========  =========
+
+Sizing the 14 leaf buffers that drive SRAM clock pins to sg13g2_buf_8 raised
+fast hold before repair from 0.064 to 0.075 ns and cut the endpoints below the
+margin from 52 to 22. Setup at both corners did not move (0.795 ns slow).
+One of these buffers (clkbuf_leaf_355) was an sg13g2_buf_16 and was made
+smaller in the trial, whereas the fix below sizes up only.
+
+Fix
+---
+
+The hold repair of the ECO stage should add cells only at ends that miss the
+margin, through a setting of the tool layer, since the option is not an
+OpenROAD one. The clock tree stage can then size the leaf buffers of the SRAM
+clock pins up to sg13g2_buf_8 after the tree is built, before its own hold
+repair.
+
+Not checked: detailed routing, DRC and sign-off timing of the trials, the
+clock slew and capacitance limits of the resized leaf buffers at the slow
+corner, and the hold repair of the clock tree stage with either change.
