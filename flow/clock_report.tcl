@@ -150,6 +150,31 @@ foreach corner $timing_corners {
   }
 }
 
+# Scan-enable tree at the slow corner in the shift mode, where the tester's
+# scan_en is timed like a scan-in: insertion from the port to every scan
+# flop's SCE pin, and the slowest edge there.
+if {"shift_slow" in $scene_names} {
+  set port_arrival [clock_arrival [get_ports scan_en] shift_slow core_clk]
+  set delays {}
+  set worst_slew 0.0
+  foreach pin [get_pins -hierarchical */SCE] {
+    set arrival [clock_arrival $pin shift_slow core_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend delays [expr {[lindex $arrival 1] - [lindex $port_arrival 1]}]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  puts $channel ""
+  if {$port_arrival eq "" || [llength $delays] == 0} {
+    puts $channel "scan_enable  shift_slow     no timed SCE pin"
+  } else {
+    puts $channel [format "%-12s %-14s %6s %8s %8s %8s" scan_enable scene pins min_ns max_ns slew_ns]
+    puts $channel [format "%-12s %-14s %6d %8.3f %8.3f %8.3f" scan_enable shift_slow [llength $delays] \
+      [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] $worst_slew]
+  }
+}
+
 close $channel
 
 set channel [open $clock_report_file r]

@@ -1,8 +1,11 @@
 # Scan-enable tree. The scan_en pad reaches about 10,500 pins. The sinks are
-# split by location into clusters of at most the leaf fanout, each cluster
-# gets a buffer at its centre, and the buffers are clustered again level by
-# level up to one root buffer beside the pad. Every level has one size, so the
-# insertion delay is nearly the same to every pin.
+# split by location into clusters of at most the cells' fanout limit, each
+# cluster gets a buffer at its centre, and the buffers are clustered again
+# level by level up to one root buffer beside the pad. Every level has one
+# size, so the insertion delay is nearly the same to every pin. The buffers
+# and their nets are kept from repair, which would otherwise size the buffers
+# down for area and split their loads again with small buffers. Only the root
+# net, which crosses the core, is left to repair for its slew.
 
 set block [block_of]
 set db [ord::get_db]
@@ -41,6 +44,8 @@ set sink_count [llength $sinks]
 
 set level 0
 set items $sinks
+set tree_buffers {}
+set tree_nets {}
 foreach {fanout master_name} $scan_enable_levels {
   set master [$db findMaster $master_name]
   set parents {}
@@ -65,6 +70,10 @@ foreach {fanout master_name} $scan_enable_levels {
       $iterm connect $net
     }
     lappend parents [list $x $y [$buffer findITerm A]]
+    lappend tree_buffers $buffer
+    if {$level < [llength $scan_enable_levels] / 2 - 1} {
+      lappend tree_nets $net
+    }
     incr index
   }
   puts "scan enable tree: level $level, [llength $parents] $master_name for [llength $items] loads"
@@ -82,4 +91,10 @@ set core [$block getCoreArea]
 lassign [centre_of [$scan_pad findITerm p2c]] pad_x pad_y
 $root setLocation [expr {max([$core xMin], min($pad_x, [$core xMax]))}] [$core yMin]
 $root_input connect $scan_root
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
 puts "scan enable tree: $sink_count pins"

@@ -91,7 +91,7 @@ set scan_balance 0.05
 set lockup_latch sg13g2_dllrq_1
 
 # scan-enable tree, fanout and buffer per level from the leaves up
-set scan_enable_levels {24 sg13g2_buf_4 16 sg13g2_buf_8 8 sg13g2_buf_16 8 sg13g2_buf_16}
+set scan_enable_levels {8 sg13g2_buf_4 8 sg13g2_buf_8 8 sg13g2_buf_16 8 sg13g2_buf_16 8 sg13g2_buf_16}
 set synchronizer_first_stage {sync[^./]*[./]stage1}
 array set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
