@@ -11,6 +11,9 @@ set edited_layers {TopMetal1 TopMetal2}
 set wide_strap [dbu 20.0]
 set clearance [dbu 5.0]
 set shortest_piece [dbu 20.0]
+# A trial may limit the widening to a reach on either side of the hot spots
+# (GRID_ECO_REACH, um); the flow widens whole straps.
+set reach [expr {[info exists ::env(GRID_ECO_REACH)] ? [dbu $::env(GRID_ECO_REACH)] : 0}]
 
 # hot spots from the drop analysis of the finished layout
 if {![info exists ::env(HOTSPOTS)] || ![file exists $::env(HOTSPOTS)]} {
@@ -145,8 +148,10 @@ proc supply_straps {net layer} {
 
 # Each hot spot asks for the straps of its rail that pass nearest on either
 # side, in both directions, to be widened over their whole length. Most of
-# the drop builds up near the ring, where the straps carry the most current,
-# so a short strap over the spot itself would gain little.
+# the drop builds up near the ring, where the straps carry the most current:
+# widened over 240 um on either side of the spots alone, the straps took the
+# worst drop down by 3.8% on VDD and 2.5% on VSS, short of the 5% that clears
+# a spot (layout run routing_6, grid ECO trial).
 set selected [dict create]
 foreach spot $spots {
   if {[dict get $spot edit] ne "widen nearest straps"} {
@@ -179,9 +184,11 @@ foreach spot $spots {
       dict incr spot straps
       set key [list [$net getName] $layer [lindex $strap 1] [lindex $strap 2]]
       if {![dict exists $selected $key]} {
-        dict set selected $key [dict create net $net layer $layer strap $strap spots {}]
+        dict set selected $key [dict create net $net layer $layer strap $strap spots {} from $along to $along]
       }
       dict set selected $key spots [concat [dict get $selected $key spots] [list [dict get $spot name]]]
+      dict set selected $key from [expr {min([dict get $selected $key from], $along)}]
+      dict set selected $key to [expr {max([dict get $selected $key to], $along)}]
     }
   }
   if {![dict exists $spot straps]} {
@@ -290,7 +297,17 @@ dict for {key entry} $selected {
   set layer [dict get $entry layer]
   lassign [dict get $entry strap] box centre low high width
   set half [expr {$wide_strap / 2}]
-  set pieces [free_pieces $layer [dict get $entry strap] $net_name]
+  set span_low [expr {$reach > 0 ? [dict get $entry from] - $reach : $low}]
+  set span_high [expr {$reach > 0 ? [dict get $entry to] + $reach : $high}]
+  set pieces {}
+  foreach piece [free_pieces $layer [dict get $entry strap] $net_name] {
+    lassign $piece piece_low piece_high
+    set piece_low [expr {max($piece_low, $span_low)}]
+    set piece_high [expr {min($piece_high, $span_high)}]
+    if {$piece_high - $piece_low >= $shortest_piece} {
+      lappend pieces [list $piece_low $piece_high]
+    }
+  }
   if {![info exists eco_wire($net_name)]} {
     set eco_wire($net_name) [odb::dbSWire_create $net ROUTED]
   }
