@@ -172,7 +172,7 @@ set ::clock_tree_built 1
 read_all_modes $all_modes $timing_corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -12,10 +12,11 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 stage_summary eco_before ""
 
 proc failing_scenes {} {
+  global setup_margin
   set failing {}
   foreach scene [sta::scenes] {
     set name [$scene name]
-    if {[worst_slack -max -scene $name] < 0 || [worst_slack -min -scene $name] < 0} {
+    if {[worst_slack -max -scene $name] < $setup_margin || [worst_slack -min -scene $name] < 0} {
       lappend failing $name
     }
   }
@@ -84,8 +85,8 @@ if {[llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cell
   # the nets that the repair touches are routed again.
   global_route -start_incremental
   if {[llength $failing] > 0} {
-    puts "eco: timing fails in [join $failing {, }]"
-    repair_timing -setup -repair_tns 100
+    puts "eco: setup below $setup_margin ns or hold failing in [join $failing {, }]"
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
   }
   if {[llength $failing] > 0 || [llength $short_hold] > 0} {
     puts "eco: hold below $hold_margin ns in [join $short_hold {, }]"

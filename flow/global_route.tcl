@@ -17,7 +17,7 @@ stage_summary global_route_before_repair ""
 
 # repair on global routes, then diodes where the ratios need them
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

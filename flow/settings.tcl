@@ -143,6 +143,10 @@ set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # 0.1 ns of hold wanted at the fast corner with the fill's bound included
 set hold_margin 0.11
 
+# The flow's extraction reads slow setup up to 0.2 ns better than sign-off
+# (timer correlation on routing_5), and the fill's bound takes some more.
+set setup_margin 0.3
+
 # global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
 set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
