@@ -31,16 +31,26 @@ def flat(region):
     return pya.Region(list(region.each()))
 
 
-# Fill shapes are 1 to 5 um wide and keep 0.42 um from wires and from other
-# fill (MFil.a1, MFil.a2, MFil.b, MFil.c), which the kit's own fill pattern
-# leaves unused in most gaps between routes. The 10 nm above that leave room
-# to move each fill instance onto the 5 nm grid afterwards.
+# Fill shapes are 1 to 5 um wide and keep 0.42 um from other fill (MFil.a1,
+# MFil.a2, MFil.b), which the kit's own fill pattern leaves unused in most
+# gaps between routes. The 10 nm above that leave room to move each fill
+# instance onto the 5 nm grid afterwards.
 clearance = 0.43
 grid = um(0.005)
+
+# The spacing to wires of the layer (0.42 um in MFil.c) sets the capacitance
+# that the fill adds to signal nets. Each metal takes the largest spacing that
+# leaves its lowest 800 um window 2 points above the kit's 25% (specification,
+# metal fill spacing); a study may set one spacing for all.
+wire_spacings = {"Met2": 0.43, "Met3": 0.6, "Met4": 0.6, "Met5": 1.0}
+wire_spacing = float(os.environ.get("FILL_WIRE_SPACING", wire_spacings[metal]))
+if wire_spacing < clearance:
+    raise RuntimeError("dense fill: wire spacing %.3f um is under %.2f um" % (wire_spacing, clearance))
+
 inside = deep(0, 39).merged().holes()
 if inside.is_empty():
     raise RuntimeError("dense fill: no seal ring")
-blocked = (deep(0) + deep(2) + deep(22)).sized(um(clearance))
+blocked = (deep(0) + deep(2)).sized(um(wire_spacing)) + deep(22).sized(um(clearance))
 free = flat(inside - blocked)
 
 # The second pass stays off the SRAMs and the pad cells to leave the
@@ -94,4 +104,5 @@ added = pya.Region(fill_top.begin_shapes_rec(filler)).area() * dbu * dbu
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 fill.write(os.path.join(final_dir, "dense_fill_%s.gds" % metal), options)
-print("dense fill: %s %.0f um2 free, %.0f um2 added, %d instances dropped, %.0f s" % (metal, free_area, added, dropped, time.time() - start))
+print("dense fill: %s %.2f um from wires, %.0f um2 free, %.0f um2 added, %d instances dropped, %.0f s"
+      % (metal, wire_spacing, free_area, added, dropped, time.time() - start))
