@@ -113,6 +113,12 @@ name = "lane*"
 modes = ["shift", "capture"]
 input_ns = [10.0, 10.0]
 
+# scan_en changes with the scan-ins, so the shift mode times its tree
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+
 [[timing.port]]
 name = "out_data*"
 modes = ["shift", "capture"]
