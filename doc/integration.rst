@@ -167,7 +167,7 @@ Eight chains, balanced within 5%, are stitched by location, with lockup
 latches where a chain changes clock tree. Chain k enters on
 lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. The lengths below are those of the scan stitching of
-layout run routing_5, which gave 10,458 flops and 2 lockup latches in all.
+layout run routing_6, which gave 10,458 flops and 2 lockup latches in all.
 
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops
@@ -178,8 +178,8 @@ Chain  Scan-in         Scan-out      Flops
 3      lane1_data[1]   out_data[3]   1,307
 4      lane2_data[0]   out_data[4]   1,308
 5      lane2_data[1]   out_data[5]   1,307
-6      lane3_data[0]   out_data[6]   1,307
-7      lane3_data[1]   out_data[7]   1,307
+6      lane3_data[0]   out_data[6]   1,308
+7      lane3_data[1]   out_data[7]   1,306
 =====  ==============  ============  =====
 
 A full load takes 1,308 shift cycles, since the lockup latches add none.
@@ -188,7 +188,15 @@ spi_sclk low.
 
 To shift, scan_en is held high and core_clk runs at 25 MHz. The tester drives
 the scan-ins 10 ns after each rising edge of core_clk and strobes out_data[7:0]
-10 ns before the next one. spi_cs_n is held high, and spi_mosi and the lane
+10 ns before the next one.
+
+The tester changes scan_en like a scan-in, 10 ns after a rising edge of
+core_clk, and the next rising edge already sees the new value, so no extra
+wait cycle is needed between the last shift and the capture pulse or between
+the capture pulse and the first shift. The scan-enable tree reaches every scan
+flop within 2.26 ns of the port at the slow corner (layout run routing_6), and
+the shift mode of the sign-off times it against the next edge. A tester that
+changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
 inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
 and spi_miso are not strobed.
 

@@ -413,7 +413,11 @@ spi_sclk    pad, south     100 ns, async   SPI shift register and handshake
 out_clk     port out_clk   10 ns           generated from core_clk
 ==========  =============  ==============  ==================================
 
-In test mode a clock mux gives the link and SPI domains core_clk. out_clk is
+In test mode a clock mux gives the link and SPI domains core_clk. The clock
+tree is built with the capture mode's constraints, in which core_clk reaches
+every register through the test inputs of the muxes, so the tree builder
+balances the trees behind the muxes against the core tree. The functional
+link and SPI clocks use the same trees from their own pads. out_clk is
 core_clk sent through an output pad of the same kind as out_data, and the
 output registers launch on the rising edge of core_clk, so the board captures
 each beat on the next rising edge of out_clk.
@@ -476,8 +480,9 @@ Mode     Constraints                          Held by case analysis
 func     all four clocks and port budgets     test_mode 0, scan_en 0, every
                                               BIST_EN 0
 mbist    as func                              every BIST_EN 1
-shift    core_clk at 40 ns; tester delays     test_mode 1, scan_en 1
-         on the scan-in and scan-out ports
+shift    core_clk at 40 ns; tester delays     test_mode 1
+         on scan_en and on the scan-in
+         and scan-out ports
 capture  core_clk at 40 ns, all flops on it   test_mode 1, scan_en 0
 =======  ===================================  ==================================
 
@@ -577,12 +582,14 @@ MX, MY or R180, with the pin edge towards the logic that uses it:
   170 um strip with their lane logic;
 * the merge where the west channel and the north strip meet, with the window,
   pair_gen and the counter update paths east and south of it;
-* u_bank0 at the southwest corner, u_bank1 along the south edge to its east,
-  u_bank2 on the west edge below the lanes and u_bank3 on the east edge below
-  the output logic, each facing the centre;
+* u_bank0 in the southwest corner and u_bank1 in the southeast corner, both
+  in MX with their pins facing north, and u_bank2 and u_bank3 on the west and
+  east edges below the lanes and the output logic, both in R0 with their pins
+  facing south. Each pair faces one band of counter update logic, about
+  500 um high, between the south banks and the side banks;
 * out_queue and out_tx beside the east pads; SPI, registers, BIST control,
-  frame timer and reset synchronizers between the south banks and the south
-  pads;
+  frame timer and reset synchronizers in the 735 um gap between the south
+  banks, next to the south pads, where core_clk enters the core;
 * u_pmon in a 250 x 250 um keep-out at the northeast core corner, which blocks
   cells and Metal1 to Metal5.
 
@@ -596,9 +603,12 @@ Power
 The core ring (10 um lines, 5 um apart) and grid use TopMetal1 vertically and
 TopMetal2 horizontally, with Metal1 rails on the rows. Grid straps are 4 um
 wide, each rail at a 120 um pitch with VDD and VSS straps 60 um apart, and
-each rail at 60 um (30 um apart) over the counter banks and in the northeast
-quarter, which is fed from the north and east pads across the process
-monitor. Metal5 straps, 2 um at a 20 um pitch, cross the Metal4
+each rail at 60 um (30 um apart) in two places: TopMetal2 from the south
+edge to the top of the side banks, over all four counter banks and their
+update logic, and TopMetal1 and TopMetal2 in the northeast quarter, which is
+fed from the north and east pads across the process monitor. Decap cells
+stand in the free sites beside the counter, window and pair_gen logic and the
+large clock buffers (Decap, in Budgets). Metal5 straps, 2 um at a 20 um pitch, cross the Metal4
 VDD!, VDDARRAY! and VSS! pins of every SRAM. TopMetal2 lines wider than 5 um
 keep 5 um from a neighbour that runs beside them for over 50 um.
 
@@ -640,8 +650,10 @@ For each hot spot with an edit of its own, the grid ECO stage widens the
 straps of the spot's rail that pass nearest to it on either side, on
 TopMetal1 and on TopMetal2, from 4 um to 20 um over their whole length from
 ring to ring. A strap carries the most current where it leaves the ring, and
-most of the drop builds up there, so a short strap over the spot would gain
-little. Every crossing of a widened strap with a strap or ring line of the
+most of the drop builds up along it. Widened only 240 um on either side of the
+spots, the straps of layout run routing_6 took the worst drop down by 3.8% on
+VDD and 2.5% on VSS and cleared 18 of 25 spots (run record Grid ECO over the
+hot spots alone), so the edit covers the whole strap. Every crossing of a widened strap with a strap or ring line of the
 same rail gets a TopVia2 array that fills the crossing, in place of the cuts
 there before. The widened parts keep 5 um from every other shape on their
 layer and are cut back where they cannot, which also keeps the TopMetal2
@@ -688,6 +700,16 @@ output muxes in front of out_data[7:0] are selected by test_mode. No chain ends
 on a synchronizer's first stage. Clock gates use the test-enable gate cell.
 Shift runs at 25 MHz; the tester's input and output delays are given in the
 shift-mode constraints.
+
+scan_en reaches the 10,458 scan flops through a tree of five levels. The
+pins are split by location into clusters of at most eight, the cells' fanout
+limit, under a buf_4; those buffers are grouped again by eights under a buf_8
+and then twice under a buf_16, and one buf_16 at the core edge beside the pad
+drives the four quadrant buffers. The buffers and all nets but the root's are
+kept from repair, which otherwise sized them down and split their loads with
+small buffers; the root net crosses the core and is left to repair for its
+slew. The tester changes scan_en 10 ns after a rising edge of core_clk, like
+the scan-ins, and the shift mode times the tree against the next edge.
 
 Process monitor
 ~~~~~~~~~~~~~~~
@@ -763,3 +785,137 @@ Shift runs core_clk at 40 ns. The tester drives the scan-ins with 10 ns input
 delay and samples the scan-outs with 10 ns output delay against core_clk, which
 leaves the far lane pads and the east output pads most of the period for
 their routes.
+
+Counter bank placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+pair_gen in the centre sends one increment stream to each counter bank, and
+the frame timer reads all four banks when a frame closes. The counter update
+logic is the largest dense block after the window, and it runs every cycle in
+the virus load. Two banks therefore stand in the south corners and two on the
+side edges above them, so that each pair faces one band of update logic of
+about 500 um between them. The bands lie next to the south supply pad pairs
+and the lower side pairs, and the TopMetal2 straps are doubled over them. The
+735 um gap between the south banks holds the frame timer, the SPI slave, the
+register file, the BIST controller and the reset synchronizers beside their
+pads, and takes core_clk into the core. Pins of the south banks face north;
+pins of the side banks face south, since an SRAM keeps its pins on one edge
+and only R0, MX, MY and R180 are allowed.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placement aims at a density that spreads the logic over all rows
+instead of packing it into the centre. Its target is the final utilization of
+the rows plus a headroom::
+
+  density = cells x growth / rows + headroom
+
+The rows left between macros and halos cover 3,058,322 um2 and the cells with
+scan flops 1,096,366 um2. Repair, clock trees and hold repair grew the cell
+area by 10% in layout run routing_5 (1,096,366 to 1,203,638 um2), which gives
+a final utilization of 0.394. A headroom of 0.08 leaves each bin room for the
+decap and spare cells placed beside the logic and for local repair buffers,
+so the target is 0.48, against 0.60 before, when about 70,000 cells were
+packed into the centre and the south band stayed empty.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells allow a fix in the metal layers only. 48 groups are shared out
+over tiles of 240 um in proportion to the logic cells in each tile (largest
+remainder), and each group is placed at the centre of gravity of its tile's
+cells, so every unit has spares within about one tile. A group holds 14
+cells: two nand2_2, two nor2_2, inv_4, and2_2, or2_2, xor2_1, a21oi_2,
+o21ai_1, mux2_2, buf_4 and two scan flops (sdfrbpq_1), which covers an added
+gate, an inverted or muxed select and a one- or two-bit register. Their inputs
+are tied low by the group's own tie cells (at most eight pins a tie cell), a
+flop's RESET_B is tied high, and the flops hang on the core clock, so a fix
+needs no clock wiring. Gates and tie cells are kept from repair; the flops
+stay free, since the tree builder stops on a flop that it may not touch. The
+672 spare cells and 240 tie cells are not part of the synthesized cell count.
+
+Test-mode clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+In test mode the link and SPI registers run on core_clk through the test
+inputs of their clock muxes. Built from the functional constraints, the trees
+behind the muxes started at their own pads and were not balanced against the
+core tree; the test input then took core_clk over one buffer from the south
+pad to the northwest corner, and the link registers were clocked 0.5 ns after
+the core registers (layout run routing_1). The tree is now built from the
+capture mode's constraints, where the muxes' test inputs are part of the core
+tree, so the tree builder balances the branches behind them. On the routed
+database of layout run routing_6 the link and SPI registers are clocked
+within 0.021 ns of the core registers' mean in the capture mode:
+
+========  ==============  ==============
+Tree      Slow corner     Fast corner
+========  ==============  ==============
+core_clk  2.220 ns        0.989 ns
+link      -0.012 ns       +0.021 ns
+SPI       -0.014 ns       -0.008 ns
+========  ==============  ==============
+
+The link and SPI rows give the mean arrival against that of the core
+registers. In the functional modes the link tree keeps its own pad, and the
+36 lane capture flops keep their short branch (0.568 ns at slow).
+
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+On the routed database of routing_6 a change at the scan_en port reaches the
+10,458 SCE pins after 1.25 to 2.26 ns at the slow corner, the input pad's
+delay included, with edges of at most 0.30 ns there. With scan_en changing
+10 ns after a core_clk edge, every scan flop sees the new value at most
+12.3 ns after the edge, which leaves about 27 ns of the 40 ns shift period
+before the next edge.
+
+Hold margin
+~~~~~~~~~~~
+
+The lane SRAMs' fast views ask 0.31 to 0.38 ns of hold, which grows as the
+clock edge at the SRAM slows (0.30 ns at 0.02 ns against 0.42 ns at 0.15 ns)
+and falls as the data edge slows. The SRAM clock pins therefore get buf_8
+leaf buffers, and the ECO stage mends hold only at endpoints below the margin.
+The margin is 0.11 ns at the fast corner: 0.1 ns wanted with the fill's bound
+included, which took 0.006 ns of hold in layout run routing_5.
+
+Metal fill spacing
+~~~~~~~~~~~~~~~~~~
+
+Metal2 to Metal5 get a second fill pass between the routes, after the kit's
+own fill. Its shapes keep 0.43 um from each other and a set spacing from the
+wires of their layer. Extraction does not see the fill, so its effect on
+timing is bounded apart: every wire edge that faces fill within 2 um gets
+twice the parallel-plate capacitance to grounded fill (2 eps t l / s for
+thickness t, facing length l and spacing s), and the pass's share of the bound
+falls as 1/s. A wider spacing leaves less room for fill, while the kit asks at
+least 25% in every 800 um window of each metal and 35% of Metal2 over the
+die. Each metal therefore takes the largest spacing that keeps its lowest
+window at 27% or more, 2 points above the limit. On layout run routing_6:
+
+=======  =============  =============  =============  =============  =============
+Spacing  Metal2 global  Metal2 lowest  Metal3 lowest  Metal4 lowest  Metal5 lowest
+=======  =============  =============  =============  =============  =============
+0.43 um  41.00%         27.00%         31.86%         31.83%         38.59%
+0.6 um   40.34%         25.02%         27.47%         30.97%         35.57%
+0.8 um   39.09%         21.23%         24.17%         26.81%         33.74%
+1.0 um   38.15%         18.43%         21.51%         24.18%         31.49%
+=======  =============  =============  =============  =============  =============
+
+Metal2 keeps 0.43 um, Metal3 and Metal4 take 0.6 um and Metal5 1.0 um. The
+lowest windows lie over the merge and window logic in the middle of the core.
+The kit's own fill, 0.42 um from wires, made 0.006 ns of the 0.314 ns bound of
+routing_5 (func, slow corner), so the second pass sets the bound.
+
+Decap
+~~~~~
+
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) fill the free sites that lie
+within 5 um, in the same row or the rows beside it, of a cell of the counter
+banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock tree. They
+are placed before detailed routing, so that the router keeps its Metal1 clear
+of them. Their capacitance at 1.2 V, from the kit's typical models, is
+35.5 fF and 17.9 fF. Layout run routing_6 holds 67,950 decap cells on
+830,382 um2.

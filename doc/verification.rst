@@ -216,6 +216,10 @@ targets (utilization, skew,        a clock report and a latency over their
 insertion, latency)                limits
 scan enable of every scan flop     a netlist with one SCE pin fed by a gate
 model tests                        a prompt test changed from < to <=
+own timer against sign-off         the worst func paths of a sign-off run that
+(``make timer-compare``)           read the flow platform's older Liberty
+hold endpoint report               a report that names an endpoint the
+(``make hold-endpoints``)          database does not have
 =================================  ===========================================
 
 The functional and BIST constraints drop the hold check to every scan flop's

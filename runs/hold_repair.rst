@@ -112,3 +112,32 @@ repair.
 Not checked: detailed routing, DRC and sign-off timing of the trials, the
 clock slew and capacitance limits of the resized leaf buffers at the slow
 corner, and the hold repair of the clock tree stage with either change.
+
+After the fix (routing_6)
+-------------------------
+
+The flow now gives the SRAM clock pins buf_8 leaf buffers, mends hold on the
+routed database only at endpoints below the margin, and uses a margin of
+0.11 ns, so that 0.1 ns is left at the fast corner with the fill's bound. In
+layout run routing_6, built by ``make signoff`` in a clean checkout of commit
+e9ae948, the ECO stage found 52 endpoints below 0.11 ns and inserted 53 hold
+cells, against 760 in routing_5. ``make hold-endpoints`` on the same
+databases lists 51 endpoints in every mode at the fast corner:
+
+=======================================  ====  ======  =========  =====  ======
+Kind                                     Ends  Slack   Hold       Cells  Slack
+                                               before  required          after
+=======================================  ====  ======  =========  =====  ======
+Lane SRAM write data (A_DIN)             8     0.080   0.33-0.36  5      0.130
+Lane SRAM BIST                           8     0.093   0.14-0.37  8      0.132
+Lane SRAM read address (B_ADDR)          6     0.082   0.28-0.34  6      0.129
+Bank SRAM BIST (A_BIST_DIN)              3     0.104   0.39       0      0.141
+Collar flops, scan data (SCD)            26    0.085   -0.10      26     0.126
+=======================================  ====  ======  =========  =====  ======
+
+Slacks are at the fast corner in ns. The collar scan pins need a cell each,
+since the data path from the neighbouring collar flop is short; the SRAM pins
+need one cell or none. The flow's stages before routing still repair hold
+with the default padding: the clock tree stage inserted 1,289 hold cells and
+global routing 196, against 1,719 and 206 in routing_5. Those endpoints were
+not listed or studied here.
