@@ -651,7 +651,8 @@ straps of the spot's rail that pass nearest to it on either side, on
 TopMetal1 and on TopMetal2, from 4 um to 20 um over their whole length from
 ring to ring. A strap carries the most current where it leaves the ring, and
 most of the drop builds up along it. Widened only 240 um on either side of the
-spots, the straps of layout run routing_6 took the worst drop down by 3.8% on
+spots, the straps of a trial build of layout run routing_6 (commit
+f440651) took the worst drop down by 3.8% on
 VDD and 2.5% on VSS and cleared 18 of 25 spots (run record Grid ECO over the
 hot spots alone), so the edit covers the whole strap. Every crossing of a widened strap with a strap or ring line of the
 same rail gets a TopVia2 array that fills the crossing, in place of the cuts
@@ -893,7 +894,8 @@ thickness t, facing length l and spacing s), and the pass's share of the bound
 falls as 1/s. A wider spacing leaves less room for fill, while the kit asks at
 least 25% in every 800 um window of each metal and 35% of Metal2 over the
 die. Each metal therefore takes the largest spacing that keeps its lowest
-window at 27% or more, 2 points above the limit. On layout run routing_6:
+window at 27% or more, 2 points above the limit. On a trial build of
+layout run routing_6 (commit 65a8f0c):
 
 =======  =============  =============  =============  =============  =============
 Spacing  Metal2 global  Metal2 lowest  Metal3 lowest  Metal4 lowest  Metal5 lowest

@@ -105,7 +105,8 @@ itself was not rerun for both passes.
 On the new floorplan
 --------------------
 
-The same study ran on the layout of routing_6 (counter banks in the south
+The same study ran on a trial build of layout run routing_6 at commit 65a8f0c
+(counter banks in the south
 corners, placement density 0.48), from its finished DEF streamed and filled
 by the kit's fill outside the build folder, for 0.43 to 1.0 um on every metal
 (16 passes, six at a time)::

@@ -6,7 +6,7 @@ over their whole length, ring to ring. In layout run routing_5 that made 31
 widened straps. This trial asked whether a local edit serves as well on the
 new floorplan: each strap was widened only from 240 um before its first hot
 spot to 240 um after its last (two strap pitches), with everything else in the
-stage unchanged. The trial ran on the layout of routing_6 at commit f440651
+stage unchanged. The trial ran on a trial build of layout run routing_6 at commit f440651
 (the scan-enable tree then had clusters of 24), with ``GRID_ECO_REACH=240``,
 and both drop analyses are the sign-off's ``--only ir`` on databases exported
 from the finished layout before and after the edit.
