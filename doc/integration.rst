@@ -167,7 +167,7 @@ Eight chains, balanced within 5%, are stitched by location, with lockup
 latches where a chain changes clock tree. Chain k enters on
 lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. The lengths below are those of the scan stitching of
-layout run routing_6, which gave 10,458 flops and 2 lockup latches in all.
+layout run routing_7, which gave 10,458 flops and 2 lockup latches in all.
 
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops
@@ -194,7 +194,7 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop within 2.26 ns of the port at the slow corner (layout run routing_6), and
+flop within 2.23 ns of the port at the slow corner (layout run routing_7), and
 the shift mode of the sign-off times it against the next edge. A tester that
 changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
 inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk

@@ -847,15 +847,15 @@ pad to the northwest corner, and the link registers were clocked 0.5 ns after
 the core registers (layout run routing_1). The tree is now built from the
 capture mode's constraints, where the muxes' test inputs are part of the core
 tree, so the tree builder balances the branches behind them. On the routed
-database of layout run routing_6 the link and SPI registers are clocked
+database of layout run routing_7 the link and SPI registers are clocked
 within 0.021 ns of the core registers' mean in the capture mode:
 
 ========  ==============  ==============
 Tree      Slow corner     Fast corner
 ========  ==============  ==============
-core_clk  2.220 ns        0.989 ns
+core_clk  2.214 ns        0.986 ns
 link      -0.012 ns       +0.021 ns
-SPI       -0.014 ns       -0.008 ns
+SPI       -0.020 ns       -0.011 ns
 ========  ==============  ==============
 
 The link and SPI rows give the mean arrival against that of the core
@@ -865,9 +865,9 @@ registers. In the functional modes the link tree keeps its own pad, and the
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-On the routed database of routing_6 a change at the scan_en port reaches the
-10,458 SCE pins after 1.25 to 2.26 ns at the slow corner, the input pad's
-delay included, with edges of at most 0.30 ns there. With scan_en changing
+On the routed database of routing_7 a change at the scan_en port reaches the
+10,458 SCE pins after 1.25 to 2.23 ns at the slow corner, the input pad's
+delay included, with edges of at most 0.28 ns there. With scan_en changing
 10 ns after a core_clk edge, every scan flop sees the new value at most
 12.3 ns after the edge, which leaves about 27 ns of the 40 ns shift period
 before the next edge.
@@ -879,8 +879,11 @@ The lane SRAMs' fast views ask 0.31 to 0.38 ns of hold, which grows as the
 clock edge at the SRAM slows (0.30 ns at 0.02 ns against 0.42 ns at 0.15 ns)
 and falls as the data edge slows. The SRAM clock pins therefore get buf_8
 leaf buffers, and the ECO stage mends hold only at endpoints below the margin.
-The margin is 0.11 ns at the fast corner: 0.1 ns wanted with the fill's bound
-included, which took 0.006 ns of hold in layout run routing_5.
+The flow repairs hold to 0.15 ns at the fast corner, so that sign-off reads
+at least 0.1 ns with the fill's bound included. The bound took 0.006 ns of
+hold in layout run routing_5, and the flow, which extracts at nominal
+capacitance for the fast corner too, read hold into the lane SRAMs 0.03 ns
+better than sign-off (0.111 against 0.083 ns before the grid ECO of routing_6).
 
 Metal fill spacing
 ~~~~~~~~~~~~~~~~~~
@@ -919,5 +922,5 @@ within 5 um, in the same row or the rows beside it, of a cell of the counter
 banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock tree. They
 are placed before detailed routing, so that the router keeps its Metal1 clear
 of them. Their capacitance at 1.2 V, from the kit's typical models, is
-35.5 fF and 17.9 fF. Layout run routing_6 holds 67,950 decap cells on
-830,382 um2.
+35.5 fF and 17.9 fF. Layout run routing_7 holds 67,447 decap cells on
+823,678 um2.

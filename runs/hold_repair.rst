@@ -113,31 +113,35 @@ Not checked: detailed routing, DRC and sign-off timing of the trials, the
 clock slew and capacitance limits of the resized leaf buffers at the slow
 corner, and the hold repair of the clock tree stage with either change.
 
-After the fix (routing_6)
+After the fix (routing_7)
 -------------------------
 
-The flow now gives the SRAM clock pins buf_8 leaf buffers, mends hold on the
-routed database only at endpoints below the margin, and uses a margin of
-0.11 ns, so that 0.1 ns is left at the fast corner with the fill's bound. In
-layout run routing_6, built by ``make signoff`` in a clean checkout of commit
-e9ae948, the ECO stage found 52 endpoints below 0.11 ns and inserted 53 hold
-cells, against 760 in routing_5. ``make hold-endpoints`` on the same
-databases lists 51 endpoints in every mode at the fast corner:
+The flow now gives the SRAM clock pins buf_8 leaf buffers and mends hold on
+the routed database only at endpoints below the margin. The margin is
+0.15 ns: layout run routing_6 (margin 0.11 ns) reached 0.111 ns in the flow,
+but sign-off read its lane SRAM pins at 0.083 ns before the grid ECO, because
+the flow extracts at nominal capacitance for the fast corner as well. In
+layout run routing_7, built by ``make signoff`` in a clean checkout of commit
+d3f155d, the ECO stage inserted 103 hold cells, against 760 in routing_5, and
+``make hold-endpoints`` on the same databases lists 119 endpoints below
+0.15 ns in every mode at the fast corner:
 
-=======================================  ====  ======  =========  =====  ======
-Kind                                     Ends  Slack   Hold       Cells  Slack
-                                               before  required          after
-=======================================  ====  ======  =========  =====  ======
-Lane SRAM write data (A_DIN)             8     0.080   0.33-0.36  5      0.130
-Lane SRAM BIST                           8     0.093   0.14-0.37  8      0.132
-Lane SRAM read address (B_ADDR)          6     0.082   0.28-0.34  6      0.129
-Bank SRAM BIST (A_BIST_DIN)              3     0.104   0.39       0      0.141
-Collar flops, scan data (SCD)            26    0.085   -0.10      26     0.126
-=======================================  ====  ======  =========  =====  ======
+====================================  ====  ======  ===========  =====  ======
+Kind                                  Ends  Slack   Hold         Cells  Slack
+                                            before  required            after
+====================================  ====  ======  ===========  =====  ======
+Lane SRAM write data (A_DIN)          5     0.134   0.34-0.36    2      0.180
+Lane SRAM BIST                        8     0.138   0.13-0.37    4      0.172
+Lane SRAM read address (B_ADDR)       3     0.092   0.29-0.31    0      0.169
+Bank SRAM BIST (A_BIST_DIN)           4     0.142   0.39-0.40    0      0.265
+Flops, functional data (D)            16    0.121   -0.10-0.09   16     0.165
+Flops, scan data (SCD)                83    0.124   -0.10-0.08   73     0.166
+====================================  ====  ======  ===========  =====  ======
 
-Slacks are at the fast corner in ns. The collar scan pins need a cell each,
-since the data path from the neighbouring collar flop is short; the SRAM pins
-need one cell or none. The flow's stages before routing still repair hold
-with the default padding: the clock tree stage inserted 1,289 hold cells and
-global routing 196, against 1,719 and 206 in routing_5. Those endpoints were
-not listed or studied here.
+Slacks are at the fast corner in ns. A short data path from a neighbouring
+flop needs one cell; the SRAM pins need one or none, since resizing the
+driver was enough where no cell was added. The stages before routing repair
+hold to the same margin with the default padding: the clock tree stage
+inserted 2,044 hold cells and global routing 382, against 1,719 and 206 in
+routing_5 with a margin of 0.1 ns. Those endpoints were not listed or studied
+here.
