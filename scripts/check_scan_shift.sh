@@ -22,8 +22,10 @@ lengths=$(sed -n 's/^scan: chain \([0-9]*\) from .*, \([0-9]*\) flops$/+chain\1=
 chains=$(echo "$lengths" | grep -c chain)
 [ "$chains" -eq 8 ] || fail "$report lists $chains chains, not 8"
 listed=$(( $(echo "$lengths" | sed "s/.*=//" | paste -sd+) ))
-found=$(grep -c '\.SCD(' "$netlist")
-[ "$listed" -eq "$found" ] || fail "$report lists $listed scan flops, $netlist has $found"
+# spare flops keep their SCD on their group's tie net and belong to no chain
+spares=$(grep -c '\.SCD(spare_' "$netlist")
+found=$(( $(grep -c '\.SCD(' "$netlist") - spares ))
+[ "$listed" -eq "$found" ] || fail "$report lists $listed scan flops, $netlist has $found besides $spares spare flops"
 
 printf '%s\n' $CELL_MODELS "$netlist" scripts/scan_shift_tb.sv > "$out/files.f"
 $CHECK_SIM -f "$out/files.f" --top scan_shift_tb $lengths > "$out/sim.log" 2>&1
