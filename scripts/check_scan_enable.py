@@ -18,7 +18,7 @@ def parse(path):
         master, name, body = match.groups()
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         cells[name] = (master, pins)
-        for pin in ("X", "Y", "Q", "p2c"):
+        for pin in ("X", "Y", "Q", "p2c", "L_LO", "L_HI"):
             if pin in pins and pins[pin]:
                 drivers[pins[pin]] = name
     assigns = dict((left.strip(), right.strip()) for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
@@ -39,6 +39,8 @@ def trace(net, cells, drivers, assigns, port):
             return None, path + [net]
         master, pins = cells[name]
         path.append(name)
+        if master == "sg13g2_tielo":
+            return "low", path
         if re.match(r"^sg13g2_buf_\d+$", master):
             net = pins["A"]
         elif re.match(r"^sg13g2_inv_\d+$", master):
@@ -59,6 +61,7 @@ def main():
     if not flops:
         sys.exit("scan enable: FAIL: no scan flop in %s" % sys.argv[1])
     bad = []
+    tied = 0
     for name in flops:
         master, pins = cells[name]
         net = pins.get("SCE")
@@ -66,7 +69,10 @@ def main():
             bad.append((name, "SCE unconnected"))
             continue
         inversions, path = trace(net, cells, drivers, assigns, "scan_en")
-        if inversions is None:
+        if inversions == "low":
+            # a spare flop's SCE is tied low, which holds SCD off in every mode
+            tied += 1
+        elif inversions is None:
             bad.append((name, "SCE reaches %s, not scan_en" % (path[-1] if path else net)))
         elif inversions % 2:
             bad.append((name, "SCE is scan_en inverted"))
@@ -74,7 +80,8 @@ def main():
         print("scan enable: %s: %s" % (name, reason))
     if bad:
         sys.exit("scan enable: FAIL: %d of %d scan flops have an SCE that scan_en does not hold at 0" % (len(bad), len(flops)))
-    print("scan enable: PASS: the SCE pins of all %d scan flops follow scan_en through buffers" % len(flops))
+    print("scan enable: PASS: the SCE pins of %d scan flops follow scan_en through buffers, %d are tied low"
+          % (len(flops) - tied, tied))
 
 
 if __name__ == "__main__":
