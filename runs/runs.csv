@@ -9,3 +9,5 @@ routing_2,GDS and full sign-off,68303,0.000 (worst +0.514),0.000,+0.066,0 (22 tr
 routing_3,GDS and final sign-off,68120,0.000 (worst +0.409),0.000,+0.031,0 (18 tracks over the adjusted capacity),0 router markers,1197377 (cells),routing_3.rst
 routing_4,ECO and partial sign-off,67977,0.000 (worst +0.432),0.000,+0.063,0 (30 tracks over the adjusted capacity),0 router markers,1189582 (cells),routing_4.rst
 routing_5,grid ECO and GDS (40-bit compares and bond pads),57424 (synthesis),0.000 (worst +0.795),0.000,+0.139 after hold ECO (+0.064 before),0 (134 tracks over the adjusted capacity),0 router markers,1203638 (cells),routing_5.rst
+routing_6,GDS and full sign-off (new floorplan; hold margin 0.11 ns),57415 (synthesis),0.000 (worst +0.767 in sign-off),0.000,+0.082 in sign-off,0 (7 tracks over the adjusted capacity),0 router markers,1235233 (cells),signoff_full_7.rst
+routing_7,GDS and full sign-off (hold margin 0.15 ns),57415 (synthesis),0.000 (worst +0.800 in sign-off),0.000,+0.117 in sign-off,0 (5 tracks over the adjusted capacity),0 router markers,1244141 (cells),routing_7.rst

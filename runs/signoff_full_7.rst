@@ -1,0 +1,83 @@
+Seventh full sign-off run
+=========================
+
+A clean checkout of commit d3f155d in a folder of its own, with ``build/`` a
+link to an empty folder, built everything from synthesis to the GDS with
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (85.3 minutes in all). This
+is run signoff_full_7, on layout run routing_7, and it is the record of
+release 1.1. The sign-off ended SIGNOFF PASS::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 12 s
+  PASS  placement    3 of 3 items passed, 37 s
+  PASS  bench        17 of 17 items passed, 38 s
+  PASS  structure    7 of 7 items passed, 45 s
+  PASS  antenna      1 of 1 items passed, 75 s
+  PASS  grid         11 of 11 items passed, 120 s
+  PASS  crossings    13 of 13 items passed, 173 s
+  PASS  coverage     3 of 3 items passed, 173 s
+  PASS  equiv        6 of 6 items passed, 184 s
+  PASS  parasitics   3 of 3 items passed, 184 s
+  PASS  electrical   37 of 37 items passed, 188 s
+  PASS  slack        72 of 72 items passed, 197 s
+  PASS  corners      18 of 18 items passed, 198 s
+  PASS  macros       15 of 15 items passed, 204 s
+  PASS  mutants      3 of 3 items passed, 328 s
+  PASS  constrained  33 of 33 items passed, 329 s
+  PASS  clocks       26 of 26 items passed, 329 s
+  PASS  sdc          40 of 40 items passed, 331 s
+  PASS  exceptions   3 of 3 items passed, 332 s
+  PASS  gatesim      24 of 24 items passed, 355 s
+  PASS  power        5 of 5 items passed, 468 s
+  PASS  rtl          7 of 7 items passed, 804 s
+  PASS  ir           2 of 2 items passed, 824 s
+  PASS  routing      5 of 5 items passed, 1276 s
+  PASS  drc          3 of 3 items passed, 2121 s
+  PASS  lvs          26 of 26 items passed, 2606 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       27 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ascolite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks, which ``make signoff`` runs after the sign-off,
+failed in that run: the scan shift check counted the 96 spare flops with the
+chain flops and stopped before simulating (10,554 scan flops in the netlist
+against 10,458 in the chains), and the scan-enable proof would have failed the
+spare flops, whose SCE is tied low. Both scripts were corrected (commits
+33e3f3f and 45ea558); on the same build every own check then passed, in the
+release run and before it on the build of routing_6. The first ``make
+signoff`` therefore ended with exit status 2, and the layout and the
+sign-off figures are those of that run.
+
+The drc check did not count 1,282 Pad.fR markers where a bond pad meets its
+I/O cell, as in earlier runs. The density rules passed with the fill spacing
+chosen per metal. LVS passed with the 67,447 decap cells, the 672 spare cells
+and their 240 tie cells in the layout, and equivalence passed with the spare
+cells in the netlist.
+
+Figures
+-------
+
+======================================  ============================================
+Figure                                  Value
+======================================  ============================================
+setup slack, worst mode and corner      +0.800 ns (func and mbist, slow)
+hold slack, worst mode and corner       +0.117 ns (every mode, fast)
+setup slack, shift and capture at slow  +17.932 ns, +2.394 ns
+static drop at virus power              6.91 mV (0.576%) VDD, 4.81 mV (0.401%) VSS
+power of the virus run                  163.1 mW (72.1 mW in the pads, 29.2 mW in
+                                        the macros, 13.8 mW in the clock trees)
+cells                                   57,415 synthesized, 71,838 placed
+cell area                               1,244,141 um2 (55.9% of the rows)
+wire length                             4,787,903 um, none on TopMetal1 or TopMetal2
+coverage                                99.1% lines, 98.4% branches
+mutants                                 90% of 30, 95% of 20 control
+======================================  ============================================
+
+Routing_6, the same flow at a hold margin of 0.11 ns (commit e9ae948, run
+signoff_full_6, also SIGNOFF PASS with 29 checks), read hold at +0.082 ns and
+setup at +0.767 ns, which set the flow's margin of 0.15 ns.
