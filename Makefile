@@ -75,8 +75,13 @@ $(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/ro
 $(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/decap.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl flow/grid_clearance.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,gds,$(GRID_ECO) flow/gds.py views/process_monitor.lef))
+$(eval $(call signature,ir_before,$(FINISH) flow/export_odb.tcl))
+$(eval $(call signature,hotspots,flow/hotspots.py))
+$(eval $(call signature,dense_fill,flow/fill_dense.py))
+$(eval $(call signature,fill_merge,flow/fill_proxy.py flow/fill_merge.py))
+$(eval $(call signature,export_odb,flow/export_odb.tcl flow/settings.tcl))
 
 # Every stage that make signoff runs appends its start and end to a log,
 # which flow/stage_times.py turns into a table. The log is no signature input.
@@ -157,7 +162,7 @@ $(FINISH): $(SIGN_DIR)/finish.sum
 # own drop check on a database exported from it; its hot spots drive the ECO.
 IR_BEFORE_DIR := $(FLOW_DIR)/ir_before
 IR_BEFORE_SIGNOFF := build/signoff/ir_before
-$(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb: $(FINISH) flow/export_odb.tcl
+$(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb: $(SIGN_DIR)/ir_before.sum
 	@mkdir -p $(@D)
 	$(call stage_start,ir_before_export)
 	FLOW_DIR=$(FLOW_DIR) EXPORT_DEF=$(FINISH) EXPORT_ODB=$@ openroad -no_init -no_splash -exit flow/export_odb.tcl \
@@ -170,7 +175,7 @@ $(IR_BEFORE_SIGNOFF)/report.json: $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.o
 	  > $(IR_BEFORE_DIR)/signoff_ir.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/signoff_ir.log; exit 1; }
 	$(call stage_end,ir_before)
 
-$(HOTSPOTS): $(IR_BEFORE_SIGNOFF)/report.json flow/hotspots.py
+$(HOTSPOTS): $(IR_BEFORE_SIGNOFF)/report.json $(SIGN_DIR)/hotspots.sum
 	@mkdir -p $(@D)
 	$(call stage_start,hotspots)
 	$(PYTHON) flow/hotspots.py $(IR_BEFORE_SIGNOFF)/ir $(FINISH) $@
@@ -207,13 +212,13 @@ $(METAL_FILLED_GDS): $(UNFILLED_GDS)
 # over the routed logic, so a second pass per metal fills the gaps between
 # routes. make signoff runs the four passes side by side.
 DENSE_FILL := $(foreach metal,Met2 Met3 Met4 Met5,$(FINAL_DIR)/dense_fill_$(metal).gds)
-$(FINAL_DIR)/dense_fill_%.gds: $(METAL_FILLED_GDS) flow/fill_dense.py
+$(FINAL_DIR)/dense_fill_%.gds: $(METAL_FILLED_GDS) $(SIGN_DIR)/dense_fill.sum
 	$(call stage_start,dense_fill_$*)
 	FILL_METAL=$* FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_dense.py > $(FLOW_DIR)/13_fill_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill_$*.log; exit 1; }
 	$(call stage_end,dense_fill_$*)
 
-$(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
+$(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) $(SIGN_DIR)/fill_merge.sum
 	$(call stage_start,fill_merge)
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/fill_proxy.py >> $(FLOW_DIR)/13_fill.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/13_fill.log; exit 1; }
@@ -225,7 +230,7 @@ $(GDS): $(METAL_FILLED_GDS) $(DENSE_FILL) flow/fill_proxy.py flow/fill_merge.py
 	$(call stage_end,fill_merge)
 
 SIGNOFF_ODB := $(FINAL_DIR)/$(DESIGN_TOP)_signoff.odb
-$(SIGNOFF_ODB): $(GRID_ECO) flow/export_odb.tcl flow/settings.tcl
+$(SIGNOFF_ODB): $(GRID_ECO) $(SIGN_DIR)/export_odb.sum
 	$(call stage_start,export_odb)
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit flow/export_odb.tcl > $(FLOW_DIR)/12_export_odb.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/12_export_odb.log; exit 1; }

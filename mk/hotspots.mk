@@ -13,10 +13,6 @@ CLEARANCE_BAD_DIR := $(CHECKS_DIR)/grid_clearance_bad
 
 .PHONY: hotspots-bad grid-clearance-bad hotspot-slack-before hotspot-log
 
-# the stage's signature leaves out its clearance check, so the check's file
-# is a prerequisite of its own
-$(GRID_ECO): flow/grid_clearance.tcl
-
 hotspots-bad: flow/hotspots.py
 	@mkdir -p $(HOTSPOTS_BAD_DIR)
 	@if $(PYTHON) flow/hotspots.py tests/cases/hotspots_bad tests/cases/hotspots_bad/bad.def \
