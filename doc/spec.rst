@@ -917,10 +917,38 @@ routing_5 (func, slow corner), so the second pass sets the bound.
 Decap
 ~~~~~
 
-Decap cells (sg13g2_decap_8 and sg13g2_decap_4) fill the free sites that lie
-within 5 um, in the same row or the rows beside it, of a cell of the counter
-banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock tree. They
-are placed before detailed routing, so that the router keeps its Metal1 clear
-of them. Their capacitance at 1.2 V, from the kit's typical models, is
-35.5 fF and 17.9 fF. Layout run routing_7 holds 67,447 decap cells on
-823,678 um2.
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) fill every free gap of a row
+that comes within 5 um, in that row or the rows beside it, of a cell of the
+counter banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock
+tree. A long gap is filled whole, so some decap stands further from the
+logic. The cells are placed before detailed routing, so that the router keeps
+its Metal1 clear of them. Their capacitance at 1.2 V, from the kit's typical
+models, is 35.5 fF and 17.9 fF. Layout run routing_7 holds 67,447 decap cells
+on 823,678 um2.
+
+Each region draws the charge of its cycle, Q = P / (V f), at the virus power
+of sign-off run signoff_full_7. Within a cycle the droop is bounded by
+treating the grid as one resistance R from the pads, the static drop over the
+rail current (6.91 mV over 136 mA, 50.8 mOhm), with the decap C at its end: a
+current step Q / t droops by (Q / t) R (1 - exp(-t / RC)), which is below both
+the grid's own drop for the whole chip's charge and the region's Q / C. With
+the charge drawn within 1 ns or 2 ns of the clock edge (``make
+decap-estimate``, each decap cell counted for the nearest region cell within
+60 um):
+
+=============  =========  ===========  ========  ========  ==========  ==========
+Region         Power      Charge       Decap     Q / C     Bound 1 ns  Bound 2 ns
+=============  =========  ===========  ========  ========  ==========  ==========
+counter banks  7.2 mW     60 pC        705 pF    86 mV     69 mV       35 mV
+window         9.0 mW     75 pC        621 pF    121 mV    69 mV       35 mV
+pair_gen       3.4 mW     28 pC        291 pF    97 mV     69 mV       35 mV
+clock buffers  2.5 mW     21 pC        96 pF     214 mV    69 mV       35 mV
+=============  =========  ===========  ========  ========  ==========  ==========
+
+The grid's drop binds in every region: the whole chip's 1,360 pC a cycle
+through 50.8 mOhm gives 69 mV if drawn within 1 ns and 35 mV within 2 ns,
+5.8% and 2.9% of 1.2 V. This is a bound and not a transient analysis. It
+leaves out the package, the intrinsic capacitance of the idle cells, which
+would lower it, and the shape of the current within the cycle. 16,205 decap
+cells lie more than 60 um from every region cell, in long gaps, and are not
+counted for any region.

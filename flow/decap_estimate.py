@@ -19,7 +19,7 @@ VOLTS = 1.2
 FREQUENCY = 100e6
 BURST_NS = (1.0, 2.0)
 BIN_UM = 10.0
-REACH_UM = 10.0
+REACH_UM = 60.0
 
 # decap cell capacitance at 1.2 V and 25 C, from the kit's typical models
 # (scripts/decap_capacitance.sp)
@@ -126,8 +126,9 @@ def main():
             continue
         best = None
         column, row = int(x // BIN_UM), int(y // BIN_UM)
-        for dx in (-1, 0, 1):
-            for dy in (-1, 0, 1):
+        steps = range(-int(REACH_UM // BIN_UM), int(REACH_UM // BIN_UM) + 1)
+        for dx in steps:
+            for dy in steps:
                 for tx, ty, region in bins.get((column + dx, row + dy), ()):
                     distance = math.hypot(tx - x, ty - y)
                     if distance <= REACH_UM and (best is None or distance < best[0]):
