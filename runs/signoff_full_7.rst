@@ -81,3 +81,199 @@ mutants                                 90% of 30, 95% of 20 control
 Routing_6, the same flow at a hold margin of 0.11 ns (commit e9ae948, run
 signoff_full_6, also SIGNOFF PASS with 29 checks), read hold at +0.082 ns and
 setup at +0.767 ns, which set the flow's margin of 0.15 ns.
+
+Timing in both timers
+---------------------
+
+``make timer-compare`` timed every mode at every corner in the project's own
+timer, with the netlist, parasitics and constraints of signoff_full_7 and the
+kit's Liberty, and read the worst setup and hold path of each from the
+sign-off's reports. All 24 paths are the same in both timers, with the same
+slack to 0.1 ps. The last column is the flow's own routed figure (ECO stage,
+its own extraction) minus sign-off's; the flow has no typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Worst path in both timers
+     - Own - sign-off (ps)
+     - Flow - sign-off (ps)
+   * - func
+     - slow
+     - setup
+     - 0.7997
+     - ``u_window.arrival_ts[41]$_DFFE_PP_`` -> ``u_window.stage2_far[10]$_DFFE_PP_``
+     - +0.0
+     - +15.3
+   * - func
+     - slow
+     - hold
+     - 0.3287
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - -8.7
+   * - func
+     - typ
+     - setup
+     - 3.3479
+     - ``u_out_tx.beat_data[7]$_DFF_PN0_`` -> ``out_data[7]``
+     - +0.0
+     - none
+   * - func
+     - typ
+     - hold
+     - 0.2123
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - none
+   * - func
+     - fast
+     - setup
+     - 4.2023
+     - ``u_out_tx.beat_data[5]$_DFF_PN0_`` -> ``out_data[5]``
+     - +0.0
+     - -72.3
+   * - func
+     - fast
+     - hold
+     - 0.1167
+     - ``u_lane_rx1.assembly[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - +33.3
+   * - mbist
+     - slow
+     - setup
+     - 0.7997
+     - ``u_window.arrival_ts[41]$_DFFE_PP_`` -> ``u_window.stage2_far[10]$_DFFE_PP_``
+     - +0.0
+     - +15.3
+   * - mbist
+     - slow
+     - hold
+     - 0.3287
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - -8.7
+   * - mbist
+     - typ
+     - setup
+     - 3.3479
+     - ``u_out_tx.beat_data[7]$_DFF_PN0_`` -> ``out_data[7]``
+     - +0.0
+     - none
+   * - mbist
+     - typ
+     - hold
+     - 0.2123
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - none
+   * - mbist
+     - fast
+     - setup
+     - 4.2023
+     - ``u_out_tx.beat_data[5]$_DFF_PN0_`` -> ``out_data[5]``
+     - +0.0
+     - -72.3
+   * - mbist
+     - fast
+     - hold
+     - 0.1167
+     - ``u_lane_rx1.assembly[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - +33.3
+   * - shift
+     - slow
+     - setup
+     - 17.9317
+     - ``u_bank2.u_collar.expect_stage[1]$_DFF_P_`` -> ``out_data[2]``
+     - +0.0
+     - +28.3
+   * - shift
+     - slow
+     - hold
+     - 0.3287
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - -8.7
+   * - shift
+     - typ
+     - setup
+     - 18.4218
+     - ``scan_lockup_0_0`` -> ``u_spi_slave.bit_count[2]$_DFFE_PN0P_``
+     - +0.0
+     - none
+   * - shift
+     - typ
+     - hold
+     - 0.2123
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - none
+   * - shift
+     - fast
+     - setup
+     - 18.7092
+     - ``scan_lockup_0_0`` -> ``u_spi_slave.bit_count[2]$_DFFE_PN0P_``
+     - +0.0
+     - -3.2
+   * - shift
+     - fast
+     - hold
+     - 0.1167
+     - ``u_lane_rx1.assembly[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - +33.3
+   * - capture
+     - slow
+     - setup
+     - 2.3937
+     - ``core_clk`` -> ``out_clk``
+     - +0.0
+     - -23.7
+   * - capture
+     - slow
+     - hold
+     - 0.3287
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - -8.7
+   * - capture
+     - typ
+     - setup
+     - 5.1968
+     - ``core_clk`` -> ``out_clk``
+     - +0.0
+     - none
+   * - capture
+     - typ
+     - hold
+     - 0.2123
+     - ``u_lane1.u_collar.macro_data[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - none
+   * - capture
+     - fast
+     - setup
+     - 6.5593
+     - ``core_clk`` -> ``out_clk``
+     - +0.0
+     - -31.3
+   * - capture
+     - fast
+     - hold
+     - 0.1167
+     - ``u_lane_rx1.assembly[6]$_DFF_P_`` -> ``u_lane1.u_mem``
+     - +0.0
+     - +33.3
+
+The flow reads slow setup up to 28 ps better than sign-off (15 ps in func and
+mbist) and capture setup 24 ps worse, and at the fast corner it reads hold
+33 ps better and setup 3 to 72 ps worse. Its extraction uses nominal
+capacitance at both corners, where sign-off takes 1.12 and 0.88 times it, so
+the flow errs towards a slower fast corner, which makes its fast hold
+optimistic; the flow's hold margin of 0.15 ns allows for that.
