@@ -277,3 +277,44 @@ mbist) and capture setup 24 ps worse, and at the fast corner it reads hold
 capacitance at both corners, where sign-off takes 1.12 and 0.88 times it, so
 the flow errs towards a slower fast corner, which makes its fast hold
 optimistic; the flow's hold margin of 0.15 ns allows for that.
+
+Fill bound
+----------
+
+``make fill-timing`` gave every net that faces metal fill within 2 um twice
+the plate capacitance to grounded fill, in copies of the sign-off's slow and
+fast parasitics, and timed every mode at both corners with and without it
+(times in ns). The closest fill to a signal wire is 0.43 um, on Metal2.
+
+=======  ======  ===========  ==========  ==========  =========
+Mode     Corner  Setup plain  Setup fill  Hold plain  Hold fill
+=======  ======  ===========  ==========  ==========  =========
+func     slow    0.7997       0.5381      0.3287      0.3529
+func     fast    4.2023       4.0853      0.1167      0.1391
+mbist    slow    0.7997       0.5381      0.3287      0.3529
+mbist    fast    4.2023       4.0853      0.1167      0.1391
+shift    slow    17.9317      17.3630     0.3287      0.2836
+shift    fast    18.7092      18.7085     0.1167      0.1245
+capture  slow    2.3937       2.2359      0.3287      0.2836
+capture  fast    6.5593       6.5033      0.1167      0.1245
+=======  ======  ===========  ==========  ==========  =========
+
+The bound takes 0.262 ns of setup at worst (0.314 ns in routing_5, where all
+fill stood 0.42 um from the wires), and hold stays at 0.1245 ns or more with
+it, above the 0.1 ns wanted at the fast corner.
+
+Post steps and what was not run
+-------------------------------
+
+The hot-spot log, the drop maps, the pictures, the timer comparison, the decap
+estimate, the fill bound and the hand-off views were made in a second clean
+checkout of commit 3675d55 that shares the build. Its fresh file dates made
+make run the drop analysis before the grid ECO and the grid ECO stage again,
+since those rules then hung on script dates; the hot-spot list came out with
+the same checksum and the final DEF with the same contents as the one that
+sign-off read, apart from the order of one group's members. The same cause
+started the Metal2 fill pass again under ``make fill-timing``; it was stopped
+before it wrote anything, and the bound was then taken with the GDS marked
+as up to date (``-o``). Commit cfd0721 makes those rules hang on content
+signatures. The kit's extra DRC rules and the stricter antenna deck were not
+run on routing_7.
