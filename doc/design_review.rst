@@ -7,8 +7,9 @@ in the specification, and the test or run that covers it with the result of
 the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
 specification and the reference model. C1 to C10 were found while closing
-the sign-off items after the first full pass, and H1 to H5 while preparing
-the hand-off. The final sign-off run is signoff_full_5.
+the sign-off items after the first full pass, H1 to H5 while preparing the
+hand-off, and K1 to K10 in the hand-off review of release 1.0. The final
+sign-off run is signoff_full_6.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,98 @@ the hand-off. The final sign-off run is signoff_full_5.
      - Run ``freeze`` restarts after rst_n with the time base 1 ms back.
      - mutants in sign-off
      - pass: the mutant is caught (signoff_full_5)
+   * - K1
+     - The own timer read func setup at slow +0.599 ns where sign-off read
+       +0.873 ns on the same netlist, parasitics and constraints of
+       routing_5.
+     - serious
+     - Sign-off had taken the flow platform's older Liberty of the cells and
+       the bank SRAM (revision 0.1.3); the flow and the own timer read the
+       kit's released views (0.1.4). The sign-off configuration names the
+       kit's views.
+     - ``make timer-compare`` (worst path of every mode and corner in both
+       timers, 10 ps tolerance) and its bad input
+     - the worst setup and hold path of every mode and corner is the same in both timers, to 0.1 ps (make timer-compare on signoff_full_7); the bad input fails by 274 ps
+   * - K2
+     - Fill stood 0.42 um from signal wires, and its bound took 0.314 ns of
+       setup (routing_5).
+     - minor
+     - Each metal keeps the largest spacing that leaves its lowest density
+       window at 27% or more: Metal2 0.43 um, Metal3 and Metal4 0.6 um,
+       Metal5 1.0 um (specification, metal fill spacing).
+     - fill study on a trial build of routing_6; density in sign-off; ``make fill-timing``
+     - density passes in sign-off (signoff_full_7); the bound takes 0.262 ns of setup (0.314 ns in routing_5) and leaves +0.538 ns (make fill-timing on signoff_full_7)
+   * - K3
+     - The chip had no decap, on a claim that decap breaks M1.b that no run
+       showed.
+     - minor
+     - Decap before detailed routing next to the counter banks, the window,
+       pair_gen and the large clock buffers; the claim was tried with decap
+       placed after routing and dropped.
+     - ``make decap-trial`` on routing_5 (no M1.b marker); DRC and LVS in
+       sign-off; ``make decap-estimate``
+     - 67,447 decap cells next to the logic; DRC and LVS pass (signoff_full_7); no M1.b marker in the trial; droop bound 35 to 69 mV (specification, Decap)
+   * - K4
+     - The ECO stage put 760 cells on the routed database of routing_5 for
+       52 hold endpoints, which were never listed.
+     - minor
+     - The endpoints are lane SRAM pins (hold 0.31 to 0.38 ns at fast) and
+       collar scan pins; the repair now mends only endpoints below the
+       margin, SRAM clock pins get buf_8 leaves, and the flow repairs to
+       0.15 ns so that sign-off keeps 0.1 ns with the fill bound.
+     - ``make hold-endpoints``; hold in sign-off; ``make fill-timing``
+     - 103 ECO hold cells (760 in routing_5); hold +0.117 ns, +0.125 ns with the fill bound (signoff_full_7)
+   * - K5
+     - In test mode the link and SPI trees took core_clk over one buffer from
+       the south pad, and the link registers were clocked 0.5 ns after the
+       core (routing_1).
+     - minor
+     - The tree is built in the capture mode, which balances the trees behind
+       the clock muxes against the core tree.
+     - clock report of the routed database; capture mode in sign-off
+     - link and SPI registers within 0.021 ns of the core registers (routing_7); capture mode setup +2.394 ns, hold +0.117 ns (signoff_full_7)
+   * - K6
+     - scan_en was held by case analysis in every mode, so its tree to 10,458
+       pins was never timed (up to 9.4 ns through 30 small buffers in
+       routing_5).
+     - minor
+     - A sized five-level tree kept from repair but for its root net; the
+       shift mode times scan_en with the scan-ins' 10 ns tester budget.
+     - clock report (insertion and slew at slow); shift mode in sign-off;
+       integration notes, scan test
+     - 1.25 to 2.23 ns, edges 0.28 ns at slow (routing_7); shift mode setup +17.932 ns and the scan_en budget passes the constraint check (signoff_full_7)
+   * - K7
+     - The floorplan put u_bank0 and u_bank1 330 um above the south edge,
+       left the south band empty and packed about 70,000 cells into the
+       centre at an underived density of 0.60.
+     - minor
+     - Banks in the south corners and on the side edges around two bands of
+       counter logic, the south logic between the south banks, and a placement
+       density derived from the rows (0.48).
+     - floorplan check; placed and routed timing; drop analysis
+     - floorplan check passes; setup +0.800 ns; drop at 1.25 times the virus power 0.720% on VDD (signoff_full_7)
+   * - K8
+     - The grid ECO widened 31 straps from ring to ring without a lighter edit
+       being tried.
+     - minor
+     - A trial widened the straps only 240 um around the spots, which cleared
+       18 of 25 spots; the whole-strap edit stays.
+     - grid ECO trial on a trial build of routing_6; hot-spot log; ir in sign-off
+     - 16 hot spots cleared with 34 whole straps (hot-spot log, signoff_full_7); the local trial cleared 18 of 25
+   * - K9
+     - No cell stood ready for a metal-only change.
+     - minor
+     - 48 groups of 14 spare cells (gates, a mux, buffers and two scan flops)
+       spread by logic density, inputs tied, apart from the synthesized count.
+     - DRC, LVS and equivalence in sign-off
+     - 672 spare cells and 240 tie cells; DRC, LVS and equivalence pass (signoff_full_7); the own scan checks count the spare flops apart
+   * - K10
+     - The drop maps had no colour scale and coloured the macros, and
+       ``make signoff`` ran the four fill passes one after another with no time
+       per stage.
+     - minor
+     - Maps with a scale in mV, one per rail before and after, blank where no
+       node lies; ``make signoff`` runs the passes side by side and writes a
+       table of minutes per stage.
+     - the maps and ``reports/stage_times.txt`` of the final run
+     - maps of signoff_full_7 with their scale; the record run took 85.3 minutes, the Metal2 fill pass 23.9 of them beside the other three
