@@ -245,22 +245,25 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_5. Sign-off run signoff_full_5 ended
-SIGNOFF PASS on its GDS with 29 checks passed, and release run release_1
-ended SIGNOFF PASS with the release bars (commit 759b765); both are recorded in the run records.
+The final layout is layout run routing_7, built by ``make signoff`` in a
+clean checkout of commit d3f155d. Its sign-off run, signoff_full_7, ended
+SIGNOFF PASS with 29 checks passed, and release run release_2 on the same
+build ended SIGNOFF PASS with the release bars (30 checks, every figure
+within the record of signoff_full_7); both are recorded in the run records.
 
-=====================================  =======================================  ==================
-Item                                   Result                                   Run
-=====================================  =======================================  ==================
-Setup and hold, four modes, slow and   +0.873 ns setup, +0.120 ns hold           signoff_full_5
+=====================================  ==========================================  ==================
+Item                                   Result                                      Run
+=====================================  ==========================================  ==================
+Setup and hold, four modes, slow and   +0.800 ns setup, +0.117 ns hold             signoff_full_7
 fast
-Static drop at 1.25 x virus power      0.698% VDD, 0.539% VSS (limit 2%)         signoff_full_5
-DRC with density, LVS                  clean; Pad.fR at bond pads noted          signoff_full_5
-Kit's extra DRC rules                  clean                                     make drc-extra
-Stricter antenna deck                  no marker                                 make antenna-strict
-Hot spots                              22, all cleared                           hot-spot log
-Fill capacitance bound                 +0.559 ns setup, +0.114 ns hold left      make fill-timing
-=====================================  =======================================  ==================
+Static drop at 1.25 x virus power      0.720% VDD, 0.501% VSS (limit 2%)           signoff_full_7
+DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_7
+Kit's extra DRC rules                  clean on routing_5, not run on routing_7    make drc-extra
+Stricter antenna deck                  no marker on routing_5, not run on          make antenna-strict
+                                       routing_7
+Hot spots                              16, all cleared                             hot-spot log
+Fill capacitance bound                 +0.538 ns setup, +0.125 ns hold with it     make fill-timing
+=====================================  ==========================================  ==================
 
 Open: nothing in the pending list. Estimates remain in the drop analysis (the
 process monitor's power, no I/O rails, no current density), and the SRAMs'

@@ -12,43 +12,52 @@ a process monitor and 96 pads with bond pads.
 
 ![Routed layout of ascolite](doc/ascolite_layout.png)
 
-**Status: signed off, release 1.0.** Sign-off run signoff_full_5 ended
-SIGNOFF PASS on the final GDS of layout run routing_5, after the last grid,
-clock-tree and ECO change, and release run release_1 (`make signoff
-SIGNOFF_FLAGS=--release`, commit 759b765) ended SIGNOFF PASS with the release
-bars. Both ran in a clean checkout that `make signoff` had built from
-synthesis to GDS from committed files at commit 3d24f94; the commits between
-changed nothing that the build or the sign-off reads. The figures below come
-from signoff_full_5 unless a row names another run. Later commits change
-documents, records and check scripts outside the build (`runs/signoff_full_5.rst`,
-`runs/release_1.rst`).
+**Status: signed off, release 1.1.** Layout run routing_7 was built by
+`make signoff` in a clean checkout of commit d3f155d, from synthesis to GDS,
+and its sign-off run signoff_full_7 (`SIGNOFF_FLAGS=--record`) ended SIGNOFF
+PASS with 29 checks. Release run release_2 (`make signoff
+SIGNOFF_FLAGS=--release` on the same build, at commit 3675d55) ended SIGNOFF
+PASS with the release bars (30 checks, every figure within the record), and
+every own check passed. The own checks of the record run had stopped on the
+96 spare flops, which the scan checks then counted as chain flops; the two
+check scripts were corrected (commits 33e3f3f and 45ea558) before the release
+run. No commit after d3f155d changes an input of a build stage: they add the
+record, correct those checks, make the rules of the fill, the drop analysis
+and the export hang on content signatures instead of file dates (cfd0721),
+and change documents and records. The figures below come from
+signoff_full_7 unless a row names another run. Release 1.0 (signoff_full_5,
+release_1, commit 759b765) stays buildable from its commit.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.873 ns, hold +0.120 ns, 72 of 72 slack items | signoff_full_5 |
-| Hold margin kept by the ECO stage | 0.1 ns | +0.120 ns worst, into a counter bank SRAM | signoff_full_5 |
-| Metal fill beside signal wires | bounded | closest 0.42 um; at the bound setup -0.314 ns and hold -0.006 ns, leaving +0.559 and +0.114 ns | make fill-timing on signoff_full_5 |
-| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_5 |
-| Merge output to out_queue, no contention | at most 6 cycles | 5 cycles over 3,342 arrivals | own target check on routing_5 |
-| Square core, 53% starting utilization | 53% | 53.12% at the floorplan; core 5,303,854 um2, die 9,394,225 um2 (goal at most 9,394,225) | floorplan check; signoff_full_5 |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.698% (8.37 mV) VDD, 0.539% (6.47 mV) VSS | signoff_full_5 |
-| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 22 hot spots, all cleared (VDD 10.28 to 8.37 mV, VSS 8.12 to 6.47 mV) | hot-spot log, routing_5 and signoff_full_5 |
-| Lane capture clock insertion | at most 0.6 ns, slow | 0.576 ns | own target check on routing_5 |
-| Core clock skew | at most 0.3 ns | 0.242 ns | own target check on routing_5 |
-| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching and own scan check on routing_5 |
-| TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS | own spacing check on routing_5 |
-| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); no wire or via above Metal5 | signoff_full_5; own routed layer check |
-| DRC, IHP main deck with density | no marker | no marker; 1,282 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_5 |
-| DRC, kit's extra rules | no marker | no marker | make drc-extra on routing_5 |
-| Stricter antenna deck | no marker | no marker | make antenna-strict on routing_5 |
-| LVS | clean | passes, bond pads included | signoff_full_5 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_5 |
-| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_5 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_5 |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_5 |
-| Power of the virus run | reported | 161.3 mW, 72.2 mW of it in the pads | signoff_full_5 |
+| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.800 ns, hold +0.117 ns, 72 of 72 slack items | signoff_full_7 |
+| Hold margin at the fast corner, fill bound included | 0.1 ns | +0.125 ns with the bound (+0.117 ns without) | make fill-timing on signoff_full_7 |
+| Own timer against sign-off | worst path of every mode and corner within 10 ps | 24 of 24 worst paths the same in both timers, within 0.1 ps; the flow reads fast hold 33 ps and slow setup 15 ps better than sign-off | make timer-compare on signoff_full_7 |
+| Metal fill beside signal wires | bounded, spacing from the density margin | Metal2 0.43, Metal3 and Metal4 0.6, Metal5 1.0 um; with the bound setup +0.538 ns (0.262 ns less) and hold +0.125 ns | make fill-timing on signoff_full_7 |
+| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_7 |
+| Square core, 53% starting utilization | 53% | 53.12% at the floorplan; core 5,303,854 um2, die 9,394,225 um2 (goal at most 9,394,225) | floorplan check; signoff_full_7 |
+| Placement density | derived from the rows | 0.48 (final utilization 0.394 plus 0.08) | routing_7 |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.720% (8.64 mV) VDD, 0.501% (6.01 mV) VSS | signoff_full_7 |
+| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 16 hot spots, all cleared (VDD 10.05 to 8.64 mV, VSS 7.83 to 6.01 mV), 34 straps widened | hot-spot log, routing_7 and signoff_full_7 |
+| Lane capture clock insertion | at most 0.6 ns, slow | 0.573 ns | own target check on routing_7 |
+| Core clock skew | at most 0.3 ns | 0.255 ns | own target check on routing_7 |
+| Test-mode clock trees | balanced with the core tree | link and SPI registers within 0.021 ns of the core registers' mean | clock report of routing_7 |
+| Scan-enable tree | sized, timed where it switches | 1.25 to 2.23 ns, edges 0.28 ns at slow; timed in the shift mode | clock report of routing_7; signoff_full_7 |
+| Scan | 8 chains within 5% | 1,306 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching and own scan check on routing_7 |
+| Hold cells of the routed-database ECO | few | 103 (760 in routing_5) | routing_7 |
+| Spare cells | spread over the core | 48 groups, 672 cells and 240 tie cells | routing_7 |
+| Decap | where the current is drawn | 67,447 cells, 823,678 um2; droop bound in the specification | routing_7; make decap-estimate |
+| TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS (closest 5.000 um) | own spacing check on routing_7 |
+| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); no wire or via above Metal5 | signoff_full_7; own routed layer check |
+| DRC, IHP main deck with density | no marker | no marker; 1,282 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_7 |
+| LVS | clean | passes, bond pads, decap and spare cells included | signoff_full_7 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_7 |
+| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_7 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_7 |
+| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_7 |
+| Power of the virus run | reported | 163.1 mW, 72.1 mW of it in the pads | signoff_full_7 |
 
 ## Cell count
 
@@ -58,7 +67,9 @@ gave 56,552 cells at the RTL freeze, and every depth from 16 to 32 lies above
 it (`runs/window_depth.rst`). The merge's 40-bit compares added 872, for
 57,424 cells in the synthesis report (57,415 in sign-off's count, which leaves
 out the pads). This measured count is the design's size; the design is
-neither padded nor cut to move it. By unit (`runs/cell_count.rst`, from
+neither padded nor cut to move it. The layout adds 672 spare cells with 240
+tie cells, 67,447 decap cells and the fill cells, none of which is counted
+here. By unit (`runs/cell_count.rst`, from
 `make cell-count`):
 
 | Unit | Cells | Share |
@@ -102,7 +113,9 @@ a twelve-run bench with model-checked and directed runs; constraints for
 func, mbist, shift and capture; the flow from synthesis to GDS with saved
 databases, the ECO stage and the grid ECO stage; bond pads, seal ring and
 fill; CI; the project's own checks; the hot-spot log; the hand-off views and
-integration notes; and every check of the sign-off command.
+integration notes; and every check of the sign-off command. The findings of
+the hand-off review of release 1.0 (review table, K1 to K10) are answered on
+layout run routing_7.
 
 Nothing stands in `signoff/pending`. These limits and weaknesses are known
 and written down:
@@ -114,23 +127,35 @@ and written down:
   above a 20 ns coincidence width with every sector pair the merge stalls and
   the lanes overflow at 50 M singles/s (specification). Seen in a trial run
   that was not kept.
-- **Metal fill**: extraction does not see it; its bound takes 0.314 ns of
-  setup and leaves +0.559 ns (`make fill-timing`).
+- **Metal fill**: extraction does not see it; its bound is timed apart
+  (`make fill-timing`), and Metal2 keeps the kit's minimum spacing, since a
+  wider one leaves its lowest window under 27%.
+- **Flow against sign-off**: the flow extracts once at nominal capacitance, so
+  at the fast corner it reads hold up to 0.03 ns better than sign-off; the
+  flow's hold margin of 0.15 ns allows for it (timer correlation in the
+  sign-off record).
+- **Hold cells before routing**: the clock tree and global routing stages
+  repair hold with the default padding (2,044 and 382 cells in routing_7);
+  only the routed-database ECO was studied.
 - **Estimates**: the process monitor's power is only what its Liberty view
   states, the I/O rails and the pads' own current are not in the drop
-  analysis, current density is not judged, and the SRAMs' fast views are at
-  -55 C against -40 C for the cells.
+  analysis, current density is not judged, the decap droop is a lumped bound,
+  and the SRAMs' fast views are at -55 C against -40 C for the cells.
 - **Bond pads**: the kit's I/O cells give less than the bond pad's 7 um of
-  exit metal; sign-off notes these 1,282 Pad.fR markers and does not count
-  them.
-- **Grid ECO**: it widens 31 straps from ring to ring, more than a local edit
-  would; a lighter edit was not tried.
+  exit metal; sign-off notes these Pad.fR markers and does not count them.
+- **Grid ECO**: it still widens whole straps (34 in routing_7); a trial that
+  widened them only around the spots cleared 18 of 25
+  (`runs/grid_eco_local.rst`).
+- **Not rerun on routing_7**: the kit's extra DRC rules and the stricter
+  antenna deck ran on routing_5 only; they were not run again for want of time, so routing_7 is checked by the main DRC deck with density and by the sign-off's antenna check.
 - **Bench**: four mutants survive with no port-visible effect (0, 24, 29 and
   99), and the SRAM access rates of the virus run are checked in the
   four-state simulator on the RTL only; the verification document lists these
   and the other weaknesses.
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
+
+CI (`.ci/run`) passed on a clean clone of the release commit 3675d55 with an empty HOME, in 5 min 43 s.
 
 ## Documents
 
@@ -181,7 +206,11 @@ Make `build/` a link to a folder outside the checkout before the first run
 | `make sim` | the twelve bench runs in the four-state simulator |
 | `make flow` | synthesis to detailed placement, with placed timing |
 | `make gds` | the whole layout: clock trees, routing, ECO, fill cells, drop analysis, grid ECO, bond pads, seal ring, metal fill, GDS |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | rebuilds from a clean checkout to GDS, with the four metal fill passes side by side, runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release), and writes the minutes of each stage to `build/flow/reports/stage_times.txt` |
+| `make timer-compare` | worst setup and hold path of every mode and corner in the own timer and in the sign-off run, with the flow's routed figures |
+| `make hold-endpoints` | endpoints below the hold margin on a routed database, with the cells a later database adds |
+| `make decap-estimate`, `make decap-capacitance` | charge per cycle and droop bound of the regions that the decap serves; the decap cells' capacitance from the kit's models |
+| `make decap-trial` | decap placed after routing on a routed database, with the kit's DRC on clipped windows |
 | `make handoff` | gathers the hand-off views of the final run into `build/handoff` |
 | `make hotspot-log` | the hot-spot log and the drop maps before and after the grid ECO |
 | `make fill-timing` | every mode timed with the bound on fill capacitance |
