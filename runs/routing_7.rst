@@ -24,7 +24,13 @@ every item::
   global place: cells 1096366 um2, rows 3058322 um2, final utilization 0.394, density 0.48
 
 The placement density of 0.48 is derived in the specification (Placement
-density). Spare cells were added after repair in the detailed placement
+density). The floorplan was judged at placement first, on a trial build at
+commit 22ca443: placed timing with ideal clocks met setup in func and mbist
+(worst +0.010 ns, the out_data[7] output budget, which the clock tree then
+sets), the picture showed the logic spread over the two counter bands, the
+centre and the south gap instead of packed into the centre, and global
+routing of that build ended with 5 tracks over the adjusted capacity before
+detailed routing was started. Spare cells were added after repair in the detailed placement
 stage, 48 groups over 78 tiles::
 
   spare cells: 672 in 48 groups over 78 tiles, 240 tie cells

@@ -24,7 +24,9 @@ check scripts were corrected (commits 33e3f3f and 45ea558) before the release
 run. No commit after d3f155d changes an input of a build stage: they add the
 record, correct those checks, make the rules of the fill, the drop analysis
 and the export hang on content signatures instead of file dates (cfd0721),
-and change documents and records. The figures below come from
+and change documents and records. `make handoff` gathered the 19 hand-off
+files from the build of routing_7 in a clean checkout of commit 9affc60. The
+figures below come from
 signoff_full_7 unless a row names another run. Release 1.0 (signoff_full_5,
 release_1, commit 759b765) stays buildable from its commit.
 
