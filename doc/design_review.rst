@@ -8,8 +8,8 @@ the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
 specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, H1 to H5 while preparing the
-hand-off, and K1 to K10 in the hand-off review of release 1.0. The final
-sign-off run is signoff_full_6.
+hand-off, and K1 to K10 when release 1.0 was read as a hand-off. The final
+sign-off run is signoff_full_7.
 
 .. list-table::
    :header-rows: 1

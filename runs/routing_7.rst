@@ -3,8 +3,8 @@ Layout run routing_7
 
 Layout run routing_7 is the layout of release 1.1. ``make signoff
 SIGNOFF_FLAGS=--record`` built it in a clean checkout of commit d3f155d, from
-synthesis to GDS, with eight threads. It answers the hand-off review of
-release 1.0 at its causes: the floorplan, the placement density, spare cells,
+synthesis to GDS, with eight threads. It answers the findings on release 1.0,
+read as a hand-off, at their causes: the floorplan, the placement density, spare cells,
 decap, the scan-enable tree, the test-mode clock trees and the hold repair
 changed, and the metal fill keeps a spacing to wires chosen per metal. Layout
 run routing_6 (commit e9ae948) is the same flow with a hold margin of

@@ -115,8 +115,8 @@ a twelve-run bench with model-checked and directed runs; constraints for
 func, mbist, shift and capture; the flow from synthesis to GDS with saved
 databases, the ECO stage and the grid ECO stage; bond pads, seal ring and
 fill; CI; the project's own checks; the hot-spot log; the hand-off views and
-integration notes; and every check of the sign-off command. The findings of
-the hand-off review of release 1.0 (review table, K1 to K10) are answered on
+integration notes; and every check of the sign-off command. The findings made when
+release 1.0 was read as a hand-off (review table, K1 to K10) are answered on
 layout run routing_7.
 
 Nothing stands in `signoff/pending`. These limits and weaknesses are known
