@@ -228,8 +228,13 @@ at 0 in those modes and SCD then cannot reach Q. These are exceptions inside
 one clock, and ``make check-scan-enable`` gives their proof on the final
 netlist: it traces each scan flop's SCE pin back through buffers, inverters
 and the scan_en input pad, and fails unless every one reaches the scan_en port
-with an even number of inversions. On the final netlist all 10,458 scan flops
-pass. Its bad input is a netlist whose second flop takes SCE from a NAND gate.
+with an even number of inversions. An SCE pin tied low by a tie cell, as on
+the 96 spare flops, holds SCD off in every mode and is counted apart; a
+tie-high or any other driver fails. On the final netlist of routing_7 all
+10,458 chain flops pass and the 96 spare flops are tied low (release run
+release_2). Its bad input is a netlist whose second flop takes SCE from a
+NAND gate. The scan shift check likewise leaves the spare flops, whose SCD
+sits on a tie net, out of its count of chain flops.
 
 The routing layer check (``make check-routing-layers``) reads the routed
 database, by default the final DEF with the flow's LEF views, and walks the
