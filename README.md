@@ -157,7 +157,7 @@ and written down:
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
-CI (`.ci/run`) passed on a clean clone of the release commit 3675d55 with an empty HOME, in 5 min 43 s.
+CI (`.ci/run`) passed on a clean clone of the release commit 3675d55 with an empty HOME, in 5 min 43 s, and again on commit 9affc60 (the README of release 1.1), in 4 min 37 s; the later commits change documents only.
 
 ## Documents
 
