@@ -113,6 +113,497 @@ Not checked: detailed routing, DRC and sign-off timing of the trials, the
 clock slew and capacitance limits of the resized leaf buffers at the slow
 corner, and the hold repair of the clock tree stage with either change.
 
+Endpoints of routing_5
+----------------------
+
+Every endpoint of routing_5 below 0.1 ns at the fast corner before the ECO,
+with its worst mode (``make hold-endpoints`` on copies of routing_5's
+9_detail_route and 10_eco databases). Data slew is at the endpoint pin, hold
+the library's requirement there at that data slew and the clock pin's slew,
+and the clock columns give the arrival at the endpoint's clock pin (for an
+SRAM its CLK pin) and at the launching flop's. Times in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Mode
+     - Slack
+     - Data slew
+     - Hold
+     - Clock at endpoint
+     - Clock at launch
+     - Cells added
+     - Slack after
+   * - ``u_bank1.u_collar.dout_stage[32]$_DFF_P_/SCD``
+     - shift
+     - 0.097
+     - 0.050
+     - -0.092
+     - 0.855
+     - 0.693
+     - 2
+     - 0.182
+   * - ``u_bank1.u_collar.dout_stage[33]$_DFF_P_/SCD``
+     - shift
+     - 0.097
+     - 0.054
+     - -0.093
+     - 0.853
+     - 0.689
+     - 2
+     - 0.190
+   * - ``u_bank1.u_collar.macro_addr[5]$_DFF_P_/SCD``
+     - shift
+     - 0.097
+     - 0.054
+     - -0.093
+     - 0.851
+     - 0.688
+     - 2
+     - 0.207
+   * - ``u_bank1.u_collar.macro_addr[8]$_DFF_P_/SCD``
+     - shift
+     - 0.098
+     - 0.050
+     - -0.092
+     - 0.855
+     - 0.694
+     - 2
+     - 0.177
+   * - ``u_bank1.u_collar.macro_data[33]$_DFF_P_/SCD``
+     - shift
+     - 0.087
+     - 0.041
+     - -0.091
+     - 0.854
+     - 0.693
+     - 2
+     - 0.168
+   * - ``u_bank2.u_collar.macro_data[49]$_DFF_P_/SCD``
+     - shift
+     - 0.096
+     - 0.053
+     - -0.092
+     - 0.852
+     - 0.695
+     - 2
+     - 0.178
+   * - ``u_bank2.u_collar.macro_data[54]$_DFF_P_/SCD``
+     - shift
+     - 0.098
+     - 0.050
+     - -0.091
+     - 0.852
+     - 0.696
+     - 2
+     - 0.181
+   * - ``u_lane1.u_collar.dout_stage[5]$_DFF_P_/SCD``
+     - shift
+     - 0.090
+     - 0.031
+     - -0.089
+     - 0.836
+     - 0.709
+     - 2
+     - 0.169
+   * - ``u_lane3.u_collar.macro_data[14]$_DFF_P_/SCD``
+     - shift
+     - 0.100
+     - 0.030
+     - -0.089
+     - 0.831
+     - 0.697
+     - 1
+     - 0.149
+   * - ``u_lane3.u_collar.macro_data[15]$_DFF_P_/SCD``
+     - shift
+     - 0.096
+     - 0.026
+     - -0.088
+     - 0.831
+     - 0.697
+     - 2
+     - 0.186
+   * - ``u_lane0.u_mem/B_ADDR[0]``
+     - func
+     - 0.098
+     - 0.048
+     - 0.338
+     - 0.790
+     - 0.682
+     - 1
+     - 0.177
+   * - ``u_lane1.u_mem/B_ADDR[1]``
+     - func
+     - 0.095
+     - 0.076
+     - 0.312
+     - 0.787
+     - 0.672
+     - 0
+     - 0.225
+   * - ``u_lane1.u_mem/B_ADDR[5]``
+     - func
+     - 0.064
+     - 0.057
+     - 0.327
+     - 0.787
+     - 0.688
+     - 1
+     - 0.189
+   * - ``u_lane0.u_mem/A_BIST_DIN[0]``
+     - func
+     - 0.091
+     - 0.041
+     - 0.374
+     - 0.791
+     - 0.729
+     - 0
+     - 0.248
+   * - ``u_lane0.u_mem/A_BIST_DIN[10]``
+     - func
+     - 0.098
+     - 0.052
+     - 0.364
+     - 0.791
+     - 0.730
+     - 0
+     - 0.210
+   * - ``u_lane0.u_mem/A_BIST_DIN[11]``
+     - func
+     - 0.085
+     - 0.045
+     - 0.370
+     - 0.791
+     - 0.731
+     - 0
+     - 0.244
+   * - ``u_lane0.u_mem/A_BIST_DIN[12]``
+     - func
+     - 0.088
+     - 0.043
+     - 0.372
+     - 0.791
+     - 0.731
+     - 0
+     - 0.257
+   * - ``u_lane0.u_mem/A_BIST_DIN[13]``
+     - func
+     - 0.095
+     - 0.059
+     - 0.359
+     - 0.791
+     - 0.731
+     - 0
+     - 0.204
+   * - ``u_lane0.u_mem/A_BIST_DIN[14]``
+     - func
+     - 0.093
+     - 0.043
+     - 0.373
+     - 0.791
+     - 0.730
+     - 1
+     - 0.162
+   * - ``u_lane0.u_mem/A_BIST_DIN[1]``
+     - func
+     - 0.081
+     - 0.046
+     - 0.370
+     - 0.791
+     - 0.729
+     - 0
+     - 0.245
+   * - ``u_lane0.u_mem/A_BIST_DIN[20]``
+     - func
+     - 0.092
+     - 0.047
+     - 0.369
+     - 0.791
+     - 0.728
+     - 1
+     - 0.182
+   * - ``u_lane0.u_mem/A_BIST_DIN[22]``
+     - func
+     - 0.088
+     - 0.044
+     - 0.371
+     - 0.791
+     - 0.730
+     - 0
+     - 0.219
+   * - ``u_lane0.u_mem/A_BIST_DIN[24]``
+     - func
+     - 0.100
+     - 0.053
+     - 0.363
+     - 0.791
+     - 0.726
+     - 0
+     - 0.220
+   * - ``u_lane0.u_mem/A_BIST_DIN[27]``
+     - func
+     - 0.097
+     - 0.050
+     - 0.367
+     - 0.791
+     - 0.729
+     - 0
+     - 0.261
+   * - ``u_lane0.u_mem/A_BIST_DIN[3]``
+     - func
+     - 0.091
+     - 0.041
+     - 0.374
+     - 0.791
+     - 0.729
+     - 0
+     - 0.252
+   * - ``u_lane0.u_mem/A_BIST_DIN[4]``
+     - func
+     - 0.090
+     - 0.054
+     - 0.363
+     - 0.791
+     - 0.729
+     - 0
+     - 0.215
+   * - ``u_lane0.u_mem/A_BIST_DIN[6]``
+     - func
+     - 0.091
+     - 0.038
+     - 0.376
+     - 0.791
+     - 0.729
+     - 0
+     - 0.249
+   * - ``u_lane0.u_mem/B_BIST_ADDR[1]``
+     - func
+     - 0.097
+     - 0.069
+     - 0.319
+     - 0.790
+     - 0.732
+     - 2
+     - 0.186
+   * - ``u_lane0.u_mem/A_DIN[29]``
+     - func
+     - 0.093
+     - 0.057
+     - 0.362
+     - 0.504
+     - 0.671
+     - 1
+     - 0.242
+   * - ``u_lane1.u_mem/A_DIN[0]``
+     - func
+     - 0.083
+     - 0.064
+     - 0.327
+     - 0.504
+     - 0.660
+     - 2
+     - 0.160
+   * - ``u_lane1.u_mem/A_DIN[10]``
+     - func
+     - 0.093
+     - 0.048
+     - 0.369
+     - 0.504
+     - 0.670
+     - 1
+     - 0.171
+   * - ``u_lane1.u_mem/A_DIN[12]``
+     - func
+     - 0.092
+     - 0.047
+     - 0.370
+     - 0.504
+     - 0.670
+     - 0
+     - 0.274
+   * - ``u_lane1.u_mem/A_DIN[1]``
+     - func
+     - 0.082
+     - 0.069
+     - 0.323
+     - 0.504
+     - 0.660
+     - 2
+     - 0.160
+   * - ``u_lane1.u_mem/A_DIN[2]``
+     - func
+     - 0.091
+     - 0.062
+     - 0.329
+     - 0.504
+     - 0.660
+     - 2
+     - 0.174
+   * - ``u_lane1.u_mem/A_DIN[3]``
+     - func
+     - 0.072
+     - 0.063
+     - 0.328
+     - 0.504
+     - 0.659
+     - 2
+     - 0.148
+   * - ``u_lane1.u_mem/A_DIN[4]``
+     - func
+     - 0.085
+     - 0.049
+     - 0.368
+     - 0.504
+     - 0.659
+     - 2
+     - 0.152
+   * - ``u_lane2.u_mem/A_DIN[14]``
+     - func
+     - 0.083
+     - 0.050
+     - 0.366
+     - 0.489
+     - 0.672
+     - 2
+     - 0.168
+   * - ``u_lane2.u_mem/A_DIN[16]``
+     - func
+     - 0.098
+     - 0.052
+     - 0.364
+     - 0.489
+     - 0.673
+     - 2
+     - 0.197
+   * - ``u_lane2.u_mem/A_DIN[20]``
+     - func
+     - 0.073
+     - 0.064
+     - 0.354
+     - 0.489
+     - 0.671
+     - 1
+     - 0.157
+   * - ``u_lane2.u_mem/A_DIN[24]``
+     - func
+     - 0.074
+     - 0.047
+     - 0.368
+     - 0.489
+     - 0.670
+     - 0
+     - 0.166
+   * - ``u_lane2.u_mem/A_DIN[27]``
+     - func
+     - 0.096
+     - 0.045
+     - 0.370
+     - 0.489
+     - 0.669
+     - 1
+     - 0.175
+   * - ``u_lane2.u_mem/A_DIN[30]``
+     - func
+     - 0.100
+     - 0.053
+     - 0.363
+     - 0.489
+     - 0.668
+     - 1
+     - 0.166
+   * - ``u_lane2.u_mem/A_DIN[31]``
+     - func
+     - 0.091
+     - 0.043
+     - 0.372
+     - 0.489
+     - 0.669
+     - 1
+     - 0.174
+   * - ``u_lane2.u_mem/A_DIN[8]``
+     - func
+     - 0.078
+     - 0.060
+     - 0.358
+     - 0.489
+     - 0.669
+     - 2
+     - 0.176
+   * - ``u_lane3.u_mem/A_DIN[10]``
+     - func
+     - 0.094
+     - 0.045
+     - 0.369
+     - 0.493
+     - 0.667
+     - 0
+     - 0.226
+   * - ``u_lane3.u_mem/A_DIN[20]``
+     - func
+     - 0.075
+     - 0.046
+     - 0.368
+     - 0.493
+     - 0.674
+     - 0
+     - 0.157
+   * - ``u_lane3.u_mem/A_DIN[23]``
+     - func
+     - 0.081
+     - 0.048
+     - 0.366
+     - 0.493
+     - 0.675
+     - 0
+     - 0.158
+   * - ``u_lane3.u_mem/A_DIN[25]``
+     - func
+     - 0.090
+     - 0.052
+     - 0.363
+     - 0.493
+     - 0.676
+     - 0
+     - 0.219
+   * - ``u_lane3.u_mem/A_DIN[26]``
+     - func
+     - 0.100
+     - 0.047
+     - 0.367
+     - 0.493
+     - 0.676
+     - 0
+     - 0.228
+   * - ``u_lane3.u_mem/A_DIN[29]``
+     - func
+     - 0.087
+     - 0.048
+     - 0.366
+     - 0.493
+     - 0.676
+     - 0
+     - 0.216
+   * - ``u_lane3.u_mem/A_DIN[30]``
+     - func
+     - 0.096
+     - 0.045
+     - 0.369
+     - 0.493
+     - 0.676
+     - 2
+     - 0.171
+   * - ``u_lane3.u_mem/A_DIN[6]``
+     - func
+     - 0.085
+     - 0.050
+     - 0.365
+     - 0.493
+     - 0.669
+     - 2
+     - 0.157
+
 After the fix (routing_7)
 -------------------------
 
