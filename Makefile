@@ -246,10 +246,10 @@ SIGNOFF_DIR := build/signoff/full
 SIGNOFF_FLAGS ?=
 
 # drop maps of both rails at 1.25 times the power-virus power, from the node
-# voltages of the sign-off run's drop analysis
+# voltages of the sign-off run's drop analysis, into the build's reports
 ir-maps: flow/ir_map.py
-	$(PYTHON) flow/ir_map.py $(SIGNOFF_DIR)/ir $(FLOW_DIR)/reports/ir --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(CHECK_LEFS)
-	cp $(FLOW_DIR)/reports/ir/ir_VDD.png $(FLOW_DIR)/reports/ir/ir_VSS.png doc/
+	$(PYTHON) flow/ir_map.py $(SIGNOFF_DIR)/ir $(FLOW_DIR)/reports/ir --def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(CHECK_LEFS) \
+	  $(RUN_NAMES)
 
 SIGNOFF_STAGES := synthesis floorplan pdn scan_swap global_place scan_stitch detail_place clock_tree global_route \
   detail_route eco finish ir_before_export ir_before hotspots grid_eco gds_merge kit_fill \

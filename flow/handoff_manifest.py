@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 
 FIGURES = (
@@ -22,6 +23,21 @@ def digest(path):
         for block in iter(lambda: handle.read(1 << 20), b""):
             summer.update(block)
     return summer.hexdigest()
+
+
+# Every record names paths within the checkout, so an input outside it must be
+# linked under build/ first.
+def checkout_path(path):
+    relative = os.path.relpath(os.path.abspath(path))
+    if relative == ".." or relative.startswith(".." + os.sep):
+        fail(f"{path} lies outside the checkout; link it under build/ and name it from there")
+    return relative
+
+
+def run_name(name, variable):
+    if not re.fullmatch(r"[A-Za-z0-9][A-Za-z0-9_.+-]*", name):
+        fail(f"'{name}' is not a run name; set {variable} to the name of the run, as in {variable}=routing_7")
+    return name
 
 
 def read_report(path):
@@ -62,9 +78,40 @@ def compare_inputs(report, layout_files, allow_other):
     return lines
 
 
+# The hot-spot log names the database, GDS and sign-off report that it
+# describes, each with its sha256, and must describe the ones handed off.
+def compare_log(log_path, layout_files, report_path):
+    try:
+        with open(log_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read the hot-spot log {log_path}: {error}")
+    handed = {os.path.basename(path): digest(path) for path in layout_files}
+    handed[os.path.basename(report_path)] = digest(report_path)
+    kinds = {"Database": "database", "GDS": "GDS", "Sign-off report": "sign-off report"}
+    stale = []
+    for field, kind in kinds.items():
+        found = re.findall(rf"^:{field}: ``([^`]+)``, sha256 ([0-9a-f]{{64}})$", text, re.M)
+        if len(found) != 1:
+            fail(f"the hot-spot log {log_path} names {len(found)} checksums of a {kind}, expected one; "
+                 "it was written by an older script")
+        name = os.path.basename(found[0][0])
+        if name not in handed:
+            fail(f"the hot-spot log describes the {kind} {found[0][0]}, which is not handed off")
+        if found[0][1] != handed[name]:
+            print(f"hand-off: the hot-spot log names {name} with sha256 {found[0][1][:12]}, "
+                  f"the hand-off's has {handed[name][:12]}", file=sys.stderr)
+            stale.append(f"{kind} ({name})")
+    if stale:
+        fail(f"the hot-spot log was written for another {', '.join(stale)}; write it again from this layout "
+             "and sign-off run with make handoff")
+    return "hot-spot log: written for this database, GDS and sign-off report"
+
+
 def excerpt(report, report_path):
     text = [
-        f"Sign-off report of {report.get('name', '?')} (signoff {report.get('version', '?')}), from {report_path}",
+        f"Sign-off report of {report.get('name', '?')} (signoff {report.get('version', '?')}), "
+        f"sign-off run {report_path}",
         f"Verdict: SIGNOFF {report['verdict']}",
         f"Checks not run: {', '.join(report.get('not_run') or []) or 'none'}",
         "",
@@ -104,27 +151,34 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--layout-run", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--signoff-run", required=True)
     parser.add_argument("--signed", nargs="+", required=True)
+    parser.add_argument("--hotspot-log", required=True)
     parser.add_argument("--source", nargs="+", default=[])
     parser.add_argument("--allow-other-signoff", action="store_true")
     args = parser.parse_args()
 
-    for path in args.signed:
+    layout_run = run_name(args.layout_run, "LAYOUT_RUN")
+    signoff_run = run_name(args.signoff_run, "SIGNOFF_RUN")
+    for path in args.signed + [args.hotspot_log]:
         if not os.path.isfile(path):
             fail(f"missing {path}")
     report = read_report(args.report)
     provenance = compare_inputs(report, args.signed, args.allow_other_signoff)
+    log_line = compare_log(args.hotspot_log, args.signed, args.report)
+    run = f"{signoff_run} ({checkout_path(args.report)})"
 
     signoff_dir = os.path.join(args.dir, "signoff")
     os.makedirs(signoff_dir, exist_ok=True)
     with open(os.path.join(signoff_dir, "excerpt.txt"), "w") as handle:
-        handle.write(excerpt(report, os.path.abspath(args.report)))
+        handle.write(excerpt(report, run))
 
     sources = {}
     for pair in args.source:
         target, _, source = pair.partition("=")
-        sources[target] = os.path.abspath(source)
+        sources[target] = checkout_path(source)
 
     files = []
     for folder, _, names in os.walk(args.dir):
@@ -136,14 +190,16 @@ def main():
     if not files:
         fail(f"{args.dir} holds no files")
 
+    bars = " with the release bars" if report.get("release") else ""
     text = [
         f"{args.top} hand-off",
-        f"written at commit {args.commit}",
-        f"layout {os.path.abspath(args.layout)}",
-        f"sign-off {os.path.abspath(args.report)}, SIGNOFF {report['verdict']}",
+        f"written by flow/handoff_manifest.py at commit {args.commit}",
+        f"layout run {layout_run} ({checkout_path(args.layout)})",
+        f"sign-off run {run}, SIGNOFF {report['verdict']}{bars}",
     ]
-    text += [f"sign-off input: {line}" for line in provenance]
-    text += ["", "sha256, file and the file that it was copied or written from"]
+    text += [f"signed file {checkout_path(path)}, sha256 {digest(path)}" for path in args.signed]
+    text += [f"sign-off input: {line}" for line in provenance] + [log_line]
+    text += ["", "sha256, file and the file of the checkout that it was copied or written from"]
     for relative in sorted(files):
         line = f"{digest(os.path.join(args.dir, relative))}  {relative}"
         if relative in sources:
@@ -151,7 +207,8 @@ def main():
         text.append(line)
     with open(os.path.join(args.dir, "MANIFEST.txt"), "w") as handle:
         handle.write("\n".join(text) + "\n")
-    print(f"hand-off: {len(files)} files in {args.dir}, SIGNOFF {report['verdict']}, commit {args.commit}")
+    print(f"hand-off: {len(files)} files, layout run {layout_run}, sign-off run {signoff_run}, "
+          f"SIGNOFF {report['verdict']}, commit {args.commit}")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@ import csv
 import hashlib
 import json
 import math
+import os
 import pathlib
 import re
 import sys
@@ -11,7 +12,7 @@ import textwrap
 import numpy
 
 from hotspots import SHARE
-from ir_map import RADIUS_UM, SCALE, rail_map, read_blocks, read_voltages
+from ir_map import RADIUS_UM, SCALE, checkout_path, rail_map, read_blocks, read_voltages, run_name
 
 SUPPLY_V = 1.2
 LIMIT_PCT = 2.0
@@ -21,6 +22,20 @@ RAILS = (("VDD", False), ("VSS", True))
 
 def fail(message):
     sys.exit(f"hotspot log: FAIL: {message}")
+
+
+def digest(path):
+    if not path.is_file():
+        fail(f"no {path}")
+    summer = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            summer.update(block)
+    return summer.hexdigest()
+
+
+def named(path):
+    return checkout_path(path, "hotspot log")
 
 
 def read_csv(path, needed):
@@ -109,7 +124,7 @@ def endpoint_slacks(timing_folder, places):
         return None, "no timing folder was given"
     tables = sorted(timing_folder.glob("*/*/sta.tsv"))
     if not tables:
-        return None, f"{timing_folder} holds no timing tables of the sign-off"
+        return None, f"{named(timing_folder)} holds no timing tables of the sign-off"
     worst = {"setup": {}, "hold": {}}
     for table in tables:
         scene = f"{table.parent.parent.name} {table.parent.name}"
@@ -136,7 +151,7 @@ def endpoint_slacks(timing_folder, places):
                     worst[kind][instance] = (slack, scene)
         if rows == 0:
             fail(f"{table} has no setup or hold slack of a placed instance")
-    return worst, f"{len(tables)} tables in {timing_folder}"
+    return worst, f"{len(tables)} tables in {named(timing_folder)}"
 
 
 def near_slack(worst, places, kind, x, y):
@@ -166,16 +181,26 @@ def main():
     parser.add_argument("--after", type=pathlib.Path, required=True)
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, required=True)
     parser.add_argument("--lef", type=pathlib.Path, nargs="+", required=True, help="LEF views that size the macros")
-    parser.add_argument("--layout", help="name of the layout run")
+    parser.add_argument("--layout-run", required=True)
+    parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--commit", required=True)
     parser.add_argument("--note", action="append", default=[], help="paragraph on how the runs were made")
-    parser.add_argument("--before-database", type=pathlib.Path)
-    parser.add_argument("--after-database", type=pathlib.Path)
+    parser.add_argument("--before-database", type=pathlib.Path, required=True)
+    parser.add_argument("--after-database", type=pathlib.Path, required=True)
+    parser.add_argument("--gds", type=pathlib.Path, required=True)
     parser.add_argument("--timing-before", type=pathlib.Path)
     parser.add_argument("--timing-after", type=pathlib.Path)
     parser.add_argument("--stage-log", type=pathlib.Path)
     parser.add_argument("--maps", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     arguments = parser.parse_args()
+
+    layout_run = run_name(arguments.layout_run, "LAYOUT_RUN", "hotspot log")
+    signoff_run = run_name(arguments.signoff_run, "SIGNOFF_RUN", "hotspot log")
+    report = arguments.after.parent / "report.json"
+    described = [("Database", arguments.after_database), ("GDS", arguments.gds), ("Sign-off report", report)]
+    checksums = {path: digest(path) for _, path in described + [("", arguments.before_database)]}
+    origin = f"flow/hotspot_log.py at commit {arguments.commit}, from layout run {layout_run} and sign-off run {signoff_run}"
 
     spots = read_csv(arguments.hotspots, ["rail", "name", "x_um", "y_um", "drop_125_mv", "cause", "edit"])
     edits = read_csv(arguments.edits, ["rail", "layer", "centre_um", "width_um", "new_width_um", "widened_um",
@@ -192,35 +217,51 @@ def main():
         for rail, ground in RAILS:
             points = runs[rail][0]
             marks = [(float(spot["x_um"]), float(spot["y_um"])) for spot in spots if spot["rail"] == rail]
+            notes = {"Title": f"static drop of {rail} {stage} the grid ECO at 1.25 times the virus power",
+                     "Source": f"drawn by {origin}"}
             worst[stage, rail] = rail_map(points, ground, SUPPLY_V, arguments.maps / f"ir_{rail}_{stage}.png", blocks,
-                                          top=top[rail], marks=marks)
+                                          top=top[rail], marks=marks, notes=notes)
 
     places = instance_places(arguments.def_path)
     timing = {}
     for stage, folder in (("before", arguments.timing_before), ("after", arguments.timing_after)):
         if folder is not None and not folder.exists():
-            timing[stage] = (None, f"{folder} does not exist")
+            timing[stage] = (None, f"{named(folder)} does not exist")
         else:
             timing[stage] = endpoint_slacks(folder, places)
 
-    lines = [".. Generated by flow/hotspot_log.py (make hotspot-log); edits here are overwritten.", "",
-             "Drop hot spots and grid ECO", "===========================", ""]
-    layout = f"the finished layout of run {arguments.layout}" if arguments.layout else "the finished layout"
+    lines = [f".. Written by {origin}. Edits here are overwritten.", "",
+             "Drop hot spots and grid ECO", "===========================", "",
+             f":Layout run: {layout_run}",
+             f":Sign-off run: {signoff_run} (``{named(arguments.after.parent)}``)",
+             f":Commit: {arguments.commit}"]
+    lines += [f":{kind}: ``{named(path)}``, sha256 {checksums[path]}" for kind, path in described] + [""]
     lines += [
         "Hot spots are found by the rule of the specification (Power, Hot spots) on the",
-        f"drop analysis of {layout}, and the grid ECO stage widens the",
-        "supply straps that pass over them. Drops are at 1.25 times the virus power,",
-        "from the node voltages of the sign-off's drop check, in these runs:", ""]
+        f"drop analysis of the finished layout of layout run {layout_run}, and the grid ECO",
+        "stage widens the supply straps that pass over them. Drops are at 1.25 times the",
+        "virus power, from the node voltages of the sign-off's drop check, in these runs:", ""]
     run_rows = []
     for stage, folder, database in (("Before the ECO", arguments.before, arguments.before_database),
                                     ("After the ECO", arguments.after, arguments.after_database)):
-        if database is not None and database.exists():
-            digest = hashlib.sha256(database.read_bytes()).hexdigest()[:12]
-            named = f"``{database}`` (SHA-256 {digest})"
-        else:
-            named = "not given"
-        run_rows.append([stage, f"``{folder}``", named, analysed_power(folder)])
+        run_rows.append([stage, f"``{named(folder)}``", f"``{named(database)}`` (sha256 {checksums[database][:12]})",
+                         analysed_power(folder)])
     lines += table(["Analysis", "Node voltages", "Database", "Virus power"], run_rows) + [""]
+
+    # The log names the sign-off database, which the sign-off report lists as
+    # its input and the hand-off carries, and not the run's own export of it.
+    export = arguments.after.parent / "layout" / "final.odb"
+    if export.is_file():
+        copied = digest(export)
+        same = "the same checksum" if copied == checksums[arguments.after_database] else f"another checksum (sha256 {copied[:12]})"
+        exported = f"The copy that it read, ``{named(export)}``, has {same}."
+    else:
+        exported = f"That copy, ``{named(export)}``, was not kept."
+    lines += textwrap.wrap(
+        "The database named above is the sign-off database, which the sign-off report lists as its input "
+        "and which is handed off. The drop analysis of the sign-off run reads a copy that the run exports "
+        "into its own folder and writes again on every run, which is why the log does not name the copy. "
+        + exported, 78) + [""]
 
     for note in arguments.note:
         lines += textwrap.wrap(note, 78) + [""]
@@ -249,7 +290,7 @@ def main():
             lines += [f"The sign-off's drop check {stage} the ECO, at the virus power::", ""]
             lines += ["  " + item for item in items] + [""]
         else:
-            lines += [f"No sign-off report lies beside ``{folder}``, so its check lines are not quoted.", ""]
+            lines += [f"No sign-off report lies beside ``{named(folder)}``, so its check lines are not quoted.", ""]
 
     # hot spots
     rows = []
@@ -340,7 +381,7 @@ def main():
         f"Grey areas hold no node within {RADIUS_UM:.0f} um. The outlined SRAMs and the process",
         "monitor's keep-out show only their own supply pins. The maps are drawn from",
         "the runs in the first table.", ""]
-    relative = pathlib.Path("..") / arguments.maps
+    relative = pathlib.Path(os.path.relpath(arguments.maps, arguments.out.parent))
     for rail, _ in RAILS:
         for stage in ("before", "after"):
             lines += [f".. figure:: {relative / f'ir_{rail}_{stage}.png'}", "   :width: 45%", "",

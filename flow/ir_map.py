@@ -1,5 +1,6 @@
 import argparse
 import csv
+import os
 import pathlib
 import re
 import struct
@@ -56,6 +57,21 @@ GLYPHS = {
 
 def fail(message):
     sys.exit(f"ir_map: FAIL: {message}")
+
+
+# Records name runs and paths within the checkout, never a folder of the build
+# machine, so a path outside the checkout must be linked under build/ first.
+def checkout_path(path, tool="ir_map"):
+    relative = os.path.relpath(os.path.abspath(path))
+    if relative == ".." or relative.startswith(".." + os.sep):
+        sys.exit(f"{tool}: FAIL: {path} lies outside the checkout; link it under build/ and name it from there")
+    return relative
+
+
+def run_name(name, variable, tool="ir_map"):
+    if not re.fullmatch(r"[A-Za-z0-9][A-Za-z0-9_.+-]*", name or ""):
+        sys.exit(f"{tool}: FAIL: '{name or ''}' is not a run name; set {variable} to the name of the run, as in {variable}=routing_7")
+    return name
 
 
 def read_voltages(path):
@@ -121,7 +137,7 @@ def read_blocks(def_path, lef_paths):
     return blocks
 
 
-def write_png(path, rgb):
+def write_png(path, rgb, notes=None):
     height, width, _ = rgb.shape
     raw = b"".join(b"\x00" + rgb[row].astype(numpy.uint8).tobytes() for row in range(height))
 
@@ -130,7 +146,10 @@ def write_png(path, rgb):
         return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    text = b"".join(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + value.encode("latin-1"))
+                    for key, value in (notes or {}).items())
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + text + chunk(b"IDAT", zlib.compress(raw, 9))
+                     + chunk(b"IEND", b""))
 
 
 def colour(fraction):
@@ -204,7 +223,7 @@ def drop_field(x, y, drop, left, bottom, pitch):
     return field, count[pad:pad + PIXELS, pad:pad + PIXELS] > 0
 
 
-def rail_map(points, ground, supply, picture, blocks, top=None, marks=()):
+def rail_map(points, ground, supply, picture, blocks, top=None, marks=(), notes=None):
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
     drop = (volts if ground else supply - volts) * SCALE
     worst = int(numpy.argmax(drop))
@@ -247,7 +266,7 @@ def rail_map(points, ground, supply, picture, blocks, top=None, marks=()):
                 rgb[numpy.clip(row + step, 0, PIXELS - 1), numpy.clip(column + across, 0, PIXELS - 1)] = 0
                 rgb[numpy.clip(row + across, 0, PIXELS - 1), numpy.clip(column + step, 0, PIXELS - 1)] = 0
 
-    write_png(picture, with_scale(rgb, top))
+    write_png(picture, with_scale(rgb, top), notes)
     return drop[worst], x[worst], y[worst]
 
 
@@ -298,19 +317,30 @@ def main():
     parser.add_argument("supply", type=float, nargs="?", default=1.2)
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, required=True)
     parser.add_argument("--lef", type=pathlib.Path, nargs="+", required=True)
+    parser.add_argument("--layout-run", required=True)
+    parser.add_argument("--signoff-run", required=True)
+    parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
+
+    layout_run = run_name(arguments.layout_run, "LAYOUT_RUN")
+    signoff_run = run_name(arguments.signoff_run, "SIGNOFF_RUN")
+    source_folder = checkout_path(arguments.ir_folder)
+    origin = (f"flow/ir_map.py at commit {arguments.commit}, from the node voltages of sign-off run {signoff_run} "
+              f"({source_folder}) on layout run {layout_run}")
 
     blocks = read_blocks(arguments.def_path, arguments.lef)
     supply = arguments.supply
     limit_pct = 2.0
     arguments.out_folder.mkdir(parents=True, exist_ok=True)
-    lines = []
+    lines = [f"drawn by {origin}"]
     worst_pct = 0.0
     for net, ground in (("VDD", False), ("VSS", True)):
         source = arguments.ir_folder / f"{net}.voltage.csv"
         if not source.exists():
             sys.exit(f"ir_map: no {source}")
-        drop, x, y = rail_map(read_voltages(source), ground, supply, arguments.out_folder / f"ir_{net}.png", blocks)
+        notes = {"Title": f"static drop of {net} at 1.25 times the virus power", "Source": f"drawn by {origin}"}
+        drop, x, y = rail_map(read_voltages(source), ground, supply, arguments.out_folder / f"ir_{net}.png", blocks,
+                              notes=notes)
         percent = 100.0 * drop / supply
         worst_pct = max(worst_pct, percent)
         lines.append(f"{net} worst drop {1000 * drop:.2f} mV ({percent:.3f}% of {supply} V) at ({x:.1f}, {y:.1f}) um, "

@@ -1,13 +1,8 @@
 # drop hot spots and the grid ECO
 
-HOTSPOT_IR_BEFORE ?= $(IR_BEFORE_SIGNOFF)/ir
-HOTSPOT_IR_AFTER ?= $(SIGNOFF_DIR)/ir
 HOTSPOT_SLACK_BEFORE := build/signoff/slack_before
-HOTSPOT_TIMING_BEFORE ?= $(HOTSPOT_SLACK_BEFORE)/timing
-HOTSPOT_TIMING_AFTER ?= $(SIGNOFF_DIR)/timing
-HOTSPOT_MAPS ?= doc
-HOTSPOT_LOG ?= runs/hotspot_log.rst
-HOTSPOT_LAYOUT ?= $(FLOW_DIR)
+HOTSPOT_MAPS := $(FLOW_DIR)/reports/ir
+HOTSPOT_LOG := $(FLOW_DIR)/reports/hotspot_log.rst
 HOTSPOTS_BAD_DIR := $(CHECKS_DIR)/hotspots_bad
 CLEARANCE_BAD_DIR := $(CHECKS_DIR)/grid_clearance_bad
 
@@ -39,11 +34,11 @@ hotspot-slack-before: $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb
 	signoff run signoff/$(DESIGN_TOP).toml --only slack -D flow=$(IR_BEFORE_DIR) --out $(HOTSPOT_SLACK_BEFORE) \
 	  > $(IR_BEFORE_DIR)/signoff_slack.log 2>&1 || { tail -30 $(IR_BEFORE_DIR)/signoff_slack.log; exit 1; }
 
-# Draws the maps into doc/ by default, so it is run on the final sign-off run;
-# a trial sets HOTSPOT_MAPS to a folder of its own.
+# The log and its maps describe the layout and the sign-off run of this build
+# only, and go into its reports, from where make handoff takes them.
 hotspot-log: flow/hotspot_log.py flow/ir_map.py
 	$(PYTHON) flow/hotspot_log.py --hotspots $(HOTSPOTS) --edits $(FLOW_DIR)/reports/grid_eco.csv \
-	  --before $(HOTSPOT_IR_BEFORE) --after $(HOTSPOT_IR_AFTER) --def $(FINISH) --lef $(CHECK_LEFS) \
-	  --before-database $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb --after-database $(SIGNOFF_ODB) \
-	  --timing-before $(HOTSPOT_TIMING_BEFORE) --timing-after $(HOTSPOT_TIMING_AFTER) \
-	  --stage-log $(FLOW_DIR)/12_grid_eco.log --layout $(HOTSPOT_LAYOUT) --maps $(HOTSPOT_MAPS) --out $(HOTSPOT_LOG)
+	  --before $(IR_BEFORE_SIGNOFF)/ir --after $(SIGNOFF_DIR)/ir --def $(FINISH) --lef $(CHECK_LEFS) \
+	  --before-database $(IR_BEFORE_DIR)/final/$(DESIGN_TOP)_signoff.odb --after-database $(SIGNOFF_ODB) --gds $(GDS) \
+	  --timing-before $(HOTSPOT_SLACK_BEFORE)/timing --timing-after $(SIGNOFF_DIR)/timing \
+	  --stage-log $(FLOW_DIR)/12_grid_eco.log $(RUN_NAMES) --maps $(HOTSPOT_MAPS) --out $(HOTSPOT_LOG)
