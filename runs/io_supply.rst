@@ -1,0 +1,204 @@
+I/O supplies and output switching
+=================================
+
+The output bus (out_data[15:0], out_valid and out_clk) drives 10 pF per pin
+from the east row of the pad ring. ``make check-io-bounce`` runs
+``scripts/io_bounce.py`` on the pad order of the floorplan settings, the
+output pad cells that rtl/ascolite.sv instantiates, the kit's I/O Liberty at
+slow_1p08V_3p0V_125C, typ_1p2V_3p3V_25C and fast_1p32V_3p6V_m40C, the pad
+cells' LEF, and the power and drop-analysis files of a sign-off run. It
+estimates the ground and supply bounce when every output switches on one
+edge and compares it with 0.4 V. On the release 1.1 pad order the check
+failed. The east row now has four IOVDD and IOVSS pairs and the bus uses the
+16 mA output cell, and the check passes with 3 nH per supply path.
+
+Release 1.1 result
+------------------
+
+Release 1.1 placed three supply pairs among the 18 outputs and used
+sg13g2_IOPadOut30mA. IOVSS pad 16 of the east row was the nearest supply pad
+for 10 outputs (out_clk, out_data[8] to [15] and out_valid). The check with
+5 nH per supply path gave::
+
+  sg13g2_io_typ_1p2V_3p3V_25C          east 16    10.0 ...   1.017 V at 5 nH, FAIL
+  sg13g2_io_fast_1p32V_3p6V_m40C       east 16    10.0 ...   2.079 V at 5 nH, FAIL
+  io bounce: FAIL bounce over the margin
+
+At 2 nH the fast corner still gave 0.832 V, and even 1 nH gave 0.416 V.
+
+Cause
+-----
+
+The 30 mA cell switches 10 pF in 1.22 ns (10 to 90%, falling, fast corner),
+a largest slope of 41.6 mA/ns for one output. Ten outputs on one IOVSS pad
+give 416 mA/ns, so every nanohenry of the supply path adds 0.42 V. One
+30 mA output alone gives 0.21 V at 5 nH. Spreading the same cell over more
+supply pads is not enough within 96 pads, so both the grouping and the edge
+rate had to change.
+
+Fix
+---
+
+The east row now holds 29 pads, the most that fit with a gap of at least
+1 um. Four IOVDD and IOVSS pairs sit among the outputs, so that no supply pad
+is the nearest one for more than five outputs. The two extra pads come from
+the south row, which gave up the IOVDD and IOVSS pair at its west end. The
+ring still has 96 pads and the six VDD and six VSS core pads are unchanged.
+The bus pads are instantiated as ``pad_out #(.DRIVE_MA(16))``, which selects
+sg13g2_IOPadOut16mA. The two cells have identical IOVDD and IOVSS rails in
+the kit's LEF, which the script checks, so the ring is unchanged.
+
+The script now reads each output's cell from the pad_out instances of the
+RTL and works out the edge of every output with its own cell. It fails on a
+drive strength other than 30 or 16 mA, on a switching output without a pad
+instance and on a pad_out line that it cannot parse.
+
+Result
+------
+
+``make check-io-bounce`` on the new pad order and cells, with the power of
+sign-off run signoff_full_7::
+
+  IOVSS pads taking the outputs' edges (nearest pad along the ring):
+    IOVSS east    3   3.5 outputs (sg13g2_IOPadOut16mA 3.5)
+    IOVSS east    9   4.5 outputs (sg13g2_IOPadOut16mA 4.5)
+    IOVSS east   16   5.0 outputs (sg13g2_IOPadOut16mA 5.0)
+    IOVSS east   23   5.0 outputs (sg13g2_IOPadOut16mA 5.0)
+  sg13g2_io_fast_1p32V_3p6V_m40C       east 16     5.0 ...   0.356 V at 3 nH, pass
+  margin 0.4 V, 3 nH per supply pad, largest inductance within the margin 3.37 nH
+  io bounce: pass
+
+Bounce in V on the worst pad of each net for each inductance per supply path:
+
+======  ===========  =========  =====  =====  =====  =====
+Net     Corner       Pad        1 nH   2 nH   3 nH   5 nH
+======  ===========  =========  =====  =====  =====  =====
+IOVSS   slow         east 16    0.021  0.041  0.062  0.103
+IOVSS   typ          east 16    0.055  0.111  0.166  0.277
+IOVSS   fast         east 16    0.119  0.238  0.356  0.594
+IOVDD   slow         east 17    0.018  0.037  0.055  0.092
+IOVDD   typ          east 17    0.047  0.095  0.142  0.237
+IOVDD   fast         east 17    0.103  0.207  0.310  0.517
+======  ===========  =========  =====  =====  =====  =====
+
+The largest inductance that keeps every pad within 0.4 V is 3.37 nH, set by
+IOVSS at the fast corner. The same script was run at its 3 nH default on the
+other three combinations of pad order and cell, with the release 1.1 settings
+and RTL taken from the repository into a scratch folder:
+
+===========================  =========  =========  =========  ==========
+Pad order and cell           Worst pad  3 nH fast  2 nH fast  Limit nH
+===========================  =========  =========  =========  ==========
+Release 1.1, 30 mA           10         1.248      0.832      0.96
+Release 1.1, 16 mA           10         0.713      0.475      1.68
+Four pairs, 30 mA            5          0.666      0.444      1.80
+Four pairs, 16 mA            5          0.356      0.238      3.37
+===========================  =========  =========  =========  ==========
+
+Worst pad in outputs, bounce in V on the worst pad of either net.
+
+The specification names no package. The inductance of one supply path is
+assumed to be 3 nH, the bond wire and lead of a QFN-class package, and the
+board must hold each IOVDD and IOVSS path to that value. The receiver is
+assumed to be 3.3 V LVCMOS (VIL 0.8 V, VOL 0.4 V), which leaves 0.4 V for
+bounce on a quiet output.
+
+Output edges at 10 pF
+---------------------
+
+Figures are read from the Liberty at 0.4 ns on c2p, the slowest data input
+slew in signoff_full_7's slow report. The 30 mA tables run from 2 to 30 pF
+and the 16 mA tables from 1 to 15 pF, so every figure is interpolated.
+Transitions are 10 to 90% of IOVDD, delays are at 50%. The 30 mA figures
+match sign-off's own slow report (pad slew 2.4391 ns for out_data[7]).
+
+=====  ======  =====  =====  ======  ======  =======
+Cell   Corner  Rise   Fall   Edge r  Edge f  Max cap
+=====  ======  =====  =====  ======  ======  =======
+16 mA  slow    4.399  4.066  3.749   3.545   2.095
+16 mA  typ     2.741  2.293  2.446   2.265   4.213
+16 mA  fast    1.963  1.521  1.731   1.614   6.496
+30 mA  slow    4.242  3.928  2.439   2.545   2.628
+30 mA  typ     2.673  2.222  1.624   1.671   4.532
+30 mA  fast    1.953  1.480  1.181   1.220   9.694
+=====  ======  =====  =====  ======  ======  =======
+
+Times in ns, capacitance in pF. The Liberty's max_capacitance is below 10 pF
+for both cells at every corner, which is why sign-off takes the output pads
+under an exception.
+
+Data and out_clk pass the same cell into the same load. At 50% the 16 mA
+cell is 0.157 ns (rise) and 0.138 ns (fall) slower than the 30 mA cell at
+the slow corner, on data and clock alike. signoff_full_7's worst slow setup
+slack on the bus is +1.784 ns (out_data[7] to out_clk, 30 mA cell). The
+output delay is counted at 50% of IOVDD, while an LVCMOS receiver may switch
+anywhere between VIL and VIH, which can move data and clock apart by up to
+half the 10 to 90% time. That is 1.22 ns for the 30 mA cell and 1.87 ns for
+the 16 mA cell at the slow corner, which would leave about +0.56 ns and
+-0.1 ns. The 16 mA cell therefore meets the output budget only with a
+receiver that switches near mid-supply, and its 3.75 ns rising edge at slow
+takes most of out_clk's 5 ns high time.
+
+Supply current
+--------------
+
+signoff_full_7 was run on routing_7, with the release 1.1 pad order and the
+30 mA cell. It gives 72.11 mW to the pads at the typical corner, almost all
+of it related to iovdd and charged to IOVDD, with the same mean current
+returning through IOVSS. The script places these pad powers on the new pad
+order. For the 18 outputs whose cell has changed it scales the internal
+power by the Liberty's energy for one rise and one fall at 10 pF (49.23 pJ
+for the 30 mA cell and 14.77 pJ for the 16 mA cell, typical corner). The
+switching power of the 10 pF load does not change. The pad power falls to
+56.43 mW (17.10 mA at 3.3 V), of which 17.03 mA is on the east row.
+
+=====  =========  ==========  =========  ==========
+Pad    IOVDD mA   Position    IOVSS mA   Position
+=====  =========  ==========  =========  ==========
+East   2.950      4           2.590      3
+East   4.924      10          4.399      9
+East   5.895      17          6.328      16
+East   2.702      24          3.219      23
+Other  0.629      6 pads      0.565      6 pads
+=====  =========  ==========  =========  ==========
+
+Current is shared out by the ring's resistance (0.1425 mohm/um for IOVDD and
+0.1254 mohm/um for IOVSS, from the rails in the LEF and the sign-off's sheet
+resistances). The worst mean drop is 0.113 mV on IOVDD and 0.085 mV on
+IOVSS, both at out_clk. Sign-off's grid check of IOVDD and IOVSS only proves
+that every shape of the two nets is connected, and its drop analysis leaves
+both nets out, so no sign-off check covers the I/O rails. These power
+figures will be replaced by those of the new layout's sign-off run when it
+exists.
+
+Lane inputs on the same ring
+----------------------------
+
+The Liberty of sg13g2_IOPadIn gives no input thresholds. A DC sweep of the
+kit's netlist of the cell in ngspice found a single trip point, with no
+hysteresis, of 0.588 V at the typical corner (1.2 V, 3.3 V, 25 C) and
+0.613 V at the fast corner (1.32 V, 3.6 V, -40 C). The slow corner at 125 C
+gave no result. The first stage of the input is an inverter on the core
+supply behind the secondary protection, so the threshold follows core VSS
+and not IOVSS. A lane driver with VOL 0.4 V leaves 0.19 to 0.21 V against
+the core ground. Where the package joins IOVSS and VSS, the bounce of the
+output bus adds to the lanes' ground noise. That coupling was not estimated.
+
+Not run or not checked
+----------------------
+
+* A transistor-level simulation of the output driver with a lumped supply
+  (ngspice with the kit's I/O netlist and models) stopped with "Timestep too
+  small" in the gate diode of the driver's clamp at every inductance tried,
+  from 0.01 to 7 nH. No deck was kept.
+* The estimate is linear. A real driver gives less current while its own
+  ground rises, and the on-die capacitance between IOVDD and IOVSS takes
+  part of the edge. Both lower the bounce, so the figures are upper bounds.
+* No package model was used. The ring's own inductance between pads, the
+  mutual inductance of neighbouring bond wires and reflections on the board
+  traces were not modelled.
+* The verdict rests on the 3 nH assumption and the LVCMOS levels above. It
+  is not a sign-off figure.
+* The layout has not been rebuilt or signed off with the new pad order and
+  the 16 mA cell, so the output timing above is read from the Liberty and
+  not from a timing report.

@@ -1,0 +1,1 @@
+/ u_pad_out_valid /d
