@@ -45,16 +45,13 @@ set pad_north {
   IOVDD IOVSS VDD VSS
 }
 set pad_east {
-  IOVSS IOVDD
-  out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5]
-  IOVSS IOVDD
-  out_data[6] out_data[7] out_clk out_data[8] out_data[9]
-  IOVSS IOVDD
-  out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15]
-  out_valid VDD VSS pmon_out
+  out_data[0] out_data[1] IOVSS IOVDD out_data[2] out_data[3]
+  out_data[4] out_data[5] IOVSS IOVDD out_data[6] out_data[7] out_data[8]
+  out_clk out_data[9] IOVSS IOVDD out_data[10] out_data[11] out_data[12]
+  out_data[13] out_data[14] IOVSS IOVDD out_data[15] out_valid VDD VSS pmon_out
 }
 set pad_south {
-  IOVDD IOVSS VDD VSS
+  VDD VSS
   rst_n test_mode scan_en
   IOVDD IOVSS
   core_clk
