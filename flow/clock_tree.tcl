@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_report.tcl
 
 # The tree is built in the capture mode, where core_clk reaches every register
 # through the test inputs of the link and SPI clock muxes. The tree builder
@@ -131,6 +132,79 @@ for {set first 0} {$first < [llength $capture_flops]} {incr first $capture_clust
   incr branch
 }
 
+# SRAM clocks ahead of the registers. The SRAMs' fast views ask 0.3 to
+# 0.38 ns of hold at their address, data and BIST pins, which the tree's
+# balanced leaves would leave to hold cells. Each SRAM's clock pins are taken
+# off their leaf and fed by a buffer of their own from the tree net a few
+# buffer levels up, so the SRAM is clocked earlier than the registers that
+# drive it. Reads then start earlier too, and the inputs' setup has ns to spare.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set sram_clock_groups {}
+foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank_sram]] {
+  foreach iterm [$inst getITerms] {
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend sram_clock_groups [list $inst [$iterm getNet]] $iterm
+  }
+}
+set advance_master [$db findMaster $sram_clock_advance_buffer]
+set trunk_master [$db findMaster $sram_clock_trunk_buffer]
+set advance_index 0
+dict for {group pins} $sram_clock_groups {
+  lassign $group inst leaf_net
+  set net $leaf_net
+  set levels 0
+  while {$levels < $sram_clock_advance_levels} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap [$driver getInst]
+    set net [[$tap findITerm A] getNet]
+    incr levels
+  }
+  if {$levels == 0} {
+    stage_fail "clock pins of [$inst getName] have no buffer ahead of them"
+  }
+  # The first buffer stands beside the tree buffer that it parallels, so that
+  # the tapped net gains a pin and no wire. The second stands at the SRAM and
+  # keeps the edge at its clock pins sharp, because the SRAMs' hold
+  # requirement grows with the clock slew.
+  set trunk [odb::dbInst_create $block $trunk_master "sram_clock_trunk_$advance_index"]
+  set trunk_net [odb::dbNet_create $block "sram_clock_trunk_$advance_index"]
+  $trunk_net setSigType CLOCK
+  lassign [box_centre [$tap getBBox]] x y
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+  [$trunk findITerm A] connect $net
+  [$trunk findITerm X] connect $trunk_net
+
+  set buffer [odb::dbInst_create $block $advance_master "sram_clock_buffer_$advance_index"]
+  set branch_net [odb::dbNet_create $block "sram_clock_$advance_index"]
+  $branch_net setSigType CLOCK
+  lassign [box_centre [[lindex $pins 0] getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm X] connect $branch_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch_net
+  }
+  lappend emptied $leaf_net
+  puts "clock tree: [$inst getName] clock pins moved $levels buffer levels up, to [$net getName]"
+  incr advance_index
+}
+
 # tree buffers left without loads go, up to the first that still drives something
 foreach net [lsort -unique $emptied] {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
@@ -165,6 +239,8 @@ foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank
 }
 detailed_placement
 
+source flow/scan_reorder.tcl
+
 # Timing with the built tree, in every mode at both corners. Port budgets are
 # pin budgets at the pads, so the constraints are read again with every clock
 # propagated from its port.
@@ -173,7 +249,7 @@ read_all_modes $all_modes $timing_corners
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair_with_report clock_tree "placement parasitics"
 detailed_placement
 check_placement -verbose
 global_connect

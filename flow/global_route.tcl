@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_report.tcl
 source flow/route_report.tcl
 
 load_stage 7_clock_tree $timing_corners
@@ -18,7 +19,7 @@ stage_summary global_route_before_repair ""
 # repair on global routes, then diodes where the ratios need them
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair_with_report global_route "global-route parasitics"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

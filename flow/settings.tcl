@@ -135,6 +135,9 @@ set capture_max_insertion 0.6
 set mux_clearance 5.0
 set timing_corners {slow fast}
 set sram_leaf_buffer sg13g2_buf_8
+set sram_clock_advance_buffer sg13g2_buf_16
+set sram_clock_trunk_buffer sg13g2_buf_4
+set sram_clock_advance_levels 6
 set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 # 0.1 ns of hold wanted at the fast corner in sign-off with the fill's bound
@@ -142,6 +145,7 @@ set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # so it reads hold into the lane SRAMs up to 0.03 ns better than sign-off
 # (0.111 against 0.083 ns before the grid ECO of routing_6).
 set hold_margin 0.15
+set stage_hold_margins {clock_tree 0.135 global_route 0.15}
 
 # The flow's extraction reads slow setup up to 0.2 ns better than sign-off
 # (timer correlation on routing_5), and the fill's bound takes some more.

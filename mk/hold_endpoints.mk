@@ -3,6 +3,8 @@
 # database and the cells added on each path are counted.
 HOLD_DB ?= $(FLOW_DIR)/9_detail_route.odb
 HOLD_AFTER_DB ?=
+HOLD_PARASITICS ?= extracted
+export HOLD_PARASITICS HOLD_CORNERS
 HOLD_DIR ?= $(FLOW_DIR)/hold_endpoints
 HOLD_REPORT ?= $(HOLD_DIR)/hold_endpoints.txt
 
