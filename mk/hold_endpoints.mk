@@ -32,3 +32,22 @@ hold-endpoints-bad: hold-endpoints
 	fi
 	@grep "FLOW ERROR: endpoint no_such_cell/D" $(HOLD_DIR)/bad.log
 	@echo "hold endpoint report caught the missing endpoint"
+
+# hold cells that each stage added, with their area and power in the virus run
+HOLD_CELLS_REPORT ?= $(FLOW_DIR)/reports/hold_cells.txt
+HOLD_CELLS = $(PYTHON) flow/hold_cells.py --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+
+.PHONY: hold-cells hold-cells-bad
+hold-cells:
+	$(HOLD_CELLS) --flow $(FLOW_DIR) --power $(SIGNOFF_DIR)/power/instances.tsv --output $(HOLD_CELLS_REPORT)
+
+hold-cells-bad:
+	@mkdir -p $(CHECKS_DIR)/hold_cells_bad
+	@if $(HOLD_CELLS) --flow tests/cases/hold_cells_bad --power tests/cases/hold_cells_bad/instances.tsv \
+	    --output $(CHECKS_DIR)/hold_cells_bad/report.txt > $(CHECKS_DIR)/hold_cells_bad/check.log 2>&1; then \
+	  echo "hold cell report passed a cell missing from the power report"; exit 1; \
+	fi
+	@grep "^hold cells: FAIL hold2 is not in the power report tests/cases/hold_cells_bad/instances.tsv$$" $(CHECKS_DIR)/hold_cells_bad/check.log
+	@echo "hold cell report caught the cell missing from the power report"
+
+checks-bad: hold-cells-bad
