@@ -180,7 +180,7 @@ dict for {group pins} $sram_clock_groups {
   # keeps the edge at its clock pins sharp, because the SRAMs' hold
   # requirement grows with the clock slew.
   set trunk [odb::dbInst_create $block $trunk_master "sram_clock_trunk_$advance_index"]
-  set trunk_net [odb::dbNet_create $block "sram_clock_trunk_$advance_index"]
+  set trunk_net [odb::dbNet_create $block "sram_clock_trunk_net_$advance_index"]
   $trunk_net setSigType CLOCK
   lassign [box_centre [$tap getBBox]] x y
   $trunk setLocation $x $y
