@@ -10,8 +10,9 @@ The input was the routed database of layout run routing_5 after the ECO stage
 (10_eco), which holds no decap cells. It was copied to a scratch flow folder,
 and the trial ran as::
 
-  make decap-trial DECAP_TRIAL_FLOW=/var/cache/ascolite/decap_trial_flow \
-    FLOW_DIR=/var/cache/ascolite/decap_trial_flow THREADS=4
+  make decap-trial DECAP_TRIAL_FLOW=SCRATCH FLOW_DIR=SCRATCH THREADS=4
+
+with SCRATCH the scratch flow folder.
 
 The trial took 14 minutes and ran no flow stage.
 
