@@ -59,9 +59,8 @@ Pads and bonding
 Every pad is 80 um wide and 180 um deep. Rows run from the south end of the
 west and east sides and from the west end of the north and south sides.
 Positions are in um from the lower-left corner of the die. Inputs use
-sg13g2_IOPadIn. out_data, out_valid and out_clk use sg13g2_IOPadOut30mA, and
-spi_miso and pmon_out use sg13g2_IOPadOut16mA. The constraints of every mode
-put 10 pF on every output.
+sg13g2_IOPadIn and every output uses sg13g2_IOPadOut16mA. The constraints of
+every mode put 10 pF on every output.
 
 There are two supply domains:
 
@@ -74,7 +73,40 @@ I/O     IOVDD, IOVSS     10 and 10     3.0 V, 3.3 V, 3.6 V
 
 Every signal pad switches in the I/O domain. The drop analysis feeds each core
 rail at all six of its pads (run record Supply drop and hot spots), so every
-VDD and VSS pad must be bonded. The I/O rails were not analysed for drop.
+VDD and VSS pad must be bonded.
+
+The east row carries the output bus with four IOVDD and IOVSS pairs among its
+18 outputs, and no I/O supply pad is the nearest one for more than five of
+them. All 18 can switch on one edge. The bounce estimate of the specification
+(I/O supplies and output switching) assumes at most 3 nH from each IOVDD and
+IOVSS pad to the board's planes, bond wire and package lead included, and
+stays within a 0.4 V margin up to 3.37 nH. The package and board must give
+every IOVDD and IOVSS pad of the east row its own bond wire and ball, no longer
+path than that, and decoupling between IOVDD and IOVSS close to each pair. The
+I/O ring's own drop is small (below 0.2 mV at the virus run's mean current),
+and the sign-off's drop analysis does not cover the I/O rails.
+
+The 10 pF board load lies above the Liberty max_capacitance of
+sg13g2_IOPadOut16mA at every corner (2.095 pF slow, 4.213 pF typical,
+6.496 pF fast). Sign-off accepts the output pads' pins under a written
+exception, because the cell's delay tables reach 30 pF, and times the bus
+with them at 10 pF. Every bus output has the same cell and load, so each has
+these delays and edges (ns, with a 0.4 ns edge at the cell's input; edges from
+10% to 90% of IOVDD, delays at 50%):
+
+======  ==========  ==========  =========  =========
+Corner  Delay rise  Delay fall  Edge rise  Edge fall
+======  ==========  ==========  =========  =========
+slow    4.399       4.066       3.749      3.545
+typ     2.741       2.293       2.446      2.265
+fast    1.963       1.521       1.731      1.614
+======  ==========  ==========  =========  =========
+
+The output budget of 4.0 ns to out_clk is met at 50% crossings. A receiver
+whose threshold lies away from mid-supply sees data and clock move apart by
+up to half an edge, 1.87 ns at the slow corner, so the board's receiver should
+switch near mid-supply. The board must keep the load near 10 pF with short
+traces and no termination to a supply.
 
 ``make pad-table LAYOUT_RUN=NAME`` writes the table below from the final DEF
 of the named layout run. It takes the centres of the bond pads where the

@@ -422,6 +422,15 @@ core_clk sent through an output pad of the same kind as out_data, and the
 output registers launch on the rising edge of core_clk, so the board captures
 each beat on the next rising edge of out_clk.
 
+The SRAMs are clocked ahead of the registers that drive them. Their fast
+views ask 0.26 to 0.39 ns of hold at the address, data and BIST pins, more
+than the clock-to-output and wire of a neighbouring register give. After the
+tree is built, the clock pins of each SRAM are taken off their leaf and fed
+from the tree net six buffer levels up, through a buf_4 placed beside the
+tree buffer that it parallels and a buf_16 at the SRAM, which keeps the edge
+at the clock pins sharp. The SRAM's read then starts earlier too, and its
+inputs have several ns of setup to spare.
+
 Resets
 ~~~~~~
 
@@ -555,18 +564,20 @@ West   VDD, VSS, IOVSS, IOVDD, lane0_data[0] to [7], lane0_frame, VDD,
        VSS, lane1_data[0] to [7], lane1_frame, link_clk (25)
 North  lane2_data[0] to [7], lane2_frame, IOVDD, IOVSS, lane3_data[0]
        to [7], lane3_frame, IOVDD, IOVSS, VDD, VSS (24)
-East   IOVSS, IOVDD, out_data[0] to [5], IOVSS, IOVDD, out_data[6],
-       out_data[7], out_clk, out_data[8], out_data[9], IOVSS, IOVDD,
-       out_data[10] to [15], out_valid, VDD, VSS, pmon_out (27)
-South  IOVDD, IOVSS, VDD, VSS, rst_n, test_mode, scan_en, IOVDD, IOVSS,
-       core_clk, IOVSS, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso,
-       VDD, VSS, IOVDD, IOVSS (20)
+East   out_data[0], out_data[1], IOVSS, IOVDD, out_data[2] to [5],
+       IOVSS, IOVDD, out_data[6] to [8], out_clk, out_data[9], IOVSS,
+       IOVDD, out_data[10] to [14], IOVSS, IOVDD, out_data[15],
+       out_valid, VDD, VSS, pmon_out (29)
+South  VDD, VSS, rst_n, test_mode, scan_en, IOVDD, IOVSS, core_clk,
+       IOVSS, IOVDD, spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS,
+       IOVDD, IOVSS (18)
 =====  ==============================================================
 
-Inputs use sg13g2_IOPadIn. out_data, out_valid and out_clk use
-sg13g2_IOPadOut30mA for the 10 pF board load, with out_clk in the middle of
-the bus so that data and clock see matched pads; spi_miso and pmon_out use
-sg13g2_IOPadOut16mA. Six VDD and six VSS core pads feed the core ring at their
+Inputs use sg13g2_IOPadIn. Every output uses sg13g2_IOPadOut16mA, with
+out_clk in the middle of the bus so that data and clock see matched pads. The
+bus has four IOVDD and IOVSS pairs among its 18 outputs, so that no supply
+pad is the nearest one for more than five outputs (I/O supplies and output
+switching, in Power). Six VDD and six VSS core pads feed the core ring at their
 sides: two pairs west, one east, one north and two south. An I/O filler stands
 between abutting supply pads.
 
@@ -671,6 +682,74 @@ strap than before the edit, or when a supply pin or a rail is no longer
 connected. The hot spots of the last layout, with their drop before and after,
 are listed in the run record Drop hot spots and grid ECO.
 
+Current density
+~~~~~~~~~~~~~~~
+
+Current density is judged by the project's own check (``make check-em``) on
+the sign-off run's drop analysis at 1.25 times the virus power. Every resistor
+of the solved grid is matched to the supply shape that it lies in, or to the
+via array that it crosses, and its current is compared with the limit of its
+layer. Signal nets are judged by their rectified average current C x V x D,
+with D the transitions per second of the virus run (two per cycle for a
+clock), at the corner that gives the larger current, against the narrowest
+Metal1 wire or one Via1 cut. This current counts the charge of every edge as
+flowing in one direction, so it lies above the average current that the
+limits rate. The limits are those of the SG13G2 process specification (section
+Maximum Current Densities), for 11 years at 105 C. The kit gives no derating to
+125 C, so the check also asks for a ratio below 1 with the limits as given and
+states the worst ratio, which leaves the margin to read.
+
+=================  =====================================
+Layer              Limit
+=================  =====================================
+Metal1             1 mA/um, 0.36 mA below 0.36 um
+Metal2 to Metal5   2 mA/um, 0.6 mA from 0.2 to 0.3 um
+TopMetal1          15 mA/um
+TopMetal2          16 mA/um
+Via1 to Via4       0.4 mA per cut
+TopVia1            1.4 mA per cut
+TopVia2            10 mA per cut
+=================  =====================================
+
+I/O supplies and output switching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The I/O ring draws its current almost entirely on the east row, where the 18
+outputs of the bus drive the specification's 10 pF board load. All 18 can
+switch on one edge (out_clk always does). The bounce of an I/O supply pad is
+estimated as the inductance of its supply path times the sum of the peak
+current slopes of the outputs for which it is the nearest supply pad of its
+kind, with the edges taken from the pad's Liberty at 10 pF. The specification
+names no package, so each supply path (bond wire and package lead) is taken as
+3 nH, which a QFN-class package gives. The bounce must stay within 0.4 V,
+which is the margin of a 3.3 V LVCMOS receiver (VIL 0.8 V) over a driver's
+VOL of 0.4 V.
+
+With three supply pairs and the 30 mA cell, the bounce reached 2.08 V at the
+fast corner at 5 nH and 1.25 V at 3 nH (run record I/O supplies and output
+switching). The bus therefore has four IOVDD and IOVSS pairs among its
+outputs, at most five outputs to a supply pad, and uses the 16 mA cell, whose
+edges are slower. The rule for the east row is at most five outputs to each
+IOVDD and each IOVSS pad. The worst pad then sees 0.356 V at the fast corner
+at 3 nH, and the estimate stays within the margin up to 3.37 nH per path.
+
+Edges and delays of sg13g2_IOPadOut16mA at 10 pF, with a 0.4 ns edge at its
+input (edges from 10% to 90% of IOVDD, delays at 50%, in ns):
+
+======  ==========  ==========  =========  =========
+Corner  Delay rise  Delay fall  Edge rise  Edge fall
+======  ==========  ==========  =========  =========
+slow    4.399       4.066       3.749      3.545
+typ     2.741       2.293       2.446      2.265
+fast    1.963       1.521       1.731      1.614
+======  ==========  ==========  =========  =========
+
+The board load lies above the cell's Liberty max_capacitance at every corner
+(2.095 pF slow, 4.213 pF typical, 6.496 pF fast), while its delay tables
+reach 30 pF. Sign-off takes the output pads' pins under a written exception
+for that reason, and times the bus with the tables at 10 pF. Data and clock
+leave through the same cell into the same load, so their delays track.
+
 Test
 ----
 
@@ -698,7 +777,11 @@ Eight scan chains, balanced within 5%, are stitched by location after the
 first global placement, with lockup latches where a chain changes clock tree.
 Chain k (0 to 7) enters on lane(k/2)_data[k%2] and leaves on out_data[k]; the
 output muxes in front of out_data[7:0] are selected by test_mode. No chain ends
-on a synchronizer's first stage. Clock gates use the test-enable gate cell.
+on a synchronizer's first stage. Once the clock tree is built, the flops of
+every run between lockup latches are regrouped by clock leaf, so that
+neighbours on a chain share a leaf wherever they can. Stitched by location
+alone, neighbours sat on leaves up to 0.3 ns apart at the fast corner, and
+each such hop needed hold cells. Clock gates use the test-enable gate cell.
 Shift runs at 25 MHz; the tester's input and output delays are given in the
 shift-mode constraints.
 
