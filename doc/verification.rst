@@ -220,6 +220,21 @@ own timer against sign-off         the worst func paths of a sign-off run that
 (``make timer-compare``)           read the flow platform's older Liberty
 hold endpoint report               a report that names an endpoint the
 (``make hold-endpoints``)          database does not have
+current density                    a strap narrowed below its current, a
+(``make check-em``)                current file without its header, a missing
+                                   rail
+I/O supply bounce                  all 18 outputs on one supply pair, a
+(``make check-io-bounce``)         Liberty without the pad cell in use, RTL
+                                   copies with an unknown drive, a missing
+                                   output pad and an unparsed pad line
+port slack (``make io-slack``)     a mode without a lane port's hold path, an
+                                   unknown mode, a missing SPEF
+flow against sign-off              a flow report without the capture mode
+(``make flow-vs-signoff``)
+hold cells per stage               a hold cell missing from the power report
+(``make hold-cells``)
+hand-off                           a sign-off report of another GDS, a
+(``make handoff``)                 hot-spot log written for another database
 =================================  ===========================================
 
 The functional and BIST constraints drop the hold check to every scan flop's

@@ -213,8 +213,14 @@ Make `build/` a link to a folder outside the checkout before the first run
 | `make hold-endpoints` | endpoints below the hold margin on a routed database, with the cells a later database adds |
 | `make decap-estimate`, `make decap-capacitance` | charge per cycle and droop bound of the regions that the decap serves; the decap cells' capacitance from the kit's models |
 | `make decap-trial` | decap placed after routing on a routed database, with the kit's DRC on clipped windows |
-| `make handoff` | gathers the hand-off views of the final run into `build/handoff` |
+| `make handoff LAYOUT_RUN=NAME SIGNOFF_RUN=NAME` | draws the drop maps and writes the hot-spot log from the sign-off run in `build/signoff/full`, and gathers them with the hand-off views of the final layout into `build/handoff`, with the checksums in its manifest |
+| `make handoff-docs` | copies the hand-off's drop maps and hot-spot log into `doc/` and `runs/` for committing, after checking them against the manifest |
 | `make hotspot-log` | the hot-spot log and the drop maps before and after the grid ECO |
+| `make check-em` | current density of the supply grid at 1.25 times virus power and of the signal nets, against the kit's limits |
+| `make check-io-bounce` | I/O supply current, ring drop and the bounce of the output bus switching on one edge |
+| `make io-slack`, `make flow-vs-signoff` | slack of every lane input and bus output per mode and corner on sign-off's parasitics; the flow's routed slack against sign-off per mode |
+| `make hold-cells` | hold cells that each layout stage added, with their area and virus-run power |
+| `make pad-table LAYOUT_RUN=NAME` | the pad and bonding table of the integration notes from the final DEF |
 | `make fill-timing` | every mode timed with the bound on fill capacitance |
 | `make drc-extra`, `make antenna-strict` | the kit's extra DRC rules and the stricter antenna deck on the final GDS |
 | `make cases` | writes the bench's case files again from the model |
