@@ -930,43 +930,57 @@ pad to the northwest corner, and the link registers were clocked 0.5 ns after
 the core registers (layout run routing_1). The tree is now built from the
 capture mode's constraints, where the muxes' test inputs are part of the core
 tree, so the tree builder balances the branches behind them. On the routed
-database of layout run routing_7 the link and SPI registers are clocked
-within 0.021 ns of the core registers' mean in the capture mode:
+database of layout run routing_8 the link registers arrive 0.081 ns after the
+core registers' mean and the SPI registers 0.151 ns before it at the slow
+corner, in the capture mode:
 
 ========  ==============  ==============
 Tree      Slow corner     Fast corner
 ========  ==============  ==============
-core_clk  2.214 ns        0.986 ns
-link      -0.012 ns       +0.021 ns
-SPI       -0.020 ns       -0.011 ns
+core_clk  2.289 ns        1.032 ns
+link      +0.081 ns       +0.032 ns
+SPI       -0.151 ns       -0.044 ns
 ========  ==============  ==============
 
 The link and SPI rows give the mean arrival against that of the core
-registers. In the functional modes the link tree keeps its own pad, and the
-36 lane capture flops keep their short branch (0.568 ns at slow).
+registers. In routing_7 both were within 0.021 ns. The offsets grew in the
+layout that moved the SRAM clock pins up the tree, and their cause was not
+traced. Sign-off's slack and clock checks pass in the capture mode with them.
+In the functional modes the link tree keeps its own pad, and the 36 lane
+capture flops keep their short branch (0.572 ns mean and 0.578 ns largest
+insertion at slow in routing_8).
 
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-On the routed database of routing_7 a change at the scan_en port reaches the
-10,458 SCE pins after 1.25 to 2.23 ns at the slow corner, the input pad's
-delay included, with edges of at most 0.28 ns there. With scan_en changing
+On the routed database of routing_8 a change at the scan_en port reaches the
+10,458 SCE pins after 1.29 to 2.01 ns at the slow corner, the input pad's
+delay included, with edges of at most 0.31 ns there. With scan_en changing
 10 ns after a core_clk edge, every scan flop sees the new value at most
-12.3 ns after the edge, which leaves about 27 ns of the 40 ns shift period
+12.1 ns after the edge, which leaves about 28 ns of the 40 ns shift period
 before the next edge.
 
 Hold margin
 ~~~~~~~~~~~
 
-The lane SRAMs' fast views ask 0.31 to 0.38 ns of hold, which grows as the
+Sign-off must read at least 0.1 ns of hold at the fast corner, with the
+fill's bound included. Each stage that repairs hold does so to 0.1 ns plus the
+error of its own timer against sign-off, taken endpoint by endpoint on
+routing_7 over paths that the later stages left unchanged (run record Hold
+padding before routing). The placement estimate of the clock-tree stage
+reads hold up to 0.036 ns better than sign-off on 99% of the endpoints, so
+that stage repairs to 0.135 ns and leaves the rest to the later stages. The
+global-route estimate errs by as much (0.035 ns), and the flow's extraction
+of the routed database by 0.031 ns on 99% and 0.058 ns at most. Global
+routing and the ECO stage therefore repair to 0.15 ns, the same margin as the
+last stage, so that the routed database needs few new cells. The ECO stage
+mends only endpoints below the margin.
+
+The lane SRAMs' fast views ask 0.26 to 0.39 ns of hold, which grows as the
 clock edge at the SRAM slows (0.30 ns at 0.02 ns against 0.42 ns at 0.15 ns)
-and falls as the data edge slows. The SRAM clock pins therefore get buf_8
-leaf buffers, and the ECO stage mends hold only at endpoints below the margin.
-The flow repairs hold to 0.15 ns at the fast corner, so that sign-off reads
-at least 0.1 ns with the fill's bound included. The bound took 0.006 ns of
-hold in layout run routing_5, and the flow, which extracts at nominal
-capacitance for the fast corner too, read hold into the lane SRAMs 0.03 ns
-better than sign-off (0.111 against 0.083 ns before the grid ECO of routing_6).
+and falls as the data edge slows. The SRAMs are clocked ahead of the
+registers that drive them, behind a buf_16 at the SRAM (Clocks). The fill's
+bound took 0.006 ns of hold in layout run routing_5.
 
 Metal fill spacing
 ~~~~~~~~~~~~~~~~~~
@@ -1006,7 +1020,8 @@ counter banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock
 tree. A long gap is filled whole, so some decap stands further from the
 logic. The cells are placed before detailed routing, so that the router keeps
 its Metal1 clear of them. Their capacitance at 1.2 V, from the kit's typical
-models, is 35.5 fF and 17.9 fF. Layout run routing_7 holds 67,447 decap cells
+models, is 35.5 fF and 17.9 fF. Layout run routing_8 holds 70,460 decap cells
+on 860,704 um2. The bound below was computed on routing_7, which held 67,447
 on 823,678 um2.
 
 Each region draws the charge of its cycle, Q = P / (V f), at the virus power

@@ -175,7 +175,7 @@ No.   Mutant                                        Why no port shows it
 0     counter bank read-in-flight bit inverted      repeats an SPI counter read
       after a clear                                 with the same word; only the
                                                     pass request's cycle moves
-24    link clock inverted at a FIFO SRAM's write    the write happens half a
+23    link clock inverted at a FIFO SRAM's write    the write happens half a
       port                                          cycle early with the same
                                                     inputs; the read side waits
                                                     for the pointer crossing
@@ -192,9 +192,11 @@ Coverage of all runs together reached 99.1% of lines and 98.4% of branches
 BIST blocks behind their own clock gates, default arms of unused state codes,
 a full rate FIFO when a frame record is written, a saturated fit factor, a
 BIST failure (the bench cannot make a faulty memory), and a clear that meets
-a waiting counter read. In signoff_full_5, 27 of 30 mutants and 19 of 20
-control mutants were caught (90% and 95%); the survivors were numbers 0, 24,
-29 and 99 above.
+a waiting counter read. In signoff_full_8, as in signoff_full_5, 27 of 30
+mutants and 19 of 20 control mutants were caught (90% and 95%); the survivors
+were numbers 0, 23, 29 and 99 above. The link clock mutant, the same mutation
+of the same pin, was numbered 24 in signoff_full_7; the numbering moved with
+the design of release 1.2.
 
 Own checks
 ----------
@@ -245,9 +247,9 @@ netlist: it traces each scan flop's SCE pin back through buffers, inverters
 and the scan_en input pad, and fails unless every one reaches the scan_en port
 with an even number of inversions. An SCE pin tied low by a tie cell, as on
 the 96 spare flops, holds SCD off in every mode and is counted apart; a
-tie-high or any other driver fails. On the final netlist of routing_7 all
+tie-high or any other driver fails. On the final netlist of routing_8 all
 10,458 chain flops pass and the 96 spare flops are tied low (release run
-release_2). Its bad input is a netlist whose second flop takes SCE from a
+release_3). Its bad input is a netlist whose second flop takes SCE from a
 NAND gate. The scan shift check likewise leaves the spare flops, whose SCD
 sits on a tie net, out of its count of chain flops.
 

@@ -1,5 +1,5 @@
 Extra DRC rules and stricter antenna deck on routing_7
-=====================================================
+======================================================
 
 Release 1.1 was signed off without the kit's extra DRC rules, which a
 release of over 10,000 cells leaves out, and without the stricter antenna

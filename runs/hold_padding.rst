@@ -20,18 +20,18 @@ repaired the same counts as in routing_7 (2,040 and 330 cells by the stages'
 own count). Times in ns at the fast corner; skew is the capture clock minus
 the launch clock.
 
-=========================  =========  ==========  ==============  ===============  =====
-Kind, clock-tree stage     Endpoints  Worst slack  Hold required  Skew             Cells
-=========================  =========  ==========  ==============  ===============  =====
-scan data (SCD)            833        -0.031      -0.117..-0.085  +0.123..+0.296   854
-lane SRAM BIST pins        214        -0.234      0.112..0.351    +0.057..+0.089   413
-bank SRAM BIST pins        296        -0.058      0.300..0.380    -0.191..-0.131   410
-lane SRAM write data       118        -0.208      0.288..0.366    -0.001..+0.045   208
-functional data (D)        90         -0.428      -0.198..-0.087  +0.171..+0.773   160
-lane SRAM address          39         -0.200      0.262..0.373    +0.015..+0.105   52
-output ports               14         -0.286      0               -                38
-lane SRAM enables          2          0.138       0.205           +0.031           2
-=========================  =========  ==========  ==============  ===============  =====
+=========================  =========  ===========  ==============  ===============  =====
+Kind, clock-tree stage     Endpoints  Worst slack  Hold required   Skew             Cells
+=========================  =========  ===========  ==============  ===============  =====
+scan data (SCD)            833        -0.031       -0.117..-0.085  +0.123..+0.296   854
+lane SRAM BIST pins        214        -0.234       0.112..0.351    +0.057..+0.089   413
+bank SRAM BIST pins        296        -0.058       0.300..0.380    -0.191..-0.131   410
+lane SRAM write data       118        -0.208       0.288..0.366    -0.001..+0.045   208
+functional data (D)        90         -0.428       -0.198..-0.087  +0.171..+0.773   160
+lane SRAM address          39         -0.200       0.262..0.373    +0.015..+0.105   52
+output ports               14         -0.286       0               none             38
+lane SRAM enables          2          0.138        0.205           +0.031           2
+=========================  =========  ===========  ==============  ===============  =====
 
 Global routing then found 385 endpoints below 0.15 ns, 263 of them scan data.
 
@@ -119,6 +119,28 @@ target. In the trial the clock-tree stage's endpoints were 101 scan data, 138
 lane BIST, 93 lane write data, 74 bank BIST, 23 lane address, 123 functional
 data (84 of them launched in the lane receivers, 0.12 to 0.81 ns ahead of
 their capture) and 10 output ports.
+
+Release layout
+--------------
+
+Layout run routing_8 repeated the trial exactly (742, 396 and 121 cells by
+the stages' own count). ``make hold-cells`` counts by name in the stage
+databases, with the power of the virus run:
+
+==============  =====================  =====================
+Stage           routing_7              routing_8
+==============  =====================  =====================
+clock tree      2,056                  764
+global route    382                    421
+ECO             103                    121
+total           2,541                  1,306
+area            28,444 um2             14,096 um2
+virus power     0.639 mW (0.39%)       0.522 mW (0.36%)
+==============  =====================  =====================
+
+Sign-off (signoff_full_8) read hold at +0.125 ns and setup at +0.948 ns;
+routing_7 read +0.117 and +0.800 ns. The worst hold endpoint is the lane
+SRAM's write data (u_lane_rx0.assembly[3] to u_lane0.u_mem/A_DIN[3]).
 
 Not changed
 -----------
