@@ -8,8 +8,9 @@ the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
 specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, H1 to H5 while preparing the
-hand-off, and K1 to K10 when release 1.0 was read as a hand-off. The final
-sign-off run is signoff_full_7.
+hand-off, K1 to K10 when release 1.0 was read as a hand-off, and L1 to L6
+when release 1.1 was read as a tapeout hand-off. The final sign-off run is
+signoff_full_8.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,66 @@ sign-off run is signoff_full_7.
        table of minutes per stage.
      - the maps and ``reports/stage_times.txt`` of the final run
      - maps of signoff_full_7 with their scale; the record run took 85.3 minutes, the Metal2 fill pass 23.9 of them beside the other three
+   * - L1
+     - The kit's extra DRC rules and the stricter antenna deck had run on
+       routing_5 only, so the released GDS of routing_7 was unchecked by them.
+     - major
+     - Both run on the released GDS of routing_7 and on the GDS of every
+       release after it.
+     - ``make drc-extra``, ``make antenna-strict``
+     - routing_7: extra rules pass, 0 antenna markers (run record Extra DRC rules and stricter antenna deck on routing_7); routing_8: extra rules pass, 0 antenna markers (run record Release run of release 1.2)
+   * - L2
+     - No record judged current density, in the grid or in the clock and
+       output nets.
+     - major
+     - An own check matches every resistor of the sign-off drop analysis to
+       its shape or via at 1.25 times virus power, and judges signal nets by
+       their rectified average current, against the kit's limits.
+     - ``make check-em`` in ``make signoff``; bad case a narrowed strap
+     - routing_7: worst 0.48 of the limit; routing_8: worst 0.51 of the limit, a VSS Metal1 followpin (signoff_full_8, release_3)
+   * - L3
+     - The 18 bus outputs switched on one edge through three IOVDD/IOVSS pairs
+       with the 30 mA cell: 2.08 V of IOVSS bounce at the fast corner with
+       5 nH, against a 0.4 V margin. The 10 pF load above the pads' Liberty
+       limit was not stated.
+     - major
+     - Four supply pairs among the outputs, at most five outputs to a supply
+       pad, the 16 mA cell; 3 nH per supply path stated as an assumption; the
+       exception and each output's edges at 10 pF in the specification, the
+       integration notes and the README.
+     - ``make check-io-bounce`` in ``make signoff``; bad cases all outputs on
+       one pair, RTL copies
+     - 0.356 V at the fast corner at 3 nH, within the margin up to 3.37 nH; bus against out_clk +1.600 ns setup, +0.392 ns hold (signoff_full_8)
+   * - L4
+     - The clock-tree and global-route stages added about 2,400 hold cells
+       (2,056 and 382 in routing_7) that no record explained.
+     - major
+     - Endpoints listed by kind per stage; SRAM clocks ahead of their
+       registers; scan chains regrouped by clock leaf; stage margins from each
+       timer's correlation with sign-off (run record Hold padding before
+       routing).
+     - ``make hold-cells``, the stages' hold reports, ``make fill-timing``
+     - routing_8: 764, 421 and 121 hold cells by stage, 1,306 in all (14,096 um2, 0.52 mW), against 2,056, 382 and 103 in routing_7; hold +0.125 ns, +0.128 ns with the fill bound, setup +0.948 ns (signoff_full_8)
+   * - L5
+     - Release 1.1 was not one clean build: the record run's own checks
+       failed, a second checkout rewrote the final database after sign-off,
+       and the hand-off copied committed maps and a log read from a cache
+       folder.
+     - major
+     - One clean checkout and build for the record run, the release run and
+       every post step; the hand-off draws the maps and writes the log from
+       the run it hands off and fails on a log of another database.
+     - ``make signoff`` with ``--record`` and ``--release``, ``make
+       handoff``; bad case a stale hot-spot log
+     - signoff_full_8 ended SIGNOFF PASS and exit status 0 with the own checks in a clean checkout (117.5 min); release_3 on the same build rebuilt nothing and passed; the hand-off was drawn from release_3; the stale log fails (``make handoff-stale-log-bad``)
+   * - L6
+     - Figures without a run: a lane capture insertion of 0.573 ns against
+       0.569 and 0.568 ns elsewhere, a flow-to-sign-off difference given for
+       one mode, a pad table from routing_5, no slack per lane input or bus
+       output.
+     - minor
+     - Figures quoted from the commands that make them, in the run record of
+       the release layout.
+     - ``make check-targets``, ``make flow-vs-signoff``, ``make pad-table``,
+       ``make io-slack``
+     - lane capture 0.578 ns from the target check's line; flow minus sign-off -144.3 to +104.3 ps in slow setup over the modes; pad table of routing_8; every lane input and bus output per mode (run record Layout run routing_8)

@@ -11,12 +11,20 @@ interface reference.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views from the final layout (``build/flow``) and
-from the whole sign-off run of that layout (``build/signoff/full``) into
-``build/handoff``, which it empties first. It fails on any missing input, and
-it fails when the GDS or the database differs from the files that the
-sign-off report names as its inputs. ``HANDOFF_OTHER_SIGNOFF=1`` hands off
-such a pair anyway and records the mismatch in the manifest.
+``make handoff LAYOUT_RUN=NAME SIGNOFF_RUN=NAME`` gathers the views from the
+final layout (``build/flow``) and from the whole sign-off run of that layout
+(``build/signoff/full``) into ``build/handoff``, which it empties first. It
+draws the drop maps and writes the hot-spot log itself, from that sign-off
+run and the drop analysis before the grid ECO, and the log records the
+SHA-256 of the GDS, the database and the sign-off report that it describes.
+The target fails on any missing input, when the GDS or the database differs
+from the files that the sign-off report names as its inputs, and when the
+hot-spot log names another database. ``HANDOFF_OTHER_SIGNOFF=1`` hands off a
+layout and report that differ anyway and records the mismatch in the
+manifest. The manifest names the layout run, the sign-off run and the commit,
+and gives every path relative to the checkout. ``make handoff-docs`` then
+copies the maps and the log, checked against the manifest, into ``doc/`` and
+``runs/``.
 
 ==================================  ===========================================
 File                                Contents
@@ -33,7 +41,8 @@ File                                Contents
                                     database, with every used layer blocked
 ``lib/ascolite_CORNER.lib``         timing view of the func mode at one corner
 ``ir/ir_VDD.png``, ``ir_VSS.png``   static drop maps of both core rails at
-                                    1.25 times the power-virus power
+                                    1.25 times the power-virus power, with
+                                    the maps before and after the grid ECO
 ``hotspot_log.rst``                 hot spots of the final layout, with their
                                     drop before and after
 ``signoff/report.json``             report of the whole sign-off run, with a
@@ -198,8 +207,10 @@ Scan test
 Eight chains, balanced within 5%, are stitched by location, with lockup
 latches where a chain changes clock tree. Chain k enters on
 lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
-selected by test_mode. The lengths below are those of the scan stitching of
-layout run routing_7, which gave 10,458 flops and 2 lockup latches in all.
+selected by test_mode. Once the clock tree is built, the flops of each chain
+are regrouped by clock leaf, so the order along a chain is that of the final
+netlist and not of the stitching. The lengths below are those of layout run
+routing_8, which gave 10,458 flops and 2 lockup latches in all.
 
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops
@@ -210,8 +221,8 @@ Chain  Scan-in         Scan-out      Flops
 3      lane1_data[1]   out_data[3]   1,307
 4      lane2_data[0]   out_data[4]   1,308
 5      lane2_data[1]   out_data[5]   1,307
-6      lane3_data[0]   out_data[6]   1,308
-7      lane3_data[1]   out_data[7]   1,306
+6      lane3_data[0]   out_data[6]   1,307
+7      lane3_data[1]   out_data[7]   1,307
 =====  ==============  ============  =====
 
 A full load takes 1,308 shift cycles, since the lockup latches add none.
@@ -226,7 +237,7 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop within 2.23 ns of the port at the slow corner (layout run routing_7), and
+flop within 2.01 ns of the port at the slow corner (layout run routing_8), and
 the shift mode of the sign-off times it against the next edge. A tester that
 changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
 inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
@@ -277,27 +288,31 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_7, built by ``make signoff`` in a
-clean checkout of commit d3f155d. Its sign-off run, signoff_full_7, ended
-SIGNOFF PASS with 29 checks passed, and release run release_2 on the same
-build ended SIGNOFF PASS with the release bars (30 checks, every figure
-within the record of signoff_full_7); both are recorded in the run records.
+The final layout is layout run routing_8, built by ``make signoff`` in a
+clean checkout of commit 35e0518 with its own empty build folder. Its
+sign-off run, signoff_full_8, ended SIGNOFF PASS with 29 checks passed, and
+release run release_3 on the same build ended SIGNOFF PASS with the release
+bars (30 checks, every figure within the record of signoff_full_8); both are
+recorded in the run records, with the project's own checks passing after
+each.
 
 =====================================  ==========================================  ==================
 Item                                   Result                                      Run
 =====================================  ==========================================  ==================
-Setup and hold, four modes, slow and   +0.800 ns setup, +0.117 ns hold             signoff_full_7
+Setup and hold, four modes, slow and   +0.948 ns setup, +0.125 ns hold             signoff_full_8
 fast
-Static drop at 1.25 x virus power      0.720% VDD, 0.501% VSS (limit 2%)           signoff_full_7
-DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_7
-Kit's extra DRC rules                  clean on routing_5, not run on routing_7    make drc-extra
-Stricter antenna deck                  no marker on routing_5, not run on          make antenna-strict
-                                       routing_7
-Hot spots                              16, all cleared                             hot-spot log
-Fill capacitance bound                 +0.538 ns setup, +0.125 ns hold with it     make fill-timing
+Static drop at 1.25 x virus power      0.809% VDD, 0.494% VSS (limit 2%)           signoff_full_8
+DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_8
+Kit's extra DRC rules                  clean on routing_7 and routing_8            make drc-extra
+Stricter antenna deck                  no marker on routing_7 and routing_8         make antenna-strict
+Current density at 1.25 x virus power  worst 0.51 of the kit's limit               make check-em
+I/O bounce, 3 nH per supply path       0.356 V against 0.4 V at the fast corner    make check-io-bounce
+Hot spots                              21, all cleared                             hot-spot log
+Fill capacitance bound                 +0.716 ns setup, +0.128 ns hold with it     make fill-timing
 =====================================  ==========================================  ==================
 
-Open: nothing in the pending list. Estimates remain in the drop analysis (the
-process monitor's power, no I/O rails, no current density), and the SRAMs'
-fast views are characterized at -55 C. The window depth and the widest window
-at the full rate are limits stated in the specification.
+Open: nothing in the pending list. Estimates remain: the process monitor's
+power, the I/O rails outside the drop analysis, the I/O bounce from a linear
+model with an assumed package, and the SRAMs' fast views characterized at
+-55 C. The window depth and the widest window at the full rate are limits
+stated in the specification.

@@ -12,54 +12,64 @@ a process monitor and 96 pads with bond pads.
 
 ![Routed layout of ascolite](doc/ascolite_layout.png)
 
-**Status: signed off, release 1.1.** Layout run routing_7 was built by
-`make signoff` in a clean checkout of commit d3f155d, from synthesis to GDS,
-and its sign-off run signoff_full_7 (`SIGNOFF_FLAGS=--record`) ended SIGNOFF
-PASS with 29 checks. Release run release_2 (`make signoff
-SIGNOFF_FLAGS=--release` on the same build, at commit 3675d55) ended SIGNOFF
-PASS with the release bars (30 checks, every figure within the record), and
-every own check passed. The own checks of the record run had stopped on the
-96 spare flops, which the scan checks then counted as chain flops; the two
-check scripts were corrected (commits 33e3f3f and 45ea558) before the release
-run. No commit after d3f155d changes an input of a build stage: they add the
-record, correct those checks, make the rules of the fill, the drop analysis
-and the export hang on content signatures instead of file dates (cfd0721),
-and change documents and records. `make handoff` gathered the 19 hand-off
-files from the build of routing_7 in a clean checkout of commit 9affc60. The
-figures below come from
-signoff_full_7 unless a row names another run. Release 1.0 (signoff_full_5,
-release_1, commit 759b765) stays buildable from its commit.
+**Status: signed off, release 1.2.** Layout run routing_8 was built by
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 35e0518
+with its own empty build folder, from synthesis to GDS. Its sign-off run
+signoff_full_8 ended SIGNOFF PASS with 29 checks, and with the project's own
+checks the command ended with exit status 0 (117.5 minutes). On the same
+build, with the checkout moved to commit fcc690f, which adds only the
+recorded figures, release run release_3 (`SIGNOFF_FLAGS=--release`) rebuilt
+nothing and ended SIGNOFF PASS with the release bars (30 checks, record 29 of
+29), its own checks passing with exit status 0. The kit's extra DRC rules and
+the stricter antenna deck ran on the same GDS and were clean, and `make
+handoff` drew the drop maps, wrote the hot-spot log from release_3 and
+gathered the hand-off from that build (run record Release run of release
+1.2). The handed-off GDS has SHA-256
+9ff851a051c03cc88fd76fd976b8b76066aa411789ffa73343e784939e037d72 and the
+sign-off database
+03e655c626f13cb1661ff943fb36450f1dd3f7ddd4349ffb9e0efc361d05cbc8. The
+figures below come from signoff_full_8 unless a row names another run.
+Release 1.1 (routing_7, signoff_full_7, release_2, commit 3675d55) and
+release 1.0 (signoff_full_5, release_1, commit 759b765) stay buildable from
+their commits.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.800 ns, hold +0.117 ns, 72 of 72 slack items | signoff_full_7 |
-| Hold margin at the fast corner, fill bound included | 0.1 ns | +0.125 ns with the bound (+0.117 ns without) | make fill-timing on signoff_full_7 |
-| Own timer against sign-off | worst path of every mode and corner within 10 ps | 24 of 24 worst paths the same in both timers, within 0.1 ps; the flow reads fast hold 33 ps and slow setup 15 ps better than sign-off | make timer-compare on signoff_full_7 |
-| Metal fill beside signal wires | bounded, spacing from the density margin | Metal2 0.43, Metal3 and Metal4 0.6, Metal5 1.0 um; with the bound setup +0.538 ns (0.262 ns less) and hold +0.125 ns | make fill-timing on signoff_full_7 |
-| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_7 |
-| Square core, 53% starting utilization | 53% | 53.12% at the floorplan; core 5,303,854 um2, die 9,394,225 um2 (goal at most 9,394,225) | floorplan check; signoff_full_7 |
-| Placement density | derived from the rows | 0.48 (final utilization 0.394 plus 0.08) | routing_7 |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.720% (8.64 mV) VDD, 0.501% (6.01 mV) VSS | signoff_full_7 |
-| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 16 hot spots, all cleared (VDD 10.05 to 8.64 mV, VSS 7.83 to 6.01 mV), 34 straps widened | hot-spot log, routing_7 and signoff_full_7 |
-| Lane capture clock insertion | at most 0.6 ns, slow | 0.573 ns | own target check on routing_7 |
-| Core clock skew | at most 0.3 ns | 0.255 ns | own target check on routing_7 |
-| Test-mode clock trees | balanced with the core tree | link and SPI registers within 0.021 ns of the core registers' mean | clock report of routing_7 |
-| Scan-enable tree | sized, timed where it switches | 1.25 to 2.23 ns, edges 0.28 ns at slow; timed in the shift mode | clock report of routing_7; signoff_full_7 |
-| Scan | 8 chains within 5% | 1,306 to 1,308 flops, 2 lockup latches; shift simulation passes | scan stitching and own scan check on routing_7 |
-| Hold cells of the routed-database ECO | few | 103 (760 in routing_5) | routing_7 |
-| Spare cells | spread over the core | 48 groups, 672 cells and 240 tie cells | routing_7 |
-| Decap | where the current is drawn | 67,447 cells, 823,678 um2; droop bound in the specification | routing_7; make decap-estimate |
-| TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS (closest 5.000 um) | own spacing check on routing_7 |
-| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); no wire or via above Metal5 | signoff_full_7; own routed layer check |
-| DRC, IHP main deck with density | no marker | no marker; 1,282 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_7 |
-| LVS | clean | passes, bond pads, decap and spare cells included | signoff_full_7 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 37 of 37 items | signoff_full_7 |
-| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_7 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_7 |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_7 |
-| Power of the virus run | reported | 163.1 mW, 72.1 mW of it in the pads | signoff_full_7 |
+| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.948 ns, hold +0.125 ns, 72 of 72 slack items | signoff_full_8 |
+| Hold margin at the fast corner, fill bound included | 0.1 ns | +0.128 ns with the bound (+0.125 ns without) | make fill-timing on signoff_full_8 |
+| Own timer against sign-off | worst path of every mode and corner within 10 ps | 24 of 24 worst paths the same in both timers, within 0.1 ps | make timer-compare on signoff_full_8 |
+| Flow against sign-off | known, per mode | slow setup -144.3 (capture) to +104.3 ps (shift), +15.1 ps in func and mbist; fast hold +25.0 ps in every mode (flow minus sign-off) | make flow-vs-signoff on signoff_full_8 |
+| Metal fill beside signal wires | bounded, spacing from the density margin | Metal2 0.43, Metal3 and Metal4 0.6, Metal5 1.0 um; with the bound setup +0.716 ns (0.232 ns less) and hold +0.128 ns | make fill-timing on signoff_full_8 |
+| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_8 |
+| Square core, 53% starting utilization | 53% | 53.20% at the floorplan; core 5,303,854 um2, die 9,394,225 um2 (goal at most 9,394,225) | floorplan check; signoff_full_8 |
+| Placement density | derived from the rows | 0.48 (final utilization 0.396 plus 0.08) | routing_8 |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.809% (9.71 mV) VDD, 0.494% (5.94 mV) VSS | signoff_full_8 |
+| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 21 hot spots, all cleared (VDD 10.79 to 9.71 mV, VSS 7.68 to 5.93 mV), 43 straps widened | hot-spot log, routing_8 and release_3 |
+| Current density at 1.25 x virus power | every grid segment, via and signal net within the kit's limits (105 C) | worst 0.510 of the limit (a VSS Metal1 followpin, 0.224 mA), 0.434 on VDD; SRAM supply connections 0.088; signal nets 70.2 uA at most against 0.36 mA (core_clk tree) | make check-em on signoff_full_8 |
+| I/O supply bounce, 18 outputs on one edge into 10 pF | 0.4 V at 3 nH per supply path (assumption) | 0.356 V on the worst IOVSS pad at the fast corner, within the margin up to 3.37 nH; I/O current 17.1 mA, ring drop 0.11 mV | make check-io-bounce on signoff_full_8 |
+| Output bus against out_clk | 4.0 ns output delay, 10 pF | worst setup +1.600 ns at slow, worst hold +0.392 ns at fast (func and mbist) | make io-slack on signoff_full_8 |
+| Lane inputs against link_clk | 4.5 ns and 1.0 ns input delay | worst setup +3.520 ns at slow (lane0_data[2]), worst hold +0.844 ns at fast (lane1_frame) | make io-slack on signoff_full_8 |
+| Lane capture clock insertion | at most 0.6 ns, slow | 0.578 ns (`target insertion_lane_capture: limit 0.60 ns, measured 0.578 ns at slow: pass`) | own target check on routing_8 |
+| Core clock skew | at most 0.3 ns | 0.273 ns | own target check on routing_8 |
+| Test-mode clock trees | balanced with the core tree | link registers +0.081 ns, SPI registers -0.151 ns from the core registers' mean at slow (0.021 ns at most in routing_7) | clock report of routing_8 |
+| Scan-enable tree | sized, timed where it switches | 1.29 to 2.01 ns, edges 0.31 ns at slow; timed in the shift mode | clock report of routing_8; signoff_full_8 |
+| Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches, regrouped by clock leaf; shift simulation passes | own scan check on routing_8 |
+| Hold cells per stage | only what the layout needs | clock tree 764, global route 421, ECO 121: 1,306 cells, 14,096 um2, 0.52 mW (routing_7: 2,056, 382, 103; 28,444 um2, 0.64 mW) | make hold-cells on routing_8 and signoff_full_8 |
+| Spare cells | spread over the core | 48 groups, 672 cells and 240 tie cells | routing_8 |
+| Decap | where the current is drawn | 70,460 cells, 860,704 um2; droop bound in the specification | routing_8 |
+| TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS (closest 5.000 um) | own spacing check on routing_8 |
+| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); no wire or via above Metal5 | signoff_full_8; own routed layer check |
+| DRC, IHP main deck with density | no marker | no marker; 1,228 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_8 |
+| DRC, the kit's extra rules | no marker | no marker (`PASS drc 3 of 3 items passed`, 87.3 min); routing_7 also clean | make drc-extra on routing_8 |
+| Antenna, stricter deck (diodes only) | no marker | 0 markers (70.0 min on one core); routing_7 also 0 | make antenna-strict on routing_8 |
+| LVS | clean | passes, bond pads, decap and spare cells included | signoff_full_8 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits, with the output pads' 10 pF under a written exception | 37 of 37 items; the 20 output pad pins drive 10 pF against a Liberty max_capacitance of 2.1 to 6.5 pF (known limits) | signoff_full_8 |
+| Bench | every run passes | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones | signoff_full_8 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff_full_8 |
+| Mutants | 85% of 30, 70% of 20 control | 90%, 95% | signoff_full_8 |
+| Power of the virus run | reported | 147.1 mW, 56.5 mW of it in the pads | signoff_full_8 |
 
 ## Cell count
 
@@ -68,35 +78,38 @@ WINDOW_DEPTH 16, the depth within the allowed 16 to 32 nearest that estimate,
 gave 56,552 cells at the RTL freeze, and every depth from 16 to 32 lies above
 it (`runs/window_depth.rst`). The merge's 40-bit compares added 872, for
 57,424 cells in the synthesis report (57,415 in sign-off's count, which leaves
-out the pads). This measured count is the design's size; the design is
-neither padded nor cut to move it. The layout adds 672 spare cells with 240
-tie cells, 67,447 decap cells and the fill cells, none of which is counted
+out the pads). With the 16 mA bus pads of release 1.2, whose inputs load the
+output registers differently, synthesis gave 57,782 (57,773 in sign-off's
+count). This measured count is the
+design's size; the design is neither padded nor cut to move it. The layout
+adds 672 spare cells with 240
+tie cells, 70,460 decap cells (routing_8) and the fill cells, none of which is counted
 here. By unit (`runs/cell_count.rst`, from
 `make cell-count`):
 
 | Unit | Cells | Share |
 |---|---|---|
-| u_window | 12,943 | 22.5% |
-| u_counter_bank | 10,642 | 18.5% |
-| u_estimator | 6,775 | 11.8% |
-| u_pair_gen | 4,979 | 8.7% |
-| u_out_queue | 4,926 | 8.6% |
-| u_lane_fifo | 4,263 | 7.4% |
-| u_merge | 2,388 | 4.2% |
-| u_frame_timer | 2,000 | 3.5% |
-| u_sector_totals | 1,482 | 2.6% |
+| u_window | 12,897 | 22.3% |
+| u_counter_bank | 10,760 | 18.6% |
+| u_estimator | 6,907 | 12.0% |
+| u_pair_gen | 5,029 | 8.7% |
+| u_out_queue | 4,869 | 8.4% |
+| u_lane_fifo | 4,273 | 7.4% |
+| u_merge | 2,521 | 4.4% |
+| u_frame_timer | 1,977 | 3.4% |
+| u_sector_totals | 1,521 | 2.6% |
 | u_out_tx | 1,423 | 2.5% |
-| u_regfile | 1,195 | 2.1% |
-| u_spi_slave | 1,040 | 1.8% |
-| u_bank | 972 | 1.7% |
-| u_lane_rx | 927 | 1.6% |
-| u_lane | 650 | 1.1% |
-| (top level) | 395 | 0.7% |
-| u_mbist | 279 | 0.5% |
+| u_regfile | 1,192 | 2.1% |
+| u_spi_slave | 1,046 | 1.8% |
+| u_bank | 968 | 1.7% |
+| u_lane_rx | 926 | 1.6% |
+| u_lane | 655 | 1.1% |
+| (top level) | 397 | 0.7% |
+| u_mbist | 280 | 0.5% |
 | pads | 72 | 0.1% |
-| u_reset_ctrl | 72 | 0.1% |
+| u_reset_ctrl | 68 | 0.1% |
 | u_pmon | 1 | 0.0% |
-| Total | 57,424 | 100.0% |
+| Total | 57,782 | 100.0% |
 
 ## RTL
 
@@ -105,8 +118,11 @@ a failing bench run as its reason: the merge order and the late check now
 compare whole 40-bit timestamps (commit 5784ead), because after a lane held
 one timestamp for more than 131 us the 24-bit check dropped every restarted
 lane as late (bench run `freeze`). The whole bench, the mutants and the layout
-from synthesis ran again after it. The core is 5,303,854 um2 and the die
-9,394,225 um2, the outline of the freeze.
+from synthesis ran again after it. A second change came with release 1.2,
+with the failing I/O bounce estimate of release 1.1 as its reason: the bus
+outputs use the 16 mA pad cell (commit db17940, run record I/O supplies and
+output switching). The core is 5,303,854 um2 and the die 9,394,225 um2, the
+outline of the freeze.
 
 ## Closed and open
 
@@ -115,13 +131,30 @@ a twelve-run bench with model-checked and directed runs; constraints for
 func, mbist, shift and capture; the flow from synthesis to GDS with saved
 databases, the ECO stage and the grid ECO stage; bond pads, seal ring and
 fill; CI; the project's own checks; the hot-spot log; the hand-off views and
-integration notes; and every check of the sign-off command. The findings made when
-release 1.0 was read as a hand-off (review table, K1 to K10) are answered on
-layout run routing_7.
+integration notes; and every check of the sign-off command. The findings made
+when release 1.1 was read as a tapeout hand-off (review table, L1 to L6) are
+answered on layout run routing_8: every DRC deck on the released GDS, current
+density, I/O supplies and output switching, hold cells at their causes, one
+clean build from source to hand-off, and figures quoted from their commands.
 
 Nothing stands in `signoff/pending`. These limits and weaknesses are known
 and written down:
 
+- **Output pads beyond their Liberty limit**: the 18 bus outputs drive the
+  specification's 10 pF through sg13g2_IOPadOut16mA, whose Liberty
+  max_capacitance is 2.095 pF at slow (4.213 pF typical, 6.496 pF fast).
+  Sign-off takes these pins under a written exception in its configuration
+  and times them with the cell's tables, which reach 30 pF. At 10 pF each
+  output's delay is 4.40 ns (rise) and 4.07 ns (fall) with edges of 3.75 and
+  3.55 ns at slow, and 1.96 and 1.52 ns with edges of 1.73 and 1.61 ns at fast
+  (specification and integration notes). The output budget is met at 50%
+  crossings; a receiver whose threshold lies away from mid-supply loses up to
+  half an edge of it.
+- **I/O bounce is an estimate**: a linear model from the pad's Liberty with
+  3 nH per supply path assumed, since the specification names no package; a
+  transistor-level check of the output driver did not converge, and the I/O
+  rails are not in the sign-off's drop analysis. The board and package must
+  hold each I/O supply path of the east row to 3 nH (integration notes).
 - **Window depth**: 16 entries miss up to 13.6% of delayed pairs with Poisson
   singles at the full rate and the widest windows (specification, window
   section); prompt pairs are not missed.
@@ -132,43 +165,47 @@ and written down:
 - **Metal fill**: extraction does not see it; its bound is timed apart
   (`make fill-timing`), and Metal2 keeps the kit's minimum spacing, since a
   wider one leaves its lowest window under 27%.
-- **Flow against sign-off**: the flow extracts once at nominal capacitance, so
-  at the fast corner it reads hold up to 0.03 ns better than sign-off; the
-  flow's hold margin of 0.15 ns allows for it (timer correlation in the
-  sign-off record).
-- **Hold cells before routing**: the clock tree and global routing stages
-  repair hold with the default padding (2,044 and 382 cells in routing_7);
-  only the routed-database ECO was studied.
+- **Hold cells left**: 1,306 hold cells remain. The lane capture branch
+  launches up to 0.8 ns ahead of the registers that it feeds, the bank SRAMs'
+  BIST pins ask up to 0.39 ns of hold behind collar flops next to them, and
+  the output ports are repaired in sessions with both corners loaded, where
+  the forwarded clock's latency mixes them (run record Hold padding before
+  routing).
+- **Test-mode clock trees**: in routing_8 the link and SPI registers sit
+  0.081 ns after and 0.151 ns before the core registers' mean at slow in the
+  capture mode (0.021 ns at most in routing_7); sign-off passes there, and the
+  cause was not traced.
+- **Current density**: the kit rates its limits at 105 C, and gives no
+  derating to the 125 C of the slow corner; the worst ratio is 0.51.
 - **Estimates**: the process monitor's power is only what its Liberty view
-  states, the I/O rails and the pads' own current are not in the drop
-  analysis, current density is not judged, the decap droop is a lumped bound,
-  and the SRAMs' fast views are at -55 C against -40 C for the cells.
+  states, the pads' own current is not in the drop analysis, the decap droop
+  is a lumped bound, and the SRAMs' fast views are at -55 C against -40 C for
+  the cells.
 - **Bond pads**: the kit's I/O cells give less than the bond pad's 7 um of
   exit metal; sign-off notes these Pad.fR markers and does not count them.
-- **Grid ECO**: it still widens whole straps (34 in routing_7); a trial that
-  widened them only around the spots cleared 18 of 25
-  (`runs/grid_eco_local.rst`).
-- **Not rerun on routing_7**: the kit's extra DRC rules and the stricter
-  antenna deck ran on routing_5 only; they were not run again for want of time, so routing_7 is checked by the main DRC deck with density and by the sign-off's antenna check.
-- **Bench**: four mutants survive with no port-visible effect (0, 24, 29 and
-  99), and the SRAM access rates of the virus run are checked in the
-  four-state simulator on the RTL only; the verification document lists these
-  and the other weaknesses.
+- **Grid ECO**: it still widens whole straps; a trial that widened them only
+  around the spots cleared 18 of 25 (`runs/grid_eco_local.rst`).
+- **Bench**: four mutants survive with no port-visible effect (0, 23, 29 and
+  99 in signoff_full_8; 23 was numbered 24 in signoff_full_7), and the SRAM
+  access rates of the virus run are checked in the four-state simulator on
+  the RTL only; the verification document lists these and the other
+  weaknesses.
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
-CI (`.ci/run`) passed on a clean clone of the release commit 3675d55 with an empty HOME, in 5 min 43 s, and again on commit 9affc60 (the README of release 1.1), in 4 min 37 s; the later commits change documents only.
+CI (`.ci/run`) passed on a clean clone with an empty HOME on commit 6e79b89 (5 min 9 s) and on commit cc027aa (6 min 16 s), which holds every change of release 1.2 but the README and the records that follow it; those commits change documents only.
 
 ## Documents
 
 - Ascolite-CP specification (`doc/spec.rst`): formats, units and pipeline,
-  clocks, resets, modes, memories, pads, floorplan, power and hot spots, test
-  and budgets, and the design's stated limits (window depth, widest window at
-  the full rate).
+  clocks, resets, modes, memories, pads, floorplan, power, hot spots, current
+  density and output switching, test and budgets, and the design's stated
+  limits (window depth, widest window at the full rate).
 - Ascolite-CP interface reference (`doc/interface.rst`): ports, registers and
   the outcome wherever requests meet.
 - Ascolite-CP integration notes (`doc/integration.rst`): hand-off views, pad
-  and bonding table, power-up and reset, clocks and modes, scan, memory BIST.
+  and bonding table with what the package and board must provide, power-up
+  and reset, clocks and modes, scan, memory BIST.
 - Design review (`doc/design_review.rst`): every finding with its test or run
   and result.
 - Ascolite-CP verification (`doc/verification.rst`): bench runs, mutants,
