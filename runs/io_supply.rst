@@ -167,9 +167,8 @@ Current is shared out by the ring's resistance (0.1425 mohm/um for IOVDD and
 resistances). The worst mean drop is 0.113 mV on IOVDD and 0.085 mV on
 IOVSS, both at out_clk. Sign-off's grid check of IOVDD and IOVSS only proves
 that every shape of the two nets is connected, and its drop analysis leaves
-both nets out, so no sign-off check covers the I/O rails. These power
-figures will be replaced by those of the new layout's sign-off run when it
-exists.
+both nets out, so no sign-off check covers the I/O rails. The release
+layout's own figures follow below.
 
 Lane inputs on the same ring
 ----------------------------
@@ -199,6 +198,23 @@ Not run or not checked
   traces were not modelled.
 * The verdict rests on the 3 nH assumption and the LVCMOS levels above. It
   is not a sign-off figure.
-* The layout has not been rebuilt or signed off with the new pad order and
-  the 16 mA cell, so the output timing above is read from the Liberty and
-  not from a timing report.
+* The receiver-threshold effect on the output budget above is read from the
+  Liberty, not from a timing report; sign-off times the bus at 50%.
+
+Release layout
+--------------
+
+Layout run routing_8 has the new pad order and the 16 mA cell, and its
+sign-off run signoff_full_8 gives the pads 56.47 mW (17.11 mA from IOVDD at
+3.3 V, 17.02 mA of it on the east row). ``make check-io-bounce``, run by
+``make signoff`` on it, passed::
+
+  worst IOVSS pad: east 16 with 5.0 outputs
+  margin 0.4 V, 3 nH per supply pad, largest inductance within the margin 3.37 nH
+  io bounce: pass
+
+The per-pad currents are those of the table above to within 0.001 mA, and
+the worst ring drop is 0.113 mV on IOVDD and 0.085 mV on IOVSS. The bus
+met its budget against out_clk in signoff_full_8: setup +1.600 ns at slow and
+hold +0.392 ns at fast at the worst outputs (run record Layout run
+routing_8).
