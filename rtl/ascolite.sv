@@ -236,7 +236,7 @@ module ascolite
   pad_in u_pad_test_mode (.pad(test_mode), .p2c(test_mode_pad));
   pad_in u_pad_scan_en (.pad(scan_en), .p2c(scan_en_pad));
 
-  // scan_en_pad is left open here; scan insertion connects it to the scan flops
+  // scan_en_pad drives the test enable of every clock gate; scan insertion adds the scan flops
 
   // output pads
   pad_out #(.DRIVE_MA(16)) u_pad_out_data_0 (.c2p(out_data_core[0]), .pad(out_data[0]));
@@ -298,6 +298,7 @@ module ascolite
     .clk_spi(clk_spi),
     .rst_spi_n(rst_spi_n),
     .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .spi_cs_n(spi_cs_pad_n),
     .spi_mosi(spi_mosi_pad),
     .spi_miso(spi_miso_core),
@@ -313,6 +314,7 @@ module ascolite
   regfile u_regfile (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),
@@ -373,6 +375,7 @@ module ascolite
   lane_fifo u_lane_fifo0 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .lane_reset_core(lane_reset_core[0]),
     .lane_enable(lane_enable[0]),
     .wr_ptr_gray(wr_ptr_gray[0]),
@@ -408,7 +411,7 @@ module ascolite
     .b_addr(lane_read_addr[0]),
     .b_dout(lane_read_data[0]),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -438,6 +441,7 @@ module ascolite
   lane_fifo u_lane_fifo1 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .lane_reset_core(lane_reset_core[1]),
     .lane_enable(lane_enable[1]),
     .wr_ptr_gray(wr_ptr_gray[1]),
@@ -473,7 +477,7 @@ module ascolite
     .b_addr(lane_read_addr[1]),
     .b_dout(lane_read_data[1]),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -503,6 +507,7 @@ module ascolite
   lane_fifo u_lane_fifo2 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .lane_reset_core(lane_reset_core[2]),
     .lane_enable(lane_enable[2]),
     .wr_ptr_gray(wr_ptr_gray[2]),
@@ -538,7 +543,7 @@ module ascolite
     .b_addr(lane_read_addr[2]),
     .b_dout(lane_read_data[2]),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -568,6 +573,7 @@ module ascolite
   lane_fifo u_lane_fifo3 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .lane_reset_core(lane_reset_core[3]),
     .lane_enable(lane_enable[3]),
     .wr_ptr_gray(wr_ptr_gray[3]),
@@ -603,7 +609,7 @@ module ascolite
     .b_addr(lane_read_addr[3]),
     .b_dout(lane_read_data[3]),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
@@ -619,6 +625,7 @@ module ascolite
   merge u_merge (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .merge_hold(merge_hold),
     .lane_active(lane_active),
@@ -639,6 +646,7 @@ module ascolite
   window u_window (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .select_valid(select_valid),
     .select_single(select_single),
@@ -666,6 +674,7 @@ module ascolite
   pair_gen u_pair_gen (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .match_valid(match_valid),
     .match_prompt(match_prompt),
@@ -703,6 +712,7 @@ module ascolite
   ) u_counter_bank0 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
@@ -740,7 +750,7 @@ module ascolite
   sram_1p_1024x64 u_bank0 (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .addr(bank_addr[0]),
@@ -762,6 +772,7 @@ module ascolite
   ) u_counter_bank1 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
@@ -799,7 +810,7 @@ module ascolite
   sram_1p_1024x64 u_bank1 (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .addr(bank_addr[1]),
@@ -821,6 +832,7 @@ module ascolite
   ) u_counter_bank2 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
@@ -858,7 +870,7 @@ module ascolite
   sram_1p_1024x64 u_bank2 (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
     .addr(bank_addr[2]),
@@ -880,6 +892,7 @@ module ascolite
   ) u_counter_bank3 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .clear_active(clear_active),
     .clear_addr(clear_addr),
@@ -917,7 +930,7 @@ module ascolite
   sram_1p_1024x64 u_bank3 (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
     .addr(bank_addr[3]),
@@ -938,6 +951,7 @@ module ascolite
   sector_totals u_sector_totals (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .arrival_valid(arrival_valid),
     .arrival_sector(arrival_sector),
@@ -953,6 +967,7 @@ module ascolite
   frame_timer u_frame_timer (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .item_valid(item_valid),
     .item_ts(item_ts),
@@ -979,7 +994,7 @@ module ascolite
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .dp_reset(dp_reset),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .frame_closed(frame_closed),
     .closed_index(closed_index),
     .closed_flags(closed_flags),
@@ -1002,6 +1017,7 @@ module ascolite
   out_queue u_out_queue (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en_pad),
     .dp_reset(dp_reset),
     .pair_valid(pair_valid),
     .pair_record(pair_record),
@@ -1019,6 +1035,7 @@ module ascolite
     .rst_core_n(rst_core_n),
     .dp_reset(dp_reset),
     .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .record_valid(record_valid),
     .record_data(record_data),
     .record_take(record_take),
@@ -1030,7 +1047,7 @@ module ascolite
   mbist u_mbist (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
-    .test_mode(test_mode_pad),
+    .scan_en(scan_en_pad),
     .bist_start(bist_start),
     .bist_hold(bist_hold),
     .bist_running(bist_running),

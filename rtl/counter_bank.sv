@@ -4,6 +4,7 @@ module counter_bank #(
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        dp_reset,
+  input  logic        scan_en,
   input  logic        clear_active,
   input  logic [9:0]  clear_addr,
 
@@ -131,31 +132,48 @@ module counter_bank #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int s = 0; s < QUEUE; s++) begin
-      if (arrival_hit[s] || entry_hit[s]) begin
-        logic [SINGLES_BITS:0] singles_sum;
-        logic [DELAYED_BITS:0] delayed_sum;
-        singles_sum = {1'b0, queue[s].singles} + (SINGLES_BITS + 1)'(arrival_hit[s]);
-        delayed_sum = {1'b0, queue[s].delayed} + (arrival_hit[s] ? (DELAYED_BITS + 1)'(arrival_delayed) : '0) + (DELAYED_BITS + 1)'(entry_hit[s]);
-        queue[s].singles <= singles_sum[SINGLES_BITS-1:0];
-        queue[s].delayed <= delayed_sum[DELAYED_BITS-1:0];
+  // each queue slot behind its own clock gate; a new entry takes the slot
+  // before an increment, as the pointers never name an open slot as new
+  for (genvar slot = 0; slot < QUEUE; slot++) begin : g_queue
+    logic arrival_here;
+    logic entry_here;
+    logic clk_slot;
+    update_t slot_q;
+
+    assign arrival_here = arrival_new & (queue_tail == 3'(slot));
+    assign entry_here = entry_new & (queue_tail + 3'(arrival_new) == 3'(slot));
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(arrival_hit[slot] | entry_hit[slot] | arrival_here | entry_here),
+      .test_enable(scan_en),
+      .gated_clk(clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      logic [SINGLES_BITS:0] singles_sum;
+      logic [DELAYED_BITS:0] delayed_sum;
+      singles_sum = {1'b0, slot_q.singles} + (SINGLES_BITS + 1)'(arrival_hit[slot]);
+      delayed_sum = {1'b0, slot_q.delayed} + (arrival_hit[slot] ? (DELAYED_BITS + 1)'(arrival_delayed) : '0) + (DELAYED_BITS + 1)'(entry_hit[slot]);
+      if (entry_here) begin
+        slot_q.crystal <= entry_crystal;
+        slot_q.half <= entry_half;
+        slot_q.singles <= '0;
+        slot_q.delayed <= DELAYED_BITS'(1);
+      end else if (arrival_here) begin
+        slot_q.crystal <= arrival_crystal;
+        slot_q.half <= arrival_half;
+        slot_q.singles <= SINGLES_BITS'(1);
+        slot_q.delayed <= DELAYED_BITS'(arrival_delayed) + DELAYED_BITS'(entry_joins);
+      end else begin
+        slot_q.singles <= singles_sum[SINGLES_BITS-1:0];
+        slot_q.delayed <= delayed_sum[DELAYED_BITS-1:0];
         assert ((singles_sum[SINGLES_BITS] || delayed_sum[DELAYED_BITS]) !== 1'b1)
           else $error("coalesced increment overflow");
       end
     end
-    if (arrival_new) begin
-      queue[queue_tail].crystal <= arrival_crystal;
-      queue[queue_tail].half <= arrival_half;
-      queue[queue_tail].singles <= SINGLES_BITS'(1);
-      queue[queue_tail].delayed <= DELAYED_BITS'(arrival_delayed) + DELAYED_BITS'(entry_joins);
-    end
-    if (entry_new) begin
-      queue[queue_tail + 3'(arrival_new)].crystal <= entry_crystal;
-      queue[queue_tail + 3'(arrival_new)].half <= entry_half;
-      queue[queue_tail + 3'(arrival_new)].singles <= '0;
-      queue[queue_tail + 3'(arrival_new)].delayed <= DELAYED_BITS'(1);
-    end
+
+    assign queue[slot] = slot_q;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -213,8 +231,17 @@ module counter_bank #(
     end
   end
 
-  // read data straight from the macro pins
-  always_ff @(posedge clk_core) begin
+  // read data straight from the macro pins, loaded the cycle after a read
+  logic clk_read;
+
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(stage1_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     read_data <= sram_dout;
   end
 
@@ -234,10 +261,29 @@ module counter_bank #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (issue_update || issue_read || issue_pass) begin
-      stage1 <= issue;
-    end
+  logic clk_stage1;
+  logic clk_stage2;
+
+  clock_gate u_stage1_gate (
+    .clk(clk_core),
+    .enable(issue_update | issue_read | issue_pass),
+    .test_enable(scan_en),
+    .gated_clk(clk_stage1)
+  );
+
+  // stage2 is read only while stage2_valid, which follows stage1_valid
+  clock_gate u_stage2_gate (
+    .clk(clk_core),
+    .enable(stage1_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage1) begin
+    stage1 <= issue;
+  end
+
+  always_ff @(posedge clk_stage2) begin
     stage2 <= stage1;
   end
 
@@ -277,11 +323,18 @@ module counter_bank #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (write_now) begin
-      retired_addr <= stage2.addr;
-      retired_data <= new_word;
-    end
+  logic clk_retired;
+
+  clock_gate u_retired_gate (
+    .clk(clk_core),
+    .enable(write_now),
+    .test_enable(scan_en),
+    .gated_clk(clk_retired)
+  );
+
+  always_ff @(posedge clk_retired) begin
+    retired_addr <= stage2.addr;
+    retired_data <= new_word;
   end
 
   // memory port

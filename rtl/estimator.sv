@@ -4,7 +4,7 @@ module estimator
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             dp_reset,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             frame_closed,
   input  logic [15:0]      closed_index,
@@ -98,7 +98,7 @@ module estimator
   clock_gate u_clock_gate (
     .clk(clk_core),
     .enable(frame_closed || state != IDLE),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(clk_estimator)
   );
 

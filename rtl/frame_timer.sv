@@ -4,6 +4,7 @@ module frame_timer
   input  logic            clk_core,
   input  logic            rst_core_n,
   input  logic            dp_reset,
+  input  logic            scan_en,
 
   input  logic            item_valid,
   input  logic [39:0]     item_ts,
@@ -133,7 +134,16 @@ module frame_timer
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic clk_boundary;
+
+  clock_gate u_boundary_gate (
+    .clk(clk_core),
+    .enable((item_valid & ~started) | reached),
+    .test_enable(scan_en),
+    .gated_clk(clk_boundary)
+  );
+
+  always_ff @(posedge clk_boundary) begin
     if (item_valid && !started) begin
       start_ts <= item_ts;
       boundary <= item_ts + length_lsb;
@@ -150,7 +160,16 @@ module frame_timer
   end
 
   // the ended frame collects flags of its own half until it is closed
-  always_ff @(posedge clk_core) begin
+  logic clk_closing;
+
+  clock_gate u_closing_gate (
+    .clk(clk_core),
+    .enable((reached & ~skip) | closing),
+    .test_enable(scan_en),
+    .gated_clk(clk_closing)
+  );
+
+  always_ff @(posedge clk_closing) begin
     if (reached && !skip) begin
       closing_index <= frame_index;
       closing_flags <= flags | events_running;

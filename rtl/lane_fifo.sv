@@ -5,6 +5,7 @@ module lane_fifo
   input  logic        rst_core_n,
   input  logic        lane_reset_core,
   input  logic        lane_enable,
+  input  logic        scan_en,
 
   input  logic [8:0]  wr_ptr_gray,
   output logic [8:0]  rd_ptr_gray,
@@ -105,7 +106,17 @@ module lane_fifo
   assign sram_men = start | (second_word & active);
   assign sram_addr = {rd_ptr[7:0], second_word};
 
-  always_ff @(posedge clk_core) begin
+  // loaded in the two cycles after the reads of an item
+  logic clk_read;
+
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(in_flight[0] | in_flight[1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     read_data <= sram_dout;
   end
 
@@ -138,11 +149,18 @@ module lane_fifo
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (in_flight[1]) begin
-      upper_marker <= read_data[31];
-      upper_fields <= read_data[27:0];
-    end
+  logic clk_upper;
+
+  clock_gate u_upper_gate (
+    .clk(clk_core),
+    .enable(in_flight[1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_upper)
+  );
+
+  always_ff @(posedge clk_upper) begin
+    upper_marker <= read_data[31];
+    upper_fields <= read_data[27:0];
   end
 
   // late check on the assembled item
@@ -193,10 +211,22 @@ module lane_fifo
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (buffer_write) begin
-      buffer[buffer_write_index] <= fetched;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    logic clk_entry;
+    item_t entry_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(buffer_write && buffer_write_index == 1'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry_q <= fetched;
     end
+
+    assign buffer[entry] = entry_q;
   end
 
   // late drops after the lane enters the merge

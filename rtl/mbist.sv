@@ -1,7 +1,7 @@
 module mbist (
   input  logic       clk_core,
   input  logic       rst_core_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
 
   input  logic       bist_start,
   output logic       bist_hold,
@@ -52,7 +52,7 @@ module mbist (
   clock_gate u_clock_gate (
     .clk(clk_core),
     .enable(bist_start || state != IDLE),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(clk_bist)
   );
 

@@ -4,7 +4,7 @@ module mbist_collar #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
 
   input  logic                    bist_en,
   input  logic                    bist_men,
@@ -34,7 +34,7 @@ module mbist_collar #(
   clock_gate u_clock_gate (
     .clk(clk),
     .enable(bist_en | macro_bist_en),
-    .test_mode(test_mode),
+    .test_enable(scan_en),
     .gated_clk(clk_collar)
   );
 

@@ -5,6 +5,7 @@ module merge
   input  logic              rst_core_n,
   input  logic              dp_reset,
   input  logic              merge_hold,
+  input  logic              scan_en,
 
   input  logic [3:0]        lane_active,
   input  logic [3:0]        fifo_valid,
@@ -119,15 +120,38 @@ module merge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 4; i++) begin
-      if (~head_valid[i] | pop[i]) begin
-        head[i] <= successor[i];
-      end
-      if (!successor_valid[i]) begin
-        successor[i] <= fifo_item[i];
-      end
+  // a head or successor is loaded only with a valid item, since its
+  // contents are never read while its valid flag is low
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic clk_head;
+    logic clk_successor;
+    item_t head_q;
+    item_t successor_q;
+
+    clock_gate u_head_gate (
+      .clk(clk_core),
+      .enable((~head_valid[lane] | pop[lane]) & successor_valid[lane]),
+      .test_enable(scan_en),
+      .gated_clk(clk_head)
+    );
+
+    clock_gate u_successor_gate (
+      .clk(clk_core),
+      .enable(~successor_valid[lane] & fifo_valid[lane]),
+      .test_enable(scan_en),
+      .gated_clk(clk_successor)
+    );
+
+    always_ff @(posedge clk_head) begin
+      head_q <= successor_q;
     end
+
+    always_ff @(posedge clk_successor) begin
+      successor_q <= fifo_item[lane];
+    end
+
+    assign head[lane] = head_q;
+    assign successor[lane] = successor_q;
   end
 
   // merged timestamp for the frame timer and the late check
@@ -145,10 +169,17 @@ module merge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (take) begin
-      item_ts <= winner.ts;
-    end
+  logic clk_item;
+
+  clock_gate u_item_gate (
+    .clk(clk_core),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(clk_item)
+  );
+
+  always_ff @(posedge clk_item) begin
+    item_ts <= winner.ts;
   end
 
   assign last_ts = item_ts[MERGE_TS_BITS-1:0];

@@ -4,6 +4,7 @@ module out_queue
   input  logic    clk_core,
   input  logic    rst_core_n,
   input  logic    dp_reset,
+  input  logic    scan_en,
 
   input  logic    pair_valid,
   input  record_t pair_record,
@@ -45,14 +46,41 @@ module out_queue
   assign rate_ready = !rate_full && !dp_reset;
   assign rate_push = rate_valid && rate_ready;
 
-  // storage
-  always_ff @(posedge clk_core) begin
-    if (pair_push) begin
-      pair_memory[pair_write[3:0]] <= pair_record;
+  // storage, each entry behind its own clock gate
+  for (genvar entry = 0; entry < PAIR_DEPTH; entry++) begin : g_pair_entry
+    logic clk_entry;
+    record_t record_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(pair_push && pair_write[3:0] == 4'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      record_q <= pair_record;
     end
-    if (rate_push) begin
-      rate_memory[rate_write[1:0]] <= rate_record;
+
+    assign pair_memory[entry] = record_q;
+  end
+
+  for (genvar entry = 0; entry < RATE_DEPTH; entry++) begin : g_rate_entry
+    logic clk_entry;
+    record_t record_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(rate_push && rate_write[1:0] == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      record_q <= rate_record;
     end
+
+    assign rate_memory[entry] = record_q;
   end
 
   // alternate between the two sources when both hold records

@@ -5,6 +5,7 @@ module out_tx
   input  logic        rst_core_n,
   input  logic        dp_reset,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        record_valid,
   input  record_t     record_data,
@@ -21,10 +22,21 @@ module out_tx
   // a record in progress is completed across a datapath reset
   assign record_take = record_valid && !dp_reset && (!out_valid || beat == 2'd3);
 
-  always_ff @(posedge clk_core) begin
+  // the beat registers stay on the free clock, as the bus timing is
+  // given against out_clk, which leaves from the same tree
+  logic clk_remaining;
+
+  clock_gate u_remaining_gate (
+    .clk(clk_core),
+    .enable(record_take | out_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_remaining)
+  );
+
+  always_ff @(posedge clk_remaining) begin
     if (record_take) begin
       remaining <= record_data[47:0];
-    end else if (out_valid) begin
+    end else begin
       remaining <= {remaining[31:0], 16'd0};
     end
   end

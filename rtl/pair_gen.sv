@@ -4,6 +4,7 @@ module pair_gen
   input  logic                    clk_core,
   input  logic                    rst_core_n,
   input  logic                    dp_reset,
+  input  logic                    scan_en,
 
   input  logic                    match_valid,
   input  logic [WINDOW_DEPTH-1:0] match_prompt,
@@ -190,10 +191,23 @@ module pair_gen
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      queue[queue_tail] <= incoming;
+  // each queue slot behind its own clock gate
+  for (genvar slot = 0; slot < QUEUE; slot++) begin : g_queue
+    logic clk_slot;
+    arrival_t slot_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(push && queue_tail == 3'(slot)),
+      .test_enable(scan_en),
+      .gated_clk(clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      slot_q <= incoming;
     end
+
+    assign queue[slot] = slot_q;
   end
 
   // records formed for the head, or for a new arrival that becomes the head
@@ -221,14 +235,21 @@ module pair_gen
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (form) begin
-      pair_record <= {(is_delayed ? REC_DELAYED : REC_PROMPT), active.sector, active.crystal,
-                      read_sector, read_crystal, record_difference, active.ts[39:18]};
-      entry_sector <= read_sector;
-      entry_crystal <= read_crystal;
-      entry_half <= active.half;
-    end
+  logic clk_record;
+
+  clock_gate u_record_gate (
+    .clk(clk_core),
+    .enable(form),
+    .test_enable(scan_en),
+    .gated_clk(clk_record)
+  );
+
+  always_ff @(posedge clk_record) begin
+    pair_record <= {(is_delayed ? REC_DELAYED : REC_PROMPT), active.sector, active.crystal,
+                    read_sector, read_crystal, record_difference, active.ts[39:18]};
+    entry_sector <= read_sector;
+    entry_crystal <= read_crystal;
+    entry_half <= active.half;
   end
 
   // merge stall from registered state

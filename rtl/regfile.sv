@@ -1,6 +1,7 @@
 module regfile (
   input  logic              clk_core,
   input  logic              rst_core_n,
+  input  logic              scan_en,
 
   input  logic              request,
   input  logic              request_write,
@@ -99,8 +100,20 @@ module regfile (
   assign frame_len_written = (request_data[20:0] == 21'd0) ? 21'd1
                            : (request_data[20:0] > FRAME_LEN_MAX) ? FRAME_LEN_MAX : request_data[20:0];
 
-  // control registers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // control registers, clocked by a write
+  // A gate in front of registers with an asynchronous reset also opens
+  // during the reset, so that simulation from a random start, where the
+  // reset may have no edge, clocks the reset values in.
+  logic clk_control;
+
+  clock_gate u_control_gate (
+    .clk(clk_core),
+    .enable(write | ~rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lane_reset_request <= 4'd0;
       dp_reset_request <= 1'b0;
@@ -112,7 +125,7 @@ module regfile (
       frame_len_us <= 21'd1000;
       pmon_en <= 1'b0;
       pmon_sel <= 3'd0;
-    end else if (write) begin
+    end else begin
       case (request_address)
         ADDR_RESET: begin
           lane_reset_request <= request_data[3:0];
@@ -157,7 +170,16 @@ module regfile (
   assign bist_start = write && request_address == ADDR_BIST_CTRL && request_data[0];
 
   // pair drop count
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic clk_drops;
+
+  clock_gate u_drops_gate (
+    .clk(clk_core),
+    .enable(dp_reset | pair_drop | ~rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_drops)
+  );
+
+  always_ff @(posedge clk_drops or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pair_drops <= 32'd0;
     end else if (dp_reset) begin
@@ -173,7 +195,6 @@ module regfile (
       counter_address <= 12'd0;
       counter_state <= COUNTER_IDLE;
       counter_ready <= 1'b0;
-      counter_word <= 64'd0;
     end else if (write && request_address == ADDR_COUNTER_ADDR) begin
       counter_address <= request_data[11:0];
       counter_state <= COUNTER_PENDING;
@@ -191,11 +212,32 @@ module regfile (
           end else if (cnt_rd_valid[counter_address[11:10]]) begin
             counter_state <= COUNTER_IDLE;
             counter_ready <= 1'b1;
-            counter_word <= cnt_rd_data[counter_address[11:10]];
           end
         end
         default: ;
       endcase
+    end
+  end
+
+  // counter word, loaded with the read data that ends a read
+  logic counter_load;
+  logic clk_counter;
+
+  assign counter_load = ~(write && request_address == ADDR_COUNTER_ADDR) & (counter_state == COUNTER_WAITING)
+                      & ~merge_hold & cnt_rd_valid[counter_address[11:10]];
+
+  clock_gate u_counter_gate (
+    .clk(clk_core),
+    .enable(counter_load | ~rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_counter)
+  );
+
+  always_ff @(posedge clk_counter or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      counter_word <= 64'd0;
+    end else begin
+      counter_word <= cnt_rd_data[counter_address[11:10]];
     end
   end
 

@@ -2,6 +2,7 @@ module spi_slave (
   input  logic        clk_spi,
   input  logic        rst_spi_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -51,18 +52,35 @@ module spi_slave (
 
   assign spi_miso = transmit_shift[31];
 
-  // held request, cleared only by rst_n
+  // held request, cleared only by rst_n; the gates open during the reset
+  // too, which simulation from a random start may show with no edge
+  logic data_shifting;
+  logic clk_data;
+
+  assign data_shifting = ~spi_cs_n & (bit_count >= 6'd8) & (bit_count < 6'd40) & command[7];
+
+  clock_gate u_data_gate (
+    .clk(clk_spi),
+    .enable(data_shifting | ~rst_spi_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_data)
+  );
+
+  always_ff @(posedge clk_data or negedge rst_spi_n) begin
+    if (!rst_spi_n) begin
+      data_shift <= 26'd0;
+    end else begin
+      data_shift <= {data_shift[24:0], spi_mosi};
+    end
+  end
+
   always_ff @(posedge clk_spi or negedge rst_spi_n) begin
     if (!rst_spi_n) begin
       command <= 8'd0;
-      data_shift <= 26'd0;
       request_toggle <= 1'b0;
     end else if (!spi_cs_n) begin
       if (bit_count < 6'd8) begin
         command <= {command[6:0], spi_mosi};
-      end
-      if (bit_count >= 6'd8 && bit_count < 6'd40 && command[7]) begin
-        data_shift <= {data_shift[24:0], spi_mosi};
       end
       if (bit_count == 6'd7 && !command[6]) begin
         request_toggle <= ~request_toggle;
@@ -92,13 +110,28 @@ module spi_slave (
     if (!rst_core_n) begin
       request_seen <= 1'b0;
       acknowledge_toggle <= 1'b0;
-      read_data <= 32'd0;
     end else begin
       request_seen <= request_core;
       if (request) begin
         acknowledge_toggle <= ~acknowledge_toggle;
-        read_data <= read_value;
       end
+    end
+  end
+
+  logic clk_read;
+
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(request | ~rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_data <= 32'd0;
+    end else begin
+      read_data <= read_value;
     end
   end
 

@@ -1,7 +1,7 @@
 module sram_1p_1024x64 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        men,
   input  logic        wen,
@@ -32,7 +32,7 @@ module sram_1p_1024x64 (
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),

@@ -11,7 +11,7 @@ module sram_2p_512x32 (
   output logic [31:0] b_dout,
 
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -37,7 +37,7 @@ module sram_2p_512x32 (
   ) u_collar (
     .clk(clk_b),
     .rst_n(rst_n),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),

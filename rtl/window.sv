@@ -4,6 +4,7 @@ module window
   input  logic                    clk_core,
   input  logic                    rst_core_n,
   input  logic                    dp_reset,
+  input  logic                    scan_en,
 
   input  logic                    select_valid,
   input  single_t                 select_single,
@@ -58,13 +59,29 @@ module window
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (select_valid) begin
-      arrival_sector <= select_single.sector;
-      arrival_crystal <= select_single.crystal;
-      arrival_energy <= select_single.energy;
-      for (int g = 0; g < GROUPS; g++) begin
-        arrival_ts[g] <= select_single.ts;
+  // one clock gate for each timestamp copy, the first also loads the other fields
+  for (genvar g = 0; g < GROUPS; g++) begin : g_arrival
+    logic clk_arrival;
+    logic [39:0] ts_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(select_valid),
+      .test_enable(scan_en),
+      .gated_clk(clk_arrival)
+    );
+
+    always_ff @(posedge clk_arrival) begin
+      ts_q <= select_single.ts;
+    end
+
+    assign arrival_ts[g] = ts_q;
+
+    if (g == 0) begin : g_fields
+      always_ff @(posedge clk_arrival) begin
+        arrival_sector <= select_single.sector;
+        arrival_crystal <= select_single.crystal;
+        arrival_energy <= select_single.energy;
       end
     end
   end
@@ -98,12 +115,55 @@ module window
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (qualified) begin
-      entry_sector <= {entry_sector[SLOTS-2:0], arrival_sector};
-      entry_crystal <= {entry_crystal[SLOTS-2:0], arrival_crystal};
-      entry_ts_high <= {entry_ts_high[DEPTH-2:0], arrival_ts[0][39:16]};
-      entry_ts_low <= {entry_ts_low[SLOTS-2:0], arrival_ts[0][15:0]};
+  // each slot of the shift register behind its own clock gate
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
+    logic clk_entry;
+    logic [1:0] sector_q;
+    logic [9:0] crystal_q;
+    logic [15:0] ts_low_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(qualified),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    if (slot == 0) begin : g_first
+      always_ff @(posedge clk_entry) begin
+        sector_q <= arrival_sector;
+        crystal_q <= arrival_crystal;
+        ts_low_q <= arrival_ts[0][15:0];
+      end
+    end else begin : g_next
+      always_ff @(posedge clk_entry) begin
+        sector_q <= entry_sector[slot-1];
+        crystal_q <= entry_crystal[slot-1];
+        ts_low_q <= entry_ts_low[slot-1];
+      end
+    end
+
+    assign entry_sector[slot] = sector_q;
+    assign entry_crystal[slot] = crystal_q;
+    assign entry_ts_low[slot] = ts_low_q;
+
+    // the high timestamp bits are kept for the window's entries only
+    if (slot == 0) begin : g_high_first
+      logic [39:16] ts_high_q;
+
+      always_ff @(posedge clk_entry) begin
+        ts_high_q <= arrival_ts[0][39:16];
+      end
+
+      assign entry_ts_high[0] = ts_high_q;
+    end else if (slot < DEPTH) begin : g_high_next
+      logic [39:16] ts_high_q;
+
+      always_ff @(posedge clk_entry) begin
+        ts_high_q <= entry_ts_high[slot-1];
+      end
+
+      assign entry_ts_high[slot] = ts_high_q;
     end
   end
 
@@ -126,17 +186,50 @@ module window
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (qualified) begin
-      stage2_sector <= arrival_sector;
-      stage2_crystal <= arrival_crystal;
-      stage2_ts <= arrival_ts[0];
-      stage2_base <= write_count;
-      stage2_difference <= difference_low;
-      stage2_far <= difference_far;
-      stage2_entry_valid <= entry_valid;
-      stage2_entry_sector <= entry_sector[DEPTH-1:0];
+  logic clk_stage2;
+
+  clock_gate u_stage2_gate (
+    .clk(clk_core),
+    .enable(qualified),
+    .test_enable(scan_en),
+    .gated_clk(clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage2) begin
+    stage2_sector <= arrival_sector;
+    stage2_crystal <= arrival_crystal;
+    stage2_ts <= arrival_ts[0];
+    stage2_base <= write_count;
+  end
+
+  // the range inputs of each group of entries behind a gate of their own
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage2
+    localparam int FIRST = g * GROUP;
+    localparam int LAST = (FIRST + GROUP < DEPTH ? FIRST + GROUP : DEPTH) - 1;
+    logic clk_group;
+    logic [LAST-FIRST:0][15:0] difference_q;
+    logic [LAST-FIRST:0] far_q;
+    logic [LAST-FIRST:0] valid_q;
+    logic [LAST-FIRST:0][1:0] sector_q;
+
+    clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(qualified),
+      .test_enable(scan_en),
+      .gated_clk(clk_group)
+    );
+
+    always_ff @(posedge clk_group) begin
+      difference_q <= difference_low[LAST:FIRST];
+      far_q <= difference_far[LAST:FIRST];
+      valid_q <= entry_valid[LAST:FIRST];
+      sector_q <= entry_sector[LAST:FIRST];
     end
+
+    assign stage2_difference[LAST:FIRST] = difference_q;
+    assign stage2_far[LAST:FIRST] = far_q;
+    assign stage2_entry_valid[LAST:FIRST] = valid_q;
+    assign stage2_entry_sector[LAST:FIRST] = sector_q;
   end
 
   logic [DEPTH-1:0] prompt_range;
@@ -171,18 +264,25 @@ module window
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (stage2_valid) begin
-      stage3_sector <= stage2_sector;
-      stage3_crystal <= stage2_crystal;
-      stage3_ts <= stage2_ts;
-      stage3_base <= stage2_base;
-      stage3_half <= frame_parity;
-      stage3_prompt <= prompt_range;
-      stage3_delayed <= delayed_range;
-      stage3_entry_valid <= stage2_entry_valid;
-      stage3_entry_sector <= stage2_entry_sector;
-    end
+  logic clk_stage3;
+
+  clock_gate u_stage3_gate (
+    .clk(clk_core),
+    .enable(stage2_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_stage3)
+  );
+
+  always_ff @(posedge clk_stage3) begin
+    stage3_sector <= stage2_sector;
+    stage3_crystal <= stage2_crystal;
+    stage3_ts <= stage2_ts;
+    stage3_base <= stage2_base;
+    stage3_half <= frame_parity;
+    stage3_prompt <= prompt_range;
+    stage3_delayed <= delayed_range;
+    stage3_entry_valid <= stage2_entry_valid;
+    stage3_entry_sector <= stage2_entry_sector;
   end
 
   logic [DEPTH-1:0] pair_enabled;
@@ -201,16 +301,23 @@ module window
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (stage3_valid) begin
-      match_prompt <= stage3_prompt & pair_enabled;
-      match_delayed <= stage3_delayed & pair_enabled;
-      match_sector <= stage3_sector;
-      match_crystal <= stage3_crystal;
-      match_ts <= stage3_ts;
-      match_half <= stage3_half;
-      match_base <= stage3_base;
-    end
+  logic clk_match;
+
+  clock_gate u_match_gate (
+    .clk(clk_core),
+    .enable(stage3_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_match)
+  );
+
+  always_ff @(posedge clk_match) begin
+    match_prompt <= stage3_prompt & pair_enabled;
+    match_delayed <= stage3_delayed & pair_enabled;
+    match_sector <= stage3_sector;
+    match_crystal <= stage3_crystal;
+    match_ts <= stage3_ts;
+    match_half <= stage3_half;
+    match_base <= stage3_base;
   end
 
   // record read port
