@@ -56,6 +56,28 @@ foreach mux $clock_muxes {
 set link_mux [clock_mux_of link_clk]
 set spi_mux [clock_mux_of spi_sclk]
 
+# Each clock gate moves to the middle of the flops that it clocks, so that
+# the branch behind it starts where its loads are. The placer put the gates
+# by their enable logic, on average 170 um from their flops.
+foreach gate [instances_of_master sg13g2_slgcp_*] {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [box_centre [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    stage_fail "clock gate [$gate getName] clocks nothing"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 # The out_clk pad stays on the core clock, where the tree takes it as one more
 # sink and balances it with the output registers, so data and forwarded clock
 # leave through the same leaf level.
@@ -166,6 +188,10 @@ dict for {group pins} $sram_clock_groups {
   while {$levels < $sram_clock_advance_levels} {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    # the link tree's isolation buffer keeps the load off the clock mux
+    if {[[$driver getInst] getName] eq "link_tree_isolation"} {
       break
     }
     set tap [$driver getInst]

@@ -8,6 +8,30 @@
 # keep their connections. A synchronizer's first stage stays ahead of the flop
 # that it feeds.
 
+# a scan-out mux drives an output pad, maybe through repair buffers and inverters;
+# functional muxes can take a flop's Q on A1
+proc drives_pad {inst} {
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_IOPad* $master]} {
+        return 1
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # next element of a chain behind a net, through the buffers and inverter
 # pairs that repair put in
 proc scan_load {net} {
@@ -30,7 +54,7 @@ proc scan_load {net} {
         set element flop
       } elseif {$pin eq "D" && $master eq $lockup_latch} {
         set element latch
-      } elseif {$pin eq "A1" && [string match sg13g2_mux2_* $master]} {
+      } elseif {$pin eq "A1" && [string match sg13g2_mux2_* $master] && [drives_pad $inst]} {
         set element end
       }
       if {$element ne ""} {
