@@ -13,6 +13,15 @@ set block [block_of]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -75,6 +84,46 @@ foreach gate [instances_of_master sg13g2_slgcp_*] {
   set middle [expr {[llength $xs] / 2}]
   $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
   $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# Bus launch registers beside their pads. Placed by their logic, the 17
+# registers stood 0.5 to 2.2 mm from their pads, and their wires' buffers
+# spread the bits by 0.8 ns at the slow corner, which left the bus no margin
+# at a receiver's VIL and VIH. Each register and its scan-out mux are moved
+# to the core edge facing the pad, so that the bits leave alike.
+proc bus_launch_cells {port} {
+  set cells {}
+  set net [[[pad_for_port $port] findITerm c2p] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      stage_fail "no register drives the $port pad"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    lappend cells $cell
+    if {[[$cell getMaster] isSequential]} {
+      return $cells
+    }
+    set input [expr {[string match sg13g2_mux2_* $master] ? "A0" : "A"}]
+    set iterm [$cell findITerm $input]
+    if {$iterm eq "NULL"} {
+      stage_fail "the $port pad is driven through [$cell getName] ($master)"
+    }
+    set net [$iterm getNet]
+  }
+  stage_fail "no register within 16 cells of the $port pad"
+}
+
+foreach port $bus_pad_ports {
+  lassign [box_centre [[pad_for_port $port] getBBox]] x y
+  set x [expr {max([$core xMin] + [dbu $bus_launch_clearance], min($x, [$core xMax] - [dbu $bus_launch_clearance]))}]
+  set y [expr {max([$core yMin] + [dbu $bus_launch_clearance], min($y, [$core yMax] - [dbu $bus_launch_clearance]))}]
+  foreach cell [bus_launch_cells $port] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
 }
 detailed_placement
 
@@ -160,14 +209,6 @@ for {set first 0} {$first < [llength $capture_flops]} {incr first $capture_clust
 # off their leaf and fed by a buffer of their own from the tree net a few
 # buffer levels up, so the SRAM is clocked earlier than the registers that
 # drive it. Reads then start earlier too, and the inputs' setup has ns to spare.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 set sram_clock_groups {}
 foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank_sram]] {
@@ -263,6 +304,7 @@ foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank
     }
   }
 }
+
 detailed_placement
 
 source flow/scan_reorder.tcl
@@ -275,6 +317,69 @@ read_all_modes $all_modes $timing_corners
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# Bus delay chains at the pads. The flow's sessions hold both corners, in
+# which out_clk's latency mixes them, and its hold repair had padded some bus
+# bits with five delay cells and others with two. The chains take the place
+# of that padding, and repair leaves them alone. Each bit gets enough delay,
+# in steps of the smaller cell, to reach its pad with the latest bit at the
+# slow corner, plus a common count, so that all bits change together.
+proc pad_arrival {pad} {
+  with_output_to_variable text {
+    report_arrival -scene slow -digits 4 [get_pins [$pad getName]/c2p]
+  }
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    stage_fail "no arrival at the c2p pin of [$pad getName]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+set latest 0.0
+foreach port $bus_pad_ports {
+  dict set bus_arrival $port [pad_arrival [pad_for_port $port]]
+  set latest [expr {max($latest, [dict get $bus_arrival $port])}]
+}
+set bus_delay_master [$db findMaster $bus_delay_cell]
+set bus_trim_master [$db findMaster $bus_trim_cell]
+foreach port $bus_pad_ports {
+  set pad [pad_for_port $port]
+  set pad_input [$pad findITerm c2p]
+  set previous [$pad_input getNet]
+  set trims [expr {2 * $bus_delay_cells + round(($latest - [dict get $bus_arrival $port]) / $bus_trim_cell_ns)}]
+  if {[dict exists $bus_trim_offsets $port]} {
+    incr trims [dict get $bus_trim_offsets $port]
+  }
+  set masters [concat [lrepeat [expr {$trims / 2}] $bus_delay_master] [lrepeat [expr {$trims % 2}] $bus_trim_master]]
+  lassign [box_centre [$pad getBBox]] x y
+  set x [expr {max([$core xMin] + [dbu $mux_clearance], min($x, [$core xMax] - [dbu $mux_clearance]))}]
+  set y [expr {max([$core yMin] + [dbu $mux_clearance], min($y, [$core yMax] - [dbu $mux_clearance]))}]
+  set name [string map {[ _ ] {}} $port]
+  $pad setDoNotTouch 0
+  $pad_input disconnect
+  set k 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $block $master "bus_delay_${name}_$k"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "bus_delay_${name}_net_$k"]
+    [$cell findITerm X] connect $previous
+    incr k
+  }
+  $pad_input connect $previous
+  $pad setDoNotTouch 1
+  puts [format "clock tree: %s reaches its pad at %.3f ns at slow, %d delay cells" $port [dict get $bus_arrival $port] [llength $masters]]
+}
+global_connect
+detailed_placement
+foreach cell [get_cells bus_delay_*] {
+  set_dont_touch $cell
+}
+foreach net [get_nets bus_delay_*] {
+  set_dont_touch $net
+}
+estimate_parasitics -placement
+
 hold_repair_with_report clock_tree "placement parasitics"
 detailed_placement
 check_placement -verbose

@@ -293,6 +293,12 @@ proc read_all_modes {modes corners} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
+    # With several corners in one session out_clk's latency mixes them, so
+    # the flow takes the bus's hold from its delay chains and leaves it to
+    # sign-off and the receiver check, which time one corner at a time.
+    if {$mode in {func mbist}} {
+      set_false_path -hold -to [get_ports $::bus_pad_ports]
+    }
   }
   foreach mode [lrange $modes 1 end] {
     foreach corner $corners {

@@ -8,7 +8,7 @@
 # keep their connections. A synchronizer's first stage stays ahead of the flop
 # that it feeds.
 
-# a scan-out mux drives an output pad, maybe through repair buffers and inverters;
+# a scan-out mux drives an output pad, maybe through buffers, inverters and delay cells;
 # functional muxes can take a flop's Q on A1
 proc drives_pad {inst} {
   set nets [list [[$inst findITerm X] getNet]]
@@ -22,7 +22,7 @@ proc drives_pad {inst} {
       if {[string match sg13g2_IOPad* $master]} {
         return 1
       }
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
         lappend nets [[[$iterm getInst] findITerm X] getNet]
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]

@@ -140,6 +140,22 @@ set sram_clock_trunk_buffer sg13g2_buf_4
 set sram_clock_advance_levels 6
 set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+# Output bus. The launch registers stand at their pads, and delay cells in
+# front of every bus pad bring all bits to their pads together, three large
+# cells after the latest one (a large cell is about two small ones of
+# 0.33 ns at slow), so that a receiver switching anywhere between VIL and VIH sees setup
+# and hold at every corner (run record Clock gating, layout run routing_9).
+set bus_pad_ports [concat [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format "out_data\[%d\]" $bit}] out_valid]
+set bus_launch_clearance 10.0
+set bus_delay_cell sg13g2_dlygate4sd3_1
+set bus_trim_cell sg13g2_dlygate4sd1_1
+set bus_trim_cell_ns 0.33
+set bus_delay_cells 3
+# Small cells added to or taken from single bits, from the routed slack of
+# each bit at the slow corner in a layout with these chains: the placement's
+# estimate differs from the routed wires by up to 0.4 ns on a bit.
+set bus_trim_offsets {out_data[2] -1 out_data[3] -1 out_data[4] -1 out_data[5] -1 out_data[6] -1 out_data[8] -1 out_data[12] 1 out_data[13] 1 out_valid -1}
+
 # 0.1 ns of hold wanted at the fast corner in sign-off with the fill's bound
 # included. The flow extracts at nominal capacitance for the fast corner too,
 # so it reads hold into the lane SRAMs up to 0.03 ns better than sign-off
