@@ -256,7 +256,7 @@ module ascolite
   pad_out #(.DRIVE_MA(16)) u_pad_out_data_14 (.c2p(out_data_core[14]), .pad(out_data[14]));
   pad_out #(.DRIVE_MA(16)) u_pad_out_data_15 (.c2p(out_data_core[15]), .pad(out_data[15]));
   pad_out #(.DRIVE_MA(16)) u_pad_out_valid (.c2p(out_valid_core), .pad(out_valid));
-  pad_out #(.DRIVE_MA(16)) u_pad_out_clk (.c2p(clk_core), .pad(out_clk));
+  pad_out #(.DRIVE_MA(30)) u_pad_out_clk (.c2p(clk_core), .pad(out_clk));
   pad_out #(.DRIVE_MA(16)) u_pad_pmon_out (.c2p(pmon_osc), .pad(pmon_out));
   pad_out #(.DRIVE_MA(16)) u_pad_spi_miso (.c2p(spi_miso_core), .pad(spi_miso));
 
