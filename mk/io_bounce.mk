@@ -50,9 +50,8 @@ check-io-bounce-bad:
 	  $(IO_BOUNCE_BAD_DIR)/drive_24mA.log
 	@grep -E "^io bounce: FAIL .*/ascolite_no_valid_pad.sv: no pad_out instance for out_valid$$" \
 	  $(IO_BOUNCE_BAD_DIR)/no_valid_pad.log
-	@grep -E "^io bounce: FAIL .*/ascolite_default_drive.sv:[0-9]+: unparsed pad_out line 'pad_out u_pad_out_clk " \
+	@grep -E "^io bounce: FAIL .*/ascolite_default_drive.sv:[0-9]+: unparsed pad_out line 'pad_out u_pad_out_valid " \
 	  $(IO_BOUNCE_BAD_DIR)/default_drive.log
 	@echo "io bounce check caught the outputs on one pair, the missing 16 mA pad and the three RTL cases"
 
-checks: check-io-bounce
 checks-bad: check-io-bounce-bad

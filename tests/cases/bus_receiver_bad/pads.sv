@@ -1,0 +1,21 @@
+// output pads of the case, as the RTL of release 1.2 instantiates them
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_0 (.c2p(out_data_core[0]), .pad(out_data[0]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_1 (.c2p(out_data_core[1]), .pad(out_data[1]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_2 (.c2p(out_data_core[2]), .pad(out_data[2]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_3 (.c2p(out_data_core[3]), .pad(out_data[3]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_4 (.c2p(out_data_core[4]), .pad(out_data[4]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_5 (.c2p(out_data_core[5]), .pad(out_data[5]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_6 (.c2p(out_data_core[6]), .pad(out_data[6]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_7 (.c2p(out_data_core[7]), .pad(out_data[7]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_8 (.c2p(out_data_core[8]), .pad(out_data[8]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_9 (.c2p(out_data_core[9]), .pad(out_data[9]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_10 (.c2p(out_data_core[10]), .pad(out_data[10]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_11 (.c2p(out_data_core[11]), .pad(out_data[11]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_12 (.c2p(out_data_core[12]), .pad(out_data[12]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_13 (.c2p(out_data_core[13]), .pad(out_data[13]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_14 (.c2p(out_data_core[14]), .pad(out_data[14]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_data_15 (.c2p(out_data_core[15]), .pad(out_data[15]));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_valid (.c2p(out_valid_core), .pad(out_valid));
+  pad_out #(.DRIVE_MA(16)) u_pad_out_clk (.c2p(clk_core), .pad(out_clk));
+  pad_out #(.DRIVE_MA(16)) u_pad_pmon_out (.c2p(pmon_osc), .pad(pmon_out));
+  pad_out #(.DRIVE_MA(16)) u_pad_spi_miso (.c2p(spi_miso_core), .pad(spi_miso));
