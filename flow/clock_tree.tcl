@@ -242,6 +242,17 @@ dict for {group pins} $sram_clock_groups {
   if {$levels == 0} {
     stage_fail "clock pins of [$inst getName] have no buffer ahead of them"
   }
+  # a tapped net keeps within the cells' fanout limit, else the tap goes a level up
+  while {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= $clock_cluster_size} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [[$driver getInst] getName] eq "link_tree_isolation"} {
+      stage_fail "no tree net with a free load ahead of [$inst getName]"
+    }
+    set tap [$driver getInst]
+    set net [[$tap findITerm A] getNet]
+    incr levels
+  }
   # The first buffer stands beside the tree buffer that it parallels, so that
   # the tapped net gains a pin and no wire. The second stands at the SRAM and
   # keeps the edge at its clock pins sharp, because the SRAMs' hold

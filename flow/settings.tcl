@@ -121,7 +121,10 @@ set timing_paths 20
 set target_slack -0.5
 
 # clock tree
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# No buf_2 in the tree: its slow stages below a clock gate left the deepest
+# gated branch 0.05 ns behind the rest after routing (0.311 ns of core skew
+# against 0.268 ns without it).
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_slew 0.15
