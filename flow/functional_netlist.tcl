@@ -1,8 +1,9 @@
 source flow/common.tcl
 
-# Copy of the stitched netlist for the functional equivalence proof: scan
-# enable and the scan legs of the output muxes are tied low, as test_mode and
-# scan_en are in functional operation, so that only the inserted scan differs.
+# Copy of the stitched netlist for the functional equivalence proof: the scan
+# enable of the scan flops and the scan legs of the output muxes are tied low,
+# as test_mode and scan_en are in functional operation, so that only the
+# inserted scan differs.
 load_stage 5_scan_stitch
 set block [block_of]
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
@@ -15,7 +16,10 @@ proc tie_low {name} {
   return $net
 }
 
-# scan enable
+# scan enable of the scan flops
+# The clock gates keep their test enable on the pad, as in the RTL. The proof
+# treats the pad as a box, so the scan_en constant never reaches its output,
+# and a tie on the gates would differ from the reference.
 set scan_low [tie_low functional_scan_en]
 foreach inst [instances_of_master sg13g2_IOPadIn] {
   if {[pad_port $inst] ne "scan_en"} {
@@ -23,7 +27,7 @@ foreach inst [instances_of_master sg13g2_IOPadIn] {
   }
   set net [[$inst findITerm p2c] getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
       $iterm disconnect
       $iterm connect $scan_low
     }
