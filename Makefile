@@ -477,13 +477,14 @@ check-targets: $(CHECKS_DIR)/targets/latency.log
 
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)/targets_bad
-	@if $(TARGETS_CHECK) --clock-report tests/cases/targets/clock_tree.txt \
+	@if $(PYTHON) scripts/check_targets.py --floorplan tests/cases/floorplan_bad/bad.def --lef $(CHECK_LEFS) \
+	    --constraints constraints --clock-report tests/cases/targets/clock_tree.txt \
 	    --latency-log tests/cases/targets/latency.log > $(CHECKS_DIR)/targets_bad/check.log 2>&1; then \
 	  echo "targets check passed figures over their limits"; exit 1; \
 	fi
-	@grep -E "^target (skew_core_clk|insertion_lane_capture|merge_to_out_queue): limit .*, measured [0-9.]+ .*FAIL$$" \
+	@grep -E "^target (utilization_at_floorplan|skew_core_clk|insertion_lane_capture|merge_to_out_queue): limit .*, measured [0-9.]+.*FAIL$$" \
 	  $(CHECKS_DIR)/targets_bad/check.log | tee $(CHECKS_DIR)/targets_bad/caught.txt
-	@test "$$(wc -l < $(CHECKS_DIR)/targets_bad/caught.txt)" -eq 3
+	@test "$$(wc -l < $(CHECKS_DIR)/targets_bad/caught.txt)" -eq 4
 	@echo "targets check caught the figures over their limits"
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-targets-bad
