@@ -13,16 +13,16 @@ ascolite,bench_virus_lane3_msps,12.48
 ascolite,bench_virus_lane3_toggle_pct,76.5
 ascolite,bench_virus_pass_pct,100
 ascolite,bench_virus_to_ns,95129
-ascolite,cell_area_um2,1.23353e+06
+ascolite,cell_area_um2,1.14859e+06
 ascolite,core_area_um2,5.30385e+06
 ascolite,die_area_um2,9.39422e+06
-ascolite,excepted_endpoints,43707
+ascolite,excepted_endpoints,43467
 ascolite,exceptions,40
-ascolite,hold_slack_ns,0.125036
+ascolite,hold_slack_ns,0.129131
 ascolite,max_delays_ns,10
 ascolite,period_ns,10
-ascolite,power_mw,147.109
-ascolite,setup_slack_ns,0.947916
-ascolite,synth_cells,57773
-ascolite,timed_endpoints,101759
-ascolite,wire_length_um,4.51129e+06
+ascolite,power_mw,123.224
+ascolite,setup_slack_ns,0.946893
+ascolite,synth_cells,43367
+ascolite,timed_endpoints,102444
+ascolite,wire_length_um,4.26896e+06
