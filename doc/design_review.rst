@@ -8,9 +8,10 @@ the last run. Findings R1 to R10 come from the first review of the plan, S1 to
 S6 from a second review, and D1 to D4 were found while writing the
 specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, H1 to H5 while preparing the
-hand-off, K1 to K10 when release 1.0 was read as a hand-off, and L1 to L6
-when release 1.1 was read as a tapeout hand-off. The final sign-off run is
-signoff_full_8.
+hand-off, K1 to K10 when release 1.0 was read as a hand-off, L1 to L6
+when release 1.1 was read as a tapeout hand-off, and M1 to M3 when release
+1.2 was read as a hand-off. G1 is the clock gating of release 1.3. The final
+sign-off run is signoff_full_9.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +468,63 @@ signoff_full_8.
      - ``make check-targets``, ``make flow-vs-signoff``, ``make pad-table``,
        ``make io-slack``
      - lane capture 0.578 ns from the target check's line; flow minus sign-off -144.3 to +104.3 ps in slow setup over the modes; pad table of routing_8; every lane input and bus output per mode (run record Layout run routing_8)
+   * - G1
+     - Every register was clocked on every cycle, whether it loaded or not:
+       clock tree and register clock pins took 49.7 of the core's 90.6 mW
+       on the virus load and 49.5 of 56.3 mW on an idle interval (release
+       1.2, run record Clock gating).
+     - major
+     - Enables written in the RTL through clock_gate in every unit where the
+       estimate shows a saving, 165 gates with scan_en as their test enable;
+       gates placed at their flops; the tree built through them. The power
+       target of release 1.3 is the reason for this RTL change.
+     - sign-off's power check on three loads (``make power-loads``), the
+       estimate (``make gating-estimate``); bench, mutants, coverage and
+       equivalence on both netlists
+     - routing_9: core power 43.3 mW on the workload (-40.1%, target -15%) and 17.4 mW idle (-69.1%, target -40%), virus 123.2 mW (147.1); bench 17 of 17, mutants 27 of 30 and 17 of 20, coverage 99.1% and 97.2%, equivalence and gatesim on both netlists; gating slack +1.304 ns setup, +0.301 ns hold (signoff_full_9, run record Clock gating)
+   * - M1
+     - With the 16 mA cell, out_clk rises in 3.75 ns at slow into 10 pF, and
+       an LVCMOS receiver switching at VIL or VIH left the bus +0.09 ns of
+       setup at slow and +0.17 ns of hold at fast when each data edge is
+       timed (release 1.2): the launch registers stood 0.5 to 2.2 mm from
+       their pads, and the flow's two-corner hold repair padded the bits
+       unevenly, which spread them by 0.8 ns at slow.
+     - major
+     - Receiver levels stated (VIL 0.8 V, VIH 2.0 V); launch registers at
+       their pads; a delay chain in front of each pad that brings every bit
+       to it together; the bus left out of the flow's hold repair; out_clk
+       on the 30 mA cell. out_clk switches on the data's edge, so it stays in
+       the bounce sum.
+     - ``make check-bus-receiver`` in ``make signoff`` (both data edges
+       timed again in sign-off's database, moved by the pads' transistor-level
+       crossings of VIL and VIH); bad cases a negative slack, a missing
+       port, an unparsed line, a missing report
+     - routing_9: at the receiver's levels +0.246 ns setup at slow (out_data[8]) and +0.249 ns hold at fast (out_valid), against +0.090 and +0.166 ns for release 1.2 (signoff_full_9, run record I/O supplies and output switching)
+   * - M2
+     - The bounce pass rested on a linear estimate at an assumed 3 nH; the
+       transistor-level run stopped with "Timestep too small" at every
+       inductance.
+     - major
+     - The run converges once the kit's clamp diode has a hard breakdown at
+       its own voltage (its charge stepped at zero bias), with gear
+       integration, a 10 ps step and the operating point as start. The
+       quiet outputs decide; 3 nH is stated as about 2 mm of bond wire and
+       1 nH of lead (QFN or wire-bonded BGA). The linear estimate proved
+       not to be an upper bound.
+     - ``make check-io-bounce-spice`` in ``make signoff``; bad cases a deck
+       that stops, a missing measurement
+     - quiet output 0.383 V at 3 nH and fast with out_clk on 30 mA (0.363 V on release 1.2), within 0.4 V up to 3.24 nH; die IOVSS rail 0.758 V, stated for the package
+   * - M3
+     - In capture mode the link and SPI registers moved from within
+       0.021 ns of the core registers' mean (routing_7) to +0.081 and
+       -0.151 ns (routing_8), and no record traced why.
+     - minor
+     - Traced from the clock reports: the tree builder balances the
+       branches behind the test clock muxes against the core tree to about
+       0.15 ns at the tree stage, on estimated wires, and routing moves each
+       tree by a different amount. No fix: the offsets act only in the
+       capture mode, where sign-off passes, and the hold cells that they
+       cost stayed at the level of routing_8.
+     - clock reports of the tree stage and the routed layout; ``make
+       hold-trees`` (hold cells by the trees of launch and capture)
+     - routing_9: +0.002 and -0.147 ns at slow (+0.138 and -0.108 ns after the tree); hold cells from core to link registers 296 (281 in routing_8), none to the SPI registers beyond one cell; capture-mode slack passes (signoff_full_9)

@@ -431,6 +431,57 @@ tree buffer that it parallels and a buf_16 at the SRAM, which keeps the edge
 at the clock pins sharp. The SRAM's read then starts earlier too, and its
 inputs have several ns of setup to spare.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that keeps its value on most cycles is clocked through a
+clock_gate, the kit's test-enable gate cell sg13g2_slgcp_1. Its enable is the
+condition under which the group loads, written in the RTL in the group's own
+clock domain, and its test enable is scan_en, so that shift reaches every
+flop and the capture pulse tests the enables. A group's contents are only
+read while its valid flag says so, so a gate may open more often than its
+group changes, never less.
+
+=====================  =====  ======  =====================================
+Unit                   Gates  Flops   Enable
+=====================  =====  ======  =====================================
+window                 35     1,872   arrival, each entry slot, range
+                                      groups, stage 3 and match registers
+                                      on their stage's valid
+pair_gen               9      789     queue slot written, record formed
+counter_bank x4        12     412     queue slot written or incremented,
+                                      read data after a read, stages 1 and
+                                      2, retired word
+out_queue              20     1,280   FIFO entry written
+out_tx                 1      48      record taken or beats left
+merge                  9      528     head or successor loaded with a valid
+                                      item, merged timestamp
+lane_fifo x4           4      183     read data after a read, upper word,
+                                      each prefetch entry
+frame_timer            2      182     frame start or boundary, closing
+sector_totals          10     264     count, clear or reset
+regfile                3      182     register write, pair drop, counter
+                                      read returned
+spi_slave              2      58      data bits shifted (SPI clock), read
+                                      data requested
+estimator, mbist       2      717     pass or fit running, BIST running
+collars x8             8      924     BIST enabled
+=====================  =====  ======  =====================================
+
+Flops are per instance for the units that have several. The lane receive
+side (lane_rx) stays ungated: every slot carries an item, a single or a
+marker, so its capture and assembly registers load on every link cycle. The
+smallest group is 25 flops (a sector counter), and a group of 8 flops pays
+for its gate up to a duty of 0.9 by the estimate of run record Clock gating.
+A gate in front of registers with an asynchronous reset is also open while
+the reset is asserted, so that a simulation from a random start, where the
+reset may show no edge, clocks the reset values in.
+
+Every gate is placed at the middle of the flops that it clocks before the
+tree is built, and the tree is built through the gates and balanced against
+the free branches. Gating setup and hold are timed in every mode at both
+corners with the other checks.
+
 Resets
 ~~~~~~
 
@@ -573,8 +624,9 @@ South  VDD, VSS, rst_n, test_mode, scan_en, IOVDD, IOVSS, core_clk,
        IOVDD, IOVSS (18)
 =====  ==============================================================
 
-Inputs use sg13g2_IOPadIn. Every output uses sg13g2_IOPadOut16mA, with
-out_clk in the middle of the bus so that data and clock see matched pads. The
+Inputs use sg13g2_IOPadIn. The data and valid outputs, spi_miso and
+pmon_out use sg13g2_IOPadOut16mA, and out_clk, in the middle of the bus, the
+30 mA cell sg13g2_IOPadOut30mA for its faster edge. The
 bus has four IOVDD and IOVSS pairs among its 18 outputs, so that no supply
 pad is the nearest one for more than five outputs (I/O supplies and output
 switching, in Power). Six VDD and six VSS core pads feed the core ring at their
@@ -716,39 +768,71 @@ I/O supplies and output switching
 
 The I/O ring draws its current almost entirely on the east row, where the 18
 outputs of the bus drive the specification's 10 pF board load. All 18 can
-switch on one edge (out_clk always does). The bounce of an I/O supply pad is
-estimated as the inductance of its supply path times the sum of the peak
-current slopes of the outputs for which it is the nearest supply pad of its
-kind, with the edges taken from the pad's Liberty at 10 pF. The specification
-names no package, so each supply path (bond wire and package lead) is taken as
-3 nH, which a QFN-class package gives. The bounce must stay within 0.4 V,
-which is the margin of a 3.3 V LVCMOS receiver (VIL 0.8 V) over a driver's
-VOL of 0.4 V.
+switch on one edge, and out_clk switches on every data edge, rising or
+falling with the data's launch, so it belongs to the bounce sum. The rule
+for the east row is at most five outputs to each IOVDD and each IOVSS pad,
+with four supply pairs among the outputs, the 16 mA cell on the 17 data and
+valid outputs and the 30 mA cell on out_clk.
 
-With three supply pairs and the 30 mA cell, the bounce reached 2.08 V at the
-fast corner at 5 nH and 1.25 V at 3 nH (run record I/O supplies and output
-switching). The bus therefore has four IOVDD and IOVSS pairs among its
-outputs, at most five outputs to a supply pad, and uses the 16 mA cell, whose
-edges are slower. The rule for the east row is at most five outputs to each
-IOVDD and each IOVSS pad. The worst pad then sees 0.356 V at the fast corner
-at 3 nH, and the estimate stays within the margin up to 3.37 nH per path.
+The specification names no package. Each supply path is taken as 3 nH, which
+stands for about 2 mm of 25 um bond wire (about 1 nH per mm) and 1 nH of
+lead, land or substrate trace, as a QFN or a wire-bonded BGA with short wires
+gives. A leaded QFP usually gives 4 to 7 nH and is outside this assumption.
+The bounce is judged on a quiet output, whose level is what a receiver sees:
+a quiet low output must stay within 0.4 V, the margin of a 3.3 V LVCMOS
+receiver (VIL 0.8 V) over a driver's VOL of 0.4 V. ``make
+check-io-bounce-spice`` simulates the worst supply pair at transistor level
+(the kit's netlists of the five outputs of the worst pad into 10 pF each, a
+quiet low and a quiet high output, the supply pad cells, each supply path as
+an inductance with 0.1 ohm in series and 50 ohm beside it, the fast, typical
+and slow corners). The die's own IOVSS and IOVDD rails bounce further than a
+quiet output, 0.76 V and 0.49 V at 3 nH at the fast corner, which the
+integration notes state for the package.
 
-Edges and delays of sg13g2_IOPadOut16mA at 10 pF, with a 0.4 ns edge at its
-input (edges from 10% to 90% of IOVDD, delays at 50%, in ns):
+The linear estimate of earlier releases (the inductance times the summed
+peak current slopes from the Liberty) is not an upper bound. The driver's
+current rises within about 0.4 ns, well inside the output's 1.6 ns edge, and
+the transistor-level bounce of the die's IOVSS rail is twice the estimate.
 
-======  ==========  ==========  =========  =========
-Corner  Delay rise  Delay fall  Edge rise  Edge fall
-======  ==========  ==========  =========  =========
-slow    4.399       4.066       3.749      3.545
-typ     2.741       2.293       2.446      2.265
-fast    1.963       1.521       1.731      1.614
-======  ==========  ==========  =========  =========
+The board captures out_data and out_valid on the rising edge of out_clk. The
+interface assumes a 3.3 V LVCMOS receiver with VIL 0.8 V and VIH 2.0 V, whose
+switching level can lie anywhere between the two. Setup is counted from the
+data's far level (VIH rising, VIL falling) to out_clk's earliest level
+crossing, hold from the data's near level to out_clk's latest one, and both
+must be positive in func and mbist at the slow, typical and fast corners.
+``make check-bus-receiver`` times both data edges of every bus output in
+sign-off's own database and constraints and moves each by the pad's crossings
+of VIL and VIH, which transistor-level runs of the pad cells into 10 pF give
+(``views/out_pad_crossings.tsv``):
 
-The board load lies above the cell's Liberty max_capacitance at every corner
-(2.095 pF slow, 4.213 pF typical, 6.496 pF fast), while its delay tables
-reach 30 pF. Sign-off takes the output pads' pins under a written exception
-for that reason, and times the bus with the tables at 10 pF. Data and clock
-leave through the same cell into the same load, so their delays track.
+=====  ======  =====  =====  =====  =====  ======
+Cell   Corner  Edge   50%    VIL    VIH    10-90%
+=====  ======  =====  =====  =====  =====  ======
+16 mA  slow    rise   4.088  3.255  4.764  3.665
+16 mA  slow    fall   3.733  4.673  3.143  3.474
+16 mA  fast    rise   1.845  1.394  1.942  1.671
+16 mA  fast    fall   1.387  1.903  1.296  1.569
+30 mA  slow    rise   3.934  3.382  4.336  2.342
+30 mA  fast    rise   1.838  1.513  1.899  1.118
+=====  ======  =====  =====  =====  =====  ======
+
+Delays in ns from the cell's input at 50% to its pad at 10 pF, with a 0.4 ns
+edge at the input. The out_clk edge is faster on the 30 mA cell, which
+narrows the band in which a receiver's crossing of out_clk can fall.
+
+The bus's launch registers and their scan-out muxes stand at the core edge
+facing their pads, and a chain of delay cells in front of each pad brings
+every bit to its pad at the same time, three large delay cells after the
+latest bit. The flow holds both corners in one session, where out_clk's
+latency mixes them, so it takes the bus's hold from the chains instead of
+repairing it, and the timing is judged one corner at a time by sign-off and
+the receiver check.
+
+The board load lies above the cells' Liberty max_capacitance at every corner
+(2.095 pF slow, 4.213 pF typical and 6.496 pF fast for the 16 mA cell), while
+their delay tables reach 15 and 30 pF. Sign-off takes the output pads' pins
+under a written exception for that reason, and times the bus with the tables
+at 10 pF.
 
 Test
 ----
@@ -846,7 +930,11 @@ Die and channels (design review R6, R10)
 The core is square at 53% starting utilization: standard cells after
 synthesis with scan flops, plus the 8 SRAMs (4 x 0.1507 mm2 + 4 x
 0.2639 mm2 = 1.658 mm2) and the 0.0625 mm2 process monitor, over the core
-area. Each side of the die adds about 60 um of core ring and pad connection,
+area. The core was sized so at the RTL freeze (53.20%) and keeps that
+outline. The clock gating of release 1.3 removed the enable multiplexers of
+the gated registers, so the floorplan now starts at 50.96%; the floorplan
+check holds the core to the freeze's 5,303,854 um2 and the starting
+utilization to at most 53.5%. Each side of the die adds about 60 um of core ring and pad connection,
 180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring. The east row
 needs 27 x 80 um = 2,160 um between the corner cells. Macro halos are at least
 40 um; a channel that holds cells is twice the halo plus its cell band (about
@@ -930,35 +1018,46 @@ pad to the northwest corner, and the link registers were clocked 0.5 ns after
 the core registers (layout run routing_1). The tree is now built from the
 capture mode's constraints, where the muxes' test inputs are part of the core
 tree, so the tree builder balances the branches behind them. On the routed
-database of layout run routing_8 the link registers arrive 0.081 ns after the
-core registers' mean and the SPI registers 0.151 ns before it at the slow
+database of layout run routing_9 the link registers arrive 0.002 ns after the
+core registers' mean and the SPI registers 0.147 ns before it at the slow
 corner, in the capture mode:
 
 ========  ==============  ==============
 Tree      Slow corner     Fast corner
 ========  ==============  ==============
-core_clk  2.289 ns        1.032 ns
-link      +0.081 ns       +0.032 ns
-SPI       -0.151 ns       -0.044 ns
+core_clk  2.128 ns        0.926 ns
+link      +0.002 ns       +0.040 ns
+SPI       -0.147 ns       -0.052 ns
 ========  ==============  ==============
 
 The link and SPI rows give the mean arrival against that of the core
-registers. In routing_7 both were within 0.021 ns. The offsets grew in the
-layout that moved the SRAM clock pins up the tree, and their cause was not
-traced. Sign-off's slack and clock checks pass in the capture mode with them.
+registers. The tree builder balances the branches behind the muxes to about
+0.15 ns, on the placement's estimate of the wires: after the tree of
+routing_9 the offsets were +0.138 and -0.108 ns at slow (+0.062 and -0.029 ns
+in routing_8), and routing then moves each tree by its own amount, since the
+trees differ in how much of their delay lies in long wires (routing_8 ended
+at +0.081 and -0.151 ns). The offsets act only in the capture mode, where
+core_clk clocks every register, and sign-off's slack and clock checks pass
+there. Their cost is hold cells on the capture-mode paths from core
+registers to link registers (the Gray pointers into the link domain's
+synchronizers), which ``make hold-trees`` counts: 281 in routing_8 and 296
+in routing_9, and none from or to the SPI registers beyond one cell each
+way. Nothing is fixed for them.
+
 In the functional modes the link tree keeps its own pad, and the 36 lane
-capture flops keep their short branch (0.572 ns mean and 0.578 ns largest
-insertion at slow in routing_8).
+capture flops keep their short branch (0.568 ns mean and 0.574 ns largest
+insertion at slow in routing_9).
 
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-On the routed database of routing_8 a change at the scan_en port reaches the
-10,458 SCE pins after 1.29 to 2.01 ns at the slow corner, the input pad's
-delay included, with edges of at most 0.31 ns there. With scan_en changing
-10 ns after a core_clk edge, every scan flop sees the new value at most
-12.1 ns after the edge, which leaves about 28 ns of the 40 ns shift period
-before the next edge.
+On the routed database of routing_9 a change at the scan_en port reaches the
+10,458 SCE pins of the scan flops and the 165 test enables of the clock gates
+after 1.25 to 1.99 ns at the slow corner, the input pad's delay included,
+with edges of at most 0.42 ns there. With scan_en changing 10 ns after a
+core_clk edge, every scan flop and gate sees the new value at most 12.0 ns
+after the edge, which leaves about 28 ns of the 40 ns shift period before the
+next edge.
 
 Hold margin
 ~~~~~~~~~~~
@@ -1020,8 +1119,8 @@ counter banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock
 tree. A long gap is filled whole, so some decap stands further from the
 logic. The cells are placed before detailed routing, so that the router keeps
 its Metal1 clear of them. Their capacitance at 1.2 V, from the kit's typical
-models, is 35.5 fF and 17.9 fF. Layout run routing_8 holds 70,460 decap cells
-on 860,704 um2. The bound below was computed on routing_7, which held 67,447
+models, is 35.5 fF and 17.9 fF. Layout run routing_9 holds 70,938 decap cells
+on 872,997 um2. The bound below was computed on routing_7, which held 67,447
 on 823,678 um2.
 
 Each region draws the charge of its cycle, Q = P / (V f), at the virus power

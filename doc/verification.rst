@@ -166,37 +166,55 @@ Mutants and coverage
 The sign-off draws 30 mutants over all modules and 20 in control logic; the
 bars are 26 and 14 caught. Tests were added for every survivor that a port can
 show (mutants 7 and 105, in the r7 and r4 runs, and mutant 91, the merge's
-last item kept through rst_n, in the freeze run). Four survivors remain, each
-with no effect at the ports that the specification defines:
+last item kept through rst_n, in the freeze run). From release 1.3 on the
+bench is a locked file set (``signoff lock`` compares it in every sign-off run
+and in CI), so the survivors of the gated RTL got no new test; each is listed
+here for the next change of the bench.
+
+In signoff_full_9, on the gated RTL, 27 of 30 mutants and 17 of 20 control
+mutants were caught (90% and 85%). The draw follows the RTL, so its numbers
+differ from release 1.2's:
 
 ====  ============================================  ============================
 No.   Mutant                                        Why no port shows it
 ====  ============================================  ============================
-0     counter bank read-in-flight bit inverted      repeats an SPI counter read
+1     counter bank read-in-flight bit inverted      repeats an SPI counter read
       after a clear                                 with the same word; only the
                                                     pass request's cycle moves
-23    link clock inverted at a FIFO SRAM's write    the write happens half a
+                                                    (mutant 0 of release 1.2)
+19    saturation guard of a 32-bit delayed total    no bench run reaches 2^32
+      stuck at 0                                    delayed coincidences in a
+                                                    frame
+24    link clock inverted at a FIFO SRAM's write    the write happens half a
       port                                          cycle early with the same
-                                                    inputs; the read side waits
-                                                    for the pointer crossing
-29    a bank's SRAM enabled in every cycle          idle reads are registered
-                                                    and never used; power only
-99    one path that sets the overrun flag           the frame record and the
+                                                    inputs (mutant 23 of
+                                                    release 1.2)
+96    one path that sets the overrun flag           the frame record and the
                                                     pass move one cycle later,
                                                     which the specification
-                                                    leaves free
+                                                    leaves free (mutant 99 of
+                                                    release 1.2)
+108   a counter bank's read-pending bit never set   not analysed; a counter read
+      by a request                                  of that bank should hang,
+                                                    and no run saw it
+109   a lane FIFO's late mode never left after      items arrive in order after
+      the first item                                a lane enters the merge in
+                                                    every run, so the late check
+                                                    finds nothing to drop
 ====  ============================================  ============================
 
-Coverage of all runs together reached 99.1% of lines and 98.4% of branches
-(sign-off run signoff_full_5, as in signoff_full_2). Not reached: the else arms of the estimator and
-BIST blocks behind their own clock gates, default arms of unused state codes,
-a full rate FIFO when a frame record is written, a saturated fit factor, a
-BIST failure (the bench cannot make a faulty memory), and a clear that meets
-a waiting counter read. In signoff_full_8, as in signoff_full_5, 27 of 30
-mutants and 19 of 20 control mutants were caught (90% and 95%); the survivors
-were numbers 0, 23, 29 and 99 above. The link clock mutant, the same mutation
-of the same pin, was numbered 24 in signoff_full_7; the numbering moved with
-the design of release 1.2.
+Release 1.2's mutant 29, a bank's SRAM enabled in every cycle, shows only in
+power; release 1.3 shows it there (the bank SRAMs draw 0.18 mW in the idle
+interval against 23.7 mW on the virus load, run record Clock gating).
+
+Coverage of all runs together reached 99.1% of lines and 97.2% of branches
+(signoff_full_9; 98.4% of branches in signoff_full_8). The gated RTL has fewer
+branches, since the gated registers lost their enable conditions, and the
+uncovered ones are as before: the else arms of the estimator and BIST blocks
+behind their own clock gates, default arms of unused state codes, a full rate
+FIFO when a frame record is written, a saturated fit factor, a BIST failure
+(the bench cannot make a faulty memory), and a clear that meets a waiting
+counter read.
 
 Own checks
 ----------
@@ -214,8 +232,8 @@ no unknown output after reset      a netlist with one reset pin cut
 TopMetal2 spacing                  two wide lines 3 um apart over 80 um
 signal and clock wire on Metal1    a routed DEF with one signal wire on
 to Metal5                          TopMetal1
-targets (utilization, skew,        a clock report and a latency over their
-insertion, latency)                limits
+targets (utilization, skew,        a floorplan with another core, a clock
+insertion, latency)                report and a latency over their limits
 scan enable of every scan flop     a netlist with one SCE pin fed by a gate
 model tests                        a prompt test changed from < to <=
 own timer against sign-off         the worst func paths of a sign-off run that
@@ -225,10 +243,19 @@ hold endpoint report               a report that names an endpoint the
 current density                    a strap narrowed below its current, a
 (``make check-em``)                current file without its header, a missing
                                    rail
-I/O supply bounce                  all 18 outputs on one supply pair, a
+I/O bounce, linear estimate        all 18 outputs on one supply pair, a
 (``make check-io-bounce``)         Liberty without the pad cell in use, RTL
                                    copies with an unknown drive, a missing
                                    output pad and an unparsed pad line
+I/O bounce, transistor level       a deck that stops with "Timestep too
+(``make check-io-bounce-spice``)   small", a deck with a missing measurement
+bus at the receiver's levels       a setup slack that is negative at VIH, a
+(``make check-bus-receiver``)      missing port, an unparsed slack line, a
+                                   missing hold report
+power by unit and kind             a power table without an SRAM's row
+(``make power-loads``)
+enable duty and gating estimate    a window that ends before it starts, a
+(``make gating-estimate``)         gate without a group size
 port slack (``make io-slack``)     a mode without a lane port's hold path, an
                                    unknown mode, a missing SPEF
 flow against sign-off              a flow report without the capture mode

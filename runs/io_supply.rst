@@ -186,20 +186,21 @@ output bus adds to the lanes' ground noise. That coupling was not estimated.
 Not run or not checked
 ----------------------
 
-* A transistor-level simulation of the output driver with a lumped supply
-  (ngspice with the kit's I/O netlist and models) stopped with "Timestep too
-  small" in the gate diode of the driver's clamp at every inductance tried,
-  from 0.01 to 7 nH. No deck was kept.
-* The estimate is linear. A real driver gives less current while its own
-  ground rises, and the on-die capacitance between IOVDD and IOVSS takes
-  part of the edge. Both lower the bounce, so the figures are upper bounds.
+* For release 1.2 a transistor-level simulation of the output driver with a
+  lumped supply (ngspice with the kit's I/O netlist and models) stopped with
+  "Timestep too small" in the gate diode of the driver's clamp at every
+  inductance tried, from 0.01 to 7 nH. The section Transistor-level bounce
+  below has the run that converges.
+* The estimate is linear. It was taken for an upper bound; the
+  transistor-level run below shows that it is not.
 * No package model was used. The ring's own inductance between pads, the
   mutual inductance of neighbouring bond wires and reflections on the board
   traces were not modelled.
 * The verdict rests on the 3 nH assumption and the LVCMOS levels above. It
   is not a sign-off figure.
 * The receiver-threshold effect on the output budget above is read from the
-  Liberty, not from a timing report; sign-off times the bus at 50%.
+  Liberty, not from a timing report; sign-off times the bus at 50%. The
+  section Bus at the receiver's levels below times it.
 
 Release layout
 --------------
@@ -218,3 +219,112 @@ the worst ring drop is 0.113 mV on IOVDD and 0.085 mV on IOVSS. The bus
 met its budget against out_clk in signoff_full_8: setup +1.600 ns at slow and
 hold +0.392 ns at fast at the worst outputs (run record Layout run
 routing_8).
+
+Transistor-level bounce
+-----------------------
+
+``make check-io-bounce-spice`` runs ngspice on the kit's netlists of the worst
+supply pair, IOVSS east 16 and IOVDD east 17. The deck holds its five outputs
+(out_data[8] to [11] and out_clk), each into 10 pF with a 0.4 ns input edge,
+a quiet output held low and one held high, and one IOPadIOVdd and one
+IOPadIOVss cell, with each supply path given as L with 0.1 ohm in series and
+50 ohm beside it. The on-die capacitance between IOVDD and IOVSS is that of
+these cells (0.76 pF in IOPadIOVdd, 0.03 pF in IOPadIOVss and 0.19 to
+0.30 pF in each output, from an AC analysis at 500 MHz); 1 pF more moved the
+quiet output by 4 mV. The runs converge once the kit's darea diode is given
+a hard breakdown at its own 11.64 V (nbv equal to its n): its charge stepped
+at zero bias, and gear, trap, every tolerance, a maximum step and gmin had
+all stopped with "Timestep too small". The decks use gear integration, a
+10 ps maximum step (5 ps for the edges), the operating point as the start,
+and tie the clamp resistor's substrate node to IOVSS.
+
+Release 1.2, 16 mA on every output, bounce in V:
+
+======  ====  ======  ======  =========  ==========  ==========  ==========
+Corner  L nH  IOVSS   IOVDD   Quiet low  Quiet high  Linear VSS  Linear VDD
+======  ====  ======  ======  =========  ==========  ==========  ==========
+fast    1     0.409   0.219   0.165      0.121       0.119       0.103
+fast    2     0.624   0.387   0.279      0.218       0.238       0.207
+fast    3     0.755   0.511   0.363      0.298       0.356       0.310
+fast    4     0.844   0.606   0.429      0.364       0.475       0.413
+fast    5     0.909   0.680   0.484      0.419       0.594       0.517
+fast    6     0.960   0.739   0.532      0.467       0.713       0.620
+slow    3     0.212   0.132   0.085      0.065       0.062       0.055
+typ     3     0.456   0.293   0.200      0.155       0.166       0.142
+======  ====  ======  ======  =========  ==========  ==========  ==========
+
+The linear estimate is not an upper bound. The driver's gate swings in about
+0.2 ns, so the five outputs' current reaches 118 mA within about 0.4 ns, much
+steeper than the output's 1.6 ns edge. A quiet output, whose level a receiver
+sees, stays within 0.4 V up to 3.56 nH; the die's own rails are above 0.4 V
+from 1 nH on. No pad order or drive within the 96 pads brings the rails to
+0.4 V: the practical remedy is in the package (down bonds, a second wire on
+each east-row supply pad), which the integration notes state. 3 nH stands for
+about 2 mm of 25 um bond wire (about 1 nH per mm) and 1 nH of lead, land or
+substrate trace, as a QFN or a wire-bonded BGA with short wires gives; a
+leaded QFP usually gives 4 to 7 nH.
+
+Release 1.3 puts out_clk on the 30 mA cell. ``make check-io-bounce-spice`` in
+the record run of routing_9 (the check reads the RTL's pads and the
+floorplan's order, not the layout)::
+
+  fast       1     50       0   0.401   0.207    0.172    0.118    0.137    0.127  1.880  1.372  pass
+  fast       2     50       0   0.621   0.368    0.294    0.215    0.273    0.254  1.920  1.409  pass
+  fast       3     50       0   0.758   0.489    0.383    0.296    0.410    0.381  1.957  1.450  pass
+  slow       3     50       0   0.208   0.126    0.089    0.065    0.073    0.070  4.009  3.645  pass
+  typ        3     50       0   0.452   0.279    0.210    0.155    0.194    0.178  2.605  2.102  pass
+  io bounce spice: pass
+
+The columns are as in the table above, then the delays from the input at
+50% to out_clk at 50%. The quiet output rises 0.383 V at 3 nH and stays
+within the margin up to 3.24 nH. The linear estimate, 0.410 V with the 30 mA
+cell, is no longer the check.
+
+Not modelled: the package's mutual inductance, the ring's own inductance,
+the board traces and the receiver's input, and the push-out of clock and data
+by simultaneous switching (about 0.14 ns at fast, 3 nH), which the receiver
+figures below leave out. The 50 ohm damping is an assumption: with 500 ohm
+the IOVSS peak rose to 0.909 V and the quiet output to 0.383 V.
+
+Bus at the receiver's levels
+----------------------------
+
+``make bus-pad-crossings`` runs the pad cells into 10 pF at each corner and
+writes the delays from the input at 50% to the pad at 50%, at VIL (0.8 V)
+and at VIH (2.0 V) to ``views/out_pad_crossings.tsv``. ``make
+check-bus-receiver`` times both data edges of every bus port again in the
+sign-off run's own database, parasitics and constraints, checks the worse
+edge against sign-off's slack, and moves each edge by its crossings: setup
+takes the data at its far level (VIH rising, VIL falling) against out_clk's
+earliest crossing, hold the data at its near level against out_clk's latest.
+Without the per-edge timing it falls back on the worse edge's cost with
+sign-off's slack, a bound.
+
+On release 1.2 (signoff_full_8, out_clk on the 16 mA cell), timed per edge,
+the bus kept +0.090 ns of setup at slow (out_data[1], rising) and +0.166 ns
+of hold at fast (out_data[13], rising); the bound was -0.175 and -0.156 ns.
+The 17 launch registers stood 505 to 2,188 um from their pads, with
+rebuffer chains and hold cells on the way, and the bits spread by 0.80 ns of
+setup at slow. The flow's hold repair, which holds both corners in one
+session where out_clk's latency mixes them, had padded some bits with five
+delay cells and others with two. A fixed shift of out_clk cannot centre the
+bus at every corner (it would have to move +0.17 ns at slow, -1.01 ns at typ
+and -1.65 ns at fast), so the fix narrows the spread instead: the launch
+registers stand at their pads, a delay chain before each pad brings all bits
+there together, the flow leaves the bus's hold to the chains, and out_clk's
+faster 30 mA edge narrows the band of its crossings.
+
+On release 1.3 (signoff_full_9, in the record run's own checks)::
+
+  func   fast   hold    0.249 ns at out_valid (0.439 ns at 50%), pass
+  func   slow   hold    0.807 ns at out_valid (1.837 ns at 50%), pass
+  func   slow   setup   0.246 ns at out_data[8] (1.474 ns at 50%), pass
+  func   typ    hold    0.464 ns at out_valid (0.908 ns at 50%), pass
+  func   typ    setup   2.394 ns at out_data[6] (3.126 ns at 50%), pass
+  bus receiver: pass
+
+The mbist mode gives the same figures. out_clk switches on every data edge,
+rising or falling with the launch, so it stays in the bounce sum. An
+inverted out_clk would switch mid-bit and leave the sum, but would leave the
+bus 3.4 ns short of its 4.0 ns setup budget; data on the 30 mA cell would
+gain 0.4 ns at the receiver and raise the quiet output to 0.609 V at 3 nH.
