@@ -131,6 +131,24 @@ routing_8 at +0.062 and -0.029 ns after the tree and +0.081 and -0.151 ns
 routed. The specification (Test-mode clock trees) gives the cause and why
 nothing is fixed.
 
+Fill bound and port slack
+-------------------------
+
+``make fill-timing`` timed every mode at both corners with signoff_full_9's
+parasitics, plain and with the bound on the fill's capacitance::
+
+  mode corner setup_plain setup_fill hold_plain hold_fill
+  func slow 0.9469       0.6300       0.3473       0.3682
+  func fast 3.9739       3.9063       0.1338       0.1342
+  capture fast 6.6564       6.5886       0.1292       0.1273
+
+With the bound, setup is +0.630 ns and hold +0.127 ns at worst, against the
+specification's 0.1 ns. ``make io-slack`` on signoff_full_9 gives the lane
+inputs +3.738 ns of setup at slow (lane0_data[2]) and +0.846 ns of hold at fast
+(lane1_frame) in func and mbist, and ``make flow-vs-signoff`` puts the flow's
+routed slack at -57.1 (capture) to +175.1 ps (func) from sign-off's in slow
+setup and +14.2 to +18.9 ps in fast hold.
+
 Minutes per stage
 -----------------
 
