@@ -86,36 +86,37 @@ VDD and VSS pad must be bonded.
 
 The east row carries the output bus with four IOVDD and IOVSS pairs among its
 18 outputs, and no I/O supply pad is the nearest one for more than five of
-them. All 18 can switch on one edge. The bounce estimate of the specification
-(I/O supplies and output switching) assumes at most 3 nH from each IOVDD and
-IOVSS pad to the board's planes, bond wire and package lead included, and
-stays within a 0.4 V margin up to 3.37 nH. The package and board must give
-every IOVDD and IOVSS pad of the east row its own bond wire and ball, no longer
-path than that, and decoupling between IOVDD and IOVSS close to each pair. The
-I/O ring's own drop is small (below 0.2 mV at the virus run's mean current),
-and the sign-off's drop analysis does not cover the I/O rails.
+them. All 18 can switch on one edge, out_clk included. The bounce rule of the
+specification (I/O supplies and output switching) assumes at most 3 nH from
+each IOVDD and IOVSS pad to the board's planes, about 2 mm of bond wire and
+1 nH of lead, which a QFN or a wire-bonded BGA with short wires gives and a
+leaded QFP usually does not. At 3 nH a quiet output rises 0.383 V at the fast
+corner in a transistor-level run, within the 0.4 V that an LVCMOS receiver
+allows, and stays within it up to 3.24 nH. The die's own IOVSS rail rises
+0.76 V and IOVDD falls 0.49 V at 3 nH. The package and board must give every
+IOVDD and IOVSS pad of the east row its own bond wire and ball, no longer
+path than that, and decoupling between IOVDD and IOVSS close to each pair;
+down bonds or a second wire on each east-row supply pad lower the rails'
+bounce. Where the package joins IOVSS and the core VSS, the rail bounce
+reaches the lane inputs, whose threshold follows the core VSS; that coupling
+was not simulated. The I/O ring's own drop is small (below 0.2 mV at the
+virus run's mean current), and the sign-off's drop analysis does not cover
+the I/O rails.
 
 The 10 pF board load lies above the Liberty max_capacitance of
 sg13g2_IOPadOut16mA at every corner (2.095 pF slow, 4.213 pF typical,
 6.496 pF fast). Sign-off accepts the output pads' pins under a written
-exception, because the cell's delay tables reach 30 pF, and times the bus
-with them at 10 pF. Every bus output has the same cell and load, so each has
-these delays and edges (ns, with a 0.4 ns edge at the cell's input; edges from
-10% to 90% of IOVDD, delays at 50%):
+exception, because the cells' delay tables reach 15 and 30 pF, and times the
+bus with them at 10 pF. Each data and valid output has the 16 mA cell and
+out_clk the 30 mA cell; their delays at 50% and at a receiver's VIL and VIH
+are in the specification.
 
-======  ==========  ==========  =========  =========
-Corner  Delay rise  Delay fall  Edge rise  Edge fall
-======  ==========  ==========  =========  =========
-slow    4.399       4.066       3.749      3.545
-typ     2.741       2.293       2.446      2.265
-fast    1.963       1.521       1.731      1.614
-======  ==========  ==========  =========  =========
-
-The output budget of 4.0 ns to out_clk is met at 50% crossings. A receiver
-whose threshold lies away from mid-supply sees data and clock move apart by
-up to half an edge, 1.87 ns at the slow corner, so the board's receiver should
-switch near mid-supply. The board must keep the load near 10 pF with short
-traces and no termination to a supply.
+The board's receiver is taken as 3.3 V LVCMOS with VIL 0.8 V and VIH 2.0 V.
+The bus is timed at those levels as well as at 50%, in func and mbist at the
+slow, typical and fast corners (``make check-bus-receiver``), with the worst
+slack given in the sign-off status below. The board must keep the load near
+10 pF with short traces and no termination to a supply, and route out_clk
+with the data.
 
 ``make pad-table LAYOUT_RUN=NAME`` writes the table below from the final DEF
 of the named layout run. It takes the centres of the bond pads where the
@@ -210,7 +211,10 @@ lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. Once the clock tree is built, the flops of each chain
 are regrouped by clock leaf, so the order along a chain is that of the final
 netlist and not of the stitching. The lengths below are those of layout run
-routing_8, which gave 10,458 flops and 2 lockup latches in all.
+routing_9, which gave 10,458 flops and 2 lockup latches in all. The clock
+gates pass every flop's clock while scan_en is high, so shift reaches every
+chain flop; in the capture pulse scan_en is low and the gates follow their
+enables, which the capture tests.
 
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops
@@ -237,7 +241,8 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop within 2.01 ns of the port at the slow corner (layout run routing_8), and
+flop and clock gate within 1.99 ns of the port at the slow corner (layout run
+routing_9), and
 the shift mode of the sign-off times it against the next edge. A tester that
 changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
 inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
@@ -288,31 +293,36 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_8, built by ``make signoff`` in a
-clean checkout of commit 35e0518 with its own empty build folder. Its
-sign-off run, signoff_full_8, ended SIGNOFF PASS with 29 checks passed, and
-release run release_3 on the same build ended SIGNOFF PASS with the release
-bars (30 checks, every figure within the record of signoff_full_8); both are
+The final layout is layout run routing_9, built by ``make signoff`` in a
+clean checkout of commit b6abd94 with its own empty build folder. Its
+sign-off run, signoff_full_9, ended SIGNOFF PASS with 29 checks passed, and
+release run release_4 on the same build ended SIGNOFF PASS with the release
+bars (30 checks, every figure within the record of signoff_full_9); both are
 recorded in the run records, with the project's own checks passing after
 each.
 
-=====================================  ==========================================  ==================
+=====================================  ==========================================  ==========================
 Item                                   Result                                      Run
-=====================================  ==========================================  ==================
-Setup and hold, four modes, slow and   +0.948 ns setup, +0.125 ns hold             signoff_full_8
+=====================================  ==========================================  ==========================
+Setup and hold, four modes, slow and   +0.947 ns setup, +0.129 ns hold             signoff_full_9
 fast
-Static drop at 1.25 x virus power      0.809% VDD, 0.494% VSS (limit 2%)           signoff_full_8
-DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_8
-Kit's extra DRC rules                  clean on routing_7 and routing_8            make drc-extra
-Stricter antenna deck                  no marker on routing_7 and routing_8         make antenna-strict
-Current density at 1.25 x virus power  worst 0.51 of the kit's limit               make check-em
-I/O bounce, 3 nH per supply path       0.356 V against 0.4 V at the fast corner    make check-io-bounce
-Hot spots                              21, all cleared                             hot-spot log
-Fill capacitance bound                 +0.716 ns setup, +0.128 ns hold with it     make fill-timing
-=====================================  ==========================================  ==================
+Clock gates' enables, every mode       +1.304 ns setup, +0.301 ns hold             make gating-slack
+Static drop at 1.25 x virus power      0.578% VDD, 0.369% VSS (limit 2%)           signoff_full_9
+DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_9
+Kit's extra DRC rules                  clean on routing_9                          make drc-extra
+Stricter antenna deck                  no marker on routing_9                      make antenna-strict
+Current density at 1.25 x virus power  worst 0.32 of the kit's limit               make check-em
+I/O bounce, 3 nH per supply path       0.383 V on a quiet output at the fast       make check-io-bounce-spice
+                                       corner, transistor level
+Bus at VIL and VIH, every corner       +0.246 ns setup, +0.249 ns hold             make check-bus-receiver
+Hot spots                              17, all cleared                             hot-spot log
+Fill capacitance bound                 +0.630 ns setup, +0.127 ns hold with it     make fill-timing
+Core power, workload and idle          43.3 and 17.4 mW (72.3 and 56.3 mW in       make power-loads
+                                       release 1.2)
+=====================================  ==========================================  ==========================
 
 Open: nothing in the pending list. Estimates remain: the process monitor's
-power, the I/O rails outside the drop analysis, the I/O bounce from a linear
-model with an assumed package, and the SRAMs' fast views characterized at
--55 C. The window depth and the widest window at the full rate are limits
-stated in the specification.
+power, the I/O rails outside the drop analysis, the I/O bounce with an
+assumed package, and the SRAMs' fast views characterized at -55 C. The
+window depth and the widest window at the full rate are limits stated in the
+specification.
