@@ -118,8 +118,11 @@ length). Against release 1.2's gates the new ones save 29.1, 30.4 and
 36.1 mW, which predicts a core of 61.5 mW (virus), 41.9 mW (workload, 42%
 below release 1.2) and 20.2 mW (idle, 64% below), before the gates' own
 tree and the removed enable multiplexers, which the estimate leaves out.
-Both targets of the release (15% and 40%) were therefore within reach
-before the first layout.
+The estimate put both targets of the release (15% and 40%) within reach.
+The estimate of release 1.2's registers came before the gated RTL; the
+estimate of the gated RTL's own gates ran on its first synthesis while the
+first trial layout of that RTL was being built, and is committed here with
+the result.
 
 Result
 ------
