@@ -231,15 +231,9 @@ module counter_bank #(
     end
   end
 
-  // read data straight from the macro pins, loaded the cycle after a read
+  // read data straight from the macro pins, loaded the cycle after a read,
+  // on the stage2 gate, whose enable is the same
   logic clk_read;
-
-  clock_gate u_read_gate (
-    .clk(clk_core),
-    .enable(stage1_valid),
-    .test_enable(scan_en),
-    .gated_clk(clk_read)
-  );
 
   always_ff @(posedge clk_read) begin
     read_data <= sram_dout;
@@ -278,6 +272,8 @@ module counter_bank #(
     .test_enable(scan_en),
     .gated_clk(clk_stage2)
   );
+
+  assign clk_read = clk_stage2;
 
   always_ff @(posedge clk_stage1) begin
     stage1 <= issue;

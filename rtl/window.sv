@@ -115,19 +115,26 @@ module window
     end
   end
 
-  // each slot of the shift register behind its own clock gate
+  // The shift register, the cycle 2 registers and the range inputs all load
+  // on a qualified arrival, so one gate clocks them. A gate for each slot put
+  // every slot on a subtree of its own, and the slots' copies into the next
+  // slot then needed hold cells.
+  logic clk_qualified;
+
+  clock_gate u_qualified_gate (
+    .clk(clk_core),
+    .enable(qualified),
+    .test_enable(scan_en),
+    .gated_clk(clk_qualified)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
     logic clk_entry;
     logic [1:0] sector_q;
     logic [9:0] crystal_q;
     logic [15:0] ts_low_q;
 
-    clock_gate u_clock_gate (
-      .clk(clk_core),
-      .enable(qualified),
-      .test_enable(scan_en),
-      .gated_clk(clk_entry)
-    );
+    assign clk_entry = clk_qualified;
 
     if (slot == 0) begin : g_first
       always_ff @(posedge clk_entry) begin
@@ -188,12 +195,7 @@ module window
 
   logic clk_stage2;
 
-  clock_gate u_stage2_gate (
-    .clk(clk_core),
-    .enable(qualified),
-    .test_enable(scan_en),
-    .gated_clk(clk_stage2)
-  );
+  assign clk_stage2 = clk_qualified;
 
   always_ff @(posedge clk_stage2) begin
     stage2_sector <= arrival_sector;
@@ -202,7 +204,7 @@ module window
     stage2_base <= write_count;
   end
 
-  // the range inputs of each group of entries behind a gate of their own
+  // the range inputs of each group of entries
   for (genvar g = 0; g < GROUPS; g++) begin : g_stage2
     localparam int FIRST = g * GROUP;
     localparam int LAST = (FIRST + GROUP < DEPTH ? FIRST + GROUP : DEPTH) - 1;
@@ -212,12 +214,7 @@ module window
     logic [LAST-FIRST:0] valid_q;
     logic [LAST-FIRST:0][1:0] sector_q;
 
-    clock_gate u_clock_gate (
-      .clk(clk_core),
-      .enable(qualified),
-      .test_enable(scan_en),
-      .gated_clk(clk_group)
-    );
+    assign clk_group = clk_qualified;
 
     always_ff @(posedge clk_group) begin
       difference_q <= difference_low[LAST:FIRST];
