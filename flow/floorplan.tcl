@@ -42,6 +42,34 @@ set core_height [expr {floor($core_side / $row_height) * $row_height}]
 set core_x [expr {ceil($ring_stack / $site_width) * $site_width}]
 set core_y [expr {ceil($ring_stack / $row_height) * $row_height}]
 set die_side [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $ring_stack)}]
+
+# the widest pad row against the ring that the core gives
+set row_start [expr {$bond_pad + $seal_space + $io_length}]
+set pad_limited 0
+foreach side {pad_west pad_north pad_east pad_south} {
+  set count [llength [set $side]]
+  set needed [expr {$count * $pad_width + ($count + 1) * $io_filler_min}]
+  puts [format "floorplan: %s %d pads need %.0f um, the core gives %.0f um between the corners" \
+    $side $count $needed [expr {$die_side - 2 * $row_start}]]
+  if {2 * $row_start + $needed > $die_side} {
+    set die_side [expr {ceil(2 * $row_start + $needed)}]
+    puts "floorplan: pad-limited, $side sets the die to $die_side um"
+    set pad_limited 1
+  }
+}
+if {$pad_limited} {
+  set core_x [expr {ceil(($die_side - $core_width) / 2 / $site_width) * $site_width}]
+  set core_y [expr {ceil(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+}
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.2f x %.2f um, die %.0f um, utilization %.2f%%" \
+  $core_width $core_height $die_side [expr {100 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_band} {
+  stage_fail [format "utilization %.2f%% is outside %.1f +- %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_band}]]
+}
+
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -76,16 +104,14 @@ foreach inst [instances_of_master sg13g2_IOPad*] {
   set pad_by_port($port) [$inst getName]
 }
 
-set row_start [expr {$bond_pad + $seal_space + $io_length}]
 set row_length [expr {$die_side - 2 * $row_start}]
 set supply_count 0
 set placed_ports {}
 foreach {row side} {IO_WEST pad_west IO_NORTH pad_north IO_EAST pad_east IO_SOUTH pad_south} {
   set names [set $side]
   set count [llength $names]
-  set pad_width 80.0
   set gap [expr {floor(($row_length - $count * $pad_width) / ($count + 1))}]
-  if {$gap < 1.0} {
+  if {$gap < $io_filler_min} {
     stage_fail "$count pads do not fit $row_length um on $row"
   }
   set position [expr {$row_start + floor(($row_length - $count * $pad_width - ($count - 1) * $gap) / 2)}]

@@ -9,10 +9,18 @@ set io_length 180.0
 set bond_pad 70.0
 set seal_space 70.0
 
-# Synthesis at a window depth of 16 gives 1,090,756 um2 of cells counted
-# with scan flops, and the macros and the monitor take 1,720,885 um2. At 53%
-# that is a square core of 2,303 um, and the die is about 3,064 um.
-set core_side 2304.0
+# Square core for 53% starting utilization: synthesis of the gated RTL gives
+# 980,941 um2 of cells counted with their scan flops, and the macros and the
+# monitor take 1,720,885 um2, so the side is 2,258 um (layout run routing_10).
+# The floorplan stage derives the side again from its netlist and stops when
+# this outline leaves the band of 53 +- 0.5%.
+set core_side 2258.4
+set utilization_band 0.005
+
+# The narrowest I/O filler (1 um) is the least gap between two pads, so a row
+# of n pads needs n times 80 um plus n + 1 such gaps between its corners.
+set pad_width 80.0
+set io_filler_min 1.0
 
 set macro_halo 40.0
 set cell_channel 170.0

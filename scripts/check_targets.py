@@ -5,7 +5,6 @@ import sys
 
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
-FREEZE_CORE_UM2 = 5303854.0
 CAPTURE_INSERTION_NS = 0.6
 # The skew limit is the setup uncertainty that timing before the clock tree
 # assumed. link_clk is judged without its capture branch, which is early by design.
@@ -50,9 +49,7 @@ def lef_macros(paths):
 
 def utilization(def_path, lefs):
     name = "utilization_at_floorplan"
-    # The core was sized at the RTL freeze for 53% and keeps that outline, so
-    # a later RTL with fewer cells starts lower, and never above the target.
-    limit = "at most %.1f%% in the freeze's core of %.0f um2" % (UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT, FREEZE_CORE_UM2)
+    limit = "%.1f%% +- %.1f%%" % (UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT)
     text = read(def_path)
     macros = lef_macros(lefs)
     if isinstance(text, OSError) or isinstance(macros, OSError) or not lefs:
@@ -91,7 +88,7 @@ def utilization(def_path, lefs):
         return
     measured = 100.0 * (cell_area + block_area) / core_area
     verdict(name, limit, "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" % (measured, cell_area, block_area, core_area),
-            abs(core_area - FREEZE_CORE_UM2) < 1.0 and measured <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT)
+            abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
 
 
 def clock_tree(report_path):
