@@ -70,10 +70,10 @@ $(eval $(call signature,global_place,$(SCAN_SWAP) flow/global_place.tcl $(FLOW_C
 $(eval $(call signature,scan_stitch,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,placed_timing,$(DETAIL_PLACE) flow/placed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/clock_report.tcl flow/hold_report.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/bus_trim.tcl flow/clock_report.tcl flow/hold_report.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/route_report.tcl flow/hold_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/decap.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/bus_trim.tcl tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl flow/grid_clearance.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,gds,$(GRID_ECO) flow/gds.py views/process_monitor.lef))
@@ -485,6 +485,12 @@ check-targets-bad:
 	@grep -E "^target (utilization_at_floorplan|skew_core_clk|insertion_lane_capture|merge_to_out_queue): limit .*, measured [0-9.]+.*FAIL$$" \
 	  $(CHECKS_DIR)/targets_bad/check.log | tee $(CHECKS_DIR)/targets_bad/caught.txt
 	@test "$$(wc -l < $(CHECKS_DIR)/targets_bad/caught.txt)" -eq 4
+	@if $(PYTHON) scripts/check_targets.py --floorplan tests/cases/targets/util_high.def --lef $(CHECK_LEFS) \
+	    --constraints constraints --clock-report tests/cases/targets/clock_tree.txt \
+	    --latency-log tests/cases/targets/latency.log > $(CHECKS_DIR)/targets_bad/high.log 2>&1; then \
+	  echo "targets check passed a core over its utilization"; exit 1; \
+	fi
+	@grep -E "^target utilization_at_floorplan: limit .*, measured 5[4-9]\.[0-9]+% .*FAIL$$" $(CHECKS_DIR)/targets_bad/high.log
 	@echo "targets check caught the figures over their limits"
 
 checks-bad: check-scan-shift-bad check-reset-x-bad check-tm2-spacing-bad check-targets-bad

@@ -67,24 +67,108 @@ set spi_mux [clock_mux_of spi_sclk]
 
 # Each clock gate moves to the middle of the flops that it clocks, so that
 # the branch behind it starts where its loads are. The placer put the gates
-# by their enable logic, on average 170 um from their flops.
-foreach gate [instances_of_master sg13g2_slgcp_*] {
-  set xs {}
-  set ys {}
+# by their enable logic, on average 170 um from their flops. Gates whose
+# flops copy straight into each other's, as pipeline stages do, move together
+# to the middle of all their flops, so that the tree gives them one driver:
+# apart, their clocks parted about five levels above the gates, and the
+# derates on those levels cost such copies hold cells (run record Layout run
+# routing_10).
+proc gate_flops {gate} {
+  set flops {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [box_centre [[$iterm getInst] getBBox]] x y
-      lappend xs $x
-      lappend ys $y
+      lappend flops [$iterm getInst]
     }
   }
-  if {[llength $xs] == 0} {
+  if {[llength $flops] == 0} {
     stage_fail "clock gate [$gate getName] clocks nothing"
   }
-  set middle [expr {[llength $xs] / 2}]
-  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  return $flops
+}
+
+set gates [instances_of_master sg13g2_slgcp_*]
+set gate_of [dict create]
+foreach gate $gates {
+  foreach flop [gate_flops $gate] {
+    dict set gate_of [$flop getName] [$gate getName]
+  }
+}
+
+# direct copies between the flops of two gates
+set copies [dict create]
+foreach gate $gates {
+  foreach flop [gate_flops $gate] {
+    foreach output [$flop getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "D" || ![dict exists $gate_of [$load getName]]} {
+          continue
+        }
+        set other [dict get $gate_of [$load getName]]
+        if {$other ne [$gate getName]} {
+          dict incr copies [lsort [list [$gate getName] $other]]
+        }
+      }
+    }
+  }
+}
+
+# clusters of at most one sink cluster's size, strongest pairs first
+set cluster_of [dict create]
+foreach gate $gates {
+  dict set cluster_of [$gate getName] [list [$gate getName]]
+}
+set pairs {}
+dict for {pair count} $copies {
+  lappend pairs [list $pair $count]
+}
+set joined 0
+foreach entry [lsort -integer -decreasing -index 1 $pairs] {
+  lassign $entry pair count
+  lassign $pair first second
+  if {$count < $gate_copy_threshold} {
+    break
+  }
+  set one [dict get $cluster_of $first]
+  set two [dict get $cluster_of $second]
+  if {$one eq $two || [llength $one] + [llength $two] > $clock_cluster_size} {
+    continue
+  }
+  set merged [concat $one $two]
+  foreach name $merged {
+    dict set cluster_of $name $merged
+  }
+  incr joined
+}
+
+set placed [dict create]
+set db_block [block_of]
+foreach gate $gates {
+  set cluster [dict get $cluster_of [$gate getName]]
+  if {[dict exists $placed $cluster]} {
+    lassign [dict get $placed $cluster] x y
+  } else {
+    set xs {}
+    set ys {}
+    foreach name $cluster {
+      foreach flop [gate_flops [$db_block findInst $name]] {
+        lassign [box_centre [$flop getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    dict set placed $cluster [list $x $y]
+  }
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 }
+puts "clock tree: [llength $gates] clock gates, $joined joined to a neighbour they copy into, [dict size $placed] places"
 detailed_placement
 
 # Bus launch registers beside their pads. Placed by their logic, the 17
@@ -221,6 +305,21 @@ foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank
 }
 set advance_master [$db findMaster $sram_clock_advance_buffer]
 set trunk_master [$db findMaster $sram_clock_trunk_buffer]
+estimate_parasitics -placement
+set leaf_arrivals {}
+dict for {group pins} $sram_clock_groups {
+  lassign $group inst leaf_net
+  set driver [net_driver $leaf_net]
+  if {$driver eq ""} {
+    stage_fail "clock pins of [$inst getName] have no driver"
+  }
+  set arrival [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" fast]
+  if {[llength $arrival] != 2} {
+    stage_fail "no clock arrival at the leaf of [$inst getName]"
+  }
+  lappend leaf_arrivals [lindex $arrival 1]
+}
+set advance_pins {}
 set advance_index 0
 dict for {group pins} $sram_clock_groups {
   lassign $group inst leaf_net
@@ -279,6 +378,7 @@ dict for {group pins} $sram_clock_groups {
     $pin connect $branch_net
   }
   lappend emptied $leaf_net
+  lappend advance_pins [lindex $pins 0]
   puts "clock tree: [$inst getName] clock pins moved $levels buffer levels up, to [$net getName]"
   incr advance_index
 }
@@ -316,6 +416,52 @@ foreach inst [concat [instances_of_master $lane_sram] [instances_of_master $bank
   }
 }
 
+# An SRAM whose clock comes less than the set advance ahead of its old leaf
+# at the fast corner takes its trunk a level further up, where the tree has
+# a level with a free load. A fixed count of levels left the bank SRAMs only
+# 0.15 to 0.3 ns ahead where the tree runs long from the pad (layout run
+# routing_10).
+for {set round 0} {$round < $sram_clock_extra_levels} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  for {set k 0} {$k < $advance_index} {incr k} {
+    set pin [lindex $advance_pins $k]
+    set arrival [lindex [clock_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]" fast] 1]
+    if {$arrival eq "" || $arrival <= [lindex $leaf_arrivals $k] - $sram_clock_advance} {
+      continue
+    }
+    set trunk [$block findInst sram_clock_trunk_$k]
+    set input [$trunk findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [[$driver getInst] getName] eq "link_tree_isolation"} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set loads [llength [lmap iterm [$upper getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    set above [net_driver $upper]
+    if {$loads >= $clock_cluster_size || $above eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect $upper
+    lassign [box_centre [[$above getInst] getBBox]] x y
+    $trunk setLocation $x $y
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  puts "clock tree: $moved SRAM clock trunks moved a level up"
+}
+estimate_parasitics -placement
+for {set k 0} {$k < $advance_index} {incr k} {
+  set pin [lindex $advance_pins $k]
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  puts [format "clock tree: %s at %.3f ns at fast, its old leaf at %.3f ns" $name \
+    [lindex [clock_arrival $name fast] 1] [lindex $leaf_arrivals $k]]
+}
+
 detailed_placement
 
 source flow/scan_reorder.tcl
@@ -332,35 +478,32 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # Bus delay chains at the pads. The flow's sessions hold both corners, in
 # which out_clk's latency mixes them, and its hold repair had padded some bus
 # bits with five delay cells and others with two. The chains take the place
-# of that padding, and repair leaves them alone. Each bit gets enough delay,
-# in steps of the smaller cell, to reach its pad with the latest bit at the
-# slow corner, plus a common count, so that all bits change together.
-proc pad_arrival {pad} {
-  with_output_to_variable text {
-    report_arrival -scene slow -digits 4 [get_pins [$pad getName]/c2p]
-  }
-  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-    stage_fail "no arrival at the c2p pin of [$pad getName]"
-  }
-  return [expr {max($rise, $fall)}]
-}
+# of that padding, and repair leaves them alone. Each bit gets the delay that
+# brings it to its pad with the latest bit at the slow corner, plus a common
+# delay, from a mix of the two cells that leaves the ECO room both ways.
+source flow/bus_trim.tcl
 
 set latest 0.0
 foreach port $bus_pad_ports {
-  dict set bus_arrival $port [pad_arrival [pad_for_port $port]]
+  dict set bus_arrival $port [bus_pad_arrival $port]
   set latest [expr {max($latest, [dict get $bus_arrival $port])}]
 }
-set bus_delay_master [$db findMaster $bus_delay_cell]
-set bus_trim_master [$db findMaster $bus_trim_cell]
+lassign $bus_chain_cells long long_ns short short_ns
 foreach port $bus_pad_ports {
   set pad [pad_for_port $port]
   set pad_input [$pad findITerm c2p]
   set previous [$pad_input getNet]
-  set trims [expr {2 * $bus_delay_cells + round(($latest - [dict get $bus_arrival $port]) / $bus_trim_cell_ns)}]
-  if {[dict exists $bus_trim_offsets $port]} {
-    incr trims [dict get $bus_trim_offsets $port]
+  set wanted [expr {$bus_common_delay + $latest - [dict get $bus_arrival $port]}]
+  set count [expr {max(2, round($wanted / (($long_ns + $short_ns) / 2)))}]
+  set masters {}
+  set error 1e9
+  foreach choice [bus_chain_choices $count] {
+    if {abs([bus_chain_delay $choice] - $wanted) < $error} {
+      set masters $choice
+      set error [expr {abs([bus_chain_delay $choice] - $wanted)}]
+    }
   }
-  set masters [concat [lrepeat [expr {$trims / 2}] $bus_delay_master] [lrepeat [expr {$trims % 2}] $bus_trim_master]]
+  set masters [lmap master $masters {$db findMaster $master}]
   lassign [box_centre [$pad getBBox]] x y
   set x [expr {max([$core xMin] + [dbu $mux_clearance], min($x, [$core xMax] - [dbu $mux_clearance]))}]
   set y [expr {max([$core yMin] + [dbu $mux_clearance], min($y, [$core yMax] - [dbu $mux_clearance]))}]

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/route_report.tcl
 source tools/hold_repair.tcl
+source flow/bus_trim.tcl
 
 load_stage 9_detail_route $timing_corners
 set ::clock_tree_built 1
@@ -68,10 +69,33 @@ proc short_hold_scenes {} {
   return $short
 }
 
+# Bus chains first, in rounds, each on the extracted wires of the one before,
+# since the new cells' own wires move their bits by up to 0.1 ns.
+set bus_edited 0
+for {set round 1} {$round <= $bus_trim_rounds} {incr round} {
+  lassign [bus_spread [bus_arrivals]] earliest middle latest
+  puts [format "eco: bus at its pads from %.3f to %.3f ns at slow, median %.3f ns" $earliest $latest $middle]
+  set plan [bus_trim_plan]
+  if {[llength $plan] == 0} {
+    break
+  }
+  global_route -start_incremental
+  apply_bus_trim $plan $round
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/bus_trim_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set bus_edited 1
+}
+if {$round > $bus_trim_rounds} {
+  lassign [bus_spread [bus_arrivals]] earliest middle latest
+  puts [format "eco: bus at its pads from %.3f to %.3f ns at slow after %d rounds" $earliest $latest $bus_trim_rounds]
+}
+
 set failing [failing_scenes]
 set short_hold [short_hold_scenes]
 set weak_cells [weak_constant_tree_cells]
-if {[llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cells] == 0} {
+if {!$bus_edited && [llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cells] == 0} {
   # Extraction has dropped the router's patches from this session, so the
   # routed database goes on unchanged.
   puts "eco: every mode meets setup and hold at both corners, no edit"
@@ -109,6 +133,8 @@ if {[llength $failing] == 0 && [llength $short_hold] == 0 && [llength $weak_cell
   require_connected_supplies
   save_stage 10_eco
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  lassign [bus_spread [bus_arrivals]] earliest middle latest
+  puts [format "eco: bus at its pads from %.3f to %.3f ns at slow when routed, median %.3f ns" $earliest $latest $middle]
 }
 set violations [drc_count $report_dir/eco_check.rpt]
 

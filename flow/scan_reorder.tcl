@@ -3,7 +3,9 @@
 # 0.3 ns apart at the fast corner, and each such hop needs hold cells. Within
 # every run of a chain between lockup latches, the flops are regrouped by
 # clock leaf: the leaves keep the order in which the chain first reached them,
-# and a leaf's flops follow one another. The first and last unit of each run
+# and a leaf's flops follow one another. Leaves behind the same clock gate
+# follow one another too, because a hop between two gates' subtrees shares
+# only the top of the tree, and the derates on the rest cost it hold cells. The first and last unit of each run
 # stay in place, so the scan ports, the lockup latches and the scan-out muxes
 # keep their connections. A synchronizer's first stage stays ahead of the flop
 # that it feeds.
@@ -88,6 +90,31 @@ proc scan_load {net} {
   return [lindex $found 0]
 }
 
+# the clock gate above a leaf net, or the root
+proc leaf_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return root
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return root
+}
+
 proc scan_runs {scan_in} {
   global synchronizer_first_stage
   set runs {}
@@ -152,9 +179,20 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       }
       dict lappend members $key $unit
     }
-    set order [list [lindex $run 0]]
+    set gates {}
+    set gate_leaves [dict create]
     foreach key $leaves {
-      lappend order {*}[dict get $members $key]
+      set gate [leaf_gate [[block_of] findNet $key]]
+      if {![dict exists $gate_leaves $gate]} {
+        lappend gates $gate
+      }
+      dict lappend gate_leaves $gate $key
+    }
+    set order [list [lindex $run 0]]
+    foreach gate $gates {
+      foreach key [dict get $gate_leaves $gate] {
+        lappend order {*}[dict get $members $key]
+      }
     }
     lappend order [lindex $run end]
 

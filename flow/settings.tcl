@@ -135,6 +135,7 @@ set target_slack -0.5
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
+set gate_copy_threshold 4
 set clock_max_slew 0.15
 set capture_buffer sg13g2_buf_2
 set capture_cluster_size 6
@@ -149,23 +150,25 @@ set sram_leaf_buffer sg13g2_buf_8
 set sram_clock_advance_buffer sg13g2_buf_16
 set sram_clock_trunk_buffer sg13g2_buf_4
 set sram_clock_advance_levels 6
+set sram_clock_advance 0.45
+set sram_clock_extra_levels 4
 set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
-# Output bus. The launch registers stand at their pads, and delay cells in
-# front of every bus pad bring all bits to their pads together, three large
-# cells after the latest one (a large cell is about two small ones of
-# 0.33 ns at slow), so that a receiver switching anywhere between VIL and VIH sees setup
-# and hold at every corner (run record Clock gating, layout run routing_9).
+# Output bus. The launch registers stand at their pads, and a chain of delay
+# cells in front of every bus pad brings all bits to their pads together,
+# 1.98 ns after the latest one at slow, so that a receiver switching anywhere
+# between VIL and VIH sees setup and hold at every corner. The two cells
+# share a footprint, which lets the routed ECO trim a chain in steps of
+# 0.08 ns by swapping them (delays at slow from the Liberty, 0.1 ns input
+# edge, 23 fF). The chains are set from the placement at the clock tree
+# stage, and again from the extracted wires in the ECO, until every bit lies
+# within the tolerance of the median.
 set bus_pad_ports [concat [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format "out_data\[%d\]" $bit}] out_valid]
 set bus_launch_clearance 10.0
-set bus_delay_cell sg13g2_dlygate4sd3_1
-set bus_trim_cell sg13g2_dlygate4sd1_1
-set bus_trim_cell_ns 0.33
-set bus_delay_cells 3
-# Small cells added to or taken from single bits, from the routed slack of
-# each bit at the slow corner in a layout with these chains: the placement's
-# estimate differs from the routed wires by up to 0.4 ns on a bit.
-set bus_trim_offsets {out_data[2] -1 out_data[3] -1 out_data[4] -1 out_data[5] -1 out_data[6] -1 out_data[8] -1 out_data[12] 1 out_data[13] 1 out_valid -1}
+set bus_chain_cells {sg13g2_dlygate4sd2_1 0.407 sg13g2_dlygate4sd1_1 0.327}
+set bus_common_delay 1.98
+set bus_match_tolerance 0.04
+set bus_trim_rounds 3
 
 # 0.1 ns of hold wanted at the fast corner in sign-off with the fill's bound
 # included. The flow extracts at nominal capacitance for the fast corner too,
