@@ -1,6 +1,7 @@
 # bus outputs against out_clk at the receiver's input levels, from the
 # sign-off run's port slack, both data edges timed again in its own
-# database and constraints, and the pad crossings in views/
+# database and constraints, and the pad crossings and the simultaneous
+# switching push-out in views/
 
 BUS_RECEIVER = $(PYTHON) scripts/bus_receiver.py --offsets $(BUS_CROSSINGS) --settings flow/settings.tcl
 BUS_RECEIVER_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -15,6 +16,7 @@ check-bus-receiver:
 	@mkdir -p $(BUS_RECEIVER_DIR)
 	@$(BUS_RECEIVER) --signoff $(SIGNOFF_DIR) --rtl rtl/ascolite.sv --modes $(TIMING_MODES) \
 	  --corners $(BUS_RECEIVER_CORNERS) --edges scripts/bus_edges.tcl --work $(BUS_RECEIVER_DIR) \
+	  --pushout views/out_pad_pushout.tsv \
 	  > $(BUS_RECEIVER_DIR)/check.log 2>&1; status=$$?; \
 	  cat $(BUS_RECEIVER_DIR)/check.log; \
 	  grep -q "^bus receiver: pass$$" $(BUS_RECEIVER_DIR)/check.log && exit $$status; exit 1
@@ -47,7 +49,13 @@ check-bus-receiver-bad:
 	@grep "^bus receiver: FAIL .*/no_port/.*/sta.tsv: no output hold item for out_valid$$" $(BUS_RECEIVER_BAD_DIR)/no_port.log
 	@grep "^bus receiver: FAIL .*/unparsed/.*/sta.tsv:2: unparsed slack line 'slack" $(BUS_RECEIVER_BAD_DIR)/unparsed.log
 	@grep "^bus receiver: FAIL cannot read .*/no_report/.*/hold.rpt: " $(BUS_RECEIVER_BAD_DIR)/no_report.log
-	@echo "bus receiver check caught the negative slack, the missing port, the unparsed line and the missing report"
+	@grep -v "^slow	sg13g2_IOPadOut16mA	out_data\[8\]	rise	2	" views/out_pad_pushout.tsv > $(BUS_RECEIVER_BAD_DIR)/pushout.tsv
+	@if $(BUS_RECEIVER) --signoff $(BUS_RECEIVER_CASE) --rtl $(BUS_RECEIVER_CASE)/pads.sv --modes func \
+	    --corners slow:slow_1p08V_125C --pushout $(BUS_RECEIVER_BAD_DIR)/pushout.tsv > $(BUS_RECEIVER_BAD_DIR)/pushout.log 2>&1; then \
+	  echo "bus receiver check passed a push-out table without a row"; exit 1; \
+	fi
+	@grep "^bus receiver: FAIL .*/pushout.tsv: no push-out of sg13g2_IOPadOut16mA rise at 2.0 V at slow$$" $(BUS_RECEIVER_BAD_DIR)/pushout.log
+	@echo "bus receiver check caught the negative slack, the missing port, the unparsed line, the missing report and the missing push-out"
 
 checks: check-bus-receiver
 checks-bad: check-bus-receiver-bad

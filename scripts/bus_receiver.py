@@ -10,6 +10,9 @@ import io_bounce  # noqa: E402
 
 EDGES = ("rise", "fall")
 OFFSET_COLUMNS = ["cell", "corner", "edge", "delay_50", "delay_vil", "delay_vih", "transition"]
+PUSHOUT_COLUMNS = ["corner", "cell", "port", "edge", "level_v", "alone_ns", "together_ns", "pushout_ns"]
+VIL = 0.8
+VIH = 2.0
 
 
 class CheckError(Exception):
@@ -47,6 +50,35 @@ def offset(offsets, cell, corner, edge, path):
     if key not in offsets:
         fail(f"{path}: no {edge} edge of {cell} at {corner}")
     return offsets[key]
+
+
+def read_pushout(path):
+    # push-out per corner, cell, edge and level: (corner, cell, edge, level) -> ns
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    rows = [line for line in lines if line and not line.startswith("#")]
+    if not rows or rows[0].split("\t") != PUSHOUT_COLUMNS:
+        fail(f"{path}: no header {' '.join(PUSHOUT_COLUMNS)}")
+    pushout = {}
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if len(fields) != len(PUSHOUT_COLUMNS) or fields[3] not in EDGES:
+            fail(f"{path}: unparsed line '{row[:80]}'")
+        try:
+            level, value = float(fields[4]), float(fields[7])
+        except ValueError:
+            fail(f"{path}: unparsed line '{row[:80]}'")
+        pushout[(fields[0], fields[1], fields[3], round(level, 2))] = value
+    return pushout
+
+
+def pushout_at(pushout, corner, cell, edge, level, path):
+    key = (corner, cell, edge, round(level, 2))
+    if key not in pushout:
+        fail(f"{path}: no push-out of {cell} {edge} at {level} V at {corner}")
+    return max(0.0, pushout[key])
 
 
 def read_slack(path, ports):
@@ -149,6 +181,8 @@ def main():
     parser.add_argument("--clock", default="out_clk")
     parser.add_argument("--edges", help="per-edge timing script; the verdict then takes each edge's own slack")
     parser.add_argument("--work", default=".", help="folder for the per-edge timing")
+    parser.add_argument("--pushout", help="simultaneous-switching push-out table; setup then pushes the data "
+                        "out, hold the clock")
     args = parser.parse_args()
 
     pads, _, _ = io_bounce.read_pad_ring(args.settings)
@@ -161,8 +195,12 @@ def main():
     if missing:
         fail(f"{args.rtl}: no pad_out instance for {' '.join(missing)}")
     offsets = read_offsets(args.offsets)
+    pushout = read_pushout(args.pushout) if args.pushout else None
 
     print(f"receiver levels from {args.offsets}; {args.clock} on {cells[args.clock]}")
+    if pushout is not None:
+        print(f"push-out from {args.pushout}: setup takes the data's push-out at its far level with a clock "
+              f"that switches alone, hold the clock's at its latest level with data that switch alone")
     print("slack in ns at 50% from sign-off, then at the receiver: setup takes the data at its far level "
           "and the clock at its earliest level, hold the data at its near level and the clock at its latest")
     print("the edge column is the data edge of the reported path (- where the report lists no path); "
@@ -200,8 +238,17 @@ def main():
                     edge = reported[check].get(port)
                     if check == "setup":
                         penalties = {e: far[e] - early for e in EDGES}
+                        if pushout is not None:
+                            levels = {"rise": VIH, "fall": VIL}
+                            for e in EDGES:
+                                penalties[e] += pushout_at(pushout, corner, cells[port], e, levels[e], args.pushout)
                     else:
                         penalties = {e: late - near[e] for e in EDGES}
+                        if pushout is not None:
+                            level = VIH if clock["vih"] >= clock["vil"] else VIL
+                            for e in EDGES:
+                                penalties[e] += pushout_at(pushout, corner, cells[args.clock], "rise", level,
+                                                           args.pushout)
                     # sign-off reports only the worse data edge of a port, so without the
                     # per-edge timing the verdict takes that slack with the larger penalty
                     exact = value - penalties[edge] if edge else None
