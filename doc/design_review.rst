@@ -10,8 +10,9 @@ specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, H1 to H5 while preparing the
 hand-off, K1 to K10 when release 1.0 was read as a hand-off, L1 to L6
 when release 1.1 was read as a tapeout hand-off, and M1 to M3 when release
-1.2 was read as a hand-off. G1 is the clock gating of release 1.3. The final
-sign-off run is signoff_full_9.
+1.2 was read as a hand-off. G1 is the clock gating of release 1.3, and N1 to
+N5 were found when release 1.3 was read as a hand-off. The final sign-off run
+is signoff_full_10.
 
 .. list-table::
    :header-rows: 1
@@ -528,3 +529,74 @@ sign-off run is signoff_full_9.
      - clock reports of the tree stage and the routed layout; ``make
        hold-trees`` (hold cells by the trees of launch and capture)
      - routing_9: +0.002 and -0.147 ns at slow (+0.138 and -0.108 ns after the tree); hold cells from core to link registers 296 (281 in routing_8), none to the SPI registers beyond one cell; capture-mode slack passes (signoff_full_9)
+   * - N1
+     - Release 1.3 kept the core of the RTL freeze (2,304 um), sized for the
+       ungated netlist, so its floorplan started at 50.96% against the
+       specification's 53%, and the targets check had been widened to "at
+       most 53.5% in the freeze's core" to pass.
+     - major
+     - Core sized for 53% from the gated netlist (2,258.4 um, die 3,019 um);
+       the floorplan stage stops outside 53 +- 0.5% and checks each pad row
+       against the ring; macro places, channels, grid, spare tiles and decap
+       follow from the core edges and the data flow (specification, Die and
+       channels).
+     - targets check, two-sided again, with bad cases below (38.35%) and
+       above (59.64%) the band; floorplan check; sign-off
+     - routing_10: 53.01% at the floorplan, die 9,114,361 um2 against 9,394,225 um2 (-3.0%), not pad-limited (east row needs 2,350 of 2,379 um, bond pads 11 um apart); signoff_full_10 SIGNOFF PASS on the new outline, drop 0.518% and 0.394% at 1.25 x virus power, hold +0.135 ns with the fill bound
+   * - N2
+     - Release 1.3 needed 2,261 hold cells against release 1.2's 1,306. The
+       copies between registers of different clock gates parted five levels
+       above the gates, where the 5% derates are not removed (+0.078 ns
+       clock term at a +0.010 ns skew), and had lost the enable
+       multiplexers' data delay.
+     - minor
+     - One gate for registers that share an enable (window, counter bank
+       read data); gates that copy into each other placed together; scan
+       chains ordered by gate before leaf; SRAM clock trunks moved up the
+       tree until the SRAM is clocked 0.45 ns ahead of its old leaf. No
+       margin changed.
+     - ``make hold-cause`` (every hold cell charged to its path's clock
+       groups and terms), ``make hold-cells``; bench, mutants and
+       equivalence on the RTL change
+     - routing_10: 1,141 hold cells (clock tree 560, global route 439, ECO 142) against 2,261 in routing_9 and 1,306 in routing_8; gate-to-gate cells 610 (1,163), SRAM inputs 250 (801); bench, mutants (same six survivors) and equivalence pass; hold +0.133 ns in signoff_full_10
+   * - N3
+     - The bus's per-bit delay corrections were constants read from one
+       trial layout's routed slack, and the receiver-level margins left out
+       the push-out of simultaneous switching (about 0.14 ns at fast).
+     - minor
+     - Chains of two delay cells of one footprint; the routed ECO sets each
+       chain again from its bit's extracted arrival in up to three rounds,
+       to within 0.04 ns of the median at slow; the receiver check takes
+       the push-out from a transistor-level table at every corner.
+     - ``make check-bus-receiver`` with the push-out table of ``make
+       bus-pad-pushout``; the ECO's bus lines in the layout log
+     - routing_10: bits at their pads 0.42 ns apart at slow before the ECO, 0.08 ns after three rounds; at the receiver's levels with the push-out +0.704 ns setup at slow and +0.086 ns hold at fast (release_5), +0.761 and +0.173 ns without it (signoff_full_10); push-out at most 0.125 ns (fast)
+   * - N4
+     - Mutant 108 (a counter bank's read-pending bit) survived release 1.3
+       unanalysed, although a counter read of that bank might then never
+       complete.
+     - minor
+     - Analysed by a probe outside the locked bench: the mutation keeps a
+       request for one cycle only, and every counter read of the bench
+       meets an idle bank. The bit is needed and the design is correct; the
+       bench hole (no counter read during traffic) is listed for the next
+       change of the bench (verification document, Mutants and coverage).
+     - ``tests/probes/mutant108/run.sh`` on the sources and a mutated copy
+     - the probe passes on the good RTL (16 of 16 reads during traffic) and fails on the mutated copy and on sign-off's mutated netlist (12 of 16); bench runs identical on both; signoff_full_10 draws the same survivor
+   * - N5
+     - The lane inputs' trip point follows the core VSS with 0.19 to
+       0.21 V of margin to a 0.4 V low, while the die's IOVSS rail bounces
+       0.758 V when the bus switches; the coupling where the package joins
+       IOVSS and VSS was not estimated, and the slow corner's trip point
+       was not solved.
+     - major
+     - Slow trip point solved once the protection resistor's substrate
+       node is tied (0.560 V, no hysteresis at any corner); the lane inputs
+       simulated at 0.4 and 2.4 V while the east row switches, with grounds
+       apart and joined; the integration notes require separate IOVSS and
+       VSS paths to the board, because a joined plane lifts the bus's quiet
+       outputs above 0.4 V.
+     - ``make check-lane-input-margin`` in ``make signoff`` (floor 0.1 V,
+       grounds apart and a 1 nH shared plane); bad cases a low margin, a
+       short waveform, a sweep that does not end
+     - low margin at least 0.154 V apart and 0.137 V with 1 nH shared (both at slow), high margin at least 1.53 V, no p2c glitch; 0.093 V at slow with 4 nH shared; quiet bus output 0.534 V at 0.5 nH shared (fast)

@@ -2,9 +2,11 @@ Ascolite-CP integration notes
 =============================
 
 Ascolite-CP is handed to chip integration as one finished die, ``ascolite``,
-in IHP SG13G2. The die is square, with 96 pads in four rows between corner
-cells, a seal ring, metal fill and a 70 x 70 um bond pad (bondpad_70x70)
-placed 70 um outside every pad. The function is given in the Ascolite-CP
+in IHP SG13G2. The die is square, 3,019 um on a side (9,114,361 um2 from
+release 1.4 on, 3,065 um before), with a core of 2,258.4 x 2,256.66 um, 96
+pads in four rows between corner cells, a seal ring, metal fill and a 70 x 70
+um bond pad (bondpad_70x70) placed 70 um outside every pad. The east row's
+29 pads stand at an 81 um pitch, so its bond pads are 11 um apart. The function is given in the Ascolite-CP
 specification, and what is seen at the ports and registers in the Ascolite-CP
 interface reference.
 
@@ -97,9 +99,20 @@ allows, and stays within it up to 3.24 nH. The die's own IOVSS rail rises
 IOVDD and IOVSS pad of the east row its own bond wire and ball, no longer
 path than that, and decoupling between IOVDD and IOVSS close to each pair;
 down bonds or a second wire on each east-row supply pad lower the rails'
-bounce. Where the package joins IOVSS and the core VSS, the rail bounce
-reaches the lane inputs, whose threshold follows the core VSS; that coupling
-was not simulated. The I/O ring's own drop is small (below 0.2 mV at the
+bounce.
+
+The lane inputs switch at a single trip point, without hysteresis, set by an
+inverter on the core supply: 0.56 V at slow, 0.59 V typical and 0.61 V fast,
+above the local core VSS. This is below the 0.8 V VIL of 3.3 V LVCMOS, so a
+lane driver must hold its low level at or below 0.4 V at the pad, which
+leaves 0.16 V at the slow corner. The package must bring IOVSS and VSS to
+the board's ground by separate paths, joined only on the board's ground
+plane. The lane inputs alone keep at least 0.137 V while the east row
+switches with a package plane that joins the two through 1 nH to the board
+(``make check-lane-input-margin``), but such a plane adds its bounce to the
+bus's, and a quiet bus output then rises 0.53 V at 0.5 nH at the fast
+corner, above the 0.4 V of the bounce rule (run record I/O supplies and
+output switching, Lane inputs while the bus switches). The I/O ring's own drop is small (below 0.2 mV at the
 virus run's mean current), and the sign-off's drop analysis does not cover
 the I/O rails.
 
@@ -211,7 +224,7 @@ lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. Once the clock tree is built, the flops of each chain
 are regrouped by clock leaf, so the order along a chain is that of the final
 netlist and not of the stitching. The lengths below are those of layout run
-routing_9, which gave 10,458 flops and 2 lockup latches in all. The clock
+routing_10, which gave 10,458 flops and 2 lockup latches in all. The clock
 gates pass every flop's clock while scan_en is high, so shift reaches every
 chain flop; in the capture pulse scan_en is low and the gates follow their
 enables, which the capture tests.
@@ -241,8 +254,8 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop and clock gate within 1.99 ns of the port at the slow corner (layout run
-routing_9), and
+flop and clock gate within 1.96 ns of the port at the slow corner (layout run
+routing_10), and
 the shift mode of the sign-off times it against the next edge. A tester that
 changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
 inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
@@ -293,32 +306,34 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_9, built by ``make signoff`` in a
-clean checkout of commit b6abd94 with its own empty build folder. Its
-sign-off run, signoff_full_9, ended SIGNOFF PASS with 29 checks passed, and
-release run release_4 on the same build ended SIGNOFF PASS with the release
-bars (30 checks, every figure within the record of signoff_full_9); both are
+The final layout is layout run routing_10, built by ``make signoff`` in a
+clean checkout of commit a35ad11 with its own empty build folder. Its
+sign-off run, signoff_full_10, ended SIGNOFF PASS with 29 checks passed, and
+release run release_5 on the same build ended SIGNOFF PASS with the release
+bars (30 checks, every figure within the record of signoff_full_10); both are
 recorded in the run records, with the project's own checks passing after
 each.
 
 =====================================  ==========================================  ==========================
 Item                                   Result                                      Run
 =====================================  ==========================================  ==========================
-Setup and hold, four modes, slow and   +0.947 ns setup, +0.129 ns hold             signoff_full_9
+Setup and hold, four modes, slow and   +0.521 ns setup, +0.133 ns hold             signoff_full_10
 fast
-Clock gates' enables, every mode       +1.304 ns setup, +0.301 ns hold             make gating-slack
-Static drop at 1.25 x virus power      0.578% VDD, 0.369% VSS (limit 2%)           signoff_full_9
-DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_9
-Kit's extra DRC rules                  clean on routing_9                          make drc-extra
-Stricter antenna deck                  no marker on routing_9                      make antenna-strict
-Current density at 1.25 x virus power  worst 0.32 of the kit's limit               make check-em
+Clock gates' enables, every mode       +1.524 ns setup, +0.349 ns hold             make gating-slack
+Static drop at 1.25 x virus power      0.518% VDD, 0.394% VSS (limit 2%)           signoff_full_10
+DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_10
+Kit's extra DRC rules                  clean on routing_10                         make drc-extra
+Stricter antenna deck                  no marker on routing_10                     make antenna-strict
+Current density at 1.25 x virus power  worst 0.40 of the kit's limit               make check-em
 I/O bounce, 3 nH per supply path       0.383 V on a quiet output at the fast       make check-io-bounce-spice
                                        corner, transistor level
-Bus at VIL and VIH, every corner       +0.246 ns setup, +0.249 ns hold             make check-bus-receiver
-Hot spots                              17, all cleared                             hot-spot log
-Fill capacitance bound                 +0.630 ns setup, +0.127 ns hold with it     make fill-timing
-Core power, workload and idle          43.3 and 17.4 mW (72.3 and 56.3 mW in       make power-loads
-                                       release 1.2)
+Bus at VIL and VIH, every corner,      +0.704 ns setup, +0.086 ns hold             make check-bus-receiver
+with the push-out
+Lane inputs while the bus switches     at least 0.137 V to the trip point         make check-lane-input-margin
+Hot spots                              14, all cleared                             hot-spot log
+Fill capacitance bound                 +0.486 ns setup, +0.135 ns hold with it     make fill-timing
+Core power, virus, workload and idle   62.5, 42.6 and 17.3 mW (63.3, 43.3 and      make power-loads
+                                       17.4 mW in release 1.3)
 =====================================  ==========================================  ==========================
 
 Open: nothing in the pending list. Estimates remain: the process monitor's

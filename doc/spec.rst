@@ -428,7 +428,15 @@ than the clock-to-output and wire of a neighbouring register give. After the
 tree is built, the clock pins of each SRAM are taken off their leaf and fed
 from the tree net six buffer levels up, through a buf_4 placed beside the
 tree buffer that it parallels and a buf_16 at the SRAM, which keeps the edge
-at the clock pins sharp. The SRAM's read then starts earlier too, and its
+at the clock pins sharp. Where the SRAM is then clocked less than 0.45 ns
+ahead of its old leaf at the fast corner, the buf_4 moves up the tree one
+level at a time, up to four more, to a net with a free load. Six levels alone
+left the bank SRAMs 0.15 to 0.3 ns ahead in the smaller core of release 1.4,
+where the tree runs long from the core_clk pad, and their BIST inputs then
+needed most of the design's hold cells. The bank SRAMs are clocked 0.62 to
+0.83 ns ahead, the lane SRAMs' core-clock ports 0.47 to 0.70 ns, and their
+link-clock write ports 0.28 to 0.44 ns, since those stop at the link tree's
+isolation buffer (layout run routing_10, after the tree). The SRAM's read then starts earlier too, and its
 inputs have several ns of setup to spare.
 
 Clock gating
@@ -445,13 +453,15 @@ group changes, never less.
 =====================  =====  ======  =====================================
 Unit                   Gates  Flops   Enable
 =====================  =====  ======  =====================================
-window                 35     1,872   arrival, each entry slot, range
-                                      groups, stage 3 and match registers
-                                      on their stage's valid
+window                 5      1,872   arrival (two timestamp copies), a
+                                      qualified arrival (every entry slot,
+                                      cycle 2 registers and range groups),
+                                      stage 3 and match registers on their
+                                      stage's valid
 pair_gen               9      789     queue slot written, record formed
-counter_bank x4        12     412     queue slot written or incremented,
-                                      read data after a read, stages 1 and
-                                      2, retired word
+counter_bank x4        11     412     queue slot written or incremented,
+                                      stage 1, stage 2 with the read data,
+                                      retired word
 out_queue              20     1,280   FIFO entry written
 out_tx                 1      48      record taken or beats left
 merge                  9      528     head or successor loaded with a valid
@@ -477,10 +487,19 @@ A gate in front of registers with an asynchronous reset is also open while
 the reset is asserted, so that a simulation from a random start, where the
 reset may show no edge, clocks the reset values in.
 
+Registers that load on the same condition share one gate (131 gates from
+release 1.4 on, 165 before): release 1.3 gave each of the window's entry
+slots a gate of its own, so that every copy from one slot into the next
+crossed between two gated subtrees, which split five levels above the gates,
+and needed a hold cell (run record Layout run routing_10).
+
 Every gate is placed at the middle of the flops that it clocks before the
-tree is built, and the tree is built through the gates and balanced against
-the free branches. Gating setup and hold are timed in every mode at both
-corners with the other checks.
+tree is built. Gates whose flops copy straight into each other's flops, as
+pipeline stages do, are placed together at the middle of all their flops, at
+most eight to a place, so that the tree gives them one driver and the 5%
+derates act on fewer unshared levels. The tree is built through the gates and
+balanced against the free branches. Gating setup and hold are timed in every
+mode at both corners with the other checks.
 
 Resets
 ~~~~~~
@@ -634,10 +653,11 @@ sides: two pairs west, one east, one north and two south. An I/O filler stands
 between abutting supply pads.
 
 The core is square, sized for 53% starting utilization from the synthesized
-cells with scan flops (1,090,756 um2 at WINDOW_DEPTH 16) and the macros with
-the process monitor (1,720,885 um2): a core of 2,304 um and a die of about
-3,064 um after the 380 um ring stack on each side. Macros keep orientations R0,
-MX, MY or R180, with the pin edge towards the logic that uses it:
+cells with scan flops (980,941 um2 for the gated RTL of release 1.4) and the
+macros with the process monitor (1,720,885 um2): a core of 2,258.4 um, a die
+of 3,019 um after the 380 um ring stack on each side (section Die and
+channels). Macros keep orientations R0, MX, MY or R180, with the pin edge
+towards the logic that uses it:
 
 * u_lane0 and u_lane1 stacked on the west edge, facing a shared 170 um
   channel with the word assembly and the FIFO read sides of both lanes;
@@ -649,9 +669,9 @@ MX, MY or R180, with the pin edge towards the logic that uses it:
   in MX with their pins facing north, and u_bank2 and u_bank3 on the west and
   east edges below the lanes and the output logic, both in R0 with their pins
   facing south. Each pair faces one band of counter update logic, about
-  500 um high, between the south banks and the side banks;
+  450 um high, between the south banks and the side banks;
 * out_queue and out_tx beside the east pads; SPI, registers, BIST control,
-  frame timer and reset synchronizers in the 735 um gap between the south
+  frame timer and reset synchronizers in the 690 um gap between the south
   banks, next to the south pads, where core_clk enters the core;
 * u_pmon in a 250 x 250 um keep-out at the northeast core corner, which blocks
   cells and Metal1 to Metal5.
@@ -822,8 +842,15 @@ narrows the band in which a receiver's crossing of out_clk can fall.
 
 The bus's launch registers and their scan-out muxes stand at the core edge
 facing their pads, and a chain of delay cells in front of each pad brings
-every bit to its pad at the same time, three large delay cells after the
-latest bit. The flow holds both corners in one session, where out_clk's
+every bit to its pad at the same time, 1.98 ns after the latest bit at slow.
+The chains are built of sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd1_1 (0.41
+and 0.33 ns at slow), which share a footprint. The clock tree stage sets each
+chain from the placement's estimate. The routed ECO times every bit on the
+extracted wires and sets its chain again, swapping the two cells in steps of
+0.08 ns and adding or removing a cell only where no swap reaches, in up to
+three rounds on the wires of the round before, until every bit reaches its
+pad within 0.04 ns of the median at slow. No delay is carried over from
+another layout. The flow holds both corners in one session, where out_clk's
 latency mixes them, so it takes the bus's hold from the chains instead of
 repairing it, and the timing is judged one corner at a time by sign-off and
 the receiver check.
@@ -930,17 +957,50 @@ Die and channels (design review R6, R10)
 The core is square at 53% starting utilization: standard cells after
 synthesis with scan flops, plus the 8 SRAMs (4 x 0.1507 mm2 + 4 x
 0.2639 mm2 = 1.658 mm2) and the 0.0625 mm2 process monitor, over the core
-area. The core was sized so at the RTL freeze (53.20%) and keeps that
-outline. The clock gating of release 1.3 removed the enable multiplexers of
-the gated registers, so the floorplan now starts at 50.96%; the floorplan
-check holds the core to the freeze's 5,303,854 um2 and the starting
-utilization to at most 53.5%. Each side of the die adds about 60 um of core ring and pad connection,
-180 um of I/O cell, 70 um of bond pad and 70 um to the seal ring. The east row
-needs 27 x 80 um = 2,160 um between the corner cells. Macro halos are at least
-40 um; a channel that holds cells is twice the halo plus its cell band (about
-170 um for the west lane channel and the north strip), and other channels are
-at least 60 um. The first synthesis fixes the figures, which the floorplan
-section of the run records gives.
+area. Each side of the die adds 60 um of core ring and pad connection, 180 um
+of I/O cell, 70 um of bond pad and 70 um to the seal ring, 380 um in all.
+
+The core was first sized at the RTL freeze (2,304 um, a die of 3,065 um and
+9,394,225 um2). The clock gating of release 1.3 removed the enable
+multiplexers of the gated registers, which left that core at 50.96%, so
+release 1.4 sizes it again from the gated netlist: 2,701,826 um2 over 0.53 is
+a side of 2,257.8 um. The core is set to 4,705 sites of 0.48 um
+(2,258.4 um) by 597 rows of 3.78 um (2,256.66 um), 53.01% at the floorplan,
+and the die to 3,019 um (9,114,361 um2), 279,864 um2 or 3.0% less than
+release 1.3. The floorplan stage derives the side from its own netlist and
+stops when the set outline leaves 53 +- 0.5%, and the targets check holds the
+same band on the placed design.
+
+The pad rows fit the ring that this core gives, so the die is not
+pad-limited. Between its corner cells a row has 3,019 - 2 x 320 = 2,379 um.
+A row of n pads needs n x 80 um and n + 1 gaps of at least 1 um, the width of
+the narrowest I/O filler (sg13g2_Filler200):
+
+=====  ====  ==========  =====
+Row    Pads  Needed      Pitch
+=====  ====  ==========  =====
+West   25    2,026 um    94 um
+North  24    1,945 um    98 um
+East   29    2,350 um    81 um
+South  18    1,459 um    129 um
+=====  ====  ==========  =====
+
+The east row sets the limit: at a pitch of 81 um its bond pads (70 um wide,
+5 um in from each pad's edge) stand 11 um apart, against the kit's
+recommended 8.4 um (Pad.bR), and a 1 um filler fills each gap between I/O
+cells. A die below 2,990 um would be pad-limited by this row. The floorplan
+stage checks every row against the ring and would size the die by the
+widest row if one needed more.
+
+Macro halos are at least 40 um; a channel that holds cells is twice the halo
+plus its cell band (about 170 um for the west lane channel and the north
+strip), and other channels are at least 80 um. These are the same as in
+release 1.3: the macro places follow from the core edges and the channels,
+so the smaller core takes its 45 um out of the counter bands (453.6 um high,
+498.9 um before), the south gap between the banks (689.1 um, 734.7 um
+before) and the free logic area between the lanes, the window and the
+banks. The grid straps, spare-cell tiles and decap regions are laid out from
+the core's own edges and the units' cells, so they follow without change.
 
 Maximum frame length (design review R9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -966,9 +1026,9 @@ the frame timer reads all four banks when a frame closes. The counter update
 logic is the largest dense block after the window, and it runs every cycle in
 the virus load. Two banks therefore stand in the south corners and two on the
 side edges above them, so that each pair faces one band of update logic of
-about 500 um between them. The bands lie next to the south supply pad pairs
+about 450 um between them. The bands lie next to the south supply pad pairs
 and the lower side pairs, and the TopMetal2 straps are doubled over them. The
-735 um gap between the south banks holds the frame timer, the SPI slave, the
+690 um gap between the south banks holds the frame timer, the SPI slave, the
 register file, the BIST controller and the reset synchronizers beside their
 pads, and takes core_clk into the core. Pins of the south banks face north;
 pins of the side banks face south, since an SRAM keeps its pins on one edge
@@ -983,13 +1043,14 @@ the rows plus a headroom::
 
   density = cells x growth / rows + headroom
 
-The rows left between macros and halos cover 3,058,322 um2 and the cells with
-scan flops 1,096,366 um2. Repair, clock trees and hold repair grew the cell
-area by 10% in layout run routing_5 (1,096,366 to 1,203,638 um2), which gives
-a final utilization of 0.394. A headroom of 0.08 leaves each bin room for the
-decap and spare cells placed beside the logic and for local repair buffers,
-so the target is 0.48, against 0.60 before, when about 70,000 cells were
-packed into the centre and the south band stayed empty.
+The rows left between macros and halos cover 2,850,909 um2 in the core of
+release 1.4 (3,058,322 um2 before), and the cells with scan flops 980,941
+um2. Repair, clock trees and hold repair grew the cell area by 10% in layout
+run routing_5, which gives a final utilization of 0.378. A headroom of 0.08
+leaves each bin room for the decap and spare cells placed beside the logic
+and for local repair buffers, so the target is 0.46, against 0.60 in the
+layouts before routing_5, when about 70,000 cells were packed into the
+centre and the south band stayed empty.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1018,43 +1079,42 @@ pad to the northwest corner, and the link registers were clocked 0.5 ns after
 the core registers (layout run routing_1). The tree is now built from the
 capture mode's constraints, where the muxes' test inputs are part of the core
 tree, so the tree builder balances the branches behind them. On the routed
-database of layout run routing_9 the link registers arrive 0.002 ns after the
-core registers' mean and the SPI registers 0.147 ns before it at the slow
+database of layout run routing_10 the link registers arrive 0.086 ns after
+the core registers' mean and the SPI registers 0.051 ns before it at the slow
 corner, in the capture mode:
 
 ========  ==============  ==============
 Tree      Slow corner     Fast corner
 ========  ==============  ==============
-core_clk  2.128 ns        0.926 ns
-link      +0.002 ns       +0.040 ns
-SPI       -0.147 ns       -0.052 ns
+core_clk  2.279 ns        1.047 ns
+link      +0.086 ns       +0.032 ns
+SPI       -0.051 ns       -0.064 ns
 ========  ==============  ==============
 
 The link and SPI rows give the mean arrival against that of the core
 registers. The tree builder balances the branches behind the muxes to about
 0.15 ns, on the placement's estimate of the wires: after the tree of
-routing_9 the offsets were +0.138 and -0.108 ns at slow (+0.062 and -0.029 ns
-in routing_8), and routing then moves each tree by its own amount, since the
-trees differ in how much of their delay lies in long wires (routing_8 ended
-at +0.081 and -0.151 ns). The offsets act only in the capture mode, where
+routing_10 the offsets were +0.134 and -0.139 ns at slow (routing_9: +0.138
+and -0.108 ns), and routing then moves each tree by its own amount, since the
+trees differ in how much of their delay lies in long wires (routing_9 ended
+at +0.002 and -0.147 ns, routing_8 at +0.081 and -0.151 ns). The offsets act only in the capture mode, where
 core_clk clocks every register, and sign-off's slack and clock checks pass
 there. Their cost is hold cells on the capture-mode paths from core
 registers to link registers (the Gray pointers into the link domain's
-synchronizers), which ``make hold-trees`` counts: 281 in routing_8 and 296
-in routing_9, and none from or to the SPI registers beyond one cell each
-way. Nothing is fixed for them.
+synchronizers), which ``make hold-trees`` counts: 281 in routing_8, 296 in
+routing_9 and 113 in routing_10. Nothing is fixed for them.
 
 In the functional modes the link tree keeps its own pad, and the 36 lane
-capture flops keep their short branch (0.568 ns mean and 0.574 ns largest
-insertion at slow in routing_9).
+capture flops keep their short branch (0.572 ns mean and 0.578 ns largest
+insertion at slow in routing_10).
 
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-On the routed database of routing_9 a change at the scan_en port reaches the
-10,458 SCE pins of the scan flops and the 165 test enables of the clock gates
-after 1.25 to 1.99 ns at the slow corner, the input pad's delay included,
-with edges of at most 0.42 ns there. With scan_en changing 10 ns after a
+On the routed database of routing_10 a change at the scan_en port reaches the
+10,458 SCE pins of the scan flops and the 131 test enables of the clock gates
+after 1.29 to 1.96 ns at the slow corner, the input pad's delay included,
+with edges of at most 0.28 ns there. With scan_en changing 10 ns after a
 core_clk edge, every scan flop and gate sees the new value at most 12.0 ns
 after the edge, which leaves about 28 ns of the 40 ns shift period before the
 next edge.
@@ -1119,9 +1179,10 @@ counter banks, the window or pair_gen, or of a buf_8 or buf_16 of a clock
 tree. A long gap is filled whole, so some decap stands further from the
 logic. The cells are placed before detailed routing, so that the router keeps
 its Metal1 clear of them. Their capacitance at 1.2 V, from the kit's typical
-models, is 35.5 fF and 17.9 fF. Layout run routing_9 holds 70,938 decap cells
-on 872,997 um2. The bound below was computed on routing_7, which held 67,447
-on 823,678 um2.
+models, is 35.5 fF and 17.9 fF. Layout run routing_10 holds 56,246 decap
+cells on 686,511 um2 (routing_9: 70,938 in the larger core). The bound below
+was computed on routing_7, which held 67,447 on 823,678 um2, and again on
+routing_10.
 
 Each region draws the charge of its cycle, Q = P / (V f), at the virus power
 of sign-off run signoff_full_7. Within a cycle the droop is bounded by
@@ -1149,3 +1210,10 @@ leaves out the package, the intrinsic capacitance of the idle cells, which
 would lower it, and the shape of the current within the cycle. 16,205 decap
 cells lie more than 60 um from every region cell, in long gaps, and are not
 counted for any region.
+
+On routing_10, at release_5's virus power (122.4 mW, the gated design), the
+whole chip draws 1,020 pC a cycle through 48.7 mOhm, which bounds the droop
+at 49.7 mV within 1 ns and 24.8 mV within 2 ns (``make decap-estimate``). The
+regions hold 672 pF (counter banks), 516 pF (window), 220 pF (pair_gen) and
+140 pF (clock buffers) of decap; the grid's drop binds everywhere but in the
+counter banks, whose own Q / C is 28 mV.

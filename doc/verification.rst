@@ -172,16 +172,23 @@ and in CI), so the survivors of the gated RTL got no new test; each is listed
 here for the next change of the bench.
 
 In signoff_full_9, on the gated RTL, 27 of 30 mutants and 17 of 20 control
-mutants were caught (90% and 85%). The draw follows the RTL, so its numbers
-differ from release 1.2's:
+mutants were caught (90% and 85%). Release 1.4's RTL, with one clock gate for
+the registers that share an enable, draws the same six survivors (``make
+function`` on commit 63299a1 and signoff_full_10). The draw follows the RTL,
+so its numbers differ from release 1.2's:
 
 ====  ============================================  ============================
 No.   Mutant                                        Why no port shows it
 ====  ============================================  ============================
-1     counter bank read-in-flight bit inverted      repeats an SPI counter read
-      after a clear                                 with the same word; only the
-                                                    pass request's cycle moves
-                                                    (mutant 0 of release 1.2)
+1     counter bank read-in-flight next value        the bit toggles while the
+      inverted (the value chosen after a clear)     bank is idle, so each SPI
+                                                    counter read is issued twice
+                                                    and returns the same word
+                                                    twice; the register file
+                                                    takes the first. Only a pass
+                                                    request met by the repeat
+                                                    moves a cycle (mutant 0 of
+                                                    release 1.2)
 19    saturation guard of a 32-bit delayed total    no bench run reaches 2^32
       stuck at 0                                    delayed coincidences in a
                                                     frame
@@ -194,14 +201,46 @@ No.   Mutant                                        Why no port shows it
                                                     which the specification
                                                     leaves free (mutant 99 of
                                                     release 1.2)
-108   a counter bank's read-pending bit never set   not analysed; a counter read
-      by a request                                  of that bank should hang,
-                                                    and no run saw it
+108   a counter bank's read request held for one    every counter read of the
+      cycle only (hold term of read_pending stuck   bench starts on an idle
+      at 0)                                         bank, which issues it in the
+                                                    next cycle; a read that
+                                                    meets an update or its
+                                                    write-back is lost, which
+                                                    the mutant 108 probe shows
 109   a lane FIFO's late mode never left after      items arrive in order after
       the first item                                a lane enters the merge in
                                                     every run, so the late check
                                                     finds nothing to drop
 ====  ============================================  ============================
+
+Mutant 108 was analysed with a probe outside the bench
+(``tests/probes/mutant108/run.sh``). The sign-off's mutation does not leave
+read_pending unset, as its one-line description suggests: in the mutated
+netlist the bit's hold term is cut, so a request is kept for the one cycle
+after the register file raises it. A bank that is idle in that cycle issues
+the read at once. Every counter read of the bench is made after the traffic
+has stopped (the case checks, the r9 check and the directed read of the
+counters run), and a monitor bound to the banks counted 44 read requests in
+the twelve runs, none of which met a busy bank. All twelve runs and their
+output ports are therefore the same as on the good RTL. The probe sends one
+single per lane slot to bank 0 and starts 16 counter reads, each one core
+cycle later in the slot than the one before. On the good RTL all 16 complete,
+4 of them after waiting behind an update, and a read of the idle bank returns
+exactly the singles sent. On the mutated RTL, and on the sign-off's own
+mutated netlist with mutant 108 selected, reads 0, 6, 8 and 14 never set
+COUNTER_ADDR bit 31. The bit is not redundant and the design is correct. The
+case "SPI counter read and pending updates of that word" of the interface
+reference (section Where requests meet) is not exercised by the bench, which
+is a bench hole: at its next change, the bench is to gain a counter read of
+each bank during traffic on its lane, started in every cycle of the lane
+slot. The probe runs in about 10 s and exits non-zero unless the good RTL
+passes and the mutated copy fails. The same probe passes with mutant 1.
+
+The unit testbench of the counter bank (``tests/unit/counter_bank_tb.sv``),
+which does read during updates, no longer builds since the clock gates'
+scan_en port was added; neither make nor CI runs it, and it is not part of
+the sign-off's bench.
 
 Release 1.2's mutant 29, a bank's SRAM enabled in every cycle, shows only in
 power; release 1.3 shows it there (the bank SRAMs draw 0.18 mW in the idle
@@ -232,8 +271,9 @@ no unknown output after reset      a netlist with one reset pin cut
 TopMetal2 spacing                  two wide lines 3 um apart over 80 um
 signal and clock wire on Metal1    a routed DEF with one signal wire on
 to Metal5                          TopMetal1
-targets (utilization, skew,        a floorplan with another core, a clock
-insertion, latency)                report and a latency over their limits
+targets (utilization, skew,        floorplans below (38.35%) and above
+insertion, latency)                (59.64%) the 53 +- 0.5% band, a clock
+                                   report and a latency over their limits
 scan enable of every scan flop     a netlist with one SCE pin fed by a gate
 model tests                        a prompt test changed from < to <=
 own timer against sign-off         the worst func paths of a sign-off run that
@@ -251,7 +291,12 @@ I/O bounce, transistor level       a deck that stops with "Timestep too
 (``make check-io-bounce-spice``)   small", a deck with a missing measurement
 bus at the receiver's levels       a setup slack that is negative at VIH, a
 (``make check-bus-receiver``)      missing port, an unparsed slack line, a
-                                   missing hold report
+                                   missing hold report, a push-out table
+                                   without a row
+lane inputs while the bus          a low level 0.04 V from the trip point, a
+switches (``make                   waveform that ends early, a sweep that
+check-lane-input-margin``)         never ends (the slow deck with the
+                                   resistor's substrate floating)
 power by unit and kind             a power table without an SRAM's row
 (``make power-loads``)
 enable duty and gating estimate    a window that ends before it starts, a
@@ -262,6 +307,8 @@ flow against sign-off              a flow report without the capture mode
 (``make flow-vs-signoff``)
 hold cells per stage               a hold cell missing from the power report
 (``make hold-cells``)
+probe of mutant 108                the mutated copy itself, on which it must
+(``tests/probes/mutant108``)       fail while the sources pass
 hand-off                           a sign-off report of another GDS, a
 (``make handoff``)                 hot-spot log written for another database
 =================================  ===========================================

@@ -290,3 +290,24 @@ Not done or not checked
   enables are timed but not simulated with delays.
 * The bench was locked for this release, so the surviving mutants of the
   gated RTL got no new test (verification document).
+
+Release 1.4
+-----------
+
+Release 1.4 gives the registers that load on the same condition one gate:
+the window's 28 entry slots, cycle 2 registers and range groups (31 gates on
+the qualified arrival) and each counter bank's read data with its stage2
+register (commit 63299a1), which leaves 131 gates. The enables are the same,
+so the gated registers load as before. ``make power-loads`` on layout run
+routing_10 (core power, typical corner, func mode):
+
+========  ============  ============  ==========================================
+Load      routing_9     routing_10    Clock tree, register clock pins (routing_10)
+========  ============  ============  ==========================================
+virus     63.33 mW      62.51 mW      8.71 mW, 13.48 mW
+workload  43.33 mW      42.55 mW      7.30 mW, 10.20 mW
+idle      17.40 mW      17.29 mW      4.97 mW, 5.71 mW
+========  ============  ============  ==========================================
+
+The hold cells between the gated subtrees, the reason for the change, are in
+run record Layout run routing_10.

@@ -328,3 +328,120 @@ rising or falling with the launch, so it stays in the bounce sum. An
 inverted out_clk would switch mid-bit and leave the sum, but would leave the
 bus 3.4 ns short of its 4.0 ns setup budget; data on the 30 mA cell would
 gain 0.4 ns at the receiver and raise the quiet output to 0.609 V at 3 nH.
+
+Lane inputs while the bus switches
+----------------------------------
+
+The lane inputs use sg13g2_IOPadIn. In the kit's netlist the pad reaches a
+thick-oxide inverter on the core supply through the secondary protection's
+resistor, so the trip point follows the core VSS and scales with VDD - VSS.
+
+The slow corner's DC sweep had given no result because the deck did not
+declare sub!, the resistor's substrate terminal, as a global node. It
+floated in every instance, and every sweep point fell back on a transient
+operating point::
+
+  Warning: singular matrix:  check node xin.xleveldown.xsecondprot.sub!
+  Warning: source stepping failed
+  Note: Transient op started
+
+The typical and fast sweeps ended this way, and the slow one had no result
+after 30 minutes. With sub! tied to ground each sweep ends in under a second,
+and the typical and fast results are unchanged. ``make lane-input-margin``
+sweeps the pad up and down in 2 mV steps at 0.9, 1.0 and 1.1 times the core
+supply:
+
+======  =====  ======  ================================  =========  ==========
+Corner  VDD    Trip    Fit                               Low 0.4 V  High 2.4 V
+======  =====  ======  ================================  =========  ==========
+slow    1.08   0.560   0.0725 + 0.4515 (VDD - VSS)       0.160      1.840
+typ     1.20   0.588   0.0701 + 0.4312 (VDD - VSS)       0.188      1.812
+fast    1.32   0.613   0.1217 + 0.3718 (VDD - VSS)       0.213      1.788
+======  =====  ======  ================================  =========  ==========
+
+The rising and falling sweeps agree within 0.1 mV, so the input has no
+hysteresis. Its single trip point lies below the 0.8 V VIL of 3.3 V LVCMOS,
+and the low margin is the small one. The lane driver's levels (VOL 0.4 V,
+VOH 2.4 V) are those of 3.3 V LVCMOS; the specification states none for the
+lanes.
+
+``make check-lane-input-margin`` holds one lane input at 0.4 V and one at
+2.4 V through their own 3 nH bond wires while the bus rises at 1 ns and falls
+at 16 ns, at every corner. The worst pair (IOVSS east 16, IOVDD east 17)
+carries its five outputs as in the bounce check. The six VDD and six VSS pads
+form one 0.5 nH path per rail, with the decap cells' 2.1 nF and the idle
+interval's 17.4 mW (83 ohm) between the core rails. With grounds apart, every
+path ends on the board, and only the die joins IOVSS and VSS: the VSS pad's
+diodes, the VDD pad's clamp and RC trigger, the lane cell's diodes and the
+resistor's substrate node, all placed on the worst pair, which overstates
+them. The substrate between IOVSS and VSS is not in the kit's netlists. With
+grounds joined, every IOVSS and VSS path ends on a package plane with a
+shared path to the board, and all 18 outputs switch. The 13 outputs of the
+other pairs and the six VDD pads are simulated as one cell each, with their
+supply currents copied; a deck with every cell instantiated agreed within
+0.02 V at the fast corner with 1 nH shared. The fast case with grounds apart
+needed 1 Tohm from each node to ground to pass its first time point.
+
+Low and high margins in V at the first inverter's gate against the trip
+point on the local core supply, with grounds apart and with the shared path
+of a joined plane:
+
+======  ===========  ===========  ===========  ===========  ===========
+Corner  Apart        0.5 nH       1 nH         2 nH         4 nH
+======  ===========  ===========  ===========  ===========  ===========
+slow    0.154 1.836  0.151 1.795  0.137 1.775  0.115 1.757  0.093 1.746
+typ     0.167 1.799  0.174 1.704  0.156 1.666  0.130 1.635  0.106 1.615
+fast    0.169 1.754  0.183 1.589  0.171 1.534  0.137 1.490  0.110 1.465
+======  ===========  ===========  ===========  ===========  ===========
+
+No p2c moved past half the core supply. The check judges grounds apart and
+a 1 nH shared path against a floor of 0.1 V, which is kept for the core's
+own supply noise (the decap bound of 69 mV moves the trip point by about
+31 mV), the board's ground between the lane driver and the die, and the
+bond wires' mutual inductance. The 4 nH figures come from a separate run
+with ``--shared 3 4``, which gave 0.101 V at 3 nH at slow. The check took
+7 min 52 s on four threads.
+
+The same decks with the bounce check's quiet outputs on the worst pair
+(``--quiet-outputs``) show the cost of a joined plane to the bus. At the fast
+corner the quiet low output rises 0.422 V with grounds apart, and 0.534,
+0.579 and 0.620 V with 0.5, 1 and 2 nH shared. Without the six VDD pad cells,
+whose clamp refers to IOVSS, the apart case gives 0.384 V, which matches
+the bounce check. The nearest VDD pad in the ring is east 27, well away from
+the worst pair, so the bounce check's leaving them out is plausible but not
+shown; the 0.422 V stands as an open weakness. The lanes would tolerate a
+shared path of about 3 nH on their own, but the bus's quiet outputs rule out
+any joined plane, so the package requirement is separate IOVSS and VSS paths
+to the board.
+
+Push-out of simultaneous switching
+----------------------------------
+
+``make bus-pad-pushout`` runs the worst group (the five outputs nearest
+IOVSS east 16, 3 nH per supply path) with one output switching and the
+others held low, and with all five switching the same way, and writes the
+delay from c2p at 50% to the pad at VIL, at 50% and at VIH to
+``views/out_pad_pushout.tsv``. Push-out in ns:
+
+======  =====  =====================  =====================
+Corner  Cell   Rise VIL / 50% / VIH   Fall VIL / 50% / VIH
+======  =====  =====================  =====================
+slow    16 mA  0.056 0.069 0.058      0.018 0.046 0.050
+slow    30 mA  0.050 0.054 0.053      0.009 0.017 0.025
+typ     16 mA  0.071 0.098 0.095      0.034 0.069 0.072
+typ     30 mA  0.064 0.071 0.072      0.016 0.028 0.035
+fast    16 mA  0.078 0.122 0.125      0.055 0.094 0.096
+fast    30 mA  0.074 0.086 0.087      0.024 0.042 0.047
+======  =====  =====================  =====================
+
+The worst is 0.125 ns at fast, below the 0.14 ns estimated before. A second
+run gave a byte-identical table. ``make check-bus-receiver`` adds the data's
+push-out at its far level to every setup check and out_clk's push-out at its
+latest level to every hold check, each against the other switching alone, a
+pairing that the deck does not simulate and that bounds both. On
+signoff_full_9's margins (+0.246 ns setup at slow, +0.249 ns hold at fast)
+the table takes at most 0.058 ns of setup at slow and 0.087 ns of hold at
+fast (arithmetic on the recorded margins, not a run). IOVDD east 17's nearest outputs are out_clk
+and out_data[9] to [12]; like the bounce check, the deck uses the IOVSS
+group for both supply paths.
+

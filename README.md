@@ -12,28 +12,33 @@ a process monitor and 96 pads with bond pads.
 
 ![Routed layout of ascolite](doc/ascolite_layout.png)
 
-**Status: signed off, release 1.3.** Layout run routing_9 was built by
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit b6abd94
+**Status: signed off, release 1.4.** Layout run routing_10 was built by
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit a35ad11
 with its own empty build folder, from synthesis to GDS. Its sign-off run
-signoff_full_9 ended SIGNOFF PASS with 29 checks, and with the project's own
-checks the command ended with exit status 0 (117.8 minutes). On the same build, with the checkout moved to commit d5c1708, which adds only
-the recorded figures and a report that no stage reads, release run release_4
-(`SIGNOFF_FLAGS=--release`) rebuilt nothing and ended SIGNOFF PASS with the
-release bars (30 checks, record 29 of 29), its own checks passing with exit
-status 0 (66.0 minutes). The kit's extra DRC rules, the stricter antenna
-deck, the power loads and `make handoff` ran on the same build (run record
-Release run of release 1.3). The handed-off GDS has SHA-256
-592a453a9baf3bca3d3c18cf317d6ca0d319a6f0818d6e5de0f0bdb9798650d9 and the
+signoff_full_10 ended SIGNOFF PASS with 29 checks, and with the project's own
+checks the command ended with exit status 0 (136.1 minutes, with the decks
+running beside it). On the same build, with the checkout moved to commit
+16626e5, which adds the recorded figures, the bus's push-out and the lane
+input check and changes no stage input, release run release_5
+(`SIGNOFF_FLAGS=--release`) rebuilt nothing and ended SIGNOFF PASS with the release bars (30 checks, record 29 of 29), its own checks passing with exit status 0 (74.6 minutes). The kit's
+extra DRC rules, the stricter antenna deck, the power loads and `make
+handoff` ran on the same build (run record Release run of release 1.4). The
+handed-off GDS has SHA-256
+c4aebdc33ad55a205d97d22f25daa74269d2ae5f0f2c79e4326a2d0298773dd1 and the
 sign-off database
-fab3865f9d5c2d1b92cbfa806e63fa5c58d8ca87f828900f11cbe4b4c6c54576.
-The figures below come from signoff_full_9 unless a row names another run.
+108177152b13ee2cda9a01a17d56e7381fd27307b8f7f55a5db2a22df4d4d6be. The figures
+below come from signoff_full_10 and the record run unless a row names
+another run.
 
-Release 1.3 clocks every register group that keeps its value on most cycles
-through a clock gate (165 gates), which takes the core's power down by 40.1%
-on the workload and by 69.1% on an idle interval. It also answers the
-findings M1 to M3 of the review table: the output bus is timed and met at a
-receiver's VIL and VIH, the I/O bounce rests on a transistor-level run, and
-the offsets of the test-mode clock trees are traced. Release 1.2 (routing_8,
+Release 1.4 is the block's area recovery. The core is sized again for the
+specification's 53% starting utilization from the gated netlist, which makes
+the die 3,019 um on a side, 3.0% smaller than release 1.3's, and answers the
+findings N1 to N5 of the review table: the hold cells fall back below
+release 1.2's count at their cause in the clock tree, the bus's delay chains
+are set from the routed layout and timed with the push-out of simultaneous
+switching, mutant 108 is analysed by a probe, and the lane inputs are
+simulated while the bus switches. Release 1.3 (routing_9, signoff_full_9,
+release_4, commits b6abd94 and d5c1708), release 1.2 (routing_8,
 signoff_full_8, release_3, commits 35e0518 and fcc690f), release 1.1
 (routing_7, release_2, commit 3675d55) and release 1.0 (release_1, commit
 759b765) stay buildable from their commits.
@@ -42,55 +47,57 @@ signoff_full_8, release_3, commits 35e0518 and fcc690f), release 1.1
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.947 ns, hold +0.129 ns, 72 of 72 slack items | signoff_full_9 |
-| Clock gates' enables | met in every mode at both corners | setup +1.304 ns, hold +0.301 ns at the 165 gates | make gating-slack on signoff_full_9 |
-| Core power, workload run (four lanes at line rate, two frames) | at least 15% below release 1.2 | 43.33 mW against 72.33 mW: -40.1% | make power-loads on routing_9 and routing_8 |
-| Core power, idle interval (frames run, no single) | at least 40% below release 1.2 | 17.40 mW against 56.33 mW: -69.1% | make power-loads on routing_9 and routing_8 |
-| Power of the virus run | not above release 1.2 (147.1 mW, core 90.6 mW) | 123.2 mW, core 63.3 mW, 59.9 mW in the pads | signoff_full_9 |
-| Hold margin at the fast corner, fill bound included | 0.1 ns | +0.127 ns with the bound (+0.129 ns without); setup +0.630 ns with it | make fill-timing on signoff_full_9 |
-| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_9 |
-| Die of the RTL freeze; starting utilization | 9,394,225 um2; core of the freeze, at most 53.5% | die 9,394,225 um2 (goal), core 5,303,854 um2, 50.96% at the floorplan (53.20% at the freeze) | signoff_full_9; targets check |
-| Static IR drop at 1.25 x virus power | 2% per rail | 0.578% (6.93 mV) VDD, 0.369% (4.43 mV) VSS | signoff_full_9 |
-| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 17 hot spots (6 on VDD, 11 on VSS), all cleared (VDD 7.71 to 6.93 mV, VSS 5.32 to 4.43 mV), 37 straps widened | hot-spot log, routing_9 |
-| Current density at 1.25 x virus power | every grid segment, via and signal net within the kit's limits (105 C) | worst 0.318 of the limit on VDD, 0.284 on VSS; signal nets 56.8 uA at most against 0.36 mA (clock) | make check-em in the record run |
+| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.521 ns, hold +0.133 ns, 72 of 72 slack items | signoff_full_10 |
+| Clock gates' enables | met in every mode at both corners | setup +1.524 ns, hold +0.349 ns at the 131 gates | make gating-slack on signoff_full_10 |
+| Core power, workload run (four lanes at line rate, two frames) | not above release 1.3 (43.33 mW) | 42.55 mW against 43.33 mW (release 1.3) and 72.33 mW (release 1.2) | make power-loads on routing_10 |
+| Core power, idle interval (frames run, no single) | not above release 1.3 (17.40 mW) | 17.29 mW against 17.40 mW (release 1.3) and 56.33 mW (release 1.2) | make power-loads on routing_10 |
+| Power of the virus run | core not above release 1.3 (63.3 mW) | 122.4 mW, core 62.5 mW, 59.9 mW in the pads | signoff_full_10 |
+| Hold margin at the fast corner, fill bound included | 0.1 ns | +0.135 ns with the bound (+0.133 ns without); setup +0.486 ns with it | make fill-timing on signoff_full_10 |
+| Sustained singles rate, four lanes at line rate | at least 50 M/s | 50.0 M/s (bench_singles_msps) | signoff_full_10 |
+| Starting utilization; die | square core at 53% +- 0.5%; die at most 9,394,225 um2 (goal) | 53.01% at the floorplan, core 2,258.4 x 2,256.66 um (5,096,441 um2); die 3,019 um, 9,114,361 um2, 279,864 um2 (3.0%) below release 1.3; not pad-limited | targets check and sign-off on routing_10 |
+| Static IR drop at 1.25 x virus power | 2% per rail | 0.518% (6.22 mV) VDD, 0.394% (4.73 mV) VSS | signoff_full_10 |
+| Hot spots of the virus load, cleared and logged | every hot spot by the specification's rule | 14 hot spots (8 on VDD, 6 on VSS), all cleared (VDD 7.14 to 6.22 mV, VSS 5.45 to 4.73 mV), 33 straps widened | hot-spot log, routing_10 |
+| Current density at 1.25 x virus power | every grid segment, via and signal net within the kit's limits (105 C) | worst 0.336 of the limit on VDD, 0.398 on VSS; signal nets 18.3 uA at most against 0.36 mA | make check-em in the record run |
 | I/O bounce, 18 outputs on one edge into 10 pF | a quiet output within 0.4 V at 3 nH per supply path (assumption), transistor level | 0.383 V at the fast corner, within the margin up to 3.24 nH; the die's IOVSS rail 0.758 V | make check-io-bounce-spice in the record run |
-| Output bus against out_clk | 4.0 ns output delay, 10 pF, at 50% and at a receiver's VIL and VIH | at VIL/VIH: setup +0.246 ns at slow (out_data[8]), hold +0.249 ns at fast (out_valid); at 50%: +1.474 and +0.439 ns | make check-bus-receiver in the record run |
-| Lane inputs against link_clk | 4.5 ns and 1.0 ns input delay | worst setup +3.738 ns at slow (lane0_data[2]), worst hold +0.846 ns at fast (lane1_frame) | make io-slack on signoff_full_9 |
-| Lane capture clock insertion | at most 0.6 ns, slow | 0.574 ns | own target check on routing_9 |
-| Core clock skew | at most 0.3 ns | 0.268 ns (insertion 1.976 to 2.243 ns at slow) | own target check on routing_9 |
-| Test-mode clock trees | traced | link registers +0.002 ns, SPI registers -0.147 ns from the core registers' mean at slow; 296 hold cells from core to link registers (281 in routing_8) | clock report and make hold-trees on routing_9 |
-| Scan-enable tree | sized, timed where it switches | 10,623 pins (165 of them gates) in 1.25 to 1.99 ns, edges 0.42 ns at slow | clock report of routing_9 |
+| Output bus against out_clk | 4.0 ns output delay, 10 pF, at 50% and at a receiver's VIL and VIH with the push-out of simultaneous switching | with the push-out at VIL/VIH: setup +0.704 ns at slow (out_data[5]), hold +0.086 ns at fast (out_data[4]); without it +0.761 and +0.173 ns (record run); at 50%: +1.989 and +0.425 ns; bits within 0.08 ns of each other at their pads | make check-bus-receiver in release_5 |
+| Lane inputs while the bus switches | at least 0.1 V to the trip point, grounds apart and with 1 nH shared | low 0.154 V apart, 0.137 V with 1 nH shared (slow); high 1.53 V or more; no glitch | make check-lane-input-margin in release_5 |
+| Lane inputs against link_clk | 4.5 ns and 1.0 ns input delay | worst setup +3.640 ns at slow (lane0_data[2]), worst hold +0.844 ns at fast (lane1_frame) | make io-slack on signoff_full_10 |
+| Lane capture clock insertion | at most 0.6 ns, slow | 0.578 ns | own target check on routing_10 |
+| Core clock skew | at most 0.3 ns | 0.261 ns (insertion 2.125 to 2.386 ns at slow) | own target check on routing_10 |
+| Test-mode clock trees | traced | link registers +0.086 ns, SPI registers -0.051 ns from the core registers' mean at slow | clock report of routing_10 |
+| Scan-enable tree | sized, timed where it switches | 10,589 pins (131 of them gates) in 1.29 to 1.96 ns, edges 0.28 ns at slow | clock report of routing_10 |
 | Scan | 8 chains within 5% | 1,307 to 1,308 flops, 2 lockup latches; shift simulation passes | own scan check in the record run |
-| Hold cells per stage | only what the layout needs | clock tree 1,021, global route 935, ECO 305: 2,261 cells, 21,375 um2, 0.51 mW (routing_8: 764, 421, 121; 14,096 um2, 0.52 mW) | make hold-cells on routing_9 and signoff_full_9 |
-| Decap | where the current is drawn | 70,938 cells, 872,997 um2 | routing_9 |
+| Hold cells per stage | release 1.2's count or below (1,306) | clock tree 560, global route 439, ECO 142: 1,141 cells, 11,512 um2, 0.40 mW (routing_9: 1,021, 935, 305, 2,261 cells; routing_8: 1,306) | make hold-cells and make hold-cause on routing_10 |
+| Decap | where the current is drawn | 56,246 cells, 686,511 um2 | routing_10 |
 | TopMetal2 wide-line spacing | 5 um | passes on the grid, the final DEF and the filled GDS | own spacing check in the record run |
-| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); 57,910 signal nets on Metal5 and below | signoff_full_9; own routed layer check |
-| DRC, IHP main deck with density | no marker | no marker; Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_9 |
-| DRC, the kit's extra rules | no marker | no marker (`PASS drc 3 of 3 items passed`, 92.0 min) | make drc-extra on routing_9 |
-| Antenna, stricter deck (diodes only) | no marker | 0 markers (76.1 min on one core) | make antenna-strict on routing_9 |
-| LVS | clean | passes, bond pads, decap and spare cells included | signoff_full_9 |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits, with the output pads' 10 pF under a written exception | 37 of 37 items | signoff_full_9 |
-| Bench | every run passes; the bench is locked | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones; `signoff lock` passes | signoff_full_9 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.2% branches | signoff_full_9 |
-| Mutants | 85% of 30, 70% of 20 control | 90%, 85% | signoff_full_9 |
+| Signals on Metal1 to Metal5 | no signal or clock wire above Metal5 | 0 um on TopMetal1 and TopMetal2 (goals); 56,814 signal nets on Metal5 and below | signoff_full_10; own routed layer check |
+| DRC, IHP main deck with density | no marker | no marker; 1,231 Pad.fR markers where a bond pad meets its I/O cell noted and not counted | signoff_full_10 |
+| DRC, the kit's extra rules | no marker | no marker (`PASS drc 3 of 3 items passed`, 103.1 min beside the record run) | make drc-extra on routing_10 |
+| Antenna, stricter deck (diodes only) | no marker | 0 markers (86.2 min on one core) | make antenna-strict on routing_10 |
+| LVS | clean | passes, bond pads, decap and spare cells included | signoff_full_10 |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits, with the output pads' 10 pF under a written exception | 37 of 37 items | signoff_full_10 |
+| Bench | every run passes; the bench is locked | 12 runs, 17 of 17 items; also on both netlists from random starts and all ones; `signoff lock` passes | signoff_full_10 |
+| Coverage | 90% lines and branches | 99.1% lines, 97.2% branches | signoff_full_10 |
+| Mutants | 85% of 30, 70% of 20 control | 90%, 85% | signoff_full_10 |
 
 ## Power by load
 
 Core power (pads apart) from sign-off's own power check on a copy of the
 configuration for each load, typical corner, func mode (run record Clock
-gating; `make power-loads` on routing_8 and on routing_9):
+gating for the method; `make power-loads` on routing_8, routing_9 and
+routing_10):
 
-| Load | Window | Release 1.2 | Release 1.3 | Change |
+| Load | Window | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|
-| virus | run virus, 70,129 to 95,129 ns | 90.64 mW (147.11 mW with pads) | 63.33 mW (123.22 mW) | -30.1% |
-| workload | run workload, 66,569 to 474,570 ns | 72.33 mW | 43.33 mW | -40.1% |
-| idle | run spi, 11,000 to 318,000 ns | 56.33 mW | 17.40 mW | -69.1% |
+| virus | run virus, 70,129 to 95,129 ns | 90.64 mW (147.11 mW with pads) | 63.33 mW (123.22 mW) | 62.51 mW (122.42 mW) |
+| workload | run workload, 66,569 to 474,570 ns | 72.33 mW | 43.33 mW | 42.55 mW |
+| idle | run spi, 11,000 to 318,000 ns | 56.33 mW | 17.40 mW | 17.29 mW |
 
-The estimate made from the bench runs before the layout predicted 61.5, 41.9
-and 20.2 mW. The register clock pins fell from 36.0 to 13.5 mW on the virus
-load and from 36.8 to 5.7 mW on the idle interval. OpenSTA, which the power
-check uses, counts a held flop's clock pin at about twice the Liberty's energy
-in both releases alike.
+Release 1.4 holds release 1.3's power on all three loads. The clock tree
+took 8.71 mW on the virus load (9.3 mW in release 1.3) with 34 fewer gates,
+and the register clock pins 13.48 mW. OpenSTA, which the power check uses,
+counts a held flop's clock pin at about twice the Liberty's energy in every
+release alike.
 
 ## Cell count
 
@@ -98,36 +105,38 @@ The planned size of about 32,000 cells was an early estimate. Synthesis at
 WINDOW_DEPTH 16, the depth within the allowed 16 to 32 nearest that estimate,
 gave 56,552 cells at the RTL freeze, and every depth from 16 to 32 lies above
 it (`runs/window_depth.rst`). With the clock gating of release 1.3 the gated
-registers lost their enable multiplexers, and synthesis gives 43,376 cells
-(43,367 in sign-off's count, which leaves out the pads), against 57,782 for
-release 1.2. This measured count is the design's size; the design is neither
-padded nor cut to move it. The layout adds 672 spare cells with 240 tie cells,
-70,938 decap cells (routing_9) and the fill cells, none of which is counted
-here. By unit (`runs/cell_count.rst`, from `make cell-count`):
+registers lost their enable multiplexers. Release 1.4's synthesis, with one
+gate where registers share an enable, gives 43,419 cells (43,410 in
+sign-off's count, which leaves out the pads), against 43,376 for release 1.3
+and 57,782 for release 1.2. This measured count is the design's size; the
+design is neither padded nor cut to move it. The layout adds 672 spare cells
+with 240 tie cells, 56,246 decap cells (routing_10) and the fill cells, none
+of which is counted here. By unit (`runs/cell_count.rst`, from `make
+cell-count`):
 
 | Unit | Cells | Share |
 |---|---|---|
-| u_counter_bank | 9,779 | 22.5% |
-| u_window | 8,753 | 20.2% |
-| u_estimator | 6,344 | 14.6% |
-| u_pair_gen | 2,944 | 6.8% |
-| u_lane_fifo | 2,830 | 6.5% |
-| u_frame_timer | 1,957 | 4.5% |
-| u_out_queue | 1,703 | 3.9% |
-| u_sector_totals | 1,295 | 3.0% |
-| u_out_tx | 1,264 | 2.9% |
-| u_merge | 1,151 | 2.7% |
-| u_regfile | 1,047 | 2.4% |
-| u_spi_slave | 1,006 | 2.3% |
-| u_lane_rx | 922 | 2.1% |
-| u_bank | 920 | 2.1% |
-| u_lane | 624 | 1.4% |
-| (top level) | 421 | 1.0% |
-| u_mbist | 274 | 0.6% |
-| pads | 72 | 0.2% |
+| u_counter_bank | 9,758 | 22.5% |
+| u_window | 8,765 | 20.2% |
+| u_estimator | 6,321 | 14.6% |
+| u_pair_gen | 2,961 | 6.8% |
+| u_lane_fifo | 2,852 | 6.6% |
+| u_frame_timer | 1,932 | 4.4% |
+| u_out_queue | 1,716 | 4.0% |
+| u_sector_totals | 1,285 | 3.0% |
+| u_out_tx | 1,246 | 2.9% |
+| u_merge | 1,155 | 2.7% |
+| u_spi_slave | 1,053 | 2.4% |
+| u_regfile | 1,009 | 2.3% |
+| u_bank | 942 | 2.2% |
+| u_lane_rx | 930 | 2.1% |
+| u_lane | 646 | 1.5% |
+| (top level) | 428 | 1.0% |
+| u_mbist | 277 | 0.6% |
+| pads | 73 | 0.2% |
 | u_reset_ctrl | 69 | 0.2% |
 | u_pmon | 1 | 0.0% |
-| Total | 43,376 | 100.0% |
+| Total | 43,419 | 100.0% |
 
 ## RTL
 
@@ -137,10 +146,14 @@ compare whole 40-bit timestamps (commit 5784ead, bench run `freeze`); the bus
 outputs use the 16 mA pad cell (commit db17940, release 1.1's failing I/O
 bounce estimate); release 1.3's clock gating (commit 57b3c05, the power target
 of the release, review table G1), with scan_en as every gate's test enable;
-and out_clk on the 30 mA cell (commit 03ad11f, the bus at a receiver's levels,
-review table M1). The design's function did not change: the locked bench, the
-mutants, coverage and equivalence on both netlists pass on the gated RTL. The
-core is 5,303,854 um2 and the die 9,394,225 um2, the outline of the freeze.
+out_clk on the 30 mA cell (commit 03ad11f, the bus at a receiver's levels,
+review table M1); and one clock gate for the registers that share an enable,
+the window's 31 gates on a qualified arrival and each counter bank's read
+data on its stage2 gate (commit 63299a1, the hold cells of review table N2).
+The design's function did not change: the locked bench, the mutants (the same
+six survivors), coverage and equivalence on both netlists pass on this RTL.
+The core is 5,096,441 um2 and the die 9,114,361 um2, sized for 53% from the
+gated netlist.
 
 ## Closed and open
 
@@ -150,8 +163,10 @@ shift and capture; the flow from synthesis to GDS with saved databases, the
 ECO stage and the grid ECO stage; bond pads, seal ring and fill; CI; the
 project's own checks; the hot-spot log; the hand-off views and integration
 notes; and every check of the sign-off command. Release 1.3's power recovery
-(clock gating, three loads measured before and after, estimate before the
-layout) and the findings M1 to M3 are closed on layout run routing_9.
+(clock gating) stands. Release 1.4's area recovery (review table N1), the
+hold cells at their cause (N2), the bus's chains set from the routed layout
+and timed with the push-out (N3), the analysis of mutant 108 (N4) and the
+lane inputs while the bus switches (N5) are closed on layout run routing_10.
 
 Nothing stands in `signoff/pending`. These limits and weaknesses are known
 and written down:
@@ -165,21 +180,24 @@ and written down:
   bond wire and 1 nH of lead. At 3 nH a quiet output stays within 0.4 V
   (0.383 V), but the die's IOVSS rail bounces 0.758 V and IOVDD 0.489 V, which
   no pad order within the 96 pads brings to 0.4 V; the package must keep the
-  east row's supply paths short (integration notes). The transistor-level run
-  leaves out mutual inductance, the ring's own inductance and the board, and
-  its 50 ohm damping is an assumption.
-- **Bus at the receiver's levels**: +0.246 ns of setup at slow and +0.249 ns of
-  hold at fast are small margins. The per-bit delay corrections come from a
-  trial layout's routed slack, and simultaneous-switching push-out (about
-  0.14 ns at fast) is not in the figures.
-- **Hold cells nearly doubled** (2,261 against 1,306): copies from one gated
-  branch to another, such as each window entry slot into the next, cross
-  between gate subtrees. Their power stayed at 0.5 mW; one gate for a whole
-  shift register was not tried.
+  east row's supply paths short and bring IOVSS and VSS to the board
+  separately (integration notes). The transistor-level runs leave out mutual
+  inductance, the ring's own inductance and the board, and their 50 ohm
+  damping is an assumption. The lane-margin deck, which puts the six VDD pad
+  cells on the worst pair's rails, reads the quiet output at 0.422 V (0.384 V
+  without them); the nearest VDD pad is east 27, so the bounce check's
+  leaving them out is plausible but not shown.
+- **Bus at the receiver's levels**: with the push-out at VIL/VIH: setup +0.704 ns at slow (out_data[5]), hold +0.086 ns at fast (out_data[4]); without it +0.761 and +0.173 ns (record run); at 50%: +1.989 and +0.425 ns; bits within 0.08 ns of each other at their padsWEAK
+- **Hold cells**: 1,141, below release 1.2's 1,306, but 610 of those that
+  `make hold-cause` charges remain on copies between the registers of two
+  clock gates with enables of their own (pipeline stages), where the
+  clocks part above the gates and the 5% derates on the unshared levels cost
+  +0.079 ns; 103 sit on the window's qualified gate into its stage 3 gate,
+  which the tree taps one level apart.
 - **Test-mode clock trees**: the tree builder balances the branches behind
-  the test clock muxes only to about 0.15 ns, and routing moves them further
-  (+0.002 and -0.147 ns at slow). Nothing is fixed, since they act only in the
-  capture mode, where sign-off passes.
+  the test clock muxes only to about 0.15 ns after the tree, and routing
+  moves them (+0.086 and -0.051 ns at slow in routing_10). Nothing is fixed,
+  since they act only in the capture mode, where sign-off passes.
 - **Power figures**: OpenSTA's reading of the kit's flop clock pins counts
   their energy about twice; the idle interval holds no estimator pass; glitch
   power is not counted.
@@ -192,7 +210,7 @@ and written down:
 - **Metal fill**: extraction does not see it; its bound is timed apart
   (`make fill-timing`), and Metal2 keeps the kit's minimum spacing.
 - **Current density**: the kit rates its limits at 105 C, and gives no
-  derating to the 125 C of the slow corner; the worst ratio is 0.318.
+  derating to the 125 C of the slow corner; the worst ratio is 0.398.
 - **Estimates**: the process monitor's power is only what its Liberty view
   states, the pads' own current is not in the drop analysis, the decap droop
   is a lumped bound, and the SRAMs' fast views are at -55 C against -40 C for
@@ -200,10 +218,13 @@ and written down:
 - **Bond pads**: the kit's I/O cells give less than the bond pad's 7 um of
   exit metal; sign-off notes these Pad.fR markers and does not count them.
 - **Grid ECO**: it still widens whole straps.
-- **Bench**: six mutants survive in signoff_full_9 (1, 19, 24, 96, 108 and
-  109), one of them (108) not analysed; the bench is locked in this release,
-  so none got a new test. The verification document lists them and the other
-  weaknesses.
+- **Bench**: six mutants survive in signoff_full_10 (1, 19, 24, 96, 108 and
+  109). Mutant 108 keeps a counter read request for one cycle only, and no
+  bench run reads a counter during traffic: a bench hole, shown by the probe
+  `tests/probes/mutant108/run.sh` and listed for the next change of the
+  bench, which is locked in this release. The counter bank's unit testbench
+  no longer builds and is run by nothing. The verification document lists
+  these and the other weaknesses.
 - **Equivalence in sign-off**: 34 of 33,790 compare points, behind clock
   gates, rest on 20,000 random cycles rather than a proof (a note of the
   check, which passes); the project's own equivalence proof of the stitched
@@ -211,13 +232,10 @@ and written down:
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
-CI (`.ci/run`) passed on a clean clone with an empty HOME on commit f9844b6
-(6 min 58 s) and on commit ee1c97d (7 min 36 s), which holds every change of
-release 1.3 but the README, the integration notes, the release record and the
-pictures and maps that follow it; those commits change documents only. A CI run
-of commit dc4be90 had failed in the project's equivalence proof of the
-stitched netlist, whose copy tied the clock gates' test enable low; commit
-f9844b6 fixed the copy.
+CI (`.ci/run`) passed on a clean clone with an empty HOME on commit 6305fbb
+(9 min 5 s, beside the record run), which holds every change of release 1.4
+to the flow and the checks; the later commits add the recorded figures and
+documents.
 
 ## Documents
 
@@ -243,7 +261,7 @@ f9844b6 fixed the copy.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists them |
 | `model/` | bit-exact reference model, its tests and the window depth study |
-| `tb/`, `tests/` | top-level testbench, case generator and generated cases, bad inputs of the own checks |
+| `tb/`, `tests/` | top-level testbench, case generator and generated cases, bad inputs of the own checks, the mutant 108 probe |
 | `constraints/` | SDC by mode (func, mbist, shift, capture), arranged by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings by stage, fill and hot-spot scripts |
 | `mk/` | make targets for the checks and views added after the first pass |
@@ -283,6 +301,10 @@ Make `build/` a link to a folder outside the checkout before the first run
 | `make power-loads`, `make load-windows` | core power on the virus, workload and idle loads by sign-off's power check, by unit and kind; the probe that finds the windows |
 | `make gating-estimate`, `make gating-slack` | enable duty of every clock gate and load share of every register in the bench runs, with the saving priced from a sign-off run; setup and hold at the gates' enables |
 | `make hold-trees` | hold cells charged to the clock trees of the registers that launch and capture their paths |
+| `make hold-cause` | every hold cell charged to the clock groups of the path it pads, with the skew, gate, subtree and derate terms, per kind, stage and unit (`HOLD_CAUSE_BASELINE` compares with an earlier run's reports) |
+| `make bus-pad-pushout` | the output pads' delay with their supply pair's outputs switching alone and together, at every corner and receiver level, into `views/out_pad_pushout.tsv` |
+| `make check-lane-input-margin` | the lane inputs at a driver's levels while the east row switches, at transistor level, with grounds apart and joined; the trip point at every corner |
+| `tests/probes/mutant108/run.sh` | counter reads of bank 0 during traffic on the sources and on a copy with mutant 108; passes when only the copy fails |
 | `make io-slack`, `make flow-vs-signoff` | slack of every lane input and bus output per mode and corner on sign-off's parasitics; the flow's routed slack against sign-off per mode |
 | `make hold-cells` | hold cells that each layout stage added, with their area and virus-run power |
 | `make pad-table LAYOUT_RUN=NAME` | the pad and bonding table of the integration notes from the final DEF |
