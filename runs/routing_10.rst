@@ -55,6 +55,28 @@ ended with no violation::
   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
   [INFO GRT-9011] Tightest area (1728.0, 1065.6) (1756.8, 1094.4) um: 77% of what detailed routing can fill; 0.0% of the die is above 100%.
 
+Macro origins in um (lower-left corner) and orientations:
+
+=============  ======================  ======================
+Macro          routing_9               routing_10
+=============  ======================  ======================
+u_bank0        (380.2, 381.8) MX       (380.2, 381.8) MX
+u_bank1        (1899.4, 381.8) MX      (1853.8, 381.8) MX
+u_bank2        (380.2, 1217.2) R0      (380.2, 1171.8) R0
+u_bank3        (1899.4, 1217.2) R0     (1853.8, 1171.8) R0
+u_lane0        (380.2, 1636.7) MX      (380.2, 1591.4) MX
+u_lane1        (380.2, 2029.9) R0      (380.2, 1984.5) R0
+u_lane2        (902.9, 2460.8) R0      (857.3, 2415.4) R0
+u_lane3        (1668.5, 2460.8) R0     (1622.9, 2415.4) R0
+u_pmon         (2434.1, 2430.5) R0     (2388.5, 2385.2) R0
+=============  ======================  ======================
+
+The grid keeps its rules on the new core: TopMetal1 and TopMetal2 straps of
+4 um at a 120 um pitch from a quarter pitch in, extra TopMetal1 straps in the
+east half and TopMetal2 straps in the north half and over the counter bands,
+Metal5 straps over the SRAMs. The grid ECO widened 33 straps through the 14
+hot spots (37 straps for 17 spots in routing_9).
+
 Hold cells at their cause
 -------------------------
 
@@ -138,7 +160,21 @@ stage 1 into stage 2, lane FIFO upper word into its buffer), whose mean
 clock term is still +0.079 ns. The window's qualified gate drives 1,544
 flops through five levels below it, so the tree taps it one level higher
 than the stage 3 gate beside it (five levels above against six), and 103
-cells remain on that one pair. The ungated-to-ungated cells are the lane receive side,
+cells remain on that one pair. By the clock trees of launch and capture (``make hold-trees``, all cells
+of the routed database, capture mode's trees):
+
+==============  =========  ==========
+Trees           routing_9  routing_10
+==============  =========  ==========
+core to core    1,435      534
+core to link    296        113
+core to other   160        116
+link to link    311        265
+other pairs     59         113
+total           2,261      1,141
+==============  =========  ==========
+
+The ungated-to-ungated cells are the lane receive side,
 where the capture flops run on their early branch by design (0.25 ns
 insertion at fast against 0.9 ns for the link tree).
 
