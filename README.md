@@ -234,8 +234,9 @@ The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
 CI (`.ci/run`) passed on a clean clone with an empty HOME on commit 6305fbb
 (9 min 5 s, beside the record run), which holds every change of release 1.4
-to the flow and the checks; the later commits add the recorded figures and
-documents.
+to the flow and the checks, and on commit 6c4ab26 (8 min 13 s), which adds
+the recorded figures and the documents; the later commits change documents
+only.
 
 ## Documents
 
