@@ -4,6 +4,7 @@ module counter_bank_tb;
   always #5 clk = ~clk;
 
   logic dp_reset = 1'b0;
+  logic scan_en = 1'b0;
   logic clear_active = 1'b0;
   logic [9:0] clear_addr = '0;
   logic arrival_valid = 1'b0;

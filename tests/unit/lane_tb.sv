@@ -38,6 +38,7 @@ module lane_tb;
 
   logic lane_reset_core = 1'b1;
   logic lane_enable = 1'b1;
+  logic scan_en = 1'b0;
   logic b_men;
   logic [8:0] b_addr;
   logic [31:0] b_dout;
@@ -47,7 +48,7 @@ module lane_tb;
   logic item_ready;
   logic lane_has_item;
   logic last_valid = 1'b0;
-  logic [23:0] last_ts;
+  logic [MERGE_TS_BITS-1:0] last_ts;
   logic watchdog_fire;
   logic flag_overflow;
   logic flag_late;
@@ -60,6 +61,7 @@ module lane_tb;
     .rst_core_n(rst_core_n),
     .lane_reset_core(lane_reset_core),
     .lane_enable(lane_enable),
+    .scan_en(scan_en),
     .wr_ptr_gray(wr_ptr_gray),
     .rd_ptr_gray(rd_ptr_gray),
     .overflow_gray(overflow_gray),
@@ -101,7 +103,7 @@ module lane_tb;
 
   assign item_ready = !holding;
   assign lane_has_item = holding;
-  assign last_ts = last_taken[23:0];
+  assign last_ts = last_taken[MERGE_TS_BITS-1:0];
 
   always @(posedge clk_core) begin
     if (holding && consume && $urandom_range(0, 3) == 0) holding <= 1'b0;

@@ -7,6 +7,7 @@ module merge_window_tb;
 
   // merge
   logic dp_reset = 1'b0;
+  logic scan_en = 1'b0;
   logic merge_hold = 1'b0;
   logic [3:0] lane_active = 4'hF;
   logic [3:0] fifo_valid;
@@ -20,7 +21,7 @@ module merge_window_tb;
   logic item_valid;
   logic [39:0] item_ts;
   logic last_valid;
-  logic [23:0] last_ts;
+  logic [MERGE_TS_BITS-1:0] last_ts;
 
   merge u_merge (.clk_core(clk), .rst_core_n(rst_n), .*);
 
