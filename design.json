@@ -75,7 +75,7 @@
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=bist",
-      "+test=counters",
+      "+test=counters+counter_reads",
       "+test=r7",
       "+test=spi",
       "+test=freeze"

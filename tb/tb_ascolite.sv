@@ -1204,6 +1204,89 @@ module tb_ascolite;
     for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
   endtask
 
+  // counter reads of each bank while its lane sends one single per slot to one crystal. The write of
+  // COUNTER_ADDR is started one core cycle later in the slot for each read, so that the request meets
+  // every cycle of the bank's update pattern, and the second round is shifted by half a cycle.
+  localparam logic [9:0] BUSY_CRYSTAL = 10'd21;
+  localparam int BUSY_READS = 16;
+
+  bit busy_traffic [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  initial begin
+    forever begin
+      @(lane_slot_start);
+      for (int l = 0; l < 4; l++)
+        if (busy_traffic[l] && lane_queue[l].size() == 0) lane_queue[l].push_back({4'd0, BUSY_CRYSTAL, 10'd512, 40'd0});
+    end
+  end
+
+  task automatic busy_read(input int sector, input string what, input longint base, input longint low_bound,
+                           inout longint last_singles);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint singles;
+    longint sent;
+    spi_write(REG_COUNTER_ADDR, {20'd0, 2'(sector), BUSY_CRYSTAL});
+    status = '0;
+    for (int poll = 0; poll < 4 && !status[31]; poll++) spi_read(REG_COUNTER_ADDR, status);
+    if (!status[31] || status[11:0] !== {2'(sector), BUSY_CRYSTAL}) begin
+      fail($sformatf("%s: COUNTER_ADDR reads %h after four polls", what, status));
+      return;
+    end
+    spi_read(REG_COUNTER_LO, low);
+    spi_read(REG_COUNTER_HI, high);
+    sent = lane_singles_sent[sector] - base;
+    singles = longint'(low[15:0]);
+    if ({high, low[31:16]} !== 48'd0) fail($sformatf("%s: word %h has counts other than the singles of half 0", what, {high, low}));
+    if (singles < low_bound || singles < last_singles || singles > sent)
+      fail($sformatf("%s: %0d singles, expected %0d to %0d (last read %0d)", what, singles,
+                     low_bound > last_singles ? low_bound : last_singles, sent, last_singles));
+    last_singles = singles;
+  endtask
+
+  task automatic run_counter_reads();
+    logic [31:0] status;
+    longint base;
+    longint low_bound;
+    longint last_singles;
+    time_limit_us = longint'($realtime / 1000.0) + 2000;
+    hold_lanes(40'h20_0000_0000);
+    reset_from_start();
+    wait_clear();
+    spi_write(REG_FRAME_LEN, 32'd2_000_000);
+    restart_frames();
+    for (int l = 0; l < 4; l++) begin
+      lane_freeze[l] = 1'b0;
+      lane_stamp[l] = 1'b1;
+    end
+
+    for (int sector = 0; sector < 4; sector++) begin
+      @(lane_slot_start);
+      busy_traffic[sector] = 1'b1;
+      base = lane_singles_sent[sector];
+      #20000;
+      last_singles = 0;
+      for (int k = 0; k < BUSY_READS; k++) begin
+        @(lane_slot_start);
+        #(10.0 * (k % 8) + 5.0 * (k / 8) + 2000.0);
+        low_bound = lane_singles_sent[sector] - base;
+        busy_read(sector, $sformatf("read %0d of sector %0d during traffic", k, sector), base, low_bound, last_singles);
+      end
+
+      // exact count once the bank is idle
+      busy_traffic[sector] = 1'b0;
+      #5000;
+      low_bound = lane_singles_sent[sector] - base;
+      busy_read(sector, $sformatf("read of idle sector %0d", sector), base, low_bound, last_singles);
+      $display("sector %0d: %0d counter reads during traffic, %0d singles sent", sector, BUSY_READS, low_bound);
+    end
+
+    spi_read(REG_FRAME_STATUS, status);
+    if (status !== 32'h0) fail($sformatf("FRAME_STATUS %h: a frame ended during the counter reads", status));
+    for (int l = 0; l < 4; l++) expect_register(REG_LANE_COUNTS0 + 7'(l), 32'h0, $sformatf("LANE_COUNTS%0d", l));
+  endtask
+
   task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
@@ -1211,9 +1294,32 @@ module tb_ascolite;
   endtask
 
   // dispatch
+  // a run may name several tests joined by '+', which run in turn, since the bench has at most twelve runs
+  string test_list;
+  string tests [$];
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    tests.delete();
+    test_name = "";
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == "+") begin
+        tests.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, test_list[i]};
+      end
+    end
     #1;
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      run_test();
+    end
+    test_name = test_list;
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "virus": run_virus();
@@ -1229,10 +1335,10 @@ module tb_ascolite;
       "r7": run_r7();
       "spi": run_spi();
       "freeze": run_freeze();
+      "counter_reads": run_counter_reads();
       default: fail({"unknown test ", test_name});
     endcase
-    finish_run();
-  end
+  endtask
 
   initial begin
     #2;
