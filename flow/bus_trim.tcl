@@ -2,7 +2,8 @@
 # estimate, which differs from the routed wires by up to 0.4 ns on a bit. On
 # the routed database every chain is set again from its own bit's extracted
 # arrival at the pad, so that all bits reach their pads together at the slow
-# corner, and no value is carried over from another layout.
+# corner, at the place in the receiver's window that flow/bus_window.tcl
+# derives, and no value is carried over from another layout.
 
 proc bus_chain {port} {
   set cells {}
@@ -104,15 +105,18 @@ proc set_chain_touch {cells state} {
   }
 }
 
-# The plan of a round, timed on the extracted wires before the incremental
-# route starts. Each bit's chain keeps its length and takes the masters whose
-# timed arrival lies closest to the median. A bit that no such chain brings
-# within twice the tolerance gets one cell more or one fewer by the Liberty
-# delays, and the next round sets it finely.
-proc bus_trim_plan {} {
-  global bus_pad_ports bus_match_tolerance
+# The plan of a round, timed on the wires of the stage before the edit. The
+# target is the median bit moved by the centring shift. Each bit's chain keeps
+# its length and takes the masters whose timed arrival lies closest to the
+# target. A bit that no such chain brings within twice the tolerance gets
+# the chain of another length that the Liberty delays put nearest, and the
+# next round sets it finely.
+proc bus_trim_plan {shift} {
+  global bus_pad_ports bus_match_tolerance bus_chain_cells
+  set short_ns [lindex $bus_chain_cells 3]
   set arrivals [bus_arrivals]
-  lassign [bus_spread $arrivals] earliest target latest
+  lassign [bus_spread $arrivals] earliest median latest
+  set target [expr {$median + $shift}]
   set plan {}
   foreach port $bus_pad_ports {
     set offset [expr {$target - [dict get $arrivals $port]}]
@@ -138,9 +142,12 @@ proc bus_trim_plan {} {
     set_chain_touch $cells 1
 
     if {$best_error > 2 * $bus_match_tolerance} {
-      set candidates [bus_chain_choices [expr {[llength $cells] + 1}]]
-      if {[llength $cells] > 1} {
-        lappend candidates {*}[bus_chain_choices [expr {[llength $cells] - 1}]]
+      set candidates {}
+      set reach [expr {int(ceil(abs($wanted - [bus_chain_delay $now]) / $short_ns))}]
+      for {set length [expr {max(2, [llength $cells] - $reach)}]} {$length <= [llength $cells] + $reach} {incr length} {
+        if {$length != [llength $cells]} {
+          lappend candidates {*}[bus_chain_choices $length]
+        }
       }
       foreach masters $candidates {
         set error [expr {abs([bus_chain_delay $masters] - $wanted)}]
@@ -152,7 +159,7 @@ proc bus_trim_plan {} {
     }
     if {$best ne $now} {
       lappend plan $port $best
-      puts [format "eco: %s reaches its pad %.3f ns from the median at slow, chain %s -> %s" \
+      puts [format "bus: %s reaches its pad %.3f ns from the target at slow, chain %s -> %s" \
         $port [expr {-$offset}] [short_name $now] [short_name $best]]
     }
   }
@@ -176,19 +183,22 @@ proc apply_bus_trim {plan round} {
     destroy_wire [$pad_input getNet]
 
     $pad setDoNotTouch 0
-    if {[llength $masters] > [llength $cells]} {
+    set added 0
+    while {[llength $masters] > [llength $cells]} {
       set previous [$pad_input getNet]
       $pad_input disconnect
-      set cell [odb::dbInst_create $block [$db findMaster [lindex $masters end]] "bus_delay_${name}_trim$round"]
+      set cell [odb::dbInst_create $block [$db findMaster [lindex $masters end]] "bus_delay_${name}_trim${round}_$added"]
       set box [[lindex $cells end] getBBox]
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
       [$cell findITerm A] connect $previous
-      set net [odb::dbNet_create $block "bus_delay_${name}_net_trim$round"]
+      set net [odb::dbNet_create $block "bus_delay_${name}_net_trim${round}_$added"]
       [$cell findITerm X] connect $net
       $pad_input connect $net
       lappend cells $cell
-    } elseif {[llength $masters] < [llength $cells]} {
+      incr added
+    }
+    while {[llength $masters] < [llength $cells]} {
       set last [lindex $cells end]
       set net [$pad_input getNet]
       $pad_input disconnect

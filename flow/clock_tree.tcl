@@ -478,10 +478,13 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # Bus delay chains at the pads. The flow's sessions hold both corners, in
 # which out_clk's latency mixes them, and its hold repair had padded some bus
 # bits with five delay cells and others with two. The chains take the place
-# of that padding, and repair leaves them alone. Each bit gets the delay that
-# brings it to its pad with the latest bit at the slow corner, plus a common
-# delay, from a mix of the two cells that leaves the ECO room both ways.
+# of that padding, and repair leaves them alone. Each bit first gets the
+# delay that brings it to its pad with the latest bit at the slow corner
+# behind two of the shorter cells, which leaves the ECO room both ways. The
+# rounds below then move every chain by the delay that centres the bus in
+# the receiver's window.
 source flow/bus_trim.tcl
+source flow/bus_window.tcl
 
 set latest 0.0
 foreach port $bus_pad_ports {
@@ -493,7 +496,7 @@ foreach port $bus_pad_ports {
   set pad [pad_for_port $port]
   set pad_input [$pad findITerm c2p]
   set previous [$pad_input getNet]
-  set wanted [expr {$bus_common_delay + $latest - [dict get $bus_arrival $port]}]
+  set wanted [expr {2 * $short_ns + $latest - [dict get $bus_arrival $port]}]
   set count [expr {max(2, round($wanted / (($long_ns + $short_ns) / 2)))}]
   set masters {}
   set error 1e9
@@ -533,6 +536,25 @@ foreach net [get_nets bus_delay_*] {
   set_dont_touch $net
 }
 estimate_parasitics -placement
+for {set round 1} {$round <= $bus_trim_rounds} {incr round} {
+  set shift [bus_centre "clock tree round $round"]
+  if {abs($shift) <= $bus_match_tolerance} {
+    set shift 0.0
+  }
+  set plan [bus_trim_plan $shift]
+  if {[llength $plan] == 0} {
+    break
+  }
+  apply_bus_trim $plan "_cts$round"
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach cell [get_cells bus_delay_*] {
+  set_dont_touch $cell
+}
+foreach net [get_nets bus_delay_*] {
+  set_dont_touch $net
+}
 
 hold_repair_with_report clock_tree "placement parasitics"
 detailed_placement

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/route_report.tcl
 source tools/hold_repair.tcl
 source flow/bus_trim.tcl
+source flow/bus_window.tcl
 
 load_stage 9_detail_route $timing_corners
 set ::clock_tree_built 1
@@ -70,12 +71,17 @@ proc short_hold_scenes {} {
 }
 
 # Bus chains first, in rounds, each on the extracted wires of the one before,
-# since the new cells' own wires move their bits by up to 0.1 ns.
+# since the new cells' own wires move their bits by up to 0.1 ns. Each round
+# centres the bus in the receiver's window read on those wires.
 set bus_edited 0
 for {set round 1} {$round <= $bus_trim_rounds} {incr round} {
   lassign [bus_spread [bus_arrivals]] earliest middle latest
   puts [format "eco: bus at its pads from %.3f to %.3f ns at slow, median %.3f ns" $earliest $latest $middle]
-  set plan [bus_trim_plan]
+  set shift [bus_centre "eco round $round"]
+  if {abs($shift) <= $bus_match_tolerance} {
+    set shift 0.0
+  }
+  set plan [bus_trim_plan $shift]
   if {[llength $plan] == 0} {
     break
   }
@@ -135,6 +141,7 @@ if {!$bus_edited && [llength $failing] == 0 && [llength $short_hold] == 0 && [ll
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   lassign [bus_spread [bus_arrivals]] earliest middle latest
   puts [format "eco: bus at its pads from %.3f to %.3f ns at slow when routed, median %.3f ns" $earliest $latest $middle]
+  bus_centre "eco routed"
 }
 set violations [drc_count $report_dir/eco_check.rpt]
 

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 stage_summary global_route_before_repair ""
 
 # repair on global routes, then diodes where the ratios need them
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 hold_repair_with_report global_route "global-route parasitics"
 detailed_placement

@@ -155,20 +155,27 @@ set sram_clock_extra_levels 4
 set sram_leaf_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 # Output bus. The launch registers stand at their pads, and a chain of delay
-# cells in front of every bus pad brings all bits to their pads together,
-# 1.98 ns after the latest one at slow, so that a receiver switching anywhere
-# between VIL and VIH sees setup and hold at every corner. The two cells
+# cells in front of every bus pad brings all bits to their pads together at
+# the slow corner, at the place that centres them between the receiver's
+# setup and hold edges. That place is derived from the layout in each run:
+# the window is read in every scene named below at the receiver's VIL and VIH
+# (3.3 V LVCMOS), with the pads' crossings of those levels and the push-out
+# of a whole supply pair switching, both from the pad decks. The two cells
 # share a footprint, which lets the routed ECO trim a chain in steps of
 # 0.08 ns by swapping them (delays at slow from the Liberty, 0.1 ns input
 # edge, 23 fF). The chains are set from the placement at the clock tree
 # stage, and again from the extracted wires in the ECO, until every bit lies
-# within the tolerance of the median.
+# within the tolerance of the target.
 set bus_pad_ports [concat [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format "out_data\[%d\]" $bit}] out_valid]
 set bus_launch_clearance 10.0
 set bus_chain_cells {sg13g2_dlygate4sd2_1 0.407 sg13g2_dlygate4sd1_1 0.327}
-set bus_common_delay 1.98
+set bus_window_scenes {slow fast}
+set bus_receiver_vil 0.8
+set bus_receiver_vih 2.0
+set bus_crossings views/out_pad_crossings.tsv
+set bus_pushout views/out_pad_pushout.tsv
 set bus_match_tolerance 0.04
-set bus_trim_rounds 3
+set bus_trim_rounds 4
 
 # 0.1 ns of hold wanted at the fast corner in sign-off with the fill's bound
 # included. The flow extracts at nominal capacitance for the fast corner too,
@@ -180,6 +187,15 @@ set stage_hold_margins {clock_tree 0.135 global_route 0.15}
 # The flow's extraction reads slow setup up to 0.2 ns better than sign-off
 # (timer correlation on routing_5), and the fill's bound takes some more.
 set setup_margin 0.3
+
+# A size-1 cell on a long net gives an edge of 1 to 1.6 ns at slow, and
+# sign-off's extraction gives such nets about 10% more capacitance than the
+# flow's, which the slow edge multiplies: on routing_10 the worst path read
+# 0.41 ns better in the flow than in sign-off, all of it on four such nets.
+# Repair on the global routes keeps every edge within 40% of the Liberty's
+# 2.51 ns (1.0 ns). Earlier stages keep the Liberty's limit: on the
+# placement's estimate the margin added 1,000 buffers and 0.25 mW.
+set repair_slew_margin 60
 
 # global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
 set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
