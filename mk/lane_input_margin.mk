@@ -8,14 +8,15 @@ LANE_MARGIN_CASES := tests/cases/lane_input_margin_bad
 
 .PHONY: lane-input-margin check-lane-input-margin check-lane-input-margin-bad
 
-# About eight minutes on four cores. Grounds kept apart to the board and a
+# The deck is the bounce check's, the whole pad ring of the final layout.
+# About 20 minutes on six cores; a run of the ring takes about ten. Grounds kept apart to the board and a
 # package plane with 1 nH shared are judged; the plane at 0.5 and 2 nH is
 # reported only.
 check-lane-input-margin: lane-input-margin
 lane-input-margin:
 	@mkdir -p $(LANE_MARGIN_DIR)
-	@$(LANE_MARGIN) margin --out $(LANE_MARGIN_DIR) --settings flow/settings.tcl --rtl rtl/ascolite.sv \
-	  --shared 0.5 1 2 --require apart joined:1 --floor 0.1 --threads 4 > $(LANE_MARGIN_DIR)/margin.log 2>&1; status=$$?; \
+	@$(LANE_MARGIN) margin --out $(LANE_MARGIN_DIR) --layout $(FINAL_DIR)/$(DESIGN_TOP).def \
+	  --shared 0.5 1 2 --require apart joined:1 --floor 0.1 --threads 6 --timeout 1800 > $(LANE_MARGIN_DIR)/margin.log 2>&1; status=$$?; \
 	  cat $(LANE_MARGIN_DIR)/margin.log; \
 	  grep -q "^lane input margin: pass$$" $(LANE_MARGIN_DIR)/margin.log && exit $$status; exit 1
 

@@ -445,3 +445,238 @@ fast (arithmetic on the recorded margins, not a run). IOVDD east 17's nearest ou
 and out_data[9] to [12]; like the bounce check, the deck uses the IOVSS
 group for both supply paths.
 
+
+Pad ring from the layout
+------------------------
+
+Up to release 1.4 the bounce check and the lane-input check each built their
+own deck around the worst supply pair, and on the same quiet output they
+disagreed: 0.383 V at 3 nH at the fast corner in the bounce check and 0.422 V
+with grounds apart in the lane-input deck, which had the six VDD pad cells
+lumped on that pair. Neither deck was the layout. ``scripts/io_ring_deck.py``
+now writes one deck of the whole pad ring from the final DEF, and
+``make check-io-bounce-spice`` and ``make check-lane-input-margin`` build
+their runs on it, each with its own stimulus and probes. The lane-input runs also carry the bounce check's quiet outputs, so
+their fast row with grounds apart repeats the bounce check's figure.
+
+The deck reads every I/O cell, its place and orientation, and the net on
+every pad pin from the DEF. It fails on a gap or overlap in a row, on a
+corner count other than four and on a cell that it does not model. Each
+pad cell of the kit's netlist sits at its own place on four ring rails
+(IOVSS, IOVDD, VSS and VDD). A rail is every supply pin shape of the pad LEF
+that spans the whole cell, with the sheet resistance of the kit's technology
+LEF (0.103 ohm/sq for Metal3 to Metal5, 0.021 for TopMetal1 and 0.0145 for
+TopMetal2). The corner cell's LEF shows only its pin stubs, so the corners
+take the filler's rails. On release 1.4's layout this gives:
+
+=====  ==========================  ==================  ===========
+Rail   mohm per um                 East row pad pitch  Whole ring
+=====  ==========================  ==================  ===========
+IOVSS  0.1254, 0.2052 in IOVDD     10.2 to 14.0 mohm   1.438 ohm
+       pads, 0.2208 in VDD pads
+IOVDD  0.1425, 0.2555 in VDD pads  11.5 to 16.1 mohm   1.510 ohm
+VSS    0.7353                      59.6 mohm           7.08 ohm
+VDD    0.7353                      59.6 mohm           7.16 ohm
+=====  ==========================  ==================  ===========
+
+TopMetal2 of the I/O rails stops short in the IOVDD and VDD pad cells, which
+raises their figures. Every supply pad has its own bond wire of 3 nH with
+0.1 ohm in series and 50 ohm beside it. IOVSS and VSS wires end on the
+board's ground (or on a package plane in the lane-input check's joined
+cases), IOVDD and VDD wires on the board's supplies. Every input is held by
+a board driver through its own wire, low (0.4 V) and high (2.4 V) in turn
+along the ring. The 18 bus outputs switch with a 0.4 ns edge at c2p, rising
+at 1 ns and falling at 16 ns, and pmon_out and spi_miso are held low, all
+into 10 pF. The core grid joins the ring at the six VDD and six VSS pads
+(1 mohm each) and carries the decap cells' 2.1 nF and the idle load of
+83 ohm. The quiet outputs are two more 16 mA cells, one held low and one
+high, on the rails of out_data[9] (east 15, beside IOVSS east 16). The
+bounce check measures both I/O rails at every bus output and fails when one
+bounces more than 5 mV beyond the quiet outputs' rails. The runs use ngspice's
+KLU solver. The default solver gave the same fast 3 nH figures to five
+digits (quiet low 0.18205 V, quiet high 0.13236 V) in 17 minutes against 8.
+
+Result
+~~~~~~
+
+The command of ``make check-io-bounce-spice``, run on the final DEF of layout
+run routing_10 with 8 and 10 nH added to the sweep, took 34 minutes on three
+threads::
+
+  corner  L nH  Rdamp   IOVSS   IOVDD quiet lo quiet hi  d50 r  d50 f  verdict
+  fast       3     50   0.391   0.237    0.182    0.132  1.890  1.372  pass
+  fast       3     50  IOVSS 0.384 to 0.391 (at e14), IOVDD 0.231 to 0.237 (at e14), quiet outputs at e15: 0.391 0.237
+  within the margin at fast up to 10 nH, the end of the sweep
+  io bounce spice: pass
+
+Bounce in V, the rails at IOVSS east 16 and IOVDD east 17:
+
+======  ======  ======  ======  =========  ==========  ========  ========
+Corner  L nH    IOVSS   IOVDD   Quiet low  Quiet high  d50 rise  d50 fall
+======  ======  ======  ======  =========  ==========  ========  ========
+fast    1       0.187   0.093   0.073      0.052       1.861     1.358
+fast    2       0.307   0.170   0.133      0.094       1.875     1.366
+fast    3       0.391   0.237   0.182      0.132       1.890     1.372
+fast    4       0.452   0.295   0.223      0.167       1.904     1.385
+fast    5       0.500   0.344   0.258      0.199       1.918     1.401
+fast    6       0.538   0.386   0.288      0.228       1.931     1.416
+fast    8       0.597   0.456   0.339      0.277       1.955     1.443
+fast    10      0.639   0.510   0.382      0.319       1.976     1.465
+slow    3       0.091   0.054   0.036      0.027       3.972     3.618
+typ     3       0.215   0.127   0.091      0.065       2.551     2.050
+======  ======  ======  ======  =========  ==========  ========  ========
+
+Delays in ns from c2p at 50% to out_clk at 50%. With 500 ohm beside each
+wire the fast 3 nH case gives 0.483 V on IOVSS and 0.204 V on the quiet low
+output. A separate run of the falling edge alone at 12 nH gave 0.418 V, so
+the quiet output leaves the 0.4 V margin at about 11 nH (interpolated between
+10 and 12 nH), against 3.24 nH in the worst-pair deck of the release build.
+
+Against the older decks at the fast corner and 3 nH, bounce in V:
+
+==============================================  ======  =========
+Deck                                            IOVSS   Quiet low
+==============================================  ======  =========
+Worst pair, bounce check of the release build   0.758   0.383
+Worst pair with the six VDD pad cells, lane     0.863   0.422
+input deck with grounds apart
+Pad ring of the layout, bounce check            0.391   0.182
+==============================================  ======  =========
+
+The lane-input deck's IOVSS is from the release build's own check and its
+quiet output from the run with ``--quiet-outputs`` in the section above.
+
+Cause
+~~~~~
+
+A pad pitch of IOVSS rail costs 10 to 14 mohm, while a 3 nH wire presents
+about 10 ohm at the rate of the output's edge. The ring therefore ties the
+row's supply pads together, and IOVSS differs by no more than 7 mV between
+the 18 bus outputs in any run. The bus shares all ten IOVSS and all ten
+IOVDD pads of the ring, where the old deck gave five outputs one pair, so
+the worst pair's rails bounce half as far. The old decks overstate the
+layout's bounce, the lumped one the most.
+
+Two variants of the same deck show that it responds to its cells and to the
+ring. Runs of the falling edge alone at the fast corner and 3 nH, 10 ns:
+
+============================================  =========  ============
+Deck                                          Quiet low  Against ring
+============================================  =========  ============
+Ring of the layout                            0.182
+Bare: only the bus outputs and quiet cells    0.171      -0.011
+Lumped: every cell and wire on the worst      0.175      -0.007
+pair's rails, no ring
+Ring without the 32 supply pad cells          0.172      -0.010
+Ring without the 16 IOVDD and VDD pad cells   0.173      -0.009
+Ring without the 44 input cells               0.182      -0.000
+============================================  =========  ============
+
+The lumped deck must fall, because without the ring's resistance the far
+supply pads take a full share of the bus current. The bare deck was first
+expected to rise, since it drops the cells' capacitance between the rails,
+and it fell instead. That capacitance (0.76 pF in each IOVDD pad cell from
+the AC analysis above, and the same clamp between VDD and IOVSS in each VDD
+pad cell) holds far less charge than the 0.65 nC that the bus moves on one
+edge, so it is no reservoir. It lowers the rails' resonance with the
+bond wires and stretches the bounce pulse, which the quiet driver and its
+10 pF follow more fully. The clamps themselves stay off: the gate of the
+clamp in IOVDD east 17 peaks at 0.388 V while IOVSS there peaks at 0.391 V.
+``make check-io-ring-bad`` therefore requires both variants to lower the
+quiet output by more than 5 mV, and rejects a constructed figure file in
+which the bare deck did not move. It runs on the ring's cells and pad nets
+cut from the release DEF (``tests/cases/io_ring_bad/ring.def``), so it needs
+no layout, and on a reduced deck (the bus falling once, fast corner, 3 nH,
+10 ns).
+
+The deck has no inductance in the ring's rails. A rail about 60 um wide
+whose return lies in the package about 0.5 mm away has about 0.7 nH per mm
+(an estimate, not an extraction). With that inductance in series with every
+segment the reduced deck gives 0.249 V on the quiet low output and 0.548 V
+on IOVSS at east 15, and with twice it 0.284 V and 0.642 V. The 0.4 V margin
+at 3 nH holds in both.
+
+The command of ``make check-lane-input-margin`` on the same layout took 29
+minutes on four threads and passed. Its quiet outputs read 0.182 V
+(low) and 0.132 V (high) at the fast corner with grounds apart, the bounce
+check's fast 3 nH figures, so the two checks no longer disagree. Low and high
+margins in V, against the release build's own check:
+
+======  ==============  ===========  ===========  =============
+Corner  Grounds         Ring deck    Release      Quiet low
+======  ==============  ===========  ===========  =============
+slow    apart           0.153 1.834  0.154 1.836  0.036
+slow    joined 1 nH     0.137 1.771  0.137 1.775  0.095
+typ     apart           0.170 1.799  0.167 1.799  0.091
+typ     joined 1 nH     0.156 1.673  0.156 1.666  0.223
+fast    apart           0.182 1.763  0.169 1.754  0.182
+fast    joined 0.5 nH   0.181 1.615  0.183 1.589  0.342
+fast    joined 1 nH     0.170 1.562  0.171 1.534  0.403
+fast    joined 2 nH     0.137 1.520  0.137 1.490  0.455
+======  ==============  ===========  ===========  =============
+
+The lanes' margins hardly move, because the lane inputs are far from the bus
+and their first stage follows the core supply. The probed inputs are
+lane3_frame (north 20, held low) and lane3_data[7] (north 19, held high),
+the lane inputs nearest IOVSS east 16 along the ring. With a joined plane
+the quiet output still leaves the 0.4 V margin at about 1 nH shared (0.403 V
+at fast), against 0.5 nH and less in the old deck (0.534 V), so the package
+requirement of separate IOVSS and VSS paths to the board stands.
+
+``scripts/io_pushout_spice.py --layout`` runs the push-out on the ring, with
+all 18 bus outputs switching against out_data[8] or out_clk switching alone
+and the rest held low. Its first run on release 1.4's layout, with the table written outside
+the repository, stopped after 22 minutes, when it
+asked the runs of one output alone for the crossings of the other output,
+which was held. The script now measures only the outputs that switch. Its
+second run stopped after 19 minutes at the fast deck with all outputs
+switching, on a warning in mid-transient that the script counts as a
+stopped run::
+
+  Warning: singular matrix:  check node n.xlane2_data_1.xleveldown.xn_hvinv.nsg13_hv_nmos#SI
+  Note: Starting dynamic gmin stepping
+  Note: Dynamic gmin stepping completed
+
+The first run's log of that deck holds the same warning. No other ring run
+(bounce, lane inputs, variants) shows it. The push-out on the ring therefore
+fails until that deck converges cleanly, ``make bus-pad-pushout`` stays on
+the worst pair's deck, and the fast rows below rest on a run that the script
+does not accept. The push-out was read
+from the logs of the first run's nine decks, which had all ended. Push-out
+in ns on the ring deck:
+
+======  =====  =====================  =====================
+Corner  Cell   Rise VIL / 50% / VIH   Fall VIL / 50% / VIH
+======  =====  =====================  =====================
+slow    16 mA  0.033 0.039 0.038      0.012 0.016 0.016
+slow    30 mA  0.031 0.034 0.035      0.006 0.008 0.010
+typ     16 mA  0.040 0.049 0.049      0.017 0.025 0.025
+typ     30 mA  0.036 0.041 0.041      0.009 0.014 0.017
+fast    16 mA  0.044 0.059 0.060      0.021 0.033 0.034
+fast    30 mA  0.042 0.048 0.048      0.012 0.020 0.022
+======  =====  =====================  =====================
+
+Every entry is below the worst pair's table in the section Push-out of
+simultaneous switching, and the worst falls from 0.125 to 0.060 ns (fast,
+not accepted by the check) and from 0.058 to 0.038 ns at slow.
+``views/out_pad_pushout.tsv``, which ``make check-bus-receiver`` reads, still
+holds the worst pair's table, the larger one, and was not regenerated.
+
+Not modelled or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ring's rails carry resistance only. Their inductance was tried as a
+  sensitivity at an estimated 0.7 and 1.4 nH per mm, not extracted, and the
+  11 nH end of the margin holds only for the resistive ring.
+* The corner cells' rails are taken from the filler's LEF, and the GDS of
+  the rails was not measured. The sheet resistances are the technology
+  LEF's typical figures at every corner.
+* The core grid joins the ring at the core supply pads through 1 mohm each.
+  Its own resistance between the pads, the substrate between IOVSS and VSS
+  and the mutual inductance of the bond wires are not in the deck.
+* The quiet outputs are two extra cells beside out_data[9], while all 18 bus
+  outputs still switch, as in the older deck.
+* The ring bounce check no longer prints the linear estimate's columns.
+  ``make check-io-bounce`` still runs that estimate.
+* The bad-case target runs a reduced deck (the falling edge alone), on the
+  ring cut from the release DEF and not on a new layout.

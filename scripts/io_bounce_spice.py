@@ -12,6 +12,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import io_bounce  # noqa: E402
 
+# the ring deck imports this module by name, so it must find this copy
+sys.modules.setdefault("io_bounce_spice", sys.modules[__name__])
+
 CORNERS = {
     "slow": {"mos": "mos_ss", "res": "res_wcs", "dio": "dio_ss", "temp": 125, "vdd": 1.08, "iovdd": 3.0,
              "liberty": "sg13g2_io_slow_1p08V_3p0V_125C"},
@@ -332,7 +335,128 @@ def parse_overrides(texts):
     return overrides
 
 
+def ring_cases(args):
+    cases = [("fast", value, args.damping, 0.0) for value in args.inductance]
+    cases += [(corner, args.reference, args.damping, 0.0) for corner in ("slow", "typ")]
+    if args.damping_check:
+        cases.append(("fast", args.reference, args.damping_check, 0.0))
+    return cases
+
+
+def margin_limit(sweep, margin):
+    sweep.sort()
+    for (low, low_value), (high, high_value) in zip(sweep, sweep[1:]):
+        if low_value <= margin < high_value:
+            return f"largest inductance within the margin at fast: {low + (high - low) * (margin - low_value) / (high_value - low_value):.2f} nH (interpolated)"
+    if sweep and sweep[-1][1] <= margin:
+        return f"within the margin at fast up to {sweep[-1][0]:g} nH, the end of the sweep"
+    return "over the margin at fast over the whole sweep"
+
+
+def ring_bounce(args):
+    import io_ring_deck as ring
+
+    layout, masters, sheet = ring.load(args)
+    for line in ring.describe(layout, masters, sheet):
+        print(line)
+    worst, partner, _ = ring.worst_pair(layout)
+    east = [p for p in layout["pads"] if p["side"] == "east"]
+    bus = [p for p in east if re.fullmatch(ring.BUS, p["port"])]
+    quiet, quiet_cell = ring.quiet_position(layout, args.quiet_at)
+    clock = next((p for p in bus if p["port"] == "out_clk"), bus[0])
+    print(f"quiet outputs ({quiet_cell}) on the rails of {quiet['port']} (east {quiet['order']}); "
+          f"crossings measured on {clock['port']}")
+    probes = {"quiet": quiet, "quiet_cell": quiet_cell}
+
+    cases = ring_cases(args)
+    jobs = []
+    window = f"from={args.rise_at:g}n to={args.stop:g}n"
+    rising = f"from={args.rise_at:g}n to={args.fall_at:g}n"
+    falling = f"from={args.fall_at:g}n to={args.stop:g}n"
+    node = spice_name(clock["port"])
+    for corner, inductance, damping, _ in cases:
+        options = argparse.Namespace(**vars(args))
+        options.inductance = inductance
+        options.damping = damping
+        options.shared = None
+        lines, _ = ring.ring_deck(layout, masters, corner, options, probes)
+        vio = CORNERS[corner]["iovdd"]
+        measures = [
+            f"iovss_rise_max max v(iovss_{worst['label']}) {rising}",
+            f"iovss_fall_max max v(iovss_{worst['label']}) {falling}",
+            f"iovdd_rise_min min v(iovdd_{partner['label']}) {rising}",
+            f"iovdd_fall_min min v(iovdd_{partner['label']}) {falling}",
+            f"quiet_low_max max v(pad_quiet_low) {window}",
+            f"quiet_high_min min v(pad_quiet_high) {window}",
+            f"out_rise when v(pad_{node})={0.5 * vio:g} rise=1",
+            f"out_fall when v(pad_{node})={0.5 * vio:g} fall=1",
+        ]
+        for pad in bus:
+            measures += [f"iovss_at_{pad['label']} max v(iovss_{pad['label']}) {window}",
+                         f"iovdd_at_{pad['label']} min v(iovdd_{pad['label']}) {window}"]
+        lines += ring.control(measures, args.stop, "2p", "10p")
+        name = f"ring_{args.variant}_{corner}_{inductance:g}nH_{damping:g}ohm".replace(".", "p")
+        jobs.append((os.path.join(args.out, "ring"), name, lines, args.timeout))
+    results = run_all(jobs, args.threads)
+
+    print(f"\n{len(bus)} bus outputs of the {args.variant} deck into {args.load:g} pF, {args.input_slew:g} ns at c2p, "
+          f"each bond wire L with {args.series:g} ohm in series and the damping beside it; bounce in V at IOVSS "
+          f"{worst['label']} and IOVDD {partner['label']}; d50 in ns from c2p at 50% to {clock['port']} at 50%")
+    print(f"{'corner':6s} {'L nH':>5s} {'Rdamp':>6s} {'IOVSS':>7s} {'IOVDD':>7s} {'quiet lo':>8s} {'quiet hi':>8s} "
+          f"{'d50 r':>6s} {'d50 f':>6s}  verdict")
+    verdict = True
+    sweep = []
+    spread = []
+    for (corner, inductance, damping, _), values in zip(cases, results):
+        vio = CORNERS[corner]["iovdd"]
+        ramp = args.input_slew / 0.8 / 2
+        ground = max(values["iovss_rise_max"], values["iovss_fall_max"])
+        supply = vio - min(values["iovdd_rise_min"], values["iovdd_fall_min"])
+        quiet_low = values["quiet_low_max"]
+        quiet_high = vio - values["quiet_high_min"]
+        rise = 1e9 * values["out_rise"] - args.rise_at - ramp
+        fall = 1e9 * values["out_fall"] - args.fall_at - ramp
+        worst_value = max(quiet_low, quiet_high)
+        if damping == args.damping:
+            if inductance == args.reference:
+                verdict = verdict and worst_value <= args.margin
+            if corner == "fast":
+                sweep.append((inductance, worst_value))
+        ground_nodes = {pad["label"]: values[f"iovss_at_{pad['label']}"] for pad in bus}
+        supply_nodes = {pad["label"]: vio - values[f"iovdd_at_{pad['label']}"] for pad in bus}
+        spread.append((corner, inductance, damping, ground_nodes, supply_nodes))
+        print(f"{corner:6s} {inductance:5g} {damping:6g} {ground:7.3f} {supply:7.3f} {quiet_low:8.3f} {quiet_high:8.3f} "
+              f"{rise:6.3f} {fall:6.3f}  {'pass' if worst_value <= args.margin else 'over'}")
+
+    print("\nrail bounce in V at each bus output of the east row (IOVSS peak, IOVDD dip)")
+    for corner, inductance, damping, ground_nodes, supply_nodes in spread:
+        low = max(ground_nodes, key=ground_nodes.get)
+        high = max(supply_nodes, key=supply_nodes.get)
+        print(f"{corner:6s} {inductance:5g} {damping:6g}  IOVSS {min(ground_nodes.values()):.3f} to "
+              f"{ground_nodes[low]:.3f} (at {low}), IOVDD {min(supply_nodes.values()):.3f} to {supply_nodes[high]:.3f} "
+              f"(at {high}), quiet outputs at {quiet['label']}: {ground_nodes[quiet['label']]:.3f} "
+              f"{supply_nodes[quiet['label']]:.3f}")
+        # the quiet outputs must sit where the rails bounce most, or the figure is not the row's worst
+        if damping == args.damping and (ground_nodes[low] - ground_nodes[quiet["label"]] > args.position_tolerance
+                                        or supply_nodes[high] - supply_nodes[quiet["label"]] > args.position_tolerance):
+            print(f"io bounce spice: FAIL the rails at {low} or {high} bounce more than {args.position_tolerance:g} V "
+                  f"above those of the quiet outputs at {quiet['label']}; move them with --quiet-at")
+            return 1
+
+    print(f"\nmargin {args.margin:g} V at {args.reference:g} nH on the quiet outputs")
+    print(margin_limit(sweep, args.margin))
+    if not verdict:
+        print("io bounce spice: FAIL bounce over the margin")
+        return 1
+    print("io bounce spice: pass")
+    return 0
+
+
 def bounce(args):
+    if args.layout:
+        return ring_bounce(args)
+    if not (args.settings and args.rtl and args.liberty):
+        fail("the worst pair's deck needs --settings, --rtl and --liberty, or give --layout")
     groups = worst_group(args.settings, args.rtl, parse_overrides(args.drive))
     for supply in ("IOVSS", "IOVDD"):
         pad, members = groups[supply]
@@ -422,6 +546,80 @@ def bounce(args):
     return 0
 
 
+def variants(args):
+    import io_ring_deck as ring
+
+    layout, masters, sheet = ring.load(args)
+    for line in ring.describe(layout, masters, sheet):
+        print(line)
+    quiet, quiet_cell = ring.quiet_position(layout, args.quiet_at)
+    probes = {"quiet": quiet, "quiet_cell": quiet_cell}
+    print(f"reduced deck: {args.corner} corner, {args.inductance:g} nH, the bus falling once at {args.fall_at:g} ns, "
+          f"{args.stop:g} ns; quiet low output on the rails of {quiet['port']} ({quiet['label']})")
+    jobs = []
+    for variant in ring.VARIANTS:
+        options = argparse.Namespace(**vars(args))
+        options.variant = variant
+        options.shared = None
+        options.falling_only = True
+        options.rise_at = 0.0
+        lines, _ = ring.ring_deck(layout, masters, args.corner, options, probes)
+        lines += ring.control([f"quiet_low_max max v(pad_quiet_low) from={args.fall_at:g}n to={args.stop:g}n"],
+                              args.stop, "2p", "10p")
+        jobs.append((os.path.join(args.out, "variants"), f"{variant}_{args.corner}_{args.inductance:g}nH".replace(".", "p"),
+                     lines, args.timeout))
+    results = run_all(jobs, args.threads)
+    with open(args.figures, "w") as handle:
+        handle.write(f"# generated by scripts/io_bounce_spice.py variants on {os.path.basename(args.layout)}: quiet low "
+                     f"output in V, {args.corner}, {args.inductance:g} nH, falling edge only\n")
+        handle.write("variant\tquiet_low_v\n")
+        for variant, values in zip(ring.VARIANTS, results):
+            handle.write(f"{variant}\t{values['quiet_low_max']:.4f}\n")
+    args.figures_file = args.figures
+    return judge_variants(args)
+
+
+def judge_variants(args):
+    # both variants must lower the quiet output. The bare deck loses the clamps'
+    # capacitance, so the rails ring faster than the quiet driver's 10 pF can
+    # follow, and the lumped deck loses the ring's resistance to the far pads.
+    try:
+        rows = [line.split("\t") for line in open(args.figures_file).read().splitlines()
+                if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {args.figures_file}: {error}")
+    if not rows or rows[0] != ["variant", "quiet_low_v"]:
+        fail(f"{args.figures_file}: no header")
+    figures = {}
+    for row in rows[1:]:
+        try:
+            figures[row[0]] = float(row[1])
+        except (IndexError, ValueError):
+            fail(f"{args.figures_file}: unparsed line '{chr(9).join(row)}'")
+        if len(row) != 2:
+            fail(f"{args.figures_file}: unparsed line '{chr(9).join(row)}'")
+    if "ring" not in figures:
+        fail(f"{args.figures_file}: no figure of the ring deck")
+    failures = 0
+    for text in args.expect:
+        match = re.fullmatch(r"(\w+):(up|down)", text)
+        if not match:
+            fail(f"unparsed expectation '{text}', expected VARIANT:up or VARIANT:down")
+        variant, way = match.groups()
+        if variant not in figures:
+            fail(f"{args.figures_file}: no figure of the {variant} deck")
+        change = figures[variant] - figures["ring"]
+        moved = change > args.tolerance if way == "up" else change < -args.tolerance
+        failures += not moved
+        print(f"{variant:8s} {figures[variant]:.3f} V against the ring's {figures['ring']:.3f} V, {change:+.3f} V, "
+              f"expected {way} by more than {args.tolerance:g} V: {'as expected' if moved else 'NOT MOVED'}")
+    if failures:
+        print(f"io ring variants: FAIL {failures} variants did not move the quiet output the expected way")
+        return 1
+    print("io ring variants: pass")
+    return 0
+
+
 def check_deck(args):
     name = os.path.splitext(os.path.basename(args.deck))[0]
     try:
@@ -446,9 +644,9 @@ def main():
 
     bounce_parser = commands.add_parser("bounce")
     bounce_parser.add_argument("--out", required=True)
-    bounce_parser.add_argument("--settings", required=True)
-    bounce_parser.add_argument("--rtl", required=True)
-    bounce_parser.add_argument("--liberty", nargs=3, required=True, metavar=("SLOW", "TYP", "FAST"))
+    bounce_parser.add_argument("--settings")
+    bounce_parser.add_argument("--rtl")
+    bounce_parser.add_argument("--liberty", nargs=3, metavar=("SLOW", "TYP", "FAST"))
     bounce_parser.add_argument("--inductance", type=float, nargs="+", default=[1, 2, 3, 4, 5, 6], help="nH")
     bounce_parser.add_argument("--reference", type=float, default=3.0, help="nH")
     bounce_parser.add_argument("--damping", type=float, default=50.0, help="ohm beside each inductance")
@@ -457,19 +655,62 @@ def main():
     bounce_parser.add_argument("--capacitance-check", type=float, default=1.0, help="pF added on die, one extra run")
     bounce_parser.add_argument("--margin", type=float, default=0.4, help="V")
     bounce_parser.add_argument("--drive", nargs="*", default=[], metavar="PORT=MA", help="cell of a port other than the RTL's")
+    bounce_parser.add_argument("--quiet-at", help="bus output whose rails the quiet outputs share, ring deck only")
+    bounce_parser.add_argument("--position-tolerance", type=float, default=0.005,
+                               help="V, rails elsewhere on the row may bounce this much more than at the quiet outputs")
+    bounce_parser.add_argument("--rise-at", type=float, default=1.0, help="ns")
+    bounce_parser.add_argument("--fall-at", type=float, default=16.0, help="ns")
+    bounce_parser.add_argument("--stop", type=float, default=31.0, help="ns")
+    bounce_parser.add_argument("--decap", type=float, default=2.1, help="nF between core VDD and VSS")
+    bounce_parser.add_argument("--decap-esr", type=float, default=0.05, help="ohm")
+    bounce_parser.add_argument("--core-load", type=float, default=83.0, help="ohm between core VDD and VSS")
+    bounce_parser.add_argument("--low", type=float, default=0.4, help="V, inputs held low")
+    bounce_parser.add_argument("--high", type=float, default=2.4, help="V, inputs held high")
+    ring_options(bounce_parser)
+
+    variant_parser = commands.add_parser("variants")
+    variant_parser.add_argument("--out", required=True)
+    variant_parser.add_argument("--figures", required=True)
+    variant_parser.add_argument("--corner", default="fast", choices=sorted(CORNERS))
+    variant_parser.add_argument("--inductance", type=float, default=3.0, help="nH")
+    variant_parser.add_argument("--damping", type=float, default=50.0, help="ohm beside each inductance")
+    variant_parser.add_argument("--series", type=float, default=0.1, help="ohm per path")
+    variant_parser.add_argument("--fall-at", type=float, default=1.0, help="ns")
+    variant_parser.add_argument("--stop", type=float, default=10.0, help="ns")
+    variant_parser.add_argument("--decap", type=float, default=2.1, help="nF between core VDD and VSS")
+    variant_parser.add_argument("--decap-esr", type=float, default=0.05, help="ohm")
+    variant_parser.add_argument("--core-load", type=float, default=83.0, help="ohm between core VDD and VSS")
+    variant_parser.add_argument("--low", type=float, default=0.4, help="V, inputs held low")
+    variant_parser.add_argument("--high", type=float, default=2.4, help="V, inputs held high")
+    variant_parser.add_argument("--quiet-at", help="bus output whose rails the quiet outputs share")
+    variant_parser.add_argument("--drive", nargs="*", default=[], metavar="PORT=MA")
+    ring_options(variant_parser)
+
+    judge_parser = commands.add_parser("judge-variants")
+    judge_parser.add_argument("figures_file")
+
+    for sub in (variant_parser, judge_parser):
+        sub.add_argument("--expect", nargs="+", default=["bare:down", "lumped:down"], help="VARIANT:up or VARIANT:down")
+        sub.add_argument("--tolerance", type=float, default=0.005, help="V, the least move that counts")
 
     deck_parser = commands.add_parser("deck")
     deck_parser.add_argument("deck")
     deck_parser.add_argument("--out", required=True)
 
-    for sub in (edge_parser, bounce_parser, deck_parser):
-        sub.add_argument("--timeout", type=int, default=900, help="s per run")
-    for sub in (edge_parser, bounce_parser):
+    for sub in (edge_parser, bounce_parser, deck_parser, variant_parser):
+        sub.add_argument("--timeout", type=int, default=1800, help="s per run")
+    for sub in (edge_parser, bounce_parser, variant_parser):
         sub.add_argument("--load", type=float, default=10.0, help="pF")
-        sub.add_argument("--input-slew", type=float, default=0.4, help="ns, 10-90% at c2p")
+        sub.add_argument("--input-slew", type=float, default=0.4, help="ns, 10-90%% at c2p")
         sub.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
-    return {"edges": edges, "bounce": bounce, "deck": check_deck}[args.command](args)
+    return {"edges": edges, "bounce": bounce, "variants": variants, "judge-variants": judge_variants,
+            "deck": check_deck}[args.command](args)
+
+
+def ring_options(parser):
+    import io_ring_deck as ring
+    ring.deck_options(parser)
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import io_bounce  # noqa: E402
 import io_bounce_spice as spice  # noqa: E402
+import io_ring_deck  # noqa: E402
 from io_bounce_spice import CORNERS, STOPS, CheckError, fail  # noqa: E402
 
 LANE_CELL = "sg13g2_IOPadIn"
@@ -385,7 +386,76 @@ def read_ring(settings, rtl):
     return {"pad": pad, "worst": worst, "rest": rest, "pairs": pairs, "core": core}
 
 
+def ring_probes(layout, args):
+    # the two lane inputs nearest the bus along the ring, one held low and one high
+    levels = io_ring_deck.input_levels(layout)
+    worst, _, _ = io_ring_deck.worst_pair(layout)
+    lanes = [p for p in layout["pads"] if re.fullmatch(io_ring_deck.LANE, p["port"])]
+    if not lanes:
+        fail("no lane input in the layout")
+    die = layout["die"]
+    target = io_ring_deck.ring_position(worst["side"], worst["along"], die, 0.0)
+    length = 4 * die
+
+    def distance(pad):
+        offset = (io_ring_deck.ring_position(pad["side"], pad["along"], die, 0.0) - target) % length
+        return min(offset, length - offset)
+
+    chosen = {}
+    for level, port in (("low", args.lane_low), ("high", args.lane_high)):
+        candidates = [p for p in lanes if levels[p["port"]] == level and (port is None or p["port"] == port)]
+        if not candidates:
+            fail(f"no lane input held {level}" + (f" named {port}" if port else ""))
+        chosen[level] = min(candidates, key=distance)
+    low, high = chosen["low"], chosen["high"]
+    return {"names": {low["port"]: "lane_low", high["port"]: "lane_high"},
+            "aliases": {"p2c_low": "p2c_lane_low", "p2c_high": "p2c_lane_high", "vss": f"vss_{low['label']}",
+                        "vdd": f"vdd_{low['label']}", "iovss": f"iovss_{low['label']}"}}, low, high
+
+
+def ring_margin(args):
+    layout, masters, sheet = io_ring_deck.load(args)
+    for line in io_ring_deck.describe(layout, masters, sheet):
+        print(line)
+    probes, low, high = ring_probes(layout, args)
+    quiet, quiet_cell = io_ring_deck.quiet_position(layout, args.quiet_at)
+    probes.update(quiet=quiet, quiet_cell=quiet_cell)
+    print(f"lane inputs probed: {low['port']} ({low['label']}) held low, {high['port']} ({high['label']}) held high; "
+          f"local rails of {low['label']}; quiet outputs on the rails of {quiet['port']} ({quiet['label']})")
+    fits = trip_points(args.out, args.threads, args.timeout)
+
+    cases = [("apart", None)] + [(f"joined:{shared:g}", shared) for shared in args.shared]
+    unknown = set(args.require) - {key for key, _ in cases}
+    if unknown:
+        fail(f"required case {' '.join(sorted(unknown))} is not among the runs")
+    jobs = []
+    keys = []
+    for corner in CORNERS:
+        for key, shared in cases:
+            options = argparse.Namespace(**vars(args))
+            options.shared = shared
+            options.rise_at, options.fall_at = 1.0, 16.0
+            lines, _ = io_ring_deck.ring_deck(layout, masters, corner, options, probes)
+            measures = [f"iovss_max max v(iovss) from=0 to={args.stop:g}n",
+                        f"ground_min min v(ground) from=0 to={args.stop:g}n",
+                        f"ground_max max v(ground) from=0 to={args.stop:g}n",
+                        f"quiet_low_max max v(pad_quiet_low) from=0 to={args.stop:g}n",
+                        f"quiet_high_min min v(pad_quiet_high) from=0 to={args.stop:g}n"]
+            waves = ["set wr_singlescale", "set wr_vecnames", "option numdgt=7",
+                     "wrdata waves.txt " + " ".join(PROBES.values())]
+            lines += io_ring_deck.control(measures, args.stop, "2p", f"{args.step:g}p", waves)
+            name = f"ring_{args.variant}_{corner}_{key}".replace(":", "_").replace(".", "p")
+            keys.append((corner, key, shared, name))
+            jobs.append((os.path.join(args.out, "margin"), name, lines, args.timeout))
+    results = run_all(jobs, args.threads)
+    return report(args, fits, keys, results, True)
+
+
 def margin(args):
+    if args.layout:
+        return ring_margin(args)
+    if not (args.settings and args.rtl):
+        fail("the lumped deck needs --settings and --rtl, or give --layout")
     ring = read_ring(args.settings, args.rtl)
     print(f"worst supply pair: IOVSS {ring['pad']['side']} {ring['pad']['order']} with "
           + ", ".join(f"{name} {cell}" for name, cell in ring["worst"].items()))
@@ -405,14 +475,17 @@ def margin(args):
             keys.append((corner, key, shared, name))
             jobs.append((os.path.join(args.out, "margin"), name, margin_deck(corner, shared, ring, args), args.timeout))
     results = run_all(jobs, args.threads)
+    return report(args, fits, keys, results, args.quiet_outputs)
 
+
+def report(args, fits, keys, results, quiet_outputs):
     print(f"\nlane input held at {args.low:g} V and {args.high:g} V through {args.inductance:g} nH while the bus "
           f"switches; each supply path {args.inductance:g} nH per pad, {args.series:g} ohm in series, "
           f"{args.damping:g} ohm beside; "
           f"margins in V at the first stage's gate against the trip point on the local core supply")
     print(f"{'corner':6s} {'grounds':14s} {'low':>6s} {'at ns':>6s} {'static':>6s} {'high':>6s} {'at ns':>6s} "
           f"{'VSS min':>7s} {'VSS max':>7s} {'IOVSS':>6s} {'plane':>13s}  p2c     "
-          + ("quiet lo/hi  " if args.quiet_outputs else "") + "verdict")
+          + ("quiet lo/hi  " if quiet_outputs else "") + "verdict")
     failures = 0
     for (corner, key, shared, name), values in zip(keys, results):
         figures = margins(read_waves(os.path.join(args.out, "margin", name, "waves.txt"), args.stop), fits[corner])
@@ -425,7 +498,7 @@ def margin(args):
             state = "below floor, not required" if below else "not required"
         plane = "" if shared is None else f"{values['ground_min']:+.3f}/{values['ground_max']:+.3f}"
         quiet = ""
-        if args.quiet_outputs:
+        if quiet_outputs:
             quiet = f"{values['quiet_low_max']:.3f}/{CORNERS[corner]['iovdd'] - values['quiet_high_min']:.3f}  "
         print(f"{corner:6s} {label:14s} {figures['low']:6.3f} {figures['low_at']:6.2f} {figures['low_static']:6.3f} "
               f"{figures['high']:6.3f} {figures['high_at']:6.2f} {figures['vss_min']:+7.3f} {figures['vss_max']:+7.3f} "
@@ -468,8 +541,8 @@ def main():
 
     margin_parser = commands.add_parser("margin")
     margin_parser.add_argument("--out", required=True)
-    margin_parser.add_argument("--settings", required=True)
-    margin_parser.add_argument("--rtl", required=True)
+    margin_parser.add_argument("--settings")
+    margin_parser.add_argument("--rtl")
     margin_parser.add_argument("--shared", type=float, nargs="*", default=[0.5, 1.0], help="nH, joined cases")
     margin_parser.add_argument("--require", nargs="+", default=["apart"], help="apart or joined:NH")
     margin_parser.add_argument("--inductance", type=float, default=3.0, help="nH per bond wire")
@@ -481,11 +554,16 @@ def main():
     margin_parser.add_argument("--low", type=float, default=0.4, help="V, driver's VOL")
     margin_parser.add_argument("--high", type=float, default=2.4, help="V, driver's VOH")
     margin_parser.add_argument("--load", type=float, default=10.0, help="pF")
-    margin_parser.add_argument("--input-slew", type=float, default=0.4, help="ns, 10-90% at c2p")
+    margin_parser.add_argument("--input-slew", type=float, default=0.4, help="ns, 10-90%% at c2p")
     margin_parser.add_argument("--step", type=float, default=10.0, help="ps, largest time step")
     margin_parser.add_argument("--quiet-outputs", action="store_true",
                                help="a quiet low and high output on the worst pair")
     margin_parser.add_argument("--threads", type=int, default=4)
+    margin_parser.add_argument("--lane-low", help="lane input probed low, ring deck only")
+    margin_parser.add_argument("--lane-high", help="lane input probed high, ring deck only")
+    margin_parser.add_argument("--quiet-at", help="bus output whose rails the quiet outputs share, ring deck only")
+    margin_parser.add_argument("--drive", nargs="*", default=[], metavar="PORT=MA")
+    io_ring_deck.deck_options(margin_parser)
 
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("waves")
