@@ -28,6 +28,7 @@ SYNTH_BLACKBOXES := process_monitor
 EQUIV_LIBS := $(SYNTH_LIBS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk
+BUS_VIEWS := views/out_pad_crossings.tsv views/out_pad_pushout.tsv
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN := $(FLOW_DIR)/1_floorplan.def
@@ -70,10 +71,10 @@ $(eval $(call signature,global_place,$(SCAN_SWAP) flow/global_place.tcl $(FLOW_C
 $(eval $(call signature,scan_stitch,$(GLOBAL_PLACE) flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,detail_place,$(SCAN_STITCH) flow/detail_place.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,placed_timing,$(DETAIL_PLACE) flow/placed_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/bus_trim.tcl flow/clock_report.tcl flow/hold_report.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,clock_tree,$(DETAIL_PLACE) flow/clock_tree.tcl flow/bus_trim.tcl flow/bus_window.tcl $(BUS_VIEWS) flow/clock_report.tcl flow/hold_report.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,global_route,$(CLOCK_TREE) flow/global_route.tcl flow/route_report.tcl flow/hold_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,detail_route,$(GLOBAL_ROUTE) flow/detail_route.tcl flow/decap.tcl flow/route_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
-$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/bus_trim.tcl tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
+$(eval $(call signature,eco,$(DETAIL_ROUTE) flow/eco.tcl flow/bus_trim.tcl flow/bus_window.tcl $(BUS_VIEWS) tools/hold_repair.tcl flow/route_report.tcl flow/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,finish,$(ECO) flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,grid_eco,$(FINISH) $(HOTSPOTS) flow/grid_eco.tcl flow/grid_clearance.tcl $(FLOW_COMMON) $(CONSTRAINTS)))
 $(eval $(call signature,gds,$(GRID_ECO) flow/gds.py views/process_monitor.lef))
