@@ -10,9 +10,9 @@ specification and the reference model. C1 to C10 were found while closing
 the sign-off items after the first full pass, H1 to H5 while preparing the
 hand-off, K1 to K10 when release 1.0 was read as a hand-off, L1 to L6
 when release 1.1 was read as a tapeout hand-off, and M1 to M3 when release
-1.2 was read as a hand-off. G1 is the clock gating of release 1.3, and N1 to
-N5 were found when release 1.3 was read as a hand-off. The final sign-off run
-is signoff_full_10.
+1.2 was read as a hand-off. G1 is the clock gating of release 1.3, N1 to
+N5 were found when release 1.3 was read as a hand-off, and P1 to P6 when
+release 1.4 was. The final sign-off run is signoff_full_11.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +600,81 @@ is signoff_full_10.
        grounds apart and a 1 nH shared plane); bad cases a low margin, a
        short waveform, a sweep that does not end
      - low margin at least 0.154 V apart and 0.137 V with 1 nH shared (both at slow), high margin at least 1.53 V, no p2c glitch; 0.093 V at slow with 4 nH shared; quiet bus output 0.534 V at 0.5 nH shared (fast)
+   * - P1
+     - The bus kept +0.704 ns of setup at slow but only +0.086 ns of hold at
+       fast at the receiver's levels with the push-out, because its place
+       was a constant common delay (1.98 ns) and the median bit.
+     - minor
+     - The clock tree and ECO stages read the receiver's window on the
+       current layout (both edges, slow and fast, crossings and push-out
+       from the pad decks) and move every chain by the delay that gives the
+       largest least margin; no common delay is set by hand.
+     - ``flow/bus_window.tcl`` in the layout log; ``make
+       check-bus-receiver`` with and without the push-out
+     - routing_11: with the push-out +0.351 ns setup at slow and
+       +0.214 ns hold at fast (signoff_full_11), 0.137 ns apart against
+       0.618 ns; without it +0.409 and +0.301 ns. The flow's own
+       window puts them 0.012 ns apart; its extraction reads the bus about
+       0.065 ns towards hold against sign-off, which leaves the gap above
+       the 0.1 ns aimed at.
+   * - P2
+     - The bounce check (worst pair alone, 0.383 V) and the lane-margin deck
+       (the six VDD pad cells lumped on the worst pair, 0.422 V) judged the
+       same quiet output against 0.4 V and disagreed; neither was the
+       layout.
+     - minor
+     - One deck of the I/O ring built from the final layout: every pad cell
+       of the ring from the kit's netlist, the ring rails' resistance per
+       segment from their geometry, 3 nH per bond wire; the bounce check and
+       the lane-margin check both run on it.
+     - ``make check-io-bounce-spice`` and ``make check-lane-input-margin`` on
+       the ring deck; ``make check-io-ring-bad`` (a deck without the pad
+       cells, a deck with them lumped on the worst pair)
+     - routing_11 (release_6): quiet low output 0.182 V at 3 nH fast in both checks (worst-pair deck 0.383 V, lumped deck 0.422 V), within 0.4 V to 6 nH, the end of the check's sweep; bad variants lower it by 0.011 and 0.007 V; lane margins at least 0.137 V; no change of the pads needed
+   * - P3
+     - Six mutants survived signoff_full_10 (1, 19, 24, 96, 108, 109), and
+       the bench, locked for releases 1.3 and 1.4, had no counter read
+       during traffic.
+     - minor
+     - Bench run counters+counter_reads: 16 counter reads of each bank
+       during traffic on its lane, one core cycle apart in the slot. The
+       other five have written reasons (verification document, Mutants and
+       coverage). Nothing was removed from the bench.
+     - sign-off's mutants and coverage checks; the mutant 108 probe
+     - mutant 108 caught in signoff_full_11; control mutants 18 of 20
+       (17 of 20 in signoff_full_10), all 27 of 30; coverage 99.1% lines,
+       97.2% branches; 1, 19, 24, 96 and 109 stand with reasons
+       (timing left free, 2^32 cycles, equivalent at the ports)
+   * - P4
+     - The counter bank's unit testbench no longer built after the clock
+       gates got a scan_en port, and no unit testbench ran in make or CI.
+     - minor
+     - scan_en tied low and the late check's timestamp at 40 bits in the
+       three testbenches, no check changed; ``make unit`` in ``make test``.
+     - ``make unit``; ``make check-unit-bad`` (a window whose prompt test
+       takes its upper edge)
+     - 7 of 7 unit runs pass in the four-state simulator (4 s); the bad
+       copy fails all three merge and window runs (143 errors on seed 1);
+       CI passed on commit c7e5ffb
+   * - P5
+     - Worst setup fell from +0.947 ns to +0.521 ns (counter bank 2's stage
+       2 to the frame timer's closing flags) on a core 2% smaller.
+     - minor
+     - Cause: four long nets on the path driven by size-1 cells, which the
+       flow read 0.41 ns better than sign-off (8 to 12% less capacitance,
+       multiplied by edges up to 1.6 ns), so repair left them. Repair at
+       global route now keeps every edge within 1.0 ns; the 0.3 ns margin
+       stays.
+     - sign-off's slack check; the flow's stage summaries
+     - routing_11: worst setup ++0.823 ns on the same path (one of the four
+       drivers repaired), hold ++0.122 ns; virus power 62.61 mW
+   * - P6
+     - The README's list of known limits held a table row pasted with a
+       stray word, and several figures of the README, the integration notes
+       and the verification document named no run or an older one.
+     - minor
+     - The three documents read through as a hand-off; the pasted line,
+       broken tables, stale figures and missing run names corrected.
+     - reading; docutils renders the integration notes and the
+       verification document without a warning
+     - README, integration notes and verification document of release 1.5

@@ -2,13 +2,13 @@ Ascolite-CP integration notes
 =============================
 
 Ascolite-CP is handed to chip integration as one finished die, ``ascolite``,
-in IHP SG13G2. The die is square, 3,019 um on a side (9,114,361 um2 from
-release 1.4 on, 3,065 um before), with a core of 2,258.4 x 2,256.66 um, 96
-pads in four rows between corner cells, a seal ring, metal fill and a 70 x 70
-um bond pad (bondpad_70x70) placed 70 um outside every pad. The east row's
-29 pads stand at an 81 um pitch, so its bond pads are 11 um apart. The function is given in the Ascolite-CP
-specification, and what is seen at the ports and registers in the Ascolite-CP
-interface reference.
+in IHP SG13G2. The die is square, 3,019 um on a side (9,114,361 um2), with a
+core of 2,258.4 x 2,256.66 um, 96 pads in four rows between corner cells, a
+seal ring, metal fill and a 70 x 70 um bond pad (bondpad_70x70) directly
+outside every pad cell, 70 um inside the seal ring (layout run routing_11).
+The east row's 29 pads stand at an 81 um pitch, so its bond pads are 11 um
+apart. The function is given in the Ascolite-CP specification, and what is
+seen at the ports and registers in the Ascolite-CP interface reference.
 
 Hand-off views
 --------------
@@ -42,9 +42,10 @@ File                                Contents
 ``lef/ascolite.lef``                abstract of the die from the sign-off
                                     database, with every used layer blocked
 ``lib/ascolite_CORNER.lib``         timing view of the func mode at one corner
-``ir/ir_VDD.png``, ``ir_VSS.png``   static drop maps of both core rails at
-                                    1.25 times the power-virus power, with
-                                    the maps before and after the grid ECO
+``ir/ir_VDD.png``,                   static drop maps of both core rails at
+``ir/ir_VSS.png``                   1.25 times the power-virus power, with
+                                    ``ir/ir_VDD_before.png`` and the other
+                                    maps before and after the grid ECO
 ``hotspot_log.rst``                 hot spots of the final layout, with their
                                     drop before and after
 ``signoff/report.json``             report of the whole sign-off run, with a
@@ -70,8 +71,9 @@ Pads and bonding
 Every pad is 80 um wide and 180 um deep. Rows run from the south end of the
 west and east sides and from the west end of the north and south sides.
 Positions are in um from the lower-left corner of the die. Inputs use
-sg13g2_IOPadIn and every output uses sg13g2_IOPadOut16mA. The constraints of
-every mode put 10 pF on every output.
+sg13g2_IOPadIn, out_clk uses sg13g2_IOPadOut30mA and every other output
+sg13g2_IOPadOut16mA. The constraints of every mode put 10 pF on every
+output.
 
 There are two supply domains:
 
@@ -87,18 +89,22 @@ rail at all six of its pads (run record Supply drop and hot spots), so every
 VDD and VSS pad must be bonded.
 
 The east row carries the output bus with four IOVDD and IOVSS pairs among its
-18 outputs, and no I/O supply pad is the nearest one for more than five of
-them. All 18 can switch on one edge, out_clk included. The bounce rule of the
-specification (I/O supplies and output switching) assumes at most 3 nH from
-each IOVDD and IOVSS pad to the board's planes, about 2 mm of bond wire and
-1 nH of lead, which a QFN or a wire-bonded BGA with short wires gives and a
-leaded QFP usually does not. At 3 nH a quiet output rises 0.383 V at the fast
-corner in a transistor-level run, within the 0.4 V that an LVCMOS receiver
-allows, and stays within it up to 3.24 nH. The die's own IOVSS rail rises
-0.76 V and IOVDD falls 0.49 V at 3 nH. The package and board must give every
-IOVDD and IOVSS pad of the east row its own bond wire and ball, no longer
-path than that, and decoupling between IOVDD and IOVSS close to each pair;
-down bonds or a second wire on each east-row supply pad lower the rails'
+18 bus outputs, and no I/O supply pad is the nearest one for more than five
+of them. All 18 can switch on one edge, out_clk included. The bounce rule of
+the specification (I/O supplies and output switching) assumes at most 3 nH
+from each IOVDD and IOVSS pad to the board's planes, about 2 mm of bond wire
+and 1 nH of lead, which a QFN or a wire-bonded BGA with short wires gives and
+a leaded QFP usually does not. The transistor-level run of the whole pad ring
+of layout run routing_11 (``make check-io-bounce-spice`` in release run
+release_6) gives 0.182 V on a quiet low output at 3 nH at the fast
+corner, within the specification's 0.4 V, and stays within it up to 6 nH, the end of the check's sweep (about 11 nH in an extended sweep of the same ring on release 1.4's layout). The ring ties the
+supply pads together, so the bus shares every IOVSS and IOVDD pad; the ring's
+own inductance is not in that run, and with an estimated 0.7 nH per mm of
+rail the quiet output rose to 0.25 V on release 1.4's layout. The die's own
+IOVSS rail rises 0.391 V and IOVDD falls 0.237 V at 3 nH. The package and board must give every
+IOVDD and IOVSS pad its own bond wire and ball, with at most 3 nH on each
+path, and decoupling between IOVDD and IOVSS close to each pair of the east
+row; down bonds or a second wire on each east-row supply pad lower the rails'
 bounce.
 
 The lane inputs switch at a single trip point, without hysteresis, set by an
@@ -107,14 +113,15 @@ above the local core VSS. This is below the 0.8 V VIL of 3.3 V LVCMOS, so a
 lane driver must hold its low level at or below 0.4 V at the pad, which
 leaves 0.16 V at the slow corner. The package must bring IOVSS and VSS to
 the board's ground by separate paths, joined only on the board's ground
-plane. The lane inputs alone keep at least 0.137 V while the east row
-switches with a package plane that joins the two through 1 nH to the board
-(``make check-lane-input-margin``), but such a plane adds its bounce to the
-bus's, and a quiet bus output then rises 0.53 V at 0.5 nH at the fast
-corner, above the 0.4 V of the bounce rule (run record I/O supplies and
-output switching, Lane inputs while the bus switches). The I/O ring's own drop is small (below 0.2 mV at the
-virus run's mean current), and the sign-off's drop analysis does not cover
-the I/O rails.
+plane. On the same ring deck the lane inputs keep at least 0.137 V
+while the east row switches with a package plane that joins the two through
+1 nH to the board (``make check-lane-input-margin`` in release_6), but such a
+plane adds its bounce to the bus's, and a quiet bus output then rises
+0.403 V at 1 nH at the fast corner, above the 0.4 V of the bounce
+rule (run record I/O supplies and output switching, section Pad ring from
+the layout). The I/O ring's own drop was below 0.2 mV at the virus run's
+mean current on release 1.2's layout (``make check-io-bounce`` on
+routing_8), and the sign-off's drop analysis does not cover the I/O rails.
 
 The 10 pF board load lies above the Liberty max_capacitance of
 sg13g2_IOPadOut16mA at every corner (2.095 pF slow, 4.213 pF typical,
@@ -248,21 +255,21 @@ spi_sclk low.
 
 To shift, scan_en is held high and core_clk runs at 25 MHz. The tester drives
 the scan-ins 10 ns after each rising edge of core_clk and strobes out_data[7:0]
-10 ns before the next one.
+10 ns before the next one. spi_cs_n is held high, and spi_mosi and the lane
+inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
+and spi_miso are not strobed.
 
 The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop and clock gate within 1.96 ns of the port at the slow corner (layout run
-routing_10), and
-the shift mode of the sign-off times it against the next edge. A tester that
-changes scan_en later than 10 ns after the edge must wait one more cycle. spi_cs_n is held high, and spi_mosi and the lane
-inputs that carry no scan-in are held low. out_data[15:8], out_valid, out_clk
-and spi_miso are not strobed.
+flop and clock gate within 1.96 ns of the port at the slow corner
+(layout run routing_11), and the shift mode of the sign-off times it against
+the next edge. A tester that changes scan_en later than 10 ns after the edge
+must wait one more cycle.
 
 To capture, scan_en is held low and core_clk gives the capture pulse at the
-same 40 ns period. The former link, SPI and core domains all run on core_clk
+same 40 ns period. The link, SPI and core domains all run on core_clk
 then. The tester applies the lane inputs, spi_mosi and spi_cs_n 10 ns after
 the edge and strobes out_data, out_valid, out_clk and spi_miso 10 ns before
 the next. Shift and capture are timed at both corners in the sign-off.
@@ -306,38 +313,66 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_10, built by ``make signoff`` in a
-clean checkout of commit a35ad11 with its own empty build folder. Its
-sign-off run, signoff_full_10, ended SIGNOFF PASS with 29 checks passed, and
-release run release_5 on the same build ended SIGNOFF PASS with the release
-bars (30 checks, every figure within the record of signoff_full_10); both are
-recorded in the run records, with the project's own checks passing after
-each.
+The final layout is layout run routing_11, built by ``make signoff`` in a
+clean checkout of commit c7e5ffb with its own empty build folder. Its
+sign-off run, signoff_full_11, ended SIGNOFF PASS with 29 checks passed, and
+release run release_6 on the same build ended SIGNOFF PASS (30 checks, every figure within the record of signoff_full_11) with the release
+bars; both are recorded in the run records, with the project's own checks
+passing after each.
 
-=====================================  ==========================================  ==========================
-Item                                   Result                                      Run
-=====================================  ==========================================  ==========================
-Setup and hold, four modes, slow and   +0.521 ns setup, +0.133 ns hold             signoff_full_10
-fast
-Clock gates' enables, every mode       +1.524 ns setup, +0.349 ns hold             make gating-slack
-Static drop at 1.25 x virus power      0.518% VDD, 0.394% VSS (limit 2%)           signoff_full_10
-DRC with density, LVS                  clean; Pad.fR at bond pads noted            signoff_full_10
-Kit's extra DRC rules                  clean on routing_10                         make drc-extra
-Stricter antenna deck                  no marker on routing_10                     make antenna-strict
-Current density at 1.25 x virus power  worst 0.40 of the kit's limit               make check-em
-I/O bounce, 3 nH per supply path       0.383 V on a quiet output at the fast       make check-io-bounce-spice
-                                       corner, transistor level
-Bus at VIL and VIH, every corner,      +0.704 ns setup, +0.086 ns hold             make check-bus-receiver
-with the push-out
-Lane inputs while the bus switches     at least 0.137 V to the trip point         make check-lane-input-margin
-Hot spots                              14, all cleared                             hot-spot log
-Fill capacitance bound                 +0.486 ns setup, +0.135 ns hold with it     make fill-timing
-Core power, virus, workload and idle   62.5, 42.6 and 17.3 mW (63.3, 43.3 and      make power-loads
-                                       17.4 mW in release 1.3)
-=====================================  ==========================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
 
-Open: nothing in the pending list. Estimates remain: the process monitor's
-power, the I/O rails outside the drop analysis, the I/O bounce with an
-assumed package, and the SRAMs' fast views characterized at -55 C. The
+   * - Item
+     - Result
+     - Run
+   * - Setup and hold, four modes, slow and fast
+     - +0.823 ns setup, +0.122 ns hold
+     - signoff_full_11
+   * - Clock gates' enables, every mode
+     - setup +1.522 ns, hold +0.349 ns at the 131 gates
+     - ``make gating-slack`` on release_6
+   * - Static drop at 1.25 x virus power
+     - 0.520% VDD, 0.395% VSS (limit 2%)
+     - signoff_full_11
+   * - DRC with density, LVS
+     - clean; Pad.fR at bond pads noted
+     - signoff_full_11
+   * - Kit's extra DRC rules
+     - no marker (`PASS drc 3 of 3 items passed`, 86.7 min beside the record run)
+     - ``make drc-extra`` on routing_11
+   * - Stricter antenna deck
+     - 0 markers (69.6 min on one core)
+     - ``make antenna-strict`` on routing_11
+   * - Current density at 1.25 x virus power
+     - worst 0.40 of the kit's limit
+     - ``make check-em`` in signoff_full_11's own checks
+   * - I/O bounce, pad ring, 3 nH per supply path
+     - 0.182 V on a quiet output at the fast corner, transistor level
+     - ``make check-io-bounce-spice`` in release_6
+   * - Bus at VIL and VIH, every corner, with the push-out
+     - +0.351 ns setup at slow, +0.214 ns hold at fast
+     - ``make check-bus-receiver`` in signoff_full_11's own checks
+   * - Lane inputs while the bus switches
+     - at least 0.137 V to the trip point
+     - ``make check-lane-input-margin`` in release_6
+   * - Hot spots
+     - 14 hot spots (8 on VDD, 6 on VSS), all cleared (VDD 7.17 to 6.25 mV, VSS 5.47 to 4.74 mV), 33 straps widened
+     - hot-spot log of routing_11
+   * - Fill capacitance bound
+     - +0.137 ns with the bound (+0.122 ns without); setup +0.713 ns with it
+     - ``make fill-timing`` on release_6
+   * - Core power, virus, workload and idle
+     - 62.61, 42.62 and 17.34 mW (62.51, 42.55 and 17.29 mW in release 1.4;
+       the release's target of not above them is missed)
+     - ``make power-loads`` on routing_11
+
+Open: nothing in the pending list. The core power on the three loads is 0.05
+to 0.10 mW above release 1.4's, a target of the release that is missed. The
+bus's two receiver margins lie 0.137 ns apart, above the 0.1 ns aimed at.
+Estimates remain: the process monitor's power, the I/O rails outside the
+drop analysis, the I/O bounce with an assumed package and without the
+ring's inductance, and the SRAMs' fast views characterized at -55 C. The
 window depth and the widest window at the full rate are limits stated in the
-specification.
+specification. The README lists every known limit.

@@ -801,13 +801,23 @@ gives. A leaded QFP usually gives 4 to 7 nH and is outside this assumption.
 The bounce is judged on a quiet output, whose level is what a receiver sees:
 a quiet low output must stay within 0.4 V, the margin of a 3.3 V LVCMOS
 receiver (VIL 0.8 V) over a driver's VOL of 0.4 V. ``make
-check-io-bounce-spice`` simulates the worst supply pair at transistor level
-(the kit's netlists of the five outputs of the worst pad into 10 pF each, a
-quiet low and a quiet high output, the supply pad cells, each supply path as
-an inductance with 0.1 ohm in series and 50 ohm beside it, the fast, typical
-and slow corners). The die's own IOVSS and IOVDD rails bounce further than a
-quiet output, 0.76 V and 0.49 V at 3 nH at the fast corner, which the
-integration notes state for the package.
+check-io-bounce-spice`` simulates the whole pad ring of the final layout at
+transistor level. The deck is read from the final DEF, with every pad cell of
+the kit's netlist at its place on the IOVSS, IOVDD, VSS and VDD ring rails,
+each rail segment given the resistance of its metal, and each supply pad's
+own bond wire taken as 3 nH with 0.1 ohm in series and 50 ohm beside it. All
+18 bus outputs switch into 10 pF at the fast, typical and slow corners, and a
+quiet low and a quiet high output sit beside IOVSS east 16. The lane-input
+check runs the same deck. The ring ties the supply pads together, so the bus
+shares every IOVSS and IOVDD pad of the ring. On release 1.4's layout the
+quiet low output rises 0.18 V at 3 nH at the fast corner and stays within
+0.4 V up to about 11 nH per supply path, and the die's own IOVSS and IOVDD
+rails bounce 0.39 V and 0.24 V, which the integration notes state for the
+package (run record I/O supplies and output switching, section Pad ring from
+the layout; release 1.5's figures are in the README). The ring's own
+inductance is not in the deck: with an estimated 0.7 nH per mm of rail the
+quiet output rises 0.25 V at 3 nH, and where the margin then ends was not
+run.
 
 The linear estimate of earlier releases (the inductance times the summed
 peak current slopes from the Liberty) is not an upper bound. The driver's
@@ -842,18 +852,30 @@ narrows the band in which a receiver's crossing of out_clk can fall.
 
 The bus's launch registers and their scan-out muxes stand at the core edge
 facing their pads, and a chain of delay cells in front of each pad brings
-every bit to its pad at the same time, 1.98 ns after the latest bit at slow.
-The chains are built of sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd1_1 (0.41
-and 0.33 ns at slow), which share a footprint. The clock tree stage sets each
-chain from the placement's estimate. The routed ECO times every bit on the
-extracted wires and sets its chain again, swapping the two cells in steps of
-0.08 ns and adding or removing a cell only where no swap reaches, in up to
-three rounds on the wires of the round before, until every bit reaches its
-pad within 0.04 ns of the median at slow. No delay is carried over from
-another layout. The flow holds both corners in one session, where out_clk's
-latency mixes them, so it takes the bus's hold from the chains instead of
-repairing it, and the timing is judged one corner at a time by sign-off and
-the receiver check.
+every bit to its pad at the same time at slow. The chains are built of
+sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd1_1 (0.41 and 0.33 ns at slow),
+which share a footprint.
+
+Where the bits reach their pads is derived from each layout, so that the bus
+sits in the middle of the receiver's window. The window is read in the slow
+and fast scenes of the func mode: the setup and hold slack of both data
+edges of every bit at the pads, moved to the receiver's levels by the
+crossings above, with the push-out of a whole supply pair switching
+(``views/out_pad_pushout.tsv``) on the data for setup and on out_clk for
+hold. A common change of every chain moves the fast window by the chains'
+fast-to-slow delay ratio (about 0.43), measured on the layout, and the flow
+takes the change that gives the largest least margin. The clock tree stage
+starts every chain two short cells behind the latest bit, then centres and
+matches the bits on the placement's estimate in up to four rounds. The routed
+ECO does the same on the extracted wires of the round before, swapping the
+two cells in steps of 0.08 ns and changing a chain's length where no swap
+reaches, until every bit lies within 0.04 ns of the target at slow. No delay
+is carried over from another layout, and no common delay is set by hand.
+
+The flow's window differs from the receiver check's by its extraction: on
+release 1.5's layout the flow read setup at slow 0.064 ns below and hold at
+fast 0.065 ns above the check (trial build of commit c7e5ffb), so the check's
+two margins lie about 0.13 ns apart when the flow's are equal.
 
 The board load lies above the cells' Liberty max_capacitance at every corner
 (2.095 pF slow, 4.213 pF typical and 6.496 pF fast for the 16 mA cell), while

@@ -5,15 +5,17 @@ The reference model and the specification came before the RTL. The model is
 a bit-exact Python description of the merge order, the window tests, the
 records, the counters, the frames and the estimator's integer arithmetic, with
 hand-computed unit tests. The top-level testbench was written from the
-specification by authors other than the RTL's, and checks the chip at its
-ports only. Its model-checked runs read stimulus and expected records that
-the case generator writes from the model; its directed runs compute their
+specification, apart from the RTL, and checks the chip at its ports only. Its
+runs checked against the model read stimulus and expected records that the
+case generator writes from the model. Its directed runs compute their
 expected records from the specification's formulas themselves.
 
 Testbench runs
 --------------
 
-The bench has twelve runs. Each ends with BENCH PASS or a list of failures.
+The bench has twelve runs, the most that the sign-off takes. A run may name
+several tests joined by "+" (``+test=counters+counter_reads``), which run in
+turn. Each run ends with BENCH PASS or a list of failures.
 
 ================  ============================================================
 Run               What it shows
@@ -49,7 +51,10 @@ bist              BIST three times in mid-traffic at shifted phases; status;
 counters          counter clear after rst_n, a datapath reset in mid-frame and
                   in mid-pass, and the next frames record for record (review
                   item R4); then register clipping, a delayed count saturating
-                  in frame 0, the flag, and a clean frame 1 (review item R9)
+                  in frame 0, the flag, and a clean frame 1 (review item R9);
+                  then counter_reads: 16 counter reads of each bank while its
+                  lane sends one single per slot, each started one core cycle
+                  later in the slot (see `Mutants and coverage`_)
 r7                a stopped lane taken out by the watchdog (one silent slot
                   does not fire it, three do), a stale lane late-dropped, a
                   200 us lane reset, frame errors on every lane
@@ -67,6 +72,13 @@ freeze            lane 3 repeating one timestamp for 100, 140, 200 and 360 us
 The runs also pass in the four-state simulator (``make sim``), and the sign-off
 runs them on the synthesized and the routed netlists from three random starts
 and from all ones.
+
+Run freeze came from a failure of the RTL frozen at commit 73c993a: with
+lane 3 frozen for 100 us instead of 360 us, all four lanes counted late drops
+and all four watchdogs fired after the lane resets. The cause was the 24-bit
+late check against a merge output that had stood still for more than 131 us.
+The run covers stalls on both sides of that range, and the RTL compares whole
+timestamps since commit 5784ead.
 
 Virus load
 ~~~~~~~~~~
@@ -95,7 +107,7 @@ zero bits of beat 0 and the upper timestamp bytes, which move only with time,
 are counted. Random beats give 50%, and the floor is 90% of 78%. The pass
 share is the part of the window between the first and the last rate record of
 the pass, which must cover all of it. The measured figures are from the
-four-state simulator (seed 1) and match the sign-off's bench run.
+four-state simulator (seed 1) and match the bench run of signoff_full_10.
 
 The sign-off's bench may not reach inside the design, so the SRAM access
 rates are measured by a monitor that binds counters to the SRAM macros' pins,
@@ -121,7 +133,8 @@ each) give at most 0.45, so the floor of 0.6 also needs the pass's reads and
 clears. ``make check-virus-sram`` runs the monitor, and
 ``make check-virus-sram-bad`` runs it on the idle lane below and passes only
 when it fails on bank 2; both are part of ``make checks``, and the bad case
-of ``make test``. The figures above come from its run at seed 1.
+of ``make test``. The figures above come from its run at seed 1 in the project's
+own checks of signoff_full_11.
 
 With ``+virus_idle_lane=2`` lane 2 sends markers only. The run then fails
 with::
@@ -164,90 +177,199 @@ Mutants and coverage
 --------------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic; the
-bars are 26 and 14 caught. Tests were added for every survivor that a port can
-show (mutants 7 and 105, in the r7 and r4 runs, and mutant 91, the merge's
-last item kept through rst_n, in the freeze run). From release 1.3 on the
-bench is a locked file set (``signoff lock`` compares it in every sign-off run
-and in CI), so the survivors of the gated RTL got no new test; each is listed
-here for the next change of the bench.
+bars are 26 and 14 caught. The draw follows the RTL, so its numbers differ
+from one release's RTL to the next. Tests were added for every survivor that
+a port can show (mutants 7 and 105 of release 1.1's draw, in the r7 and
+counters runs, and mutant 91, the merge's last item kept through rst_n, in
+the freeze run). From release 1.3 to release 1.4 the bench was a locked file
+set, and the survivors of the gated RTL were listed for its next change.
+Release 1.5 unlocks it and adds one test, counter_reads. Nothing else in the
+bench changed. No run, assertion, case or expected output was removed or
+changed, and the RTL is the same as release 1.4's.
 
-In signoff_full_9, on the gated RTL, 27 of 30 mutants and 17 of 20 control
-mutants were caught (90% and 85%). Release 1.4's RTL, with one clock gate for
-the registers that share an enable, draws the same six survivors (``make
-function`` on commit 63299a1 and signoff_full_10). The draw follows the RTL,
-so its numbers differ from release 1.2's:
+The counter_reads test reads each bank during traffic on its own lane, which
+sends one single per lane slot to crystal 21 of its sector. Frames are set to
+2 s, so no frame ends during the test. Sixteen reads are made per bank, and
+each COUNTER_ADDR write starts one core cycle later in the slot than the one
+before, so that the requests meet every cycle of the bank's update pattern.
+The second round of eight is shifted by half a cycle. Each read must set
+COUNTER_ADDR bit 31 within four polls. Its word must hold only the singles of
+half 0, at least the singles sent when the write started and at most those
+sent so far, and never fewer than the read before. A read of the idle bank
+must return exactly the singles sent (4,504 per bank). It runs in the
+counters entry, because the sign-off takes twelve runs, and adds 2.5 s to
+that run in the sign-off's bench (6.5 s to 9.0 s).
 
-====  ============================================  ============================
-No.   Mutant                                        Why no port shows it
-====  ============================================  ============================
-1     counter bank read-in-flight next value        the bit toggles while the
-      inverted (the value chosen after a clear)     bank is idle, so each SPI
-                                                    counter read is issued twice
-                                                    and returns the same word
-                                                    twice; the register file
-                                                    takes the first. Only a pass
-                                                    request met by the repeat
-                                                    moves a cycle (mutant 0 of
-                                                    release 1.2)
-19    saturation guard of a 32-bit delayed total    no bench run reaches 2^32
-      stuck at 0                                    delayed coincidences in a
-                                                    frame
-24    link clock inverted at a FIFO SRAM's write    the write happens half a
-      port                                          cycle early with the same
-                                                    inputs (mutant 23 of
-                                                    release 1.2)
-96    one path that sets the overrun flag           the frame record and the
-                                                    pass move one cycle later,
-                                                    which the specification
-                                                    leaves free (mutant 99 of
-                                                    release 1.2)
-108   a counter bank's read request held for one    every counter read of the
-      cycle only (hold term of read_pending stuck   bench starts on an idle
-      at 0)                                         bank, which issues it in the
-                                                    next cycle; a read that
-                                                    meets an update or its
-                                                    write-back is lost, which
-                                                    the mutant 108 probe shows
-109   a lane FIFO's late mode never left after      items arrive in order after
-      the first item                                a lane enters the merge in
-                                                    every run, so the late check
-                                                    finds nothing to drop
-====  ============================================  ============================
+The bench's diff against release 1.4 (commit 16626e5) is the dispatch of
+"+"-joined test names and the two tasks and one traffic process of
+counter_reads in ``tb/tb_ascolite.sv`` (112 lines added, one line of the
+dispatch replaced), and the counters entry of ``design.json``, which became
+``+test=counters+counter_reads``.
 
-Mutant 108 was analysed with a probe outside the bench
-(``tests/probes/mutant108/run.sh``). The sign-off's mutation does not leave
-read_pending unset, as its one-line description suggests: in the mutated
-netlist the bit's hold term is cut, so a request is kept for the one cycle
-after the register file raises it. A bank that is idle in that cycle issues
-the read at once. Every counter read of the bench is made after the traffic
-has stopped (the case checks, the r9 check and the directed read of the
-counters run), and a monitor bound to the banks counted 44 read requests in
-the twelve runs, none of which met a busy bank. All twelve runs and their
-output ports are therefore the same as on the good RTL. The probe sends one
+==============  ====================  ====================  ====================
+Figure          signoff_full_10       function group on     signoff_full_11
+                (release 1.4)         commit 8c994a4        (release 1.5)
+==============  ====================  ====================  ====================
+All mutants     27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)
+Control         17 of 20 (85%)        18 of 20 (90%)        18 of 20 (90%)
+Survivors       1, 19, 24, 96, 108,   1, 19, 24, 96, 109    1, 19, 24, 96, 109
+                109
+Lines           99.1%                 99.1%                 99.1%
+Branches        97.2%                 97.2%                 97.2%
+==============  ====================  ====================  ====================
+
+Each survivor of signoff_full_10, with its result:
+
+====  ==================================  ========================================
+No.   Mutant                              Result
+====  ==================================  ========================================
+1     counter bank read-in-flight next    Only timing changes that the
+      value inverted (the value chosen    specification leaves free. The bit
+      after a clear)                      toggles while the bank is idle, so a
+                                          read waits at most one cycle and is
+                                          then issued on consecutive cycles
+                                          until its result. Updates have
+                                          priority and a read does not write,
+                                          so no update moves. The register file
+                                          takes the first result, whose value
+                                          may include one more queued update,
+                                          which the interface reference leaves
+                                          free (section Where requests meet).
+                                          An estimator pass request can wait up
+                                          to two cycles, and the pass length is
+                                          not specified to the cycle.
+19    saturation guard of a 32-bit        Not reachable in the bench's time.
+      delayed total stuck at 0            The total of a half starts at 0 after
+                                          rst_n, a datapath reset and each
+                                          boundary of its half, and no register
+                                          writes it (interface reference,
+                                          section Registers: DELAYED_TOTAL is
+                                          read-only). It counts at most one
+                                          entry per core cycle, so the guard
+                                          acts only after 2^32 - 1 cycles
+                                          (42.95 s) in one frame. Timestamps
+                                          that follow time give at most
+                                          2 x 10^8 in a 2 s frame
+                                          (specification, section Frames).
+                                          Only a lane that repeats one
+                                          timestamp can hold a frame open that
+                                          long, and at 0.4 to 0.7 ms of chip
+                                          time per second of simulation the
+                                          bench would need about 18 hours. The
+                                          scan chains, which could preset the
+                                          total, exist only in the netlist.
+24    link clock inverted at a FIFO       Equivalent at the ports. Every
+      SRAM's write port                   write-port input of the FIFO SRAM
+                                          comes from a flop on the rising edge
+                                          of link_clk, so the inverted clock
+                                          makes the same write half a cycle
+                                          early. A word is read only after the
+                                          write pointer has passed it and
+                                          crossed through two flops, and a
+                                          write that the mutant makes before a
+                                          lane reset lands in a slot that is
+                                          written again before it is read. BIST
+                                          writes use A_BIST_CLK.
+96    one path that sets the overrun      Only timing changes that the
+      flag                                specification leaves free. The
+                                          closing wait is five cycles instead of
+                                          four, so the frame record and the
+                                          pass move one cycle later. No event
+                                          of the ended half can come in that
+                                          cycle, because closing waits until
+                                          none of its updates is pending. A
+                                          boundary is skipped while the pass
+                                          runs (specification, section Frames),
+                                          and the pass length is not specified
+                                          to the cycle, so the only other
+                                          difference is the overrun flag of a
+                                          boundary item that arrives in the
+                                          exact cycle the pass ends.
+108   a counter bank's read request       Caught by counter_reads: reads 0, 6, 8
+      held for one cycle only             and 14 of sector 0 never set
+                                          COUNTER_ADDR bit 31.
+109   a lane FIFO's late mode never       Equivalent on every input that the
+      left after the first item           specification allows. Late mode is
+                                          set whenever lane 1 enters the merge,
+                                          after rst_n, a datapath reset, a lane
+                                          reset or a re-enable, and in the good
+                                          design it is left at the first item
+                                          that is not late. While lane 1 is in
+                                          the merge, the merge takes an item
+                                          only when lane 1 has a head and takes
+                                          the earliest head (specification,
+                                          section Merge), so the last merged
+                                          timestamp never passes lane 1's
+                                          oldest item not yet taken. Lanes are
+                                          time-sorted and the merge's modular
+                                          compare needs every pending timestamp
+                                          within 2^39 LSB of the others, so no
+                                          later item of lane 1 is older than
+                                          the last merged one, and keeping late
+                                          mode set drops nothing. Only an
+                                          unsorted lane, which the
+                                          specification excludes, would show
+                                          it.
+====  ==================================  ========================================
+
+The arguments for mutants 1, 24, 96 and 109 are written from the
+specification and the RTL. No formal proof was run, and mutant 1's reading
+(the bit toggles while the bank is idle) is taken from the survivor's note
+and was not traced in the mutated netlist.
+
+Mutant 108 was first analysed with a probe outside the bench
+(``tests/probes/mutant108/run.sh``), which is kept as the smaller test of the
+same hole. The sign-off's mutation does not leave read_pending unset, as its
+one-line description suggests: in the mutated netlist the bit's hold term is
+cut, so a request is kept for the one cycle after the register file raises
+it. A bank that is idle in that cycle issues the read at once. Every counter
+read of release 1.4's bench was made after the traffic had stopped, and a
+monitor bound to the banks counted 44 read requests in the twelve runs, none
+of which met a busy bank (probe run on commit a35ad11). The probe sends one
 single per lane slot to bank 0 and starts 16 counter reads, each one core
 cycle later in the slot than the one before. On the good RTL all 16 complete,
-4 of them after waiting behind an update, and a read of the idle bank returns
-exactly the singles sent. On the mutated RTL, and on the sign-off's own
-mutated netlist with mutant 108 selected, reads 0, 6, 8 and 14 never set
-COUNTER_ADDR bit 31. The bit is not redundant and the design is correct. The
-case "SPI counter read and pending updates of that word" of the interface
-reference (section Where requests meet) is not exercised by the bench, which
-is a bench hole: at its next change, the bench is to gain a counter read of
-each bank during traffic on its lane, started in every cycle of the lane
-slot. The probe runs in about 10 s and exits non-zero unless the good RTL
-passes and the mutated copy fails. The same probe passes with mutant 1.
+4 of them after waiting behind an update. On the mutated RTL, and on the
+sign-off's own mutated netlist of signoff_full_10 with mutant 108 selected,
+reads 0, 6, 8 and 14 never set COUNTER_ADDR bit 31. The probe runs in about
+10 s and exits non-zero unless the good RTL passes and the mutated copy
+fails. A copy with mutant 1 in place of mutant 108 completes all 16 reads,
+as the reading of mutant 1 above expects.
 
-The unit testbench of the counter bank (``tests/unit/counter_bank_tb.sv``),
-which does read during updates, no longer builds since the clock gates'
-scan_en port was added; neither make nor CI runs it, and it is not part of
-the sign-off's bench.
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Three unit testbenches in ``tests/unit`` check parts of the datapath against
+references of their own. ``merge_window_tb`` drives the merge, the window and
+the pair generator from four time-sorted lanes that start just below the
+40-bit timestamp wrap, and compares the merge order, every prompt and delayed
+record and every counter update with a reference window, in three runs (gaps
+up to 2,500 and 300 ticks, and a delay offset of 100). ``counter_bank_tb``
+runs one bank on a model of its SRAM through a clear with a register read
+waiting behind it, random coalesced updates near saturation, an estimator
+pass over the other half and register reads during updates, and compares
+every word at the end (64 and 6 crystals). ``lane_tb`` sends items on a link
+clock 1.4% slower, then 1.4% faster, than the core clock, and checks the
+crossing through a full FIFO, frame errors, the watchdog, late drops and a
+lane reset. The counter bank's testbench no longer built once the clock gates
+got a scan_en port, and none was run by make. Release 1.5 ties scan_en low in
+all three, connects the late check's last timestamp at the merge's 40-bit
+width in the lane and merge testbenches, and changes no check. ``make unit``
+runs all seven runs in the four-state simulator in about 4 s as part of
+``make test``. The counter bank testbench uses bank 1, so it does not see
+mutant 108, which the sign-off plants in bank 0, but it times out when the
+same fault is placed in bank 1. ``make check-unit-bad`` runs the merge and
+window testbench on a copy of the RTL whose prompt test is changed from
+``< coinc_width`` to ``<=``, and passes only when every run reports a wrong
+record and ends with FAIL (``record 113 is 2974810001fffffc``, 143 errors, on
+seed 1).
 
 Release 1.2's mutant 29, a bank's SRAM enabled in every cycle, shows only in
 power; release 1.3 shows it there (the bank SRAMs draw 0.18 mW in the idle
 interval against 23.7 mW on the virus load, run record Clock gating).
 
-Coverage of all runs together reached 99.1% of lines and 97.2% of branches
-(signoff_full_9; 98.4% of branches in signoff_full_8). The gated RTL has fewer
+Coverage of all runs together reached 99.1% of lines and 97.2% of
+branches in signoff_full_11 (99.1% and 97.2% in signoff_full_10 and
+signoff_full_9, 98.4% of branches in signoff_full_8). The gated RTL has fewer
 branches, since the gated registers lost their enable conditions, and the
 uncovered ones are as before: the else arms of the estimator and BIST blocks
 behind their own clock gates, default arms of unused state codes, a full rate
@@ -258,60 +380,88 @@ counter read.
 Own checks
 ----------
 
-Each check of the project's own is seen to fail on a bad input kept in the
-test cases.
+Each of the project's own checks has a bad input in the test cases, on which
+it was seen to fail. ``make checks-bad`` runs them all, and ``make test`` runs
+that.
 
-=================================  ===========================================
-Check                              Bad input that it fails
-=================================  ===========================================
-simulator runs (``make sim``)      an unknown run name
-floorplan and scan targets         a floorplan that breaks its targets
-scan shift through eight chains    a netlist with one chain broken
-no unknown output after reset      a netlist with one reset pin cut
-TopMetal2 spacing                  two wide lines 3 um apart over 80 um
-signal and clock wire on Metal1    a routed DEF with one signal wire on
-to Metal5                          TopMetal1
-targets (utilization, skew,        floorplans below (38.35%) and above
-insertion, latency)                (59.64%) the 53 +- 0.5% band, a clock
-                                   report and a latency over their limits
-scan enable of every scan flop     a netlist with one SCE pin fed by a gate
-model tests                        a prompt test changed from < to <=
-own timer against sign-off         the worst func paths of a sign-off run that
-(``make timer-compare``)           read the flow platform's older Liberty
-hold endpoint report               a report that names an endpoint the
-(``make hold-endpoints``)          database does not have
-current density                    a strap narrowed below its current, a
-(``make check-em``)                current file without its header, a missing
-                                   rail
-I/O bounce, linear estimate        all 18 outputs on one supply pair, a
-(``make check-io-bounce``)         Liberty without the pad cell in use, RTL
-                                   copies with an unknown drive, a missing
-                                   output pad and an unparsed pad line
-I/O bounce, transistor level       a deck that stops with "Timestep too
-(``make check-io-bounce-spice``)   small", a deck with a missing measurement
-bus at the receiver's levels       a setup slack that is negative at VIH, a
-(``make check-bus-receiver``)      missing port, an unparsed slack line, a
-                                   missing hold report, a push-out table
-                                   without a row
-lane inputs while the bus          a low level 0.04 V from the trip point, a
-switches (``make                   waveform that ends early, a sweep that
-check-lane-input-margin``)         never ends (the slow deck with the
-                                   resistor's substrate floating)
-power by unit and kind             a power table without an SRAM's row
-(``make power-loads``)
-enable duty and gating estimate    a window that ends before it starts, a
-(``make gating-estimate``)         gate without a group size
-port slack (``make io-slack``)     a mode without a lane port's hold path, an
-                                   unknown mode, a missing SPEF
-flow against sign-off              a flow report without the capture mode
-(``make flow-vs-signoff``)
-hold cells per stage               a hold cell missing from the power report
-(``make hold-cells``)
-probe of mutant 108                the mutated copy itself, on which it must
-(``tests/probes/mutant108``)       fail while the sources pass
-hand-off                           a sign-off report of another GDS, a
-(``make handoff``)                 hot-spot log written for another database
-=================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input that it fails
+   * - simulator runs (``make sim``)
+     - an unknown run name
+   * - floorplan and scan targets
+     - a floorplan that breaks its targets
+   * - scan shift through eight chains
+     - a netlist with one chain broken
+   * - no unknown output after reset
+     - a netlist with one reset pin cut
+   * - TopMetal2 spacing
+     - two wide lines 3 um apart over 80 um
+   * - signal and clock wire on Metal1 to Metal5
+     - a routed DEF with one signal wire on TopMetal1
+   * - targets (utilization, skew, insertion, latency)
+     - floorplans below (38.35%) and above (59.64%) the 53 +- 0.5% band, a
+       clock report and a latency over their limits
+   * - scan enable of every scan flop
+     - a netlist with one SCE pin fed by a gate
+   * - model tests
+     - a prompt test changed from < to <=
+   * - unit testbenches (``make unit``)
+     - a copy of the window whose prompt test is changed from < to <=
+   * - own timer against sign-off (``make timer-compare``)
+     - the worst func paths of a sign-off run that read the flow platform's
+       older Liberty
+   * - hold endpoint report (``make hold-endpoints``)
+     - a report that names an endpoint the database does not have
+   * - current density (``make check-em``)
+     - a strap narrowed below its current, a current file without its header,
+       a missing rail
+   * - I/O bounce, linear estimate (``make check-io-bounce``)
+     - all 18 outputs on one supply pair, a Liberty without the pad cell in
+       use, RTL copies with an unknown drive, a missing output pad and an
+       unparsed pad line
+   * - I/O bounce on the pad ring, transistor level (``make check-io-bounce-spice``)
+     - a deck that stops with "Timestep too small", a deck with a missing
+       measurement
+   * - I/O ring deck (``make check-io-ring-bad``)
+     - the ring deck without the other pad cells and with every cell lumped on the worst pair, each of which must lower the quiet output by over 5 mV, and a figure file in which the bare deck did not move
+   * - bus at the receiver's levels (``make check-bus-receiver``)
+     - a setup slack that is negative at VIH, a missing port, an unparsed
+       slack line, a missing hold report, a push-out table without a row
+   * - lane inputs while the bus switches (``make check-lane-input-margin``)
+     - a low level 0.04 V from the trip point, a waveform that ends early, a
+       sweep that never ends (the slow deck with the resistor's substrate
+       floating)
+   * - virus SRAM access rates (``make check-virus-sram``)
+     - the virus run with lane 2 idle, which leaves its FIFO and counter bank
+       below the floors
+   * - power by unit and kind (``make power-loads``)
+     - a power table without an SRAM's row
+   * - enable duty and gating estimate (``make gating-estimate``)
+     - a window that ends before it starts, a gate without a group size
+   * - slack at the clock gates' enables (``make gating-slack``)
+     - a timing folder whose script names no libraries
+   * - port slack (``make io-slack``)
+     - a mode without a lane port's hold path, an unknown mode, a missing
+       SPEF
+   * - flow against sign-off (``make flow-vs-signoff``)
+     - a flow report without the capture mode
+   * - hold cells per stage (``make hold-cells``)
+     - a hold cell missing from the power report
+   * - hot spots from the drop map (``make hotspots``)
+     - a voltage file with no nodes
+   * - grid ECO clearance
+     - a strap 3 um from another net and a stray via
+   * - pad table (``make pad-table``)
+     - a ring with a pad missing
+   * - probe of mutant 108 (``tests/probes/mutant108``)
+     - the mutated copy itself, on which it must fail while the sources pass
+   * - hand-off (``make handoff``)
+     - a sign-off report of another GDS, a hot-spot log written for another
+       database
 
 The functional and BIST constraints drop the hold check to every scan flop's
 SCD pin and bound its setup path by a maximum delay, because scan_en is held
@@ -321,9 +471,9 @@ netlist: it traces each scan flop's SCE pin back through buffers, inverters
 and the scan_en input pad, and fails unless every one reaches the scan_en port
 with an even number of inversions. An SCE pin tied low by a tie cell, as on
 the 96 spare flops, holds SCD off in every mode and is counted apart; a
-tie-high or any other driver fails. On the final netlist of routing_8 all
-10,458 chain flops pass and the 96 spare flops are tied low (release run
-release_3). Its bad input is a netlist whose second flop takes SCE from a
+tie-high or any other driver fails. On the final netlist of routing_11 all
+10,458 chain flops pass and the 96 spare flops are tied low (own checks of
+signoff_full_11). Its bad input is a netlist whose second flop takes SCE from a
 NAND gate. The scan shift check likewise leaves the spare flops, whose SCD
 sits on a tie net, out of its count of chain flops.
 
@@ -341,20 +491,20 @@ signal net, beside a port pin on a bond pad and supply straps on both top
 metals. The check was seen to fail on it with exactly that one wire, which is
 what ``make check-routing-layers-bad`` requires.
 
-On the final layout of routing_5 the check passed with the figures below.
-Of 70,189 signal and clock nets, 69,997 carry routing, and the rest need none
-(port nets whose pin lies on the bond pad, and nets with one terminal). All
-64 port pins lie on TopMetal2 on their bond pads, and the 387 pad cells and
-96 bond pads were named apart.
+On the final layout of routing_11 the check passed with the figures below
+(own checks of signoff_full_11). Of 57,133 signal and clock nets, 56,939
+carry routing, and the rest need none (port nets whose pin lies on the bond
+pad, and nets with one terminal). All 64 port pins lie on TopMetal2 on their
+bond pads, and the 397 pad cells and 96 bond pads were named apart.
 
 ==========  =============  ===========  ===================================
 Layer       Wire segments  Length (um)  Vias to the layer above
 ==========  =============  ===========  ===================================
-Metal1      121,803        114,197      249,019 (Via1)
-Metal2      370,892        1,025,362    219,181 (Via2)
-Metal3      188,979        1,438,489    56,654 (Via3)
-Metal4      47,506         1,239,329    15,863 (Via4)
-Metal5      14,544         731,608      0 (TopVia1)
+Metal1      91,795         85,314       206,572 (Via1)
+Metal2      311,153        973,980      188,019 (Via2)
+Metal3      158,020        1,419,672    40,309 (Via3)
+Metal4      34,397         957,092      15,745 (Via4)
+Metal5      14,492         748,422      0 (TopVia1)
 TopMetal1   0              0            0 (TopVia2)
 TopMetal2   0              0
 ==========  =============  ===========  ===================================
@@ -366,8 +516,8 @@ Known weaknesses
   would pass: only the drop count is checked against the missing records.
 * A drop near a frame boundary may be flagged in either frame, and the frame
   still running when a run ends has no flag check.
-* The bus-share check holds while rate records are dense, over the first 200
-  rate records after each frame record of the wide-window case.
+* The bus-share check is made only while rate records are dense, over the
+  first 200 rate records after each frame record of the wide-window case.
 * Saturation is tested only in a frame of parity 0, and the virus run does not
   check record contents.
 * The directed pair check compares record sets, not their order within one
@@ -375,8 +525,6 @@ Known weaknesses
 * The SRAM access rates of the virus window are checked only by the monitor
   in the four-state simulator on the RTL. The sign-off's bench and its
   netlist runs check the port figures alone.
-* With lane 3 frozen for 100 us instead of 360 us in the spi run, all four
-  lanes counted late drops and all four watchdogs fired after the lane resets.
-  The cause was the 24-bit late check against a merge output that had stood
-  still for more than 131 us. Run freeze now covers stalls on both sides of
-  that range, and the RTL compares whole timestamps.
+* The survivors' reasons for mutants 1, 24, 96 and 109 are arguments, not
+  proofs, and mutant 19 is not reached by any run (see `Mutants and
+  coverage`_).

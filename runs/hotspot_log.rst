@@ -1,25 +1,25 @@
-.. Written by flow/hotspot_log.py at commit 16626e5, from layout run routing_10 and sign-off run release_5. Edits here are overwritten.
+.. Written by flow/hotspot_log.py at commit 3b7c89b, from layout run routing_11 and sign-off run release_6. Edits here are overwritten.
 
 Drop hot spots and grid ECO
 ===========================
 
-:Layout run: routing_10
-:Sign-off run: release_5 (``build/signoff/full``)
-:Commit: 16626e5
-:Database: ``build/flow/final/ascolite_signoff.odb``, sha256 108177152b13ee2cda9a01a17d56e7381fd27307b8f7f55a5db2a22df4d4d6be
-:GDS: ``build/flow/final/ascolite.gds``, sha256 c4aebdc33ad55a205d97d22f25daa74269d2ae5f0f2c79e4326a2d0298773dd1
-:Sign-off report: ``build/signoff/full/report.json``, sha256 29e674595f5e5220e6ad7485b4cc03da9c6a71872dfcbcafb4d18953fa95d822
+:Layout run: routing_11
+:Sign-off run: release_6 (``build/signoff/full``)
+:Commit: 3b7c89b
+:Database: ``build/flow/final/ascolite_signoff.odb``, sha256 8da6e9ff5e2a9db60c4b52d9e6271ae0fe085520e64ed5dc175e7e7567c62b33
+:GDS: ``build/flow/final/ascolite.gds``, sha256 469c37f7776494f26ef1303bb6e7ce5f4c1ba345656ee1d2e93a4ede3c451282
+:Sign-off report: ``build/signoff/full/report.json``, sha256 f63536eef791446ab74a1ed50c7818d880f9128a2a04d802ba71cc39c65738c7
 
 Hot spots are found by the rule of the specification (Power, Hot spots) on the
-drop analysis of the finished layout of layout run routing_10, and the grid ECO
+drop analysis of the finished layout of layout run routing_11, and the grid ECO
 stage widens the supply straps that pass over them. Drops are at 1.25 times the
 virus power, from the node voltages of the sign-off's drop check, in these runs:
 
 ==============  ==============================  =========================================================================  ===========
 Analysis        Node voltages                   Database                                                                   Virus power
 ==============  ==============================  =========================================================================  ===========
-Before the ECO  ``build/signoff/ir_before/ir``  ``build/flow/ir_before/final/ascolite_signoff.odb`` (sha256 876edbd41d6d)  62.4 mW
-After the ECO   ``build/signoff/full/ir``       ``build/flow/final/ascolite_signoff.odb`` (sha256 108177152b13)            62.5 mW
+Before the ECO  ``build/signoff/ir_before/ir``  ``build/flow/ir_before/final/ascolite_signoff.odb`` (sha256 adef969445bb)  62.5 mW
+After the ECO   ``build/signoff/full/ir``       ``build/flow/final/ascolite_signoff.odb`` (sha256 8da6e9ff5e2a)            62.6 mW
 ==============  ==============================  =========================================================================  ===========
 
 The database named above is the sign-off database, which the sign-off report
@@ -38,21 +38,21 @@ Worst drop of each rail
 ====  ======  =========  ==============  ================  =====
 Rail  Run     Drop (mV)  Share of 1.2 V  Place (um)        Limit
 ====  ======  =========  ==============  ================  =====
-VDD   before  7.14       0.595%          (1106.2, 1806.8)  2%
-VDD   after   6.22       0.518%          (1106.2, 1806.8)  2%
-VSS   before  5.45       0.454%          (1812.5, 1357.0)  2%
-VSS   after   4.73       0.394%          (1812.5, 1357.0)  2%
+VDD   before  7.17       0.597%          (1106.2, 1806.8)  2%
+VDD   after   6.25       0.520%          (1106.2, 1806.8)  2%
+VSS   before  5.47       0.456%          (1812.5, 1357.0)  2%
+VSS   after   4.74       0.395%          (1812.5, 1357.0)  2%
 ====  ======  =========  ==============  ================  =====
 
 The sign-off's drop check before the ECO, at the virus power::
 
-  PASS  drop/VDD: 0.47575 % (at most 1.6), 5.71 mV at u_window.g_entry[14].crystal_q[7]$_DFF_P_ (1114.99, 1806.35)
-  PASS  drop/VSS: 0.36358 % (at most 1.6), 4.36 mV at clkbuf_6_1_0_u_pad_core_clk_p2c (1801.88, 1356.72)
+  PASS  drop/VDD: 0.47783 % (at most 1.6), 5.73 mV at u_window.g_entry[14].crystal_q[7]$_DFF_P_ (1114.99, 1806.35)
+  PASS  drop/VSS: 0.3645 % (at most 1.6), 4.37 mV at clkbuf_6_1_0_u_pad_core_clk_p2c (1801.88, 1356.72)
 
 The sign-off's drop check after the ECO, at the virus power::
 
-  PASS  drop/VDD: 0.41442 % (at most 1.6), 4.97 mV at u_window.g_entry[14].crystal_q[7]$_DFF_P_ (1114.99, 1806.35)
-  PASS  drop/VSS: 0.31533 % (at most 1.6), 3.78 mV at clkbuf_6_1_0_u_pad_core_clk_p2c (1801.88, 1356.72)
+  PASS  drop/VDD: 0.41633 % (at most 1.6), 5 mV at u_window.g_entry[14].crystal_q[7]$_DFF_P_ (1114.99, 1806.35)
+  PASS  drop/VSS: 0.31617 % (at most 1.6), 3.79 mV at clkbuf_6_1_0_u_pad_core_clk_p2c (1801.88, 1356.72)
 
 Hot spots
 ---------
@@ -65,20 +65,20 @@ straps of the spot's rail that were widened, by layer and centre line (um).
 ====  ============  ============  ========================================================================  ===========  ==========  ======  =======  ====================================================
 Rail  Spot          Place (um)    Cause                                                                     Before (mV)  After (mV)  Change  Cleared  Widened straps
 ====  ============  ============  ========================================================================  ===========  ==========  ======  =======  ====================================================
-VDD   peak_1        (1106, 1807)  726 um inside the ring                                                    7.14         6.22        -12.9%  yes      TopMetal1 x 1070 and 1190, TopMetal2 y 1792 and 1822
-VDD   peak_2        (1207, 1263)  827 um inside the ring beside counter bank u_bank2                        7.04         5.90        -16.1%  yes      TopMetal1 x 1190 and 1310, TopMetal2 y 1222 and 1312
-VDD   peak_3        (1488, 1716)  922 um inside the ring                                                    6.85         5.84        -14.6%  yes      TopMetal1 x 1430 and 1550, TopMetal2 y 1702 and 1792
-VDD   bank_u_bank0  (1217, 718)   counter bank u_bank0 and its update logic 336 um inside the ring          6.35         5.40        -15.1%  yes      TopMetal1 x 1190 and 1310, TopMetal2 y 712 and 742
-VDD   bank_u_bank1  (2132, 877)   counter bank u_bank1 and its update logic 495 um inside the ring          6.48         5.42        -16.4%  yes      TopMetal1 x 2060 and 2150, TopMetal2 y 862 and 952
-VDD   bank_u_bank2  (1207, 1263)  counter bank u_bank2 and its update logic 827 um inside the ring          7.04         5.90        -16.1%  yes      that of peak_2
-VDD   bank_u_bank3  (1735, 1081)  counter bank u_bank3 and its update logic 699 um inside the ring          6.77         5.63        -16.8%  yes      TopMetal1 x 1700 and 1790, TopMetal2 y 1072 and 1102
-VDD   northeast     (1525, 1716)  northeast quarter fed across the monitor keep-out 922 um inside the ring  6.84         5.83        -14.6%  yes      that of peak_3
-VSS   peak_1        (1800, 1357)  838 um inside the ring beside counter bank u_bank3                        5.45         4.73        -13.3%  yes      TopMetal1 x 1760 and 1850, TopMetal2 y 1282 and 1372
-VSS   bank_u_bank0  (1335, 722)   counter bank u_bank0 and its update logic 340 um inside the ring          4.35         3.88        -10.7%  yes      TopMetal1 x 1250 and 1370, TopMetal2 y 682 and 772
-VSS   bank_u_bank1  (2022, 813)   counter bank u_bank1 and its update logic 431 um inside the ring          4.74         4.07        -14.1%  yes      TopMetal1 x 2000 and 2090, TopMetal2 y 802 and 892
+VDD   peak_1        (1106, 1807)  726 um inside the ring                                                    7.17         6.25        -12.9%  yes      TopMetal1 x 1070 and 1190, TopMetal2 y 1792 and 1822
+VDD   peak_2        (1207, 1263)  827 um inside the ring beside counter bank u_bank2                        7.04         5.91        -16.1%  yes      TopMetal1 x 1190 and 1310, TopMetal2 y 1222 and 1312
+VDD   peak_3        (1488, 1716)  922 um inside the ring                                                    6.86         5.86        -14.6%  yes      TopMetal1 x 1430 and 1550, TopMetal2 y 1702 and 1792
+VDD   bank_u_bank0  (1217, 718)   counter bank u_bank0 and its update logic 336 um inside the ring          6.36         5.40        -15.1%  yes      TopMetal1 x 1190 and 1310, TopMetal2 y 712 and 742
+VDD   bank_u_bank1  (2132, 877)   counter bank u_bank1 and its update logic 495 um inside the ring          6.49         5.43        -16.4%  yes      TopMetal1 x 2060 and 2150, TopMetal2 y 862 and 952
+VDD   bank_u_bank2  (1207, 1263)  counter bank u_bank2 and its update logic 827 um inside the ring          7.04         5.91        -16.1%  yes      that of peak_2
+VDD   bank_u_bank3  (1735, 1081)  counter bank u_bank3 and its update logic 699 um inside the ring          6.78         5.63        -16.9%  yes      TopMetal1 x 1700 and 1790, TopMetal2 y 1072 and 1102
+VDD   northeast     (1525, 1716)  northeast quarter fed across the monitor keep-out 922 um inside the ring  6.85         5.84        -14.7%  yes      that of peak_3
+VSS   peak_1        (1800, 1357)  838 um inside the ring beside counter bank u_bank3                        5.47         4.74        -13.3%  yes      TopMetal1 x 1760 and 1850, TopMetal2 y 1282 and 1372
+VSS   bank_u_bank0  (1335, 722)   counter bank u_bank0 and its update logic 340 um inside the ring          4.35         3.89        -10.7%  yes      TopMetal1 x 1250 and 1370, TopMetal2 y 682 and 772
+VSS   bank_u_bank1  (2048, 813)   counter bank u_bank1 and its update logic 431 um inside the ring          4.74         4.07        -14.1%  yes      TopMetal1 x 2000 and 2090, TopMetal2 y 802 and 892
 VSS   bank_u_bank2  (1299, 1258)  counter bank u_bank2 and its update logic 876 um inside the ring          4.98         4.30        -13.6%  yes      TopMetal1 x 1250 and 1370, TopMetal2 y 1252 and 1282
-VSS   bank_u_bank3  (1812, 1357)  counter bank u_bank3 and its update logic 826 um inside the ring          5.45         4.73        -13.3%  yes      that of peak_1
-VSS   northeast     (1806, 1516)  northeast quarter fed across the monitor keep-out 833 um inside the ring  4.88         4.21        -13.6%  yes      that of peak_1
+VSS   bank_u_bank3  (1812, 1357)  counter bank u_bank3 and its update logic 826 um inside the ring          5.47         4.74        -13.3%  yes      that of peak_1
+VSS   northeast     (1806, 1516)  northeast quarter fed across the monitor keep-out 833 um inside the ring  4.89         4.22        -13.6%  yes      that of peak_1
 ====  ============  ============  ========================================================================  ===========  ==========  ======  =======  ====================================================
 
 Grid edits
@@ -152,8 +152,8 @@ Maps
 ----
 
 The maps of a rail before and after the ECO share one colour scale, from no
-drop (blue) to the rail's worst drop of either run (red), 7.14 mV on VDD and
-5.45 mV on VSS, at 1.25 times the virus power. Crosses mark the hot spots.
+drop (blue) to the rail's worst drop of either run (red), 7.17 mV on VDD and
+5.47 mV on VSS, at 1.25 times the virus power. Crosses mark the hot spots.
 Grey areas hold no node within 15 um. The outlined SRAMs and the process
 monitor's keep-out show only their own supply pins. The maps are drawn from
 the runs in the first table.

@@ -14,3 +14,4 @@ routing_7,GDS and full sign-off (hold margin 0.15 ns),57415 (synthesis),0.000 (w
 routing_8,GDS and full sign-off (16 mA bus pads with four supply pairs; SRAM clocks ahead; scan chains regrouped by clock leaf; stage hold margins 0.135 and 0.15 ns),57773 (synthesis),0.000 (worst +0.948 in sign-off),0.000,+0.125 in sign-off,0 (1 track over the adjusted capacity),0 router markers,1233533 (cells),routing_8.rst
 routing_9,GDS and full sign-off (165 clock gates; gates at their flops; no buf_2 in the tree; bus launch registers at the pads with delay chains; out_clk on the 30 mA cell),43367 (synthesis),0.000 (worst +0.947 in sign-off),0.000,+0.129 in sign-off,0 (1 track over the adjusted capacity),0 router markers,1148586 (cells),routing_9.rst
 routing_10,GDS and full sign-off (core for 53% from the gated netlist; one gate per shared enable; gates that copy into each other placed together; SRAM clock trunks moved up to 0.45 ns ahead; scan chains by gate; bus chains set again in the routed ECO),43410 (synthesis),0.000 (worst +0.521 in sign-off),0.000,+0.133 in sign-off,0 (4 edges 5 tracks over the adjusted capacity),0 router markers,1139503 (cells),routing_10.rst
+routing_11,GDS and full sign-off (bus centred in the receiver window by the clock tree and ECO stages; repair at global route keeps edges within 1.0 ns),43410 (synthesis),0.000 (worst +0.823 in sign-off),0.000,+0.122 in sign-off,0 (4 edges 4 tracks over the adjusted capacity),0 router markers,1139020 (cells),routing_11.rst
