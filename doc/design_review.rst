@@ -666,8 +666,10 @@ release 1.4 was. The final sign-off run is signoff_full_11.
        global route now keeps every edge within 1.0 ns; the 0.3 ns margin
        stays.
      - sign-off's slack check; the flow's stage summaries
-     - routing_11: worst setup ++0.823 ns on the same path (one of the four
-       drivers repaired), hold ++0.122 ns; virus power 62.61 mW
+     - routing_11: worst setup +0.823 ns on the same path (part of one net's
+       load buffered, all four drivers still size 1), hold +0.122 ns; core
+       power 62.61, 42.62 and 17.34 mW, above release 1.4's by 0.05 to
+       0.10 mW, so the release's power target is missed
    * - P6
      - The README's list of known limits held a table row pasted with a
        stray word, and several figures of the README, the integration notes

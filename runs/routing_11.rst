@@ -105,9 +105,10 @@ resized 222 cells and added 330 buffers there, against 102 and 236 in
 routing_10. The first trial used the margin at every repair; on the
 placement's estimate it added about 1,000 buffers and 0.25 mW on the virus
 load, so the earlier stages keep the Liberty's limit. On routing_11 the same
-path is the worst at +0.823 ns: the a21oi's edge fell from 1.64 to 1.11 ns,
-but the other three size-1 drivers kept their size, so their edges read
-below 1.0 ns at global route. Sizing by load on near-critical long nets was not tried.
+path is the worst at +0.823 ns. Repair buffered part of the a21oi's load
+(127 to 107 fF), and its edge fell from 1.64 to 1.12 ns, but all four
+drivers kept size 1, since their edges read below 1.0 ns at global route.
+Sizing by load on near-critical long nets was not tried.
 
 Timing, power and supplies
 --------------------------

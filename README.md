@@ -165,8 +165,8 @@ notes; and every check of the sign-off command. Release 1.3's power recovery
 and release 1.4's area recovery stand. Release 1.5's bus centred in the
 receiver's window (review table P1), the ring deck shared by the bounce and
 lane-margin checks (P2), the bench's survivors (P3), the unit testbenches
-(P4), the worst setup path at its cause (P5) and the documents read as a
-hand-off (P6) are closed on layout run routing_11.
+(P4), the worst setup path's cause with a partial fix (P5) and the
+documents read as a hand-off (P6) are closed on layout run routing_11.
 
 Nothing stands in `signoff/pending`, and every check of the sign-off command passes. One target of the release is missed and stays open: the core power on the three loads is 0.05 to 0.10 mW above release 1.4's (62.61, 42.62 and 17.34 mW against 62.51, 42.55 and 17.29 mW, `make power-loads` on routing_11), which the repair at global route costs (run record routing_11, Timing, power and supplies); no second attempt was run. These limits and weaknesses are known and written down:
 
@@ -176,11 +176,11 @@ Nothing stands in `signoff/pending`, and every check of the sign-off command pas
   receiver check's two margins therefore lie 0.137 ns apart, above the
   0.1 ns aimed at (run record routing_11). The difference was measured but
   not traced to a net.
-- **Worst setup path**: repair at global route mended one of the four slow
-  nets on counter bank 2's path to the frame timer; three size-1 drivers on
-  nets of 84 to 154 fF remain, because their edges read below 1.0 ns in the
-  flow. Sizing by load was not tried. Setup is ++0.823 ns against the
-  flow's 0.3 ns margin.
+- **Worst setup path**: repair at global route buffered part of the load of
+  one of the four slow nets on counter bank 2's path to the frame timer (its
+  edge fell from 1.64 to 1.12 ns); all four drivers keep size 1 on nets of
+  43 to 155 fF, because their edges read below 1.0 ns in the flow. Sizing by
+  load was not tried. Setup is +0.823 ns against the flow's 0.3 ns margin.
 - **Output pads beyond their Liberty limit**: the 18 bus outputs drive the
   specification's 10 pF through cells whose Liberty max_capacitance is
   2.095 pF at slow for the 16 mA cell. Sign-off takes these pins under a
