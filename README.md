@@ -231,7 +231,12 @@ Nothing stands in `signoff/pending`, and every check of the sign-off command pas
 
 The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
-CI (`.ci/run`) passed on clean clones with an empty HOME on commit c7e5ffb (9 min 47 s, beside the record run), which holds every change of release 1.5 to the flow, the bench and the unit testbenches, and on commit bd22560 (10 min 46 s), which adds the pad ring deck and its bad case; the later commits change records and documents only.
+CI (`.ci/run`) passed on clean clones with an empty HOME on commit c7e5ffb
+(9 min 47 s, beside the record run), which holds every change of release 1.5
+to the flow, the bench and the unit testbenches, on commit bd22560 (10 min
+46 s), which adds the pad ring deck and its bad case, and on commit 1739322
+(12 min 6 s), which adds the Makefile's signature fix and the release's
+records; the later commits change records and documents only.
 
 ## Documents
 
