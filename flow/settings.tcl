@@ -192,10 +192,21 @@ set setup_margin 0.3
 # sign-off's extraction gives such nets about 10% more capacitance than the
 # flow's, which the slow edge multiplies: on routing_10 the worst path read
 # 0.41 ns better in the flow than in sign-off, all of it on four such nets.
-# Repair on the global routes keeps every edge within 40% of the Liberty's
-# 2.51 ns (1.0 ns). Earlier stages keep the Liberty's limit: on the
+# Repair on the global routes keeps the edges of such nets within 40% of the
+# Liberty's 2.51 ns (1.0 ns). Earlier stages keep the Liberty's limit: on the
 # placement's estimate the margin added 1,000 buffers and 0.25 mW.
 set repair_slew_margin 60
+# The margin is kept on the nets of paths within this window of the worst
+# setup slack on the global routes, and the other nets keep the Liberty's
+# limit. Applied to every net (routing_11), it resized 222 cells and added
+# 330 buffers, most on paths with slack to spare, for 0.10 mW.
+set repair_slew_window 1.0
+# Power recovery on the global routes, once the hold cells stand: the share
+# of paths (0: none) and the setup slack that it leaves every path in the
+# flow, which is the setup margin plus the 0.41 ns by which the flow read
+# routing_10's worst path too well.
+set recover_power_percent 100
+set recover_power_setup_margin 0.7
 
 # global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
 set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
