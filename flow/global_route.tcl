@@ -16,21 +16,18 @@ global_route -congestion_report_file $report_dir/congestion_global_route.rpt -ve
 estimate_parasitics -global_routing
 stage_summary global_route_before_repair ""
 
-# Repair on global routes keeps the Liberty's limits on every net, and the
-# slew margin on the nets of paths near the worst one (see the settings).
-# Power is recovered last, from paths with slack to spare, once the hold
-# cells stand: recovery only slows cells, and it must not take the slack
-# that hold cells need on paths that are short and long at once.
+# Repair on global routes keeps the Liberty's limits on every net. Power is
+# then recovered from paths with slack to spare, the nets of paths near the
+# worst one get the slew margin, and setup and hold are repaired (see the
+# settings).
 repair_design
-repair_slew_near_worst
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-hold_repair_with_report global_route "global-route parasitics"
 if {$recover_power_percent > 0} {
   repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_setup_margin
   stage_summary global_route_recovered ""
-  repair_slew_near_worst
-  repair_timing -hold -hold_margin [stage_hold_margin global_route]
 }
+repair_slew_near_worst
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+hold_repair_with_report global_route "global-route parasitics"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

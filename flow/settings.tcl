@@ -201,12 +201,13 @@ set repair_slew_margin 60
 # limit. Applied to every net (routing_11), it resized 222 cells and added
 # 330 buffers, most on paths with slack to spare, for 0.10 mW.
 set repair_slew_window 1.0
-# Power recovery on the global routes, once the hold cells stand: the share
-# of paths (0: none) and the setup slack that it leaves every path in the
-# flow, which is the setup margin plus the 0.41 ns by which the flow read
-# routing_10's worst path too well.
+# Power recovery on the global routes, before the slew margin and the hold
+# cells: the share of paths (0: none) and the setup slack in the flow down to
+# which it may slow a path. Run after the hold cells instead, it resized as
+# many cells but saved no power at the loads' activity (trial tp_4), and it
+# took back every change at 0.8 ns and above (trial tp_3).
 set recover_power_percent 100
-set recover_power_setup_margin 0.7
+set recover_power_setup_margin 1.0
 
 # global routing, capacity kept back per layer to spare Metal2 and Metal3 for pin access
 set layer_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
