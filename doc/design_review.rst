@@ -12,7 +12,7 @@ hand-off, K1 to K10 when release 1.0 was read as a hand-off, L1 to L6
 when release 1.1 was read as a tapeout hand-off, and M1 to M3 when release
 1.2 was read as a hand-off. G1 is the clock gating of release 1.3, N1 to
 N5 were found when release 1.3 was read as a hand-off, and P1 to P6 when
-release 1.4 was. The final sign-off run is signoff_full_11.
+release 1.4 was. The final sign-off run is signoff_full_12.
 
 .. list-table::
    :header-rows: 1
@@ -614,9 +614,12 @@ release 1.4 was. The final sign-off run is signoff_full_11.
      - routing_11: with the push-out +0.351 ns setup at slow and
        +0.214 ns hold at fast (signoff_full_11), 0.137 ns apart against
        0.618 ns; without it +0.409 and +0.301 ns. The flow's own
-       window puts them 0.012 ns apart; its extraction reads the bus about
-       0.065 ns towards hold against sign-off, which leaves the gap above
-       the 0.1 ns aimed at.
+       window put them 0.012 ns apart; its extraction reads the bus about
+       0.065 ns towards hold against sign-off. routing_12 (release 1.5):
+       +0.328 and +0.239 ns with the push-out (signoff_full_12), 0.089 ns
+       apart, within the 0.1 ns aimed at, partly because the flow's last
+       round left a move of -0.042 ns undone; without it +0.386 and
+       +0.326 ns.
    * - P2
      - The bounce check (worst pair alone, 0.383 V) and the lane-margin deck
        (the six VDD pad cells lumped on the worst pair, 0.422 V) judged the
@@ -630,7 +633,7 @@ release 1.4 was. The final sign-off run is signoff_full_11.
      - ``make check-io-bounce-spice`` and ``make check-lane-input-margin`` on
        the ring deck; ``make check-io-ring-bad`` (a deck without the pad
        cells, a deck with them lumped on the worst pair)
-     - routing_11 (release_6): quiet low output 0.182 V at 3 nH fast in both checks (worst-pair deck 0.383 V, lumped deck 0.422 V), within 0.4 V to 6 nH, the end of the check's sweep; bad variants lower it by 0.011 and 0.007 V; lane margins at least 0.137 V; no change of the pads needed
+     - routing_11 (release_6) and routing_12 (signoff_full_12's own checks), the same ring: quiet low output 0.182 V at 3 nH fast in both checks (worst-pair deck 0.383 V, lumped deck 0.422 V), within 0.4 V to 6 nH, the end of the check's sweep; bad variants lower it by 0.011 and 0.007 V; lane margins at least 0.137 V; no change of the pads needed
    * - P3
      - Six mutants survived signoff_full_10 (1, 19, 24, 96, 108, 109), and
        the bench, locked for releases 1.3 and 1.4, had no counter read
@@ -641,7 +644,7 @@ release 1.4 was. The final sign-off run is signoff_full_11.
        other five have written reasons (verification document, Mutants and
        coverage). Nothing was removed from the bench.
      - sign-off's mutants and coverage checks; the mutant 108 probe
-     - mutant 108 caught in signoff_full_11; control mutants 18 of 20
+     - mutant 108 caught in signoff_full_11 and signoff_full_12; control mutants 18 of 20
        (17 of 20 in signoff_full_10), all 27 of 30; coverage 99.1% lines,
        97.2% branches; 1, 19, 24, 96 and 109 stand with reasons
        (timing left free, 2^32 cycles, equivalent at the ports)
@@ -663,13 +666,19 @@ release 1.4 was. The final sign-off run is signoff_full_11.
      - Cause: four long nets on the path driven by size-1 cells, which the
        flow read 0.41 ns better than sign-off (8 to 12% less capacitance,
        multiplied by edges up to 1.6 ns), so repair left them. Repair at
-       global route now keeps every edge within 1.0 ns; the 0.3 ns margin
-       stays.
-     - sign-off's slack check; the flow's stage summaries
-     - routing_11: worst setup +0.823 ns on the same path (part of one net's
-       load buffered, all four drivers still size 1), hold +0.122 ns; core
-       power 62.61, 42.62 and 17.34 mW, above release 1.4's by 0.05 to
-       0.10 mW, so the release's power target is missed
+       global route keeps edges within 1.0 ns on the nets of paths within
+       1.0 ns of the worst slack; power is recovered first from paths with
+       more than 1.0 ns in the flow; the 0.3 ns margin stays.
+     - sign-off's slack check; the flow's stage summaries; ``make
+       power-loads``
+     - routing_11: worst setup +0.823 ns on the same path with the margin on
+       every net, but core power 62.61, 42.62 and 17.34 mW, above release
+       1.4's by 0.05 to 0.10 mW. routing_12 (margin confined, power
+       recovered): core power 62.35, 42.44 and 17.28 mW, below release 1.4's
+       62.51, 42.55 and 17.29 mW; the counter bank path at +0.698 ns; worst
+       setup +0.615 ns, now on pair_gen's queue (queue_head[1] to
+       pair_record[37]), whose slack the recovery and the hold cells share;
+       hold +0.133 ns (signoff_full_12)
    * - P6
      - The README's list of known limits held a table row pasted with a
        stray word, and several figures of the README, the integration notes

@@ -134,7 +134,7 @@ clears. ``make check-virus-sram`` runs the monitor, and
 ``make check-virus-sram-bad`` runs it on the idle lane below and passes only
 when it fails on bank 2; both are part of ``make checks``, and the bad case
 of ``make test``. The figures above come from its run at seed 1 in the project's
-own checks of signoff_full_11.
+own checks of signoff_full_12.
 
 With ``+virus_idle_lane=2`` lane 2 sends markers only. The run then fails
 with::
@@ -206,17 +206,17 @@ counter_reads in ``tb/tb_ascolite.sv`` (112 lines added, one line of the
 dispatch replaced), and the counters entry of ``design.json``, which became
 ``+test=counters+counter_reads``.
 
-==============  ====================  ====================  ====================
-Figure          signoff_full_10       function group on     signoff_full_11
-                (release 1.4)         commit 8c994a4        (release 1.5)
-==============  ====================  ====================  ====================
-All mutants     27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)
-Control         17 of 20 (85%)        18 of 20 (90%)        18 of 20 (90%)
-Survivors       1, 19, 24, 96, 108,   1, 19, 24, 96, 109    1, 19, 24, 96, 109
+==============  ====================  ====================  ====================  ====================
+Figure          signoff_full_10       function group on     signoff_full_11       signoff_full_12
+                (release 1.4)         commit 8c994a4        (first build of 1.5)  (release 1.5)
+==============  ====================  ====================  ====================  ====================
+All mutants     27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)
+Control         17 of 20 (85%)        18 of 20 (90%)        18 of 20 (90%)        18 of 20 (90%)
+Survivors       1, 19, 24, 96, 108,   1, 19, 24, 96, 109    1, 19, 24, 96, 109    1, 19, 24, 96, 109
                 109
-Lines           99.1%                 99.1%                 99.1%
-Branches        97.2%                 97.2%                 97.2%
-==============  ====================  ====================  ====================
+Lines           99.1%                 99.1%                 99.1%                 99.1%
+Branches        97.2%                 97.2%                 97.2%                 97.2%
+==============  ====================  ====================  ====================  ====================
 
 Each survivor of signoff_full_10, with its result:
 
@@ -368,7 +368,7 @@ power; release 1.3 shows it there (the bank SRAMs draw 0.18 mW in the idle
 interval against 23.7 mW on the virus load, run record Clock gating).
 
 Coverage of all runs together reached 99.1% of lines and 97.2% of
-branches in signoff_full_11 (99.1% and 97.2% in signoff_full_10 and
+branches in signoff_full_12 and signoff_full_11 (99.1% and 97.2% in signoff_full_10 and
 signoff_full_9, 98.4% of branches in signoff_full_8). The gated RTL has fewer
 branches, since the gated registers lost their enable conditions, and the
 uncovered ones are as before: the else arms of the estimator and BIST blocks
@@ -471,9 +471,9 @@ netlist: it traces each scan flop's SCE pin back through buffers, inverters
 and the scan_en input pad, and fails unless every one reaches the scan_en port
 with an even number of inversions. An SCE pin tied low by a tie cell, as on
 the 96 spare flops, holds SCD off in every mode and is counted apart; a
-tie-high or any other driver fails. On the final netlist of routing_11 all
+tie-high or any other driver fails. On the final netlist of routing_12 all
 10,458 chain flops pass and the 96 spare flops are tied low (own checks of
-signoff_full_11). Its bad input is a netlist whose second flop takes SCE from a
+signoff_full_12). Its bad input is a netlist whose second flop takes SCE from a
 NAND gate. The scan shift check likewise leaves the spare flops, whose SCD
 sits on a tie net, out of its count of chain flops.
 
@@ -491,8 +491,8 @@ signal net, beside a port pin on a bond pad and supply straps on both top
 metals. The check was seen to fail on it with exactly that one wire, which is
 what ``make check-routing-layers-bad`` requires.
 
-On the final layout of routing_11 the check passed with the figures below
-(own checks of signoff_full_11). Of 57,133 signal and clock nets, 56,939
+On the final layout of routing_12 the check passed with the figures below
+(own checks of signoff_full_12). Of 57,078 signal and clock nets, 56,884
 carry routing, and the rest need none (port nets whose pin lies on the bond
 pad, and nets with one terminal). All 64 port pins lie on TopMetal2 on their
 bond pads, and the 397 pad cells and 96 bond pads were named apart.
@@ -500,11 +500,11 @@ bond pads, and the 397 pad cells and 96 bond pads were named apart.
 ==========  =============  ===========  ===================================
 Layer       Wire segments  Length (um)  Vias to the layer above
 ==========  =============  ===========  ===================================
-Metal1      91,795         85,314       206,572 (Via1)
-Metal2      311,153        973,980      188,019 (Via2)
-Metal3      158,020        1,419,672    40,309 (Via3)
-Metal4      34,397         957,092      15,745 (Via4)
-Metal5      14,492         748,422      0 (TopVia1)
+Metal1      92,766         99,869       206,996 (Via1)
+Metal2      311,293        976,093      187,847 (Via2)
+Metal3      158,132        1,426,243    40,691 (Via3)
+Metal4      34,703         951,277      15,830 (Via4)
+Metal5      14,575         723,566      0 (TopVia1)
 TopMetal1   0              0            0 (TopVia2)
 TopMetal2   0              0
 ==========  =============  ===========  ===================================
