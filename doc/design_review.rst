@@ -677,7 +677,8 @@ release 1.4 was. The final sign-off run is signoff_full_12.
        recovered): core power 62.35, 42.44 and 17.28 mW, below release 1.4's
        62.51, 42.55 and 17.29 mW; the counter bank path at +0.698 ns; worst
        setup +0.615 ns, now on pair_gen's queue (queue_head[1] to
-       pair_record[37]), whose slack the recovery and the hold cells share;
+       pair_record[37]), where the slew margin's repair put two size-1
+       fanout buffers after the recovery;
        hold +0.133 ns (signoff_full_12)
    * - P6
      - The README's list of known limits held a table row pasted with a

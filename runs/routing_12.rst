@@ -84,8 +84,12 @@ margin, the setup repair and the hold cells (tp_2), recovery to 1.0 ns resized
 tp_1, and the worst path moved to pair_gen's queue (queue_head[1] to
 pair_record[37]) at +0.626 ns. In tp_4 a probe that timed each step after
 the recovery found the second slew repair taking the flow's worst slack from
-0.838 to 0.445 ns at global route; in tp_2 the step that took the slack
-after the recovery was not traced. Commit 3fb7ee8 is
+0.838 to 0.445 ns at global route. The same probe on tp_2's flow (the flow
+of routing_12, at four threads) read 1.100 ns after the recovery and
+0.528 ns after the slew margin's repair, with no change from the setup
+repair, the hold cells or the incremental global route: that repair added
+two size-1 buffers for fanout (fanout16053 and fanout16083) on the path from
+pair_gen's queue_head[1]. Commit 3fb7ee8 is
 tp_2's flow; routing_12's ECO database is byte for byte tp_2's.
 
 Why recovery after the hold cells saved no power at the loads' activity was
@@ -103,8 +107,8 @@ resized 104 cells and added 240 buffers; recovery resized 1,280 cells (119 up,
 buffers; setup repair found nothing under 0.3 ns; hold repair added 438
 cells against 442 in routing_11. At the end of the stage the flow read
 +0.528 ns at global route, +0.669 ns on the extracted wires of the ECO, and
-sign-off +0.615 ns; which of the steps after the recovery took the slack was
-not traced.
+sign-off +0.615 ns; the slew margin's repair took the flow's worst slack
+from 1.100 to 0.528 ns (see Trials).
 
 Bus at the receiver
 -------------------
@@ -169,11 +173,13 @@ combinational power fell by 0.23 mW on the virus load and the clock tree's
 stayed (8.710 against 8.716 mW).
 
 Worst setup is +0.615 ns in func and mbist at slow, from
-u_pair_gen.queue_head[1] to u_pair_gen.pair_record[37], with four more
+u_pair_gen.queue_head[1] to u_pair_gen.pair_record[37], with three more
 pair_gen endpoints from the same register within 0.12 ns of it. The path
 has 82 cells with the clock tree, no hold cell among them, and ten
-rebuffer cells of the setup repairs. Recovery left every path at 1.0 ns
-or more in the flow, and the later steps of the stage took it to 0.528 ns.
+rebuffer cells of the setup repairs, and the two fanout buffers of the
+slew margin's repair (0.23 and 0.26 ns in sign-off). Recovery left every path at 1.0 ns
+or more in the flow, and the slew margin's repair, which put two size-1
+fanout buffers on this path, took it to 0.528 ns.
 Worst hold is in shift and capture at fast, from
 u_window.g_entry[3].crystal_q[0] into u_pair_gen.g_queue[1].slot_q[89]
 (+0.133 ns). The counter bank path that routing_10 and routing_11 had as
