@@ -5,7 +5,7 @@ Ascolite-CP is handed to chip integration as one finished die, ``ascolite``,
 in IHP SG13G2. The die is square, 3,019 um on a side (9,114,361 um2), with a
 core of 2,258.4 x 2,256.66 um, 96 pads in four rows between corner cells, a
 seal ring, metal fill and a 70 x 70 um bond pad (bondpad_70x70) directly
-outside every pad cell, 70 um inside the seal ring (layout run routing_11).
+outside every pad cell, 70 um inside the seal ring (layout run routing_12).
 The east row's 29 pads stand at an 81 um pitch, so its bond pads are 11 um
 apart. The function is given in the Ascolite-CP specification, and what is
 seen at the ports and registers in the Ascolite-CP interface reference.
@@ -95,8 +95,8 @@ the specification (I/O supplies and output switching) assumes at most 3 nH
 from each IOVDD and IOVSS pad to the board's planes, about 2 mm of bond wire
 and 1 nH of lead, which a QFN or a wire-bonded BGA with short wires gives and
 a leaded QFP usually does not. The transistor-level run of the whole pad ring
-of layout run routing_11 (``make check-io-bounce-spice`` in release run
-release_6) gives 0.182 V on a quiet low output at 3 nH at the fast
+of layout run routing_12 (``make check-io-bounce-spice`` in the own checks
+of sign-off run signoff_full_12) gives 0.182 V on a quiet low output at 3 nH at the fast
 corner, within the specification's 0.4 V, and stays within it up to 6 nH, the end of the check's sweep (about 11 nH in an extended sweep of the same ring on release 1.4's layout). The ring ties the
 supply pads together, so the bus shares every IOVSS and IOVDD pad; the ring's
 own inductance is not in that run, and with an estimated 0.7 nH per mm of
@@ -115,7 +115,8 @@ leaves 0.16 V at the slow corner. The package must bring IOVSS and VSS to
 the board's ground by separate paths, joined only on the board's ground
 plane. On the same ring deck the lane inputs keep at least 0.137 V
 while the east row switches with a package plane that joins the two through
-1 nH to the board (``make check-lane-input-margin`` in release_6), but such a
+1 nH to the board (``make check-lane-input-margin`` in the own checks of
+signoff_full_12), but such a
 plane adds its bounce to the bus's, and a quiet bus output then rises
 0.403 V at 1 nH at the fast corner, above the 0.4 V of the bounce
 rule (run record I/O supplies and output switching, section Pad ring from
@@ -263,8 +264,8 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop and clock gate within 1.96 ns of the port at the slow corner
-(layout run routing_11), and the shift mode of the sign-off times it against
+flop and clock gate within 2.25 ns of the port at the slow corner
+(layout run routing_12, the flow's routed clock report), and the shift mode of the sign-off times it against
 the next edge. A tester that changes scan_en later than 10 ns after the edge
 must wait one more cycle.
 
@@ -313,10 +314,10 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_11, built by ``make signoff`` in a
-clean checkout of commit c7e5ffb with its own empty build folder. Its
-sign-off run, signoff_full_11, ended SIGNOFF PASS with 29 checks passed, and
-release run release_6 on the same build ended SIGNOFF PASS (30 checks, every figure within the record of signoff_full_11) with the release
+The final layout is layout run routing_12, built by ``make signoff`` in a
+clean checkout of commit 3fb7ee8 with its own empty build folder. Its
+sign-off run, signoff_full_12, ended SIGNOFF PASS with 29 checks passed, and
+release run release_7 on the same build ended SIGNOFF PASS (30 checks, every figure within the record of signoff_full_12) with the release
 bars; both are recorded in the run records, with the project's own checks
 passing after each.
 
@@ -328,50 +329,49 @@ passing after each.
      - Result
      - Run
    * - Setup and hold, four modes, slow and fast
-     - +0.823 ns setup, +0.122 ns hold
-     - signoff_full_11
+     - +0.615 ns setup, +0.133 ns hold
+     - signoff_full_12
    * - Clock gates' enables, every mode
-     - setup +1.522 ns, hold +0.349 ns at the 131 gates
-     - ``make gating-slack`` on release_6
+     - setup +0.769 ns, hold +0.350 ns at the 131 gates
+     - ``make gating-slack`` on signoff_full_12's reports
    * - Static drop at 1.25 x virus power
-     - 0.520% VDD, 0.395% VSS (limit 2%)
-     - signoff_full_11
+     - 0.516% VDD, 0.395% VSS (limit 2%)
+     - signoff_full_12
    * - DRC with density, LVS
      - clean; Pad.fR at bond pads noted
-     - signoff_full_11
+     - signoff_full_12
    * - Kit's extra DRC rules
-     - no marker (`PASS drc 3 of 3 items passed`, 86.7 min beside the record run)
-     - ``make drc-extra`` on routing_11
+     - no marker (`PASS drc 3 of 3 items passed`, 83.1 min beside the record run)
+     - ``make drc-extra`` on routing_12
    * - Stricter antenna deck
-     - 0 markers (69.6 min on one core)
-     - ``make antenna-strict`` on routing_11
+     - 0 markers (69.4 min on one core)
+     - ``make antenna-strict`` on routing_12
    * - Current density at 1.25 x virus power
      - worst 0.40 of the kit's limit
-     - ``make check-em`` in signoff_full_11's own checks
+     - ``make check-em`` in signoff_full_12's own checks
    * - I/O bounce, pad ring, 3 nH per supply path
      - 0.182 V on a quiet output at the fast corner, transistor level
-     - ``make check-io-bounce-spice`` in release_6
+     - ``make check-io-bounce-spice`` in signoff_full_12's own checks
    * - Bus at VIL and VIH, every corner, with the push-out
-     - +0.351 ns setup at slow, +0.214 ns hold at fast
-     - ``make check-bus-receiver`` in signoff_full_11's own checks
+     - +0.328 ns setup at slow, +0.239 ns hold at fast
+     - ``make check-bus-receiver`` in signoff_full_12's own checks
    * - Lane inputs while the bus switches
      - at least 0.137 V to the trip point
-     - ``make check-lane-input-margin`` in release_6
+     - ``make check-lane-input-margin`` in signoff_full_12's own checks
    * - Hot spots
-     - 14 hot spots (8 on VDD, 6 on VSS), all cleared (VDD 7.17 to 6.25 mV, VSS 5.47 to 4.74 mV), 33 straps widened
-     - hot-spot log of routing_11
+     - 15 hot spots (9 on VDD, 6 on VSS), all cleared (VDD 7.11 to 6.20 mV, VSS 5.46 to 4.74 mV), 33 straps widened
+     - hot-spot log of routing_12 (release_7)
    * - Fill capacitance bound
-     - +0.137 ns with the bound (+0.122 ns without); setup +0.713 ns with it
-     - ``make fill-timing`` on release_6
+     - +0.138 ns with the bound (+0.133 ns without); setup +0.450 ns with it
+     - ``make fill-timing`` on signoff_full_12's reports
    * - Core power, virus, workload and idle
-     - 62.61, 42.62 and 17.34 mW (62.51, 42.55 and 17.29 mW in release 1.4;
-       the release's target of not above them is missed)
-     - ``make power-loads`` on routing_11
+     - 62.35, 42.44 and 17.28 mW (62.51, 42.55 and 17.29 mW in release 1.4;
+       the release's target of not above them is met)
+     - ``make power-loads`` on routing_12
 
-Open: nothing in the pending list. The core power on the three loads is 0.05
-to 0.10 mW above release 1.4's, a target of the release that is missed. The
-bus's two receiver margins lie 0.137 ns apart, above the 0.1 ns aimed at.
-Estimates remain: the process monitor's power, the I/O rails outside the
+Open: nothing in the pending list. The bus's two receiver margins lie
+0.089 ns apart, within the 0.1 ns aimed at, partly by chance of the flow's
+last centring round (run record routing_12). Estimates remain: the process monitor's power, the I/O rails outside the
 drop analysis, the I/O bounce with an assumed package and without the
 ring's inductance, and the SRAMs' fast views characterized at -55 C. The
 window depth and the widest window at the full rate are limits stated in the

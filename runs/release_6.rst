@@ -1,7 +1,11 @@
-Release run of release 1.5
-==========================
+Release run release_6, first build of release 1.5
+=================================================
 
-Release 1.5 was signed off by ``make signoff SIGNOFF_FLAGS=--release`` on the
+This run signed off routing_11, the first build of release 1.5, whose core
+power missed the release's target; release run release_7 on routing_12
+replaces it (run record Release run of release 1.5).
+
+Release 1.5 was first signed off by ``make signoff SIGNOFF_FLAGS=--release`` on the
 build of layout run routing_11, in the same checkout that had built it for
 sign-off run signoff_full_11, moved to commit 3b7c89b. The commits between
 them add the pad ring deck of the bounce and lane-input checks
