@@ -77,7 +77,7 @@ their commits.
 | LVS | clean | passes, bond pads, decap and spare cells included (27 of 27) | signoff_full_12 |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits, with the output pads' 10 pF under a written exception | 37 of 37 items | signoff_full_12 |
 | Bench | every run passes | 12 runs, 17 of 17 items, the counters run with the new counter_reads test; also on both netlists from random starts and all ones | signoff_full_12 |
-| Unit testbenches | every run passes | 7 of 7 runs (`make unit`, about 4 s) | make test in CI on commit c7e5ffb |
+| Unit testbenches | every run passes | 7 of 7 runs (`make unit`, about 4 s) | make test in CI on commits 3fb7ee8 and ef7e3ee |
 | Coverage | 90% lines and branches | 99.1% lines, 97.2% branches | signoff_full_12 |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control (release 1.4: 27 and 17) | signoff_full_12 |
 
@@ -243,7 +243,9 @@ The sign-off command is the project's sign-off, and only SIGNOFF PASS counts.
 
 CI (`.ci/run`) passed on clean clones with an empty HOME on commit 3fb7ee8
 (12 min 5 s), the flow of routing_12, which holds every change of release
-1.5 to the flow, the bench and the unit testbenches. The first
+1.5 to the flow, the bench and the unit testbenches, and on commit ef7e3ee
+(8 min 41 s), which adds the release's records; the later commits change
+the README only. The first
 build's commits passed it too: c7e5ffb (9 min 47 s), bd22560 (10 min 46 s)
 and 1739322 (12 min 6 s).
 
