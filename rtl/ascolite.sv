@@ -110,6 +110,7 @@ module ascolite
   logic [39:0]             match_ts;
   logic                    match_half;
   logic [5:0]              match_base;
+  logic [13:0]             match_offset;
   logic [5:0]              write_count;
   logic [5:0]              read_position;
   logic [1:0]              read_sector;
@@ -664,6 +665,7 @@ module ascolite
     .match_ts(match_ts),
     .match_half(match_half),
     .match_base(match_base),
+    .match_offset(match_offset),
     .write_count(write_count),
     .read_position(read_position),
     .read_sector(read_sector),
@@ -684,12 +686,12 @@ module ascolite
     .match_ts(match_ts),
     .match_half(match_half),
     .match_base(match_base),
+    .match_offset(match_offset),
     .write_count(write_count),
     .read_position(read_position),
     .read_sector(read_sector),
     .read_crystal(read_crystal),
     .read_ts(read_ts),
-    .delay_offset(delay_offset),
     .bank_busy(bank_busy),
     .pair_valid(pair_valid),
     .pair_record(pair_record),

@@ -33,6 +33,7 @@ module lane_fifo
 );
 
   localparam int WATCHDOG_CYCLES = 20;
+  localparam int WATCHDOG_ENTRY_CYCLES = 32;
 
   // pointers and events from the link side
   logic [8:0] wr_ptr_sync;
@@ -101,7 +102,10 @@ module lane_fifo
   logic [1:0] buffer_count;
 
   assign available = (wr_ptr != rd_ptr);
-  assign start = active & ~second_word & available & ((3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2]) + 3'(buffer_count)) < 3'd2);
+  logic buffer_read;
+
+  // the entry that the merge takes in this cycle is free for the next item
+  assign start = active & ~second_word & available & ((3'(in_flight[0]) + 3'(in_flight[1]) + 3'(in_flight[2]) + 3'(buffer_count) - 3'(buffer_read)) < 3'd2);
 
   assign sram_men = start | (second_word & active);
   assign sram_addr = {rd_ptr[7:0], second_word};
@@ -180,7 +184,6 @@ module lane_fifo
   // two-item prefetch buffer
   item_t [1:0] buffer;
   logic buffer_write;
-  logic buffer_read;
   logic buffer_write_index;
   logic buffer_read_index;
 
@@ -242,11 +245,28 @@ module lane_fifo
     end
   end
 
-  // watchdog, paused while items are on their way and cleared by a head
+  // watchdog, paused while items are on their way
+  // A head that the merge can take or a late drop clears the count. Until the
+  // lane's first item after it enters the merge, the limit also covers the
+  // link side's reset release and the first whole item.
   logic [4:0] idle_cycles;
+  logic [4:0] idle_limit;
+  logic first_pending;
   logic starving;
+  logic late_drop;
 
   assign starving = ~item_valid & ~available & ~second_word & ~|in_flight;
+  assign idle_limit = first_pending ? 5'(WATCHDOG_ENTRY_CYCLES - 1) : 5'(WATCHDOG_CYCLES - 1);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      first_pending <= 1'b0;
+    end else if (entering) begin
+      first_pending <= 1'b1;
+    end else if (lane_has_item || late_drop) begin
+      first_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -254,11 +274,11 @@ module lane_fifo
       watchdog_fire <= 1'b0;
     end else begin
       watchdog_fire <= 1'b0;
-      if (!active || lane_has_item) begin
+      if (!active || lane_has_item || late_drop) begin
         idle_cycles <= '0;
       end else if (!starving) begin
         idle_cycles <= idle_cycles;
-      end else if (idle_cycles == 5'(WATCHDOG_CYCLES - 1)) begin
+      end else if (idle_cycles == idle_limit) begin
         idle_cycles <= '0;
         watchdog_fire <= 1'b1;
       end else begin
@@ -272,7 +292,6 @@ module lane_fifo
   logic [3:0] frame_error_seen;
   logic [3:0] overflow_new;
   logic [3:0] frame_error_new;
-  logic late_drop;
 
   assign overflow_new = overflow_total - overflow_seen;
   assign frame_error_new = frame_error_total - frame_error_seen;

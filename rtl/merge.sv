@@ -96,7 +96,12 @@ module merge
   assign select_single.ts = winner.ts;
 
   assign fifo_ready = ~successor_valid;
-  assign lane_has_item = head_valid | successor_valid;
+  // a marker head waits for its successor, so alone it is no item to take
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_has_item[i] = (head_valid[i] & ~head[i].marker) | successor_valid[i];
+    end
+  end
 
   // heads and successors
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -14,6 +14,7 @@ module pair_gen
   input  logic [39:0]             match_ts,
   input  logic                    match_half,
   input  logic [5:0]              match_base,
+  input  logic [13:0]             match_offset,
 
   input  logic [5:0]              write_count,
   output logic [5:0]              read_position,
@@ -21,7 +22,6 @@ module pair_gen
   input  logic [9:0]              read_crystal,
   input  logic [15:0]             read_ts,
 
-  input  logic [13:0]             delay_offset,
   input  logic [3:0]              bank_busy,
 
   output logic                    pair_valid,
@@ -55,6 +55,7 @@ module pair_gen
     logic [39:0] ts;
     logic half;
     logic [5:0] base;
+    logic [13:0] offset;
   } arrival_t;
 
   // arrival update, sent as the match vectors arrive
@@ -88,6 +89,7 @@ module pair_gen
     incoming.ts = match_ts;
     incoming.half = match_half;
     incoming.base = match_base;
+    incoming.offset = match_offset;
   end
 
   assign incoming_owes = match_valid & (|{match_prompt, match_delayed});
@@ -145,7 +147,8 @@ module pair_gen
 
   assign form = active_valid & ~(is_delayed & bank_busy[read_sector]);
   assign time_difference = active.ts[15:0] - read_ts;
-  assign record_difference = is_delayed ? time_difference - {2'b00, delay_offset} : time_difference;
+  // the offset of the arrival's own range test, since DELAY_OFFSET can change while it waits
+  assign record_difference = is_delayed ? time_difference - {2'b00, active.offset} : time_difference;
 
   assign remaining_prompt = is_delayed ? active.prompt : active.prompt & ~age_bit;
   assign remaining_delayed = is_delayed ? active.delayed & ~age_bit : active.delayed;

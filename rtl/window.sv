@@ -24,6 +24,7 @@ module window
   output logic [39:0]             match_ts,
   output logic                    match_half,
   output logic [5:0]              match_base,
+  output logic [13:0]             match_offset,
 
   output logic [5:0]              write_count,
   input  logic [5:0]              read_position,
@@ -248,6 +249,7 @@ module window
   logic [39:0] stage3_ts;
   logic [5:0] stage3_base;
   logic stage3_half;
+  logic [13:0] stage3_offset;
   logic [DEPTH-1:0] stage3_prompt;
   logic [DEPTH-1:0] stage3_delayed;
   logic [DEPTH-1:0] stage3_entry_valid;
@@ -276,6 +278,7 @@ module window
     stage3_ts <= stage2_ts;
     stage3_base <= stage2_base;
     stage3_half <= frame_parity;
+    stage3_offset <= delay_offset;
     stage3_prompt <= prompt_range;
     stage3_delayed <= delayed_range;
     stage3_entry_valid <= stage2_entry_valid;
@@ -315,6 +318,7 @@ module window
     match_ts <= stage3_ts;
     match_half <= stage3_half;
     match_base <= stage3_base;
+    match_offset <= stage3_offset;
   end
 
   // record read port

@@ -40,6 +40,7 @@ module merge_window_tb;
   logic [39:0] match_ts;
   logic match_half;
   logic [5:0] match_base;
+  logic [13:0] match_offset;
   logic [5:0] write_count;
   logic [5:0] read_position;
   logic [1:0] read_sector;
