@@ -186,7 +186,7 @@ enabled at reset (LANE_ENABLE = 0xF). Each lane must already be sending items,
 singles or markers, when the clear ends. A lane that is in the merge without a
 head item for 20 core cycles (0.2 us) is taken out by its watchdog, which
 clears its enable bit and sets its watchdog bit in STATUS. The first item that
-the merge outputs after the clear starts frame 0.
+the merge outputs or drops after the clear, a marker too, starts frame 0.
 
 COINC_WIDTH, DELAY_OFFSET, ENERGY_WINDOW and PAIR_MASK take effect in the next
 core cycle, and arrivals already in the pipeline may use either value. Step 5

@@ -85,7 +85,8 @@ Clocks     Read transaction
            the host samples them at the rising edges of clocks 17 to 48
 =========  ==========================================================
 
-spi_cs_n must be high for at least 100 ns between transactions. Raising it
+spi_sclk may rest low or high between transactions; only its rising edges
+count. spi_cs_n must be high for at least 100 ns between transactions. Raising it
 early aborts an unfinished command without effect; a completed write is not
 lost when spi_cs_n rises at any time after clock 40.
 
@@ -104,9 +105,9 @@ Address  Name              Type  Reset        Fields
 0x02     LANE_ENABLE       RW    0x0000_000F  [3:0] lane N in the merge
 0x03     STATUS            RO,   0x0000_0000  [3:0] watchdog fired on lane N
                            W1C                (write 1 to clear); [8] clear
-                                              running (RO); [9] estimator pass
-                                              running (RO); [10] BIST running
-                                              (RO)
+                                              running (RO); [9] estimator
+                                              busy: frame record, fit or pass
+                                              (RO); [10] BIST running (RO)
 0x04     COINC_WIDTH       RW    0x0000_0140  [11:0] W, LSB 15.625 ps (5 ns)
 0x05     DELAY_OFFSET      RW    0x0000_1900  [13:0] D, LSB 15.625 ps
                                               (100 ns); values over 12,800 are
@@ -123,26 +124,31 @@ Address  Name              Type  Reset        Fields
 0x0A-    LANE_COUNTS0..3   RO    0x0000_0000  [11:0] overflow drops; [23:12]
 0x0D                                          late drops; [31:24] frame errors;
                                               each saturating, cleared by the
-                                              lane's reset
+                                              lane's reset and by a datapath
+                                              reset
 0x0E     PAIR_DROPS        RO    0x0000_0000  [31:0] pair records dropped,
                                               saturating, cleared by a datapath
                                               reset
 0x10     COUNTER_ADDR      RW    0x0000_0000  [9:0] crystal, [11:10] sector;
                                               a write starts a read of that
                                               counter word; [31] data ready
-                                              (RO)
+                                              (RO); write it again only after
+                                              bit 31 is set
 0x11     COUNTER_LO        RO    0x0000_0000  word bits 31:0 (half 0)
 0x12     COUNTER_HI        RO    0x0000_0000  word bits 63:32 (half 1)
 0x14-    SECTOR_SINGLES0   RO    0x0000_0000  [24:0] singles of sector N in
-0x17     ..3                                  the last ended frame
+0x17     ..3                                  the last ended frame, 0 after a
+                                              datapath reset
 0x18     DELAYED_TOTAL     RO    0x0000_0000  [31:0] delayed matches in the
-                                              last ended frame
+                                              last ended frame, 0 after a
+                                              datapath reset
 0x20     BIST_CTRL         W     0x0000_0000  [0] write 1 to start the BIST;
                                               reads 0
 0x21     BIST_STATUS       RO    0x0000_0000  [0] running; [1] done; [2] fail;
                                               [6:4] first failing memory (0-3
                                               FIFO, 4-7 bank); [25:16] its
-                                              address
+                                              address; cleared when a run
+                                              starts
 0x22     PMON_CTRL         RW    0x0000_0000  [0] EN; [3:1] SEL
 =======  ================  ====  ===========  =================================
 

@@ -35,8 +35,10 @@ Bits    Field
 ======  ==========================================================
 
 A lane sends one item, a single or a marker, in every 8-beat slot, so a
-healthy idle lane delivers a marker at least every 80 ns. Markers pass through
-the lane FIFO like singles. Timestamps are compared as differences modulo
+healthy idle lane delivers a marker at least every 80 ns. A marker's
+timestamp advances with the lane's time base, about 5,120 LSB a slot, and no
+later item of its lane is older. Markers pass through the lane FIFO like
+singles. Timestamps are compared as differences modulo
 2^40, in the merge too, which orders any two items less than 8.6 s apart.
 
 Records
@@ -123,8 +125,9 @@ item, counts a frame error and starts a new item. Beats with ``frame`` low
 outside an item are ignored.
 
 The FIFO holds 256 items (512 words). An item whose upper word finds the FIFO
-full at the fourth beat is dropped and counted as an overflow drop, since its
-slot must be free when the first word is written. The write pointer crosses
+full at the fourth beat is dropped, since its slot must be free when the first
+word is written, and counted as an overflow drop when its eighth beat arrives.
+An item cut before that by a frame beat counts only the frame error. The write pointer crosses
 to core_clk in Gray code through two flops, and the read pointer crosses back
 the same way. The read side reads both words of an item in two cycles and
 keeps up to two items in prefetch registers, so that a lane can deliver one
@@ -140,8 +143,8 @@ items have been used, so a late lane with a full FIFO never triggers it. At
 20 cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
 status bit and the frame flag. Whenever a lane enters the merge again, after
 software sets its enable bit or after its lane reset ends, the lane's items
-whose timestamp is older than the last item that the merge output (40-bit
-modular compare) are dropped and counted as late drops, until the first item
+whose timestamp is older than the last item that the merge output or dropped
+(a marker too, 40-bit modular compare) are dropped and counted as late drops, until the first item
 that is not older. The compare takes the whole timestamp, because a lane that
 repeats one timestamp holds the merge on that item for as long as it does so.
 After such a stall of 140 us, a compare of the low 24 bits (131 us) found every
@@ -189,6 +192,8 @@ the sector-pair mask, and both energies within the energy window (inclusive
 limits, so a low limit above the high limit passes nothing). An arrival whose
 energy is outside the window is discarded in
 cycle 1: it is not written into the window, tests nothing and is not counted.
+An entry keeps the gate that it passed on arrival; a new ENERGY_WINDOW applies
+to later arrivals.
 Entries more than 2^16 LSB (1.024 us) older than the arrival can match
 neither test, since D + W < 2^16.
 
@@ -365,7 +370,7 @@ Estimator arithmetic
 
 The estimator scales the randoms-from-singles rate of every crystal by a fit
 to the measured delayed coincidences. With S[a] the singles of sector a in the
-frame (25 bits), D[p] the delayed matches of enabled sector pair p, and the
+frame (25 bits), D[p] the delayed matches of sector pair p, and the
 pair mask M at the time of the fit:
 
 * W = sum over enabled pairs (a, b), a < b, of S[a] x S[b], plus the sum over
@@ -513,8 +518,7 @@ rst_n (pad)         every flop of every domain,          30 ns
 datapath reset      core datapath (merge, window,        held while the
 (RESET bit 8)       pair_gen, update queues, totals,     bit is 1; any
                     estimator, frame timer, out_queue,   SPI write pair
-                    out_tx) and all four lanes; not the  is long enough
-                    registers
+                    out_tx) and all four lanes           is long enough
 lane reset N        lane_rx N, both pointers, prefetch   held while the
 (RESET bit N)       and watchdog of lane N's FIFO, the   bit is 1
                     lane's drop counters
@@ -539,8 +543,10 @@ the merge is held until it has ended, and the frame timer starts with the
 first merged item after it. While a lane is in reset, or the datapath is in
 reset or clear, the lane's port ignores every beat, so that no port accepts a
 transfer while the logic behind it is in reset. The SPI port ignores spi_sclk
-while rst_n is low. The registers keep their values through a datapath or lane
-reset.
+while rst_n is low. A datapath reset clears FRAME_STATUS, LANE_COUNTS0..3, PAIR_DROPS,
+SECTOR_SINGLES0..3 and DELAYED_TOTAL, and lane reset N clears LANE_COUNTSN.
+STATUS, LANE_ENABLE and the other RW registers keep their values through
+both.
 
 spi_cs_n high clears only the SPI bit counter and an unfinished command. A
 completed write or read request is held, with its address and data, in flops

@@ -50,7 +50,7 @@ their commits.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 100 MHz, every mode (func, mbist, shift, capture) at slow and fast | setup +0.615 ns, hold +0.133 ns, 72 of 72 slack items | signoff_full_12 |
+| Clock | 100 MHz in func and mbist, 25 MHz in shift and capture, at slow and fast | setup +0.615 ns, hold +0.133 ns, 72 of 72 slack items | signoff_full_12 |
 | Clock gates' enables | met in every mode at both corners | setup +0.769 ns, hold +0.350 ns at the 131 gates | make gating-slack on routing_12 (signoff_full_12's reports) |
 | Core power, virus run | not above release 1.4 (62.51 mW) | 62.35 mW (122.26 mW with the pads) | make power-loads on routing_12 |
 | Core power, workload run (four lanes at line rate, two frames) | not above release 1.4 (42.55 mW) | 42.44 mW | make power-loads on routing_12 |
