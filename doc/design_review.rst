@@ -38,7 +38,7 @@ release 1.4 was. The final sign-off run is signoff_full_12.
      - One lane 20 us late sending only sparse markers overflows the early
        lanes' FIFOs.
      - serious
-     - A marker in every idle slot (80 ns); the 0.48 us budget in the
+     - A marker in every idle slot (80 ns); the skew budget in the
        specification covers the marker gap, crossing, watchdog and stalls.
      - bench run ``r2`` (one lane 20 us late with markers only, then all
        lanes full with 20 us skew); drop counters must stay 0
@@ -137,7 +137,8 @@ release 1.4 was. The final sign-off run is signoff_full_12.
        FIFO margin or discards a late lane's queued singles.
      - serious
      - The watchdog counts only while the merge lacks the lane's head, after
-       its queued items are used, and fires at 0.2 us, inside the budget.
+       its queued items are used, and fires at 0.2 us (0.32 us until the
+       lane's first item after it enters the merge), inside the budget.
      - bench runs ``r7`` and ``r2``
      - pass: runs ``r7`` and ``r2`` (signoff_full_2)
    * - S6

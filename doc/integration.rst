@@ -183,9 +183,12 @@ between transactions.
 The lanes are held in reset, and the merge is held, until the clear has
 ended. Until then every beat on a lane port is ignored. The four lanes are
 enabled at reset (LANE_ENABLE = 0xF). Each lane must already be sending items,
-singles or markers, when the clear ends. A lane that is in the merge without a
-head item for 20 core cycles (0.2 us) is taken out by its watchdog, which
-clears its enable bit and sets its watchdog bit in STATUS. The first item that
+singles or markers, when the clear ends. A lane that is in the merge without an
+item that the merge can take for 20 core cycles (0.2 us) is taken out by its
+watchdog, which clears its enable bit and sets its watchdog bit in STATUS. A
+marker at the head waits for its successor and is no such item. From the end
+of the clear until a lane's first item the limit is 32 core cycles (0.32 us),
+which covers the release of the lane's link side and its first whole item. The first item that
 the merge outputs or drops after the clear, a marker too, starts frame 0.
 
 COINC_WIDTH, DELAY_OFFSET, ENERGY_WINDOW and PAIR_MASK take effect in the next

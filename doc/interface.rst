@@ -180,7 +180,9 @@ STATUS in one cycle
 SPI write to COINC_WIDTH,       Takes effect from the next core cycle. Arrivals
 DELAY_OFFSET, ENERGY_WINDOW,    already in cycles 1 to 3 may use the old or new
 PAIR_MASK                       value; change them under datapath reset for
-                                exact results.
+                                exact results. A delayed record carries d - D
+                                for the D that its own match was made with,
+                                however long the arrival waits in pair_gen.
 SPI write to FRAME_LEN          Sampled when the next frame starts.
 SPI write to PAIR_MASK during   The fit uses the value at the start of the fit.
 a frame

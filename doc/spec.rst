@@ -131,21 +131,36 @@ An item cut before that by a frame beat counts only the frame error. The write p
 to core_clk in Gray code through two flops, and the read pointer crosses back
 the same way. The read side reads both words of an item in two cycles and
 keeps up to two items in prefetch registers, so that a lane can deliver one
-item every two cycles.
+item every two cycles. A read starts when the items in flight and in the
+prefetch registers, less the one that the merge takes in that cycle, are fewer
+than two.
 
 A lane is in the merge when its enable bit is set and its reset is released.
 A lane that is out of the merge has its FIFO held empty: the read side
 discards every item as it becomes visible, uncounted.
 
 The watchdog of a lane counts core cycles in which the lane is in the merge
-and the merge has no head item for it. It counts only once the lane's queued
-items have been used, so a late lane with a full FIFO never triggers it. At
-20 cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
-status bit and the frame flag. Whenever a lane enters the merge again, after
-software sets its enable bit or after its lane reset ends, the lane's items
-whose timestamp is older than the last item that the merge output or dropped
-(a marker too, 40-bit modular compare) are dropped and counted as late drops, until the first item
-that is not older. The compare takes the whole timestamp, because a lane that
+and the merge has no item of the lane that it can take, that is no head, or a
+marker head without its successor. It pauses while items of the lane are on
+their way from the FIFO, so a late lane with a full FIFO never triggers it,
+and a head that the merge can take or a late drop clears the count. At 20
+cycles (0.2 us) it clears the lane's enable bit, sets the lane's watchdog
+status bit and the frame flag. From the cycle in which a lane enters the
+merge until its first item or late drop, the limit is 32 cycles (0.32 us),
+because the first item after the lane's reset needs the link side's reset
+release, up to seven beats to its first frame beat, eight beats of item and
+the write pointer's crossing, 21 core cycles in all. A lane enters the merge
+when its enable bit is set, when its lane reset ends and when the clear after
+rst_n, a datapath reset or a BIST run ends.
+
+Whenever a lane enters the merge again, after software sets its enable bit or
+after its lane reset ends, the lane's items whose timestamp is older than the
+last item that the merge output or dropped (a marker too, 40-bit modular
+compare) are dropped and counted as late drops, until the first item that is
+not older. The merge waits for that item, so a lane that lags by 2 us has
+about 25 late drops and is then merged again. A lane whose items stay older,
+such as one whose time base has stopped, holds the merge for as long as it
+sends them. The compare takes the whole timestamp, because a lane that
 repeats one timestamp holds the merge on that item for as long as it does so.
 After such a stall of 140 us, a compare of the low 24 bits (131 us) found every
 restarted lane late, and the watchdog took all four out (run freeze). A
@@ -254,8 +269,10 @@ Records and delayed increments
 pair_gen forms one record per cycle. For an arrival it forms the prompt
 records first and then the delayed records, each from the newest matching
 entry to the oldest. Arrivals with no match take no pair_gen cycle. Match
-vectors wait in pair_gen's queue, and the window's history entries keep every
-matched entry readable until its records are formed.
+vectors wait in pair_gen's queue with the delayed offset D that the range test
+of cycle 2 used, and a delayed record's time difference is d - D with that D.
+The window's history entries keep every matched entry readable until its
+records are formed.
 
 One record per cycle limits the width that the full rate allows. Uncorrelated
 singles at 50 M/s give each arrival 0.05 prompt and 0.05 delayed matches per
@@ -952,8 +969,8 @@ Lane FIFO skew budget (design review R2)
 A FIFO holds 256 singles, 20.48 us at 12.5 M/s. At 20 us of skew an early
 lane holds 250 of them, and 6 more fit in the FIFO, plus 4 in the merge and
 prefetch registers: 10 singles or 0.8 us of margin at the lane rate, of which
-the plan keeps 0.48 us (6 singles) for everything that can stop the merge
-while the late lane is the earliest. These add up as follows:
+0.6 us (7.5 singles) goes to everything that can stop the merge while the
+late lane is the earliest. These add up as follows:
 
 =========================================  =========
 Item                                       Time
@@ -961,9 +978,13 @@ Item                                       Time
 marker gap of the late lane                80 ns
 crossing latency (two link, three core     50 ns
 cycles, two-cycle read)
-watchdog limit                             200 ns
+watchdog limit after entering the merge    320 ns
 merge stalls (pair_gen, update queues)     at most 150 ns
 =========================================  =========
+
+The watchdog's item is the limit of a lane that enters the merge and sends
+nothing; once a lane has delivered its first item the limit is 200 ns. The
+items add up to 600 ns, which leaves 0.2 us of the margin.
 
 The stall thresholds above keep each stall episode within 150 ns (15 cycles)
 at the design rate, which the R2 bench runs measure.
