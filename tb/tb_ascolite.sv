@@ -671,6 +671,7 @@ module tb_ascolite;
   endtask
 
   `include "tb_directed.svh"
+  `include "tb_flow.svh"
 
   // a prompt pair sent with every other lane ahead, timed from the last lane beat to the first bus beat
   task automatic merge_latency_probe(output real cycles);
@@ -1336,6 +1337,7 @@ module tb_ascolite;
       "spi": run_spi();
       "freeze": run_freeze();
       "counter_reads": run_counter_reads();
+      "watchdog_marker": run_watchdog_marker();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
