@@ -1338,6 +1338,7 @@ module tb_ascolite;
       "freeze": run_freeze();
       "counter_reads": run_counter_reads();
       "watchdog_marker": run_watchdog_marker();
+      "watchdog_late": run_watchdog_late();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -87,3 +87,52 @@
     lanes_quiet();
   endtask
 
+  // a lane that enters the merge behind it drops one late item per slot until it catches up; every
+  // drop is lane activity, so the watchdog must not add up the gaps between drops
+  task automatic late_entry_check(input string what, input realtime entered, input int first);
+    logic [31:0] data;
+    int lane3_records;
+    #(entered + 3000.0 - $realtime);
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, $sformatf("STATUS 3 us after %s", what));
+    expect_register(REG_LANE_ENABLE, 32'h0000_000F, $sformatf("LANE_ENABLE 3 us after %s", what));
+    spi_read(REG_LANE_COUNTS0 + 7'd3, data);
+    $display("%s: LANE_COUNTS3 %h", what, data);
+    if (data[23:12] < 12'd6 || data[23:12] > 12'd13 || data[11:0] != 12'd0)
+      fail($sformatf("LANE_COUNTS3 %h after %s, expected 6 to 13 late drops and no overflow", data, what));
+    lane_counts_zero(4'h7, 32'hFFFF_FFFF);
+    lane3_records = 0;
+    for (int k = first; k < pair_seen.size(); k++)
+      if (pair_seen_time[k] > entered && (pair_seen[k][61:60] == 2'd3 || pair_seen[k][49:48] == 2'd3)) lane3_records++;
+    if (lane3_records == 0) fail($sformatf("no pair record of lane 3 after %s", what));
+  endtask
+
+  task automatic run_watchdog_late();
+    int first;
+    time_limit_us = longint'($realtime / 1000.0) + 300;
+    quiet_power_up();
+    clear_wait(1'b0);
+    traffic_start(4'hF);
+    #5000;
+
+    // out by its enable bit, then back 12 slots behind the merge
+    spi_write(REG_LANE_ENABLE, 32'h0000_0007);
+    @(lane_slot_start);
+    lane_now_ts[3] = (lane_now_ts[3] - 40'(12 * SLOT_LSB)) & TS_MASK;
+    lane_last_ts[3] = lane_now_ts[3];
+    #2000;
+    first = pair_seen.size();
+    spi_write(REG_LANE_ENABLE, 32'h0000_000F);
+    $display("%0.1f ns: lane 3 enabled 12 slots behind the merge", spi_last_rise);
+    late_entry_check("lane 3 was enabled 12 slots behind the merge", spi_last_rise, first);
+
+    // the same after a lane reset, since the merge runs ahead while lane 3 is in reset
+    spi_write(REG_RESET, 32'h0000_0008);
+    spi_write(REG_STATUS, 32'h0000_000F);
+    spi_write(REG_LANE_ENABLE, 32'h0000_000F);
+    first = pair_seen.size();
+    spi_write(REG_RESET, 32'h0000_0000);
+    $display("%0.1f ns: lane 3 reset ends 12 slots behind the merge", spi_last_rise);
+    late_entry_check("the reset of lane 3 ended 12 slots behind the merge", spi_last_rise, first);
+    lanes_quiet();
+  endtask
+
