@@ -52,6 +52,7 @@ module tb_ascolite;
   int seed = 1;
   real period_ns = 10.0;
   real link_phase_ns;
+  real link_half_ns = 5.0;
   int errors = 0;
   longint time_limit_us = 2000;
   int unsigned random_state;
@@ -110,7 +111,7 @@ module tb_ascolite;
     #(link_phase_ns);
     forever begin
       link_clk = ~link_clk;
-      #5.0;
+      #(link_half_ns);
     end
   end
 
@@ -290,9 +291,12 @@ module tb_ascolite;
     return item;
   endfunction
 
+  // a lane's slot starts at the beat of its shift, which changes only while the lanes are in reset
+  int lane_beat_shift [4] = '{0, 0, 0, 0};
+
   always @(posedge link_clk) begin
-    if (lane_beat == 0) begin
-      for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < 4; l++) begin
+      if (lane_beat == lane_beat_shift[l]) begin
         lane_slot_count[l]++;
         if (!lane_freeze[l]) lane_now_ts[l] = (lane_now_ts[l] + SLOT_LSB) & TS_MASK;
         lane_item_valid[l] = !lane_silent[l];
@@ -306,15 +310,17 @@ module tb_ascolite;
           end
         end
       end
-      -> lane_slot_start;
     end
+    if (lane_beat == 0) -> lane_slot_start;
     for (int l = 0; l < 4; l++) begin
+      int beat;
+      beat = (lane_beat + 8 - lane_beat_shift[l]) % 8;
       if (lane_raw[l]) begin
         lane_data[l] <= lane_raw_data[l];
         lane_frame[l] <= lane_raw_frame[l];
       end else if (lane_item_valid[l]) begin
-        lane_data[l] <= lane_item[l][63 - 8 * lane_beat -: 8];
-        lane_frame[l] <= (lane_beat == 0);
+        lane_data[l] <= lane_item[l][63 - 8 * beat -: 8];
+        lane_frame[l] <= (beat == 0);
       end else begin
         lane_data[l] <= 8'h00;
         lane_frame[l] <= 1'b0;
@@ -1339,6 +1345,7 @@ module tb_ascolite;
       "counter_reads": run_counter_reads();
       "watchdog_marker": run_watchdog_marker();
       "watchdog_late": run_watchdog_late();
+      "watchdog_clear": run_watchdog_clear();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -136,3 +136,62 @@
     lanes_quiet();
   endtask
 
+  // after a clear the first item of a lane is furthest away when its link side leaves reset just after
+  // a frame beat, and the link clock, 1% slow, takes 1.6 ns longer over the two slots. the lanes start
+  // their slots two beats apart, and the clears come 1,529 core cycles apart, which moves each release
+  // by 0.14 beats against the link, so 15 clears reach every beat and phase. a watchdog bit, which only
+  // rst_n or a write clears, shows any firing.
+  localparam int CLEAR_RELEASES = 15;
+  localparam int CLEAR_SPACING = 1529;
+
+  task automatic run_watchdog_clear();
+    logic [31:0] data;
+    realtime first_edge;
+    realtime release_at;
+    realtime released;
+    int count;
+    realtime gap;
+    time_limit_us = longint'($realtime / 1000.0) + 500;
+    quiet_power_up();
+    clear_wait(1'b0);
+    link_half_ns = 5.05;
+    traffic_start(4'hF);
+    #2000;
+
+    // each release write has its clock 40 2 ns after a core edge, so that it acts in a known cycle
+    @(posedge core_clk);
+    first_edge = $realtime + 840 * period_ns;
+    for (int k = 0; k < CLEAR_RELEASES; k++) begin
+      release_at = first_edge + real'(k) * CLEAR_SPACING * period_ns + 2.0;
+      #(release_at - 8300.0 - $realtime);
+      spi_write(REG_RESET, 32'h0000_0100);
+      if (k == 0) lane_beat_shift = '{0, 2, 4, 6};
+      #(release_at - 4000.0 - $realtime);
+      spi_write(REG_RESET, 32'h0000_0000);
+      if (spi_last_rise < release_at - 0.01 || spi_last_rise > release_at + 0.01) fail($sformatf("release write at %0.3f ns, planned %0.3f ns", spi_last_rise, release_at));
+    end
+    released = spi_last_rise;
+    read_sampled_at(REG_STATUS, released + (CLEAR_CYCLES + 60) * period_ns, data);
+    if (data[3:0] !== 4'h0)
+      fail($sformatf("STATUS %h after %0d clears that healthy lanes end at every beat of their slot", data,
+                     CLEAR_RELEASES));
+    expect_register(REG_LANE_ENABLE, 32'h0000_000F, "LANE_ENABLE after clears that end at every beat");
+
+    // a lane that sends nothing after a clear is still taken out, while the others go on
+    spi_write(REG_RESET, 32'h0000_0100);
+    lane_beat_shift = '{0, 0, 0, 0};
+    link_half_ns = 5.0;
+    lane_silent[2] = 1'b1;
+    spi_write(REG_RESET, 32'h0000_0000);
+    released = spi_last_rise;
+    read_sampled_at(REG_STATUS, released + (CLEAR_CYCLES + 10) * period_ns + 500.0, data);
+    if (data[3:0] !== 4'h4)
+      fail($sformatf("STATUS %h 0.5 us after a clear with lane 2 silent, expected its watchdog bit alone", data));
+    expect_bits(REG_LANE_ENABLE, 32'h0000_000F, 32'h0000_000B, "LANE_ENABLE after a clear with lane 2 silent");
+    #2000;
+    pair_gap(released + (CLEAR_CYCLES + 100) * period_ns, $realtime, gap, count);
+    if (count < 10 || gap > 800.0)
+      fail($sformatf("%0d pair records, longest gap %0.1f ns, after a clear with lane 2 silent", count, gap));
+    lanes_quiet();
+  endtask
+
