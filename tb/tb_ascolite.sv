@@ -1346,6 +1346,7 @@ module tb_ascolite;
       "watchdog_marker": run_watchdog_marker();
       "watchdog_late": run_watchdog_late();
       "watchdog_clear": run_watchdog_clear();
+      "drain": run_drain();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

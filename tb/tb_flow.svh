@@ -195,3 +195,100 @@
     lanes_quiet();
   endtask
 
+  // a backlog in one lane leaves at one item per two cycles, the FIFO's two-word read, and a backlog
+  // in two lanes at one item per cycle; lanes 1 to 3, or 2 and 3, hold one time stamp while it builds,
+  // then jump past it. two prompt pairs inside the backlog time its drain at the bus.
+  localparam int DRAIN_ITEMS = 72;
+  localparam int DRAIN_SKIP = 8;
+
+  task automatic drain_case(input int lanes, output real per_item);
+    logic [39:0] base;
+    logic [39:0] ts [2][DRAIN_ITEMS];
+    logic [9:0] crystal [2][DRAIN_ITEMS];
+    logic [63:0] wanted [2];
+    realtime seen_at [2];
+    int first;
+    int between;
+    int found;
+    per_item = 0.0;
+    @(lane_slot_start);
+    for (int l = lanes; l < 4; l++) lane_freeze[l] = 1'b1;
+    base = latest_lane_ts() + 40'(2 * SLOT_LSB);
+    for (int k = 0; k < DRAIN_ITEMS; k++) begin
+      ts[0][k] = base + 40'(longint'(k) * SLOT_LSB);
+      ts[1][k] = ts[0][k] + 40'd2560;
+      crystal[0][k] = 10'd0;
+      crystal[1][k] = 10'd0;
+    end
+    if (lanes == 1) begin
+      ts[0][DRAIN_SKIP + 1] = ts[0][DRAIN_SKIP] + 40'd100;
+      ts[0][DRAIN_ITEMS - 1] = ts[0][DRAIN_ITEMS - 2] + 40'd100;
+      crystal[0][DRAIN_SKIP + 1] = 10'd1;
+      crystal[0][DRAIN_ITEMS - 1] = 10'd2;
+      wanted[0] = {2'd0, 2'd0, 10'd1, 2'd0, 10'd0, 16'd100, ts[0][DRAIN_SKIP + 1][39:18]};
+      wanted[1] = {2'd0, 2'd0, 10'd2, 2'd0, 10'd0, 16'd100, ts[0][DRAIN_ITEMS - 1][39:18]};
+      between = DRAIN_ITEMS - DRAIN_SKIP - 2;
+    end else begin
+      ts[1][DRAIN_SKIP] = ts[0][DRAIN_SKIP] + 40'd100;
+      ts[1][DRAIN_ITEMS - 1] = ts[0][DRAIN_ITEMS - 1] + 40'd100;
+      crystal[1][DRAIN_SKIP] = 10'd1;
+      crystal[1][DRAIN_ITEMS - 1] = 10'd2;
+      wanted[0] = {2'd0, 2'd1, 10'd1, 2'd0, 10'd0, 16'd100, ts[1][DRAIN_SKIP][39:18]};
+      wanted[1] = {2'd0, 2'd1, 10'd2, 2'd0, 10'd0, 16'd100, ts[1][DRAIN_ITEMS - 1][39:18]};
+      between = 2 * (DRAIN_ITEMS - DRAIN_SKIP - 1);
+    end
+    for (int k = 0; k < DRAIN_ITEMS; k++)
+      for (int l = 0; l < lanes; l++) lane_queue[l].push_back({1'b0, 3'd0, crystal[l][k], 10'd500, ts[l][k]});
+    first = pair_seen.size();
+
+    while (lane_queue[0].size() > 0 || lane_queue[lanes - 1].size() > 0) @(lane_slot_start);
+    @(lane_slot_start);
+    #200;
+    if (pair_seen.size() != first) fail($sformatf("%0d pair records before the backlog of %0d lanes was released",
+                                                  pair_seen.size() - first, lanes));
+    for (int l = lanes; l < 4; l++) begin
+      lane_now_ts[l] = ts[lanes - 1][DRAIN_ITEMS - 1] + 40'(SLOT_LSB);
+      lane_last_ts[l] = lane_now_ts[l];
+      lane_freeze[l] = 1'b0;
+    end
+    for (int i = 0; i < 20 && pair_seen.size() < first + 2; i++) #500;
+    #1000;
+
+    found = 0;
+    for (int k = first; k < pair_seen.size(); k++) begin
+      if (found < 2 && pair_seen[k] === wanted[found]) begin
+        seen_at[found] = pair_seen_time[k];
+        found++;
+      end else begin
+        fail($sformatf("pair record %h in the drain of %0d lanes, expected %h", pair_seen[k], lanes,
+                       found < 2 ? wanted[found] : 64'h0));
+      end
+    end
+    if (found != 2) begin
+      fail($sformatf("%0d of the 2 probe records in the drain of %0d lanes", found, lanes));
+      return;
+    end
+    per_item = (seen_at[1] - seen_at[0]) / period_ns / between;
+    $display("backlog of %0d lanes: %0d items in %0.1f ns, %0.3f cycles per item", lanes, between,
+             seen_at[1] - seen_at[0], per_item);
+  endtask
+
+  task automatic run_drain();
+    real one;
+    real two;
+    time_limit_us = longint'($realtime / 1000.0) + 200;
+    quiet_power_up();
+    spi_write(REG_PAIR_MASK, 32'h0000_0003);
+    clear_wait(1'b0);
+    #1000;
+    drain_case(1, one);
+    drain_case(2, two);
+    $display("FIGURE drain_one_lane_cycles %.3f", one);
+    $display("FIGURE drain_two_lanes_cycles %.3f", two);
+    if (one > 2.15) fail($sformatf("one lane's backlog left at %0.3f cycles per item, limit 2.15", one));
+    if (two > 1.1) fail($sformatf("two lanes' backlog left at %0.3f cycles per item, limit 1.1", two));
+    lane_counts_zero(4'hF, 32'hFFFF_FFFF);
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after the drains");
+    lanes_quiet();
+  endtask
+
