@@ -1347,6 +1347,7 @@ module tb_ascolite;
       "watchdog_late": run_watchdog_late();
       "watchdog_clear": run_watchdog_clear();
       "drain": run_drain();
+      "offset_change": run_offset_change();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

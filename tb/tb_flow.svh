@@ -292,3 +292,92 @@
     lanes_quiet();
   endtask
 
+  // clusters of 16 singles, 20 LSB apart, one cluster every D + 300 LSB: each arrival matches the
+  // earlier members of its cluster in the prompt window and the rest of the window, the cluster before,
+  // in the delayed one, so pair_gen stays behind. D then changes from 3,200 to 0 while matches made
+  // with the old offset wait, and every delayed record must still carry d - D of its own match.
+  localparam int OFFSET_CLUSTERS = 6;
+  localparam int OFFSET_STEP = 20;
+  localparam int OFFSET_OLD = 3200;
+  localparam int OFFSET_WIDTH = 640;
+
+  task automatic run_offset_change();
+    logic [39:0] base;
+    logic [39:0] ts;
+    logic [39:0] ts_of [logic [11:0]];
+    logic [39:0] difference;
+    logic [63:0] word;
+    logic [15:0] field;
+    realtime changed;
+    int first;
+    int old_records;
+    int old_after;
+    int new_records;
+    int prompt_records;
+    int bad;
+    time_limit_us = longint'($realtime / 1000.0) + 300;
+    quiet_power_up();
+    spi_write(REG_COINC_WIDTH, 32'(OFFSET_WIDTH));
+    spi_write(REG_DELAY_OFFSET, 32'(OFFSET_OLD));
+    spi_write(REG_PAIR_MASK, 32'h0000_03FF);
+    clear_wait(1'b0);
+    #1000;
+
+    @(lane_slot_start);
+    first = pair_seen.size();
+    base = latest_lane_ts() + 40'(2 * SLOT_LSB);
+    for (int c = 0; c < OFFSET_CLUSTERS; c++)
+      for (int i = 0; i < 16; i++) begin
+        ts = base + 40'(c * (OFFSET_OLD + 15 * OFFSET_STEP) + i * OFFSET_STEP);
+        lane_queue[i % 4].push_back({1'b0, 3'd0, 10'(c * 16 + i), 10'd500, ts});
+        ts_of[{2'(i % 4), 10'(c * 16 + i)}] = ts;
+      end
+    #3000;
+    spi_write(REG_DELAY_OFFSET, 32'd0);
+    changed = spi_last_rise;
+    $display("%0.1f ns: DELAY_OFFSET from %0d to 0 with pair_gen behind", changed, OFFSET_OLD);
+    wait_output_quiet();
+
+    old_records = 0;
+    old_after = 0;
+    new_records = 0;
+    prompt_records = 0;
+    bad = 0;
+    for (int k = first; k < pair_seen.size(); k++) begin
+      word = pair_seen[k];
+      field = word[37:22];
+      if (!ts_of.exists(word[61:50]) || !ts_of.exists(word[49:38])) begin
+        bad++;
+        if (bad <= 5) fail($sformatf("pair record %h names a single that was not sent", word));
+        continue;
+      end
+      difference = (ts_of[word[61:50]] - ts_of[word[49:38]]) & TS_MASK;
+      if (word[21:0] !== ts_of[word[61:50]][39:18]) begin
+        bad++;
+        if (bad <= 5) fail($sformatf("pair record %h has the wrong arrival time", word));
+      end else if (word[63:62] == 2'd0) begin
+        if (difference < 40'(OFFSET_WIDTH) && field == difference[15:0]) prompt_records++;
+        else begin
+          bad++;
+          if (bad <= 5) fail($sformatf("prompt record %h for d = %0d", word, difference));
+        end
+      end else if (difference >= 40'(OFFSET_OLD) && difference < 40'(OFFSET_OLD + OFFSET_WIDTH) &&
+                   field == 16'(difference - 40'(OFFSET_OLD))) begin
+        old_records++;
+        if (pair_seen_time[k] > changed + 1000.0) old_after++;
+      end else if (difference < 40'(OFFSET_WIDTH) && field == difference[15:0]) begin
+        new_records++;
+      end else begin
+        bad++;
+        if (bad <= 5)
+          fail($sformatf("delayed record %h at %0.1f ns has time difference %0d for d = %0d, neither d - %0d nor d - 0",
+                         word, pair_seen_time[k], field, difference, OFFSET_OLD));
+      end
+    end
+    $display("offset change: %0d prompt, %0d delayed with the old offset (%0d formed after the change), %0d with the new, %0d wrong",
+             prompt_records, old_records, old_after, new_records, bad);
+    if (bad > 5) fail($sformatf("%0d wrong pair records in all", bad));
+    if (old_after == 0 || new_records == 0)
+      fail("the offset change did not fall while delayed records of the old offset were still formed");
+    lanes_quiet();
+  endtask
