@@ -67,16 +67,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload+drain",
       "+test=virus",
       "+test=r1",
       "+test=r2",
-      "+test=windows",
+      "+test=windows+offset_change",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=bist",
       "+test=counters+counter_reads",
-      "+test=r7",
+      "+test=r7+watchdog_marker+watchdog_late+watchdog_clear",
       "+test=spi",
       "+test=freeze"
     ]
