@@ -1004,23 +1004,83 @@
     expect_register(REG_LANE_ENABLE, 32'h0000_000F, $sformatf("LANE_ENABLE after lane %0d was enabled in time", lane));
   endtask
 
-  // a stopped lane that comes back at its old time: its items are late, dropped and counted, and the
-  // watchdog takes it out again, because the merge has no head for it
-  task automatic stale_enable(input int lane);
-    logic [31:0] data;
+  // a stopped lane enabled again at its old time stamp drops every marker as late and stays in the
+  // merge, which waits for it. the other FIFOs fill in 20.48 us, so only three registers are read
+  // between the enable and the resume (about 15 us).
+  task automatic stale_enable(input int lane, input int doubt);
+    logic [31:0] earlier;
+    logic [31:0] waiting;
+    logic [31:0] later;
+    logic [39:0] stale_ts;
+    realtime entered;
+    realtime counted;
+    realtime resumed;
+    int first_sent;
+    int markers;
+    int markers_after_read;
+    int first_pair;
+    int held;
+    int late_rise;
     traffic_on[lane] = 1'b0;
     lane_queue[lane].delete();
     lane_silent[lane] = 1'b0;
     #1000;
     spi_write(REG_STATUS, 32'(1 << lane));
+    spi_read(REG_LANE_COUNTS0 + 7'(lane), earlier);
+
+    // enable and wait
+    stale_ts = lane_last_ts[lane];
+    first_sent = lane_sent[lane].size();
     spi_write(REG_LANE_ENABLE, 32'h0000_000F);
-    $display("%0.1f ns: lane %0d enabled with stale time stamps", spi_last_rise, lane);
-    #3000;
-    expect_bits(REG_STATUS, 32'h0000_000F, 32'(1 << lane), "STATUS after a stale lane was enabled");
-    expect_bits(REG_LANE_ENABLE, 32'h0000_000F, 32'hF & ~(32'(1 << lane)), "LANE_ENABLE after a stale lane was enabled");
-    spi_read(REG_LANE_COUNTS0 + 7'(lane), data);
-    if (data[23:12] == 12'd0) fail($sformatf("LANE_COUNTS%0d %h: no late drop counted for the stale lane", lane, data));
-    lane_counts_zero(4'hF & ~(4'(1 << lane)), 32'h0000_0FFF);
+    entered = spi_last_rise;
+    $display("%0.1f ns: lane %0d enabled with stale time stamps", entered, lane);
+    spi_read(REG_LANE_COUNTS0 + 7'(lane), waiting);
+    counted = $realtime;
+    if (waiting[23:12] == earlier[23:12])
+      fail($sformatf("LANE_COUNTS%0d %h: no late drop counted for the stale lane", lane, waiting));
+    expect_bits(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS while a stale lane holds the merge");
+    expect_bits(REG_LANE_ENABLE, 32'h0000_000F, 32'h0000_000F, "LANE_ENABLE while a stale lane holds the merge");
+    lane_resume(lane, doubt);
+
+    // stale markers and the first item at the new time
+    markers = 0;
+    markers_after_read = 0;
+    resumed = -1.0;
+    for (int k = first_sent; k < lane_sent[lane].size() && resumed < 0; k++) begin
+      if (lane_sent[lane][k][39:0] != stale_ts) resumed = lane_sent_time[lane][k];
+      else if (lane_sent_time[lane][k] >= entered) begin
+        markers++;
+        if (lane_sent_time[lane][k] >= counted) markers_after_read++;
+      end
+    end
+    if (resumed < 0) begin
+      fail($sformatf("lane %0d sent no item at its new time", lane));
+      return;
+    end
+    $display("lane %0d stale for %0.1f ns, %0d markers", lane, resumed - entered, markers);
+
+    // one late drop per stale marker
+    // markers on their way at the enable may count as well
+    spi_read(REG_LANE_COUNTS0 + 7'(lane), later);
+    late_rise = int'(later[23:12]) - int'(earlier[23:12]);
+    if (int'(later[23:12]) - int'(waiting[23:12]) < markers_after_read)
+      fail($sformatf("late drops on lane %0d rose by %0d after %0.1f ns, but %0d stale markers followed", lane,
+                     int'(later[23:12]) - int'(waiting[23:12]), counted, markers_after_read));
+    if (late_rise < markers || late_rise > markers + 2)
+      fail($sformatf("%0d late drops on lane %0d for %0d stale markers", late_rise, lane, markers));
+
+    // merge stopped, then flowing
+    // records formed before the enable leave the pair FIFO within 2 us
+    held = 0;
+    first_pair = -1;
+    for (int k = 0; k < pair_seen.size(); k++) begin
+      if (pair_seen_time[k] >= entered + 2000.0 && pair_seen_time[k] < resumed) held++;
+      if (first_pair < 0 && pair_seen_time[k] >= resumed) first_pair = k;
+    end
+    if (held != 0) fail($sformatf("%0d pair records while stale lane %0d held the merge", held, lane));
+    if (first_pair < 0 || pair_seen_time[first_pair] > resumed + 1000.0)
+      fail($sformatf("no pair record within 1 us after lane %0d was resumed", lane));
+    lane_counts_zero(4'hF, 32'h0000_0FFF);
   endtask
 
   // a frame bit four beats into an item: the partial item is dropped, a frame error is counted and the
@@ -1092,8 +1152,7 @@
     lane_stop(3, doubt);
     #20000;
     lane_counts_zero(4'h7, 32'hFFFF_FFFF);
-    stale_enable(3);
-    lane_resume(3, doubt);
+    stale_enable(3, doubt);
     #20000;
 
     // lane 3 in reset for 200 us
@@ -1127,8 +1186,7 @@
     // lane 1 stops
     lane_stop(1, doubt);
     #10000;
-    stale_enable(1);
-    lane_resume(1, doubt);
+    stale_enable(1, doubt);
     #10000;
 
     directed_finish(6'b100001);
