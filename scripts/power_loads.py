@@ -13,15 +13,15 @@ from pathlib import Path
 # core edge, and the merged items and timestamp in every microsecond. Times
 # are those of the bench, which sign-off's netlist run repeats.
 #
-# virus: the window that the virus run prints itself (70129 to 95129 ns),
-# 1,248 singles, 312 on each lane.
+# virus: the window that the virus run prints itself (69129 to 94129 ns),
+# 1,252 singles, 313 on each lane.
 #
 # workload: from the link edge that drives the frame beat of the first single
 # (66569.2 ns) to the edge that captures the eighth beat of the last single of
 # the case traffic (474569.2 ns), rounded outward. It holds 20,400 singles,
 # 5,100 on each lane, and both frame boundaries of the case (266645 and
 # 466645 ns). The eight singles of the merge latency probes, from 677459 ns
-# on, are left out.
+# on, and the drain test that follows in the same run are left out.
 #
 # idle: run spi, from 11000 ns (the counter clear after rst_n ends at
 # 10295 ns) to 318000 ns, 0.9 us before the write of LANE_ENABLE that takes
@@ -32,9 +32,9 @@ from pathlib import Path
 # The shorter ones in which frames end (runs bist, resets and spi) have 1 us
 # or 7 us frames that keep the estimator pass busy over 90% of the time.
 LOADS = {
-    "virus": {"run": "virus", "from_ns": "virus_from_ns", "to_ns": "virus_to_ns", "printed_ns": [70129, 95129],
-              "singles": 1248},
-    "workload": {"run": "workload", "from_ns": 66569, "to_ns": 474570, "singles": 20400},
+    "virus": {"run": "virus", "from_ns": "virus_from_ns", "to_ns": "virus_to_ns", "printed_ns": [69129, 94129],
+              "singles": 1252},
+    "workload": {"run": "workload+drain", "from_ns": 66569, "to_ns": 474570, "singles": 20400},
     "idle": {"run": "spi", "from_ns": 11000, "to_ns": 318000, "singles": 0},
 }
 
