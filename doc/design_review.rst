@@ -11,8 +11,9 @@ the sign-off items after the first full pass, H1 to H5 while preparing the
 hand-off, K1 to K10 when release 1.0 was read as a hand-off, L1 to L6
 when release 1.1 was read as a tapeout hand-off, and M1 to M3 when release
 1.2 was read as a hand-off. G1 is the clock gating of release 1.3, N1 to
-N5 were found when release 1.3 was read as a hand-off, and P1 to P6 when
-release 1.4 was. The final sign-off run is signoff_full_12.
+N5 were found when release 1.3 was read as a hand-off, P1 to P6 when
+release 1.4 was, and W1 to W5 by simulation of release 1.5 at the ports. The
+final sign-off run is signoff_full_13.
 
 .. list-table::
    :header-rows: 1
@@ -691,3 +692,57 @@ release 1.4 was. The final sign-off run is signoff_full_12.
      - reading; docutils renders the integration notes and the
        verification document without a warning
      - README, integration notes and verification document of release 1.5
+   * - W1
+     - A lane that stops after a marker is never taken out: the marker waits
+       at its head for a successor, counts as an item and clears the
+       watchdog in every cycle, so the merge stalls for good and the other
+       lanes overflow.
+     - serious
+     - A lane has an item for the watchdog only when its head is a single or
+       its successor is present (RTL 341f8ab).
+     - bench test watchdog_marker in run r7
+     - pass: the lane is out within 0.5 us and pair records go on
+       (signoff_full_13); fails on release 1.5's RTL (STATUS 0, 4.8 us with
+       no pair record)
+   * - W2
+     - A lane that re-enters the merge behind it is taken out again by its
+       watchdog after four or five late drops, since the starving cycles
+       between late drops add up to 20.
+     - serious
+     - A late drop clears the watchdog's count (RTL 341f8ab). A lane whose
+       items stay late holds the merge for as long as it sends them.
+     - bench test watchdog_late (12 slots behind, by the enable bit and by a
+       lane reset) and the stale-lane step of run r7
+     - pass (signoff_full_13); both fail on release 1.5's RTL (watchdog
+       after 4 or 5 late drops)
+   * - W3
+     - A healthy lane is now and then taken out at the end of a clear: its
+       first item takes 20 or 21 core cycles through the link side's reset
+       release, the slot phase, the item and the pointer crossing, against
+       the limit of 20.
+     - serious
+     - From the lane's entry into the merge until its first item or late
+       drop the limit is 32 cycles (RTL 341f8ab); the skew budget in the
+       specification takes 320 ns for it.
+     - bench test watchdog_clear (15 datapath clears, link_clk 1% slow,
+       first frame beat stepped over the slot; a lane silent after a clear)
+     - pass (signoff_full_13); fails on release 1.5's RTL (STATUS 0x8 at
+       the clear whose first frame beat is just missed)
+   * - W4
+     - One lane's backlog leaves at 2.5 core cycles an item and two lanes'
+       at 1.27, against 2 and 1: the prefetch entry that the merge takes in
+       a cycle still counts as full when the next read could start.
+     - minor
+     - That entry counts as free (RTL 341f8ab).
+     - bench test drain in run workload
+     - pass: 2.000 and 1.016 cycles an item (figures of signoff_full_13);
+       release 1.5's RTL gives 2.50 and 1.27
+   * - W5
+     - DELAY_OFFSET written while pair_gen holds arrivals changes the time
+       difference of delayed records whose match used the old offset.
+     - minor
+     - The offset of the range test travels with the match vectors and
+       waits with the arrival in pair_gen's queue (RTL 341f8ab).
+     - bench test offset_change in run windows
+     - pass (signoff_full_13); fails on release 1.5's RTL (10 records with
+       d - 0 after the write)

@@ -15,14 +15,19 @@ Testbench runs
 
 The bench has twelve runs, the most that the sign-off takes. A run may name
 several tests joined by "+" (``+test=counters+counter_reads``), which run in
-turn. Each run ends with BENCH PASS or a list of failures.
+turn. Each run ends with BENCH PASS or a list of failures. A run marked +
+below also runs the tests that its row names after "then".
 
 ================  ============================================================
 Run               What it shows
 ================  ============================================================
-workload          four lanes at line rate over two frames; pair, frame and
+workload+         four lanes at line rate over two frames; pair, frame and
                   rate records against the model; the accepted singles rate
-                  (figure singles_msps) and the port-to-port latency
+                  (figure singles_msps) and the port-to-port latency; then
+                  drain: a 72-item backlog of one lane and then of two lanes
+                  must leave at no more than 2.15 and 1.1 core cycles an item,
+                  timed by two prompt pairs on the bus (figures
+                  drain_one_lane_cycles and drain_two_lanes_cycles)
 virus             all lanes full with beats that complement each other, wide
                   windows, every pair enabled and 5 us frames, so that every
                   SRAM is busy and the estimator pass runs; the overrun flag
@@ -34,13 +39,17 @@ r1                the review's marker sequence against the model, then random
                   lagging and idle lanes
 r2                one lane 20 us late with markers only for 104 us, then all
                   lanes full at that skew with coincidence bursts; no drops
-windows           pairs at every window edge, energy limits and pair-mask
+windows+          pairs at every window edge, energy limits and pair-mask
                   cases; prompt against delayed rate for uncorrelated singles
                   (within 4 sigma); wide windows that overfill the bus, with
                   dropped pair records counted and flagged and rate records
                   keeping their share; an arrival whose 16th entry back
                   matches while the 17th would, once in the prompt and once
-                  in the delayed window, with exactly one record each
+                  in the delayed window, with exactly one record each; then
+                  offset_change: DELAY_OFFSET changed from 3,200 to 0 while
+                  pair_gen is behind, and every delayed record must carry
+                  d - D for the D of its own match, some of the old offset
+                  leaving over 1 us after the write
 resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
                   crossing, datapath and lane resets stepped over a slot, all
                   resets together, rst_n over the SPI handshakes, an access at
@@ -48,16 +57,25 @@ resets (2 runs)   rst_n at the 30 ns minimum stepped over the lane FIFO
                   start states
 bist              BIST three times in mid-traffic at shifted phases; status;
                   a second start ignored; a counter read during BIST
-counters          counter clear after rst_n, a datapath reset in mid-frame and
+counters+         counter clear after rst_n, a datapath reset in mid-frame and
                   in mid-pass, and the next frames record for record (review
                   item R4); then register clipping, a delayed count saturating
                   in frame 0, the flag, and a clean frame 1 (review item R9);
                   then counter_reads: 16 counter reads of each bank while its
                   lane sends one single per slot, each started one core cycle
                   later in the slot (see `Mutants and coverage`_)
-r7                a stopped lane taken out by the watchdog (one silent slot
-                  does not fire it, three do), a stale lane late-dropped, a
-                  200 us lane reset, frame errors on every lane
+r7+               a stopped lane taken out by the watchdog (one silent slot
+                  does not fire it, three do), a stale lane enabled again that
+                  holds the merge with late drops and no watchdog until its
+                  time moves on, a 200 us lane reset, frame errors on every
+                  lane; then watchdog_marker (a lane that stops after a marker
+                  is out within 0.5 us and the merge goes on),
+                  watchdog_late (a lane 12 slots behind enters by its enable
+                  bit and by its lane reset, drops 6 to 13 items as late and
+                  stays in) and watchdog_clear (15 datapath clears with
+                  link_clk 1% slow and each lane's first frame beat stepped
+                  over the slot, no watchdog; a lane silent after a clear is
+                  out within 0.5 us while the others go on)
 spi               reset values, field masks, clipping, spi_cs_n rising 1 to
                   200 ns after the last clock of a write, cut and long
                   transfers, the process monitor's eight periods, saturated
@@ -528,3 +546,16 @@ Known weaknesses
 * The survivors' reasons for mutants 1, 24, 96 and 109 are arguments, not
   proofs, and mutant 19 is not reached by any run (see `Mutants and
   coverage`_).
+* watchdog_clear sweeps the clears after a datapath reset only; the clears
+  after rst_n and after a BIST run take the same release path but are not
+  swept. Its sweep reaches the 20-cycle edge of the watchdog's old limit only
+  with link_clk 1% slow, in a window about 0.19 beats wide.
+* offset_change sees only three records of the old offset leave more than
+  1 us after the write, so a change of pair_gen's timing could leave that
+  part of the check with nothing to judge, which then fails.
+* The stale-lane step of r7 assumes that a lane enters the merge within about
+  100 ns of its LANE_ENABLE write for its tight late-drop bound.
+* A lane whose items stay older than the merge's last item holds the merge
+  until software takes it out or its time moves on, and the other lanes
+  overflow after about 20 us; the bench shows the hold for 15 us and then
+  moves the lane's time on.

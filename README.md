@@ -151,8 +151,16 @@ the window's 31 gates on a qualified arrival and each counter bank's read
 data on its stage2 gate (commit 63299a1, the hold cells of review table N2).
 The clock gating, pad and gate-sharing changes left the function unchanged:
 the bench, the mutants, coverage and equivalence on both netlists pass on
-this RTL. Release 1.5 does not change the RTL. The core is 5,096,441 um2 and
-the die 9,114,361 um2, sized for 53% from the gated netlist.
+this RTL. Release 1.5 does not change the RTL. Release 1.6 mends five faults
+that simulation at the ports found in release 1.5's RTL (commit 341f8ab,
+review table W1 to W5): the watchdog counts a marker head without its
+successor as no item, a late drop clears its count, and it allows 32 cycles
+until a lane's first item after entering the merge; a prefetch read starts
+when the entry that the merge takes in the same cycle frees room; and a
+delayed record subtracts the offset of its own range test. Each has a bench
+test that fails on release 1.5's RTL. The core is 5,096,441 um2 and the die
+9,114,361 um2, sized for 53% from release 1.4's gated netlist; release 1.6's
+netlist fills it to 53.22% at the floorplan.
 
 ## Closed and open
 
