@@ -5,7 +5,7 @@ Ascolite-CP is handed to chip integration as one finished die, ``ascolite``,
 in IHP SG13G2. The die is square, 3,019 um on a side (9,114,361 um2), with a
 core of 2,258.4 x 2,256.66 um, 96 pads in four rows between corner cells, a
 seal ring, metal fill and a 70 x 70 um bond pad (bondpad_70x70) directly
-outside every pad cell, 70 um inside the seal ring (layout run routing_12).
+outside every pad cell, 70 um inside the seal ring (layout run routing_13).
 The east row's 29 pads stand at an 81 um pitch, so its bond pads are 11 um
 apart. The function is given in the Ascolite-CP specification, and what is
 seen at the ports and registers in the Ascolite-CP interface reference.
@@ -95,8 +95,8 @@ the specification (I/O supplies and output switching) assumes at most 3 nH
 from each IOVDD and IOVSS pad to the board's planes, about 2 mm of bond wire
 and 1 nH of lead, which a QFN or a wire-bonded BGA with short wires gives and
 a leaded QFP usually does not. The transistor-level run of the whole pad ring
-of layout run routing_12 (``make check-io-bounce-spice`` in the own checks
-of sign-off run signoff_full_12) gives 0.182 V on a quiet low output at 3 nH at the fast
+of layout run routing_13 (``make check-io-bounce-spice`` in the own checks
+of sign-off run signoff_full_13) gives 0.182 V on a quiet low output at 3 nH at the fast
 corner, within the specification's 0.4 V, and stays within it up to 6 nH, the end of the check's sweep (about 11 nH in an extended sweep of the same ring on release 1.4's layout). The ring ties the
 supply pads together, so the bus shares every IOVSS and IOVDD pad; the ring's
 own inductance is not in that run, and with an estimated 0.7 nH per mm of
@@ -116,7 +116,7 @@ the board's ground by separate paths, joined only on the board's ground
 plane. On the same ring deck the lane inputs keep at least 0.137 V
 while the east row switches with a package plane that joins the two through
 1 nH to the board (``make check-lane-input-margin`` in the own checks of
-signoff_full_12), but such a
+signoff_full_13), but such a
 plane adds its bounce to the bus's, and a quiet bus output then rises
 0.403 V at 1 nH at the fast corner, above the 0.4 V of the bounce
 rule (run record I/O supplies and output switching, section Pad ring from
@@ -235,7 +235,7 @@ lane(k/2)_data[k%2] and leaves on out_data[k], where the output muxes are
 selected by test_mode. Once the clock tree is built, the flops of each chain
 are regrouped by clock leaf, so the order along a chain is that of the final
 netlist and not of the stitching. The lengths below are those of layout run
-routing_10, which gave 10,458 flops and 2 lockup latches in all. The clock
+routing_13, which gave 10,602 flops and 2 lockup latches in all. The clock
 gates pass every flop's clock while scan_en is high, so shift reaches every
 chain flop; in the capture pulse scan_en is low and the gates follow their
 enables, which the capture tests.
@@ -243,17 +243,17 @@ enables, which the capture tests.
 =====  ==============  ============  =====
 Chain  Scan-in         Scan-out      Flops
 =====  ==============  ============  =====
-0      lane0_data[0]   out_data[0]   1,308
-1      lane0_data[1]   out_data[1]   1,307
-2      lane1_data[0]   out_data[2]   1,307
-3      lane1_data[1]   out_data[3]   1,307
-4      lane2_data[0]   out_data[4]   1,308
-5      lane2_data[1]   out_data[5]   1,307
-6      lane3_data[0]   out_data[6]   1,307
-7      lane3_data[1]   out_data[7]   1,307
+0      lane0_data[0]   out_data[0]   1,326
+1      lane0_data[1]   out_data[1]   1,325
+2      lane1_data[0]   out_data[2]   1,325
+3      lane1_data[1]   out_data[3]   1,325
+4      lane2_data[0]   out_data[4]   1,326
+5      lane2_data[1]   out_data[5]   1,325
+6      lane3_data[0]   out_data[6]   1,325
+7      lane3_data[1]   out_data[7]   1,325
 =====  ==============  ============  =====
 
-A full load takes 1,308 shift cycles, since the lockup latches add none.
+A full load takes 1,326 shift cycles, since the lockup latches add none.
 Through the whole test, test_mode is held high, rst_n high, and link_clk and
 spi_sclk low.
 
@@ -267,8 +267,8 @@ The tester changes scan_en like a scan-in, 10 ns after a rising edge of
 core_clk, and the next rising edge already sees the new value, so no extra
 wait cycle is needed between the last shift and the capture pulse or between
 the capture pulse and the first shift. The scan-enable tree reaches every scan
-flop and clock gate within 2.25 ns of the port at the slow corner
-(layout run routing_12, the flow's routed clock report), and the shift mode of the sign-off times it against
+flop and clock gate within 2.11 ns of the port at the slow corner
+(layout run routing_13, the flow's routed clock report), and the shift mode of the sign-off times it against
 the next edge. A tester that changes scan_en later than 10 ns after the edge
 must wait one more cycle.
 
@@ -317,10 +317,10 @@ resource is given in its section Where requests meet.
 Sign-off status
 ---------------
 
-The final layout is layout run routing_12, built by ``make signoff`` in a
-clean checkout of commit 3fb7ee8 with its own empty build folder. Its
-sign-off run, signoff_full_12, ended SIGNOFF PASS with 29 checks passed, and
-release run release_7 on the same build ended SIGNOFF PASS (30 checks, every figure within the record of signoff_full_12) with the release
+The final layout is layout run routing_13, built by ``make signoff`` in a
+clean checkout of commit 2e630fc with its own empty build folder. Its
+sign-off run, signoff_full_13, ended SIGNOFF PASS with 29 checks passed, and
+release run release_8 on the same build ended SIGNOFF PASS (30 checks, every figure within the record of signoff_full_13) with the release
 bars; both are recorded in the run records, with the project's own checks
 passing after each.
 
@@ -332,49 +332,51 @@ passing after each.
      - Result
      - Run
    * - Setup and hold, four modes, slow and fast
-     - +0.615 ns setup, +0.133 ns hold
-     - signoff_full_12
+     - +0.745 ns setup, +0.136 ns hold
+     - signoff_full_13
    * - Clock gates' enables, every mode
-     - setup +0.769 ns, hold +0.350 ns at the 131 gates
-     - ``make gating-slack`` on signoff_full_12's reports
+     - setup +0.987 ns, hold +0.300 ns at the 131 gates
+     - ``make gating-slack`` on signoff_full_13's reports
    * - Static drop at 1.25 x virus power
-     - 0.516% VDD, 0.395% VSS (limit 2%)
-     - signoff_full_12
+     - 0.606% VDD, 0.464% VSS (limit 2%)
+     - signoff_full_13
    * - DRC with density, LVS
      - clean; Pad.fR at bond pads noted
-     - signoff_full_12
+     - signoff_full_13
    * - Kit's extra DRC rules
-     - no marker (`PASS drc 3 of 3 items passed`, 83.1 min beside the record run)
-     - ``make drc-extra`` on routing_12
+     - no marker (`PASS drc 3 of 3 items passed`, 121.8 min beside the record run)
+     - ``make drc-extra`` on routing_13
    * - Stricter antenna deck
-     - 0 markers (69.4 min on one core)
-     - ``make antenna-strict`` on routing_12
+     - 0 markers (88.2 min on one core, beside the record run)
+     - ``make antenna-strict`` on routing_13
    * - Current density at 1.25 x virus power
-     - worst 0.40 of the kit's limit
-     - ``make check-em`` in signoff_full_12's own checks
+     - worst 0.41 of the kit's limit
+     - ``make check-em`` in signoff_full_13's own checks
    * - I/O bounce, pad ring, 3 nH per supply path
      - 0.182 V on a quiet output at the fast corner, transistor level
-     - ``make check-io-bounce-spice`` in signoff_full_12's own checks
+     - ``make check-io-bounce-spice`` in signoff_full_13's own checks
    * - Bus at VIL and VIH, every corner, with the push-out
-     - +0.328 ns setup at slow, +0.239 ns hold at fast
-     - ``make check-bus-receiver`` in signoff_full_12's own checks
+     - +0.376 ns setup at slow, +0.194 ns hold at fast
+     - ``make check-bus-receiver`` in signoff_full_13's own checks
    * - Lane inputs while the bus switches
      - at least 0.137 V to the trip point
-     - ``make check-lane-input-margin`` in signoff_full_12's own checks
+     - ``make check-lane-input-margin`` in signoff_full_13's own checks
    * - Hot spots
-     - 15 hot spots (9 on VDD, 6 on VSS), all cleared (VDD 7.11 to 6.20 mV, VSS 5.46 to 4.74 mV), 33 straps widened
-     - hot-spot log of routing_12 (release_7)
+     - 12 hot spots (6 on VDD, 6 on VSS), all cleared (VDD 8.56 to 7.27 mV, VSS 6.24 to 5.57 mV), 30 straps widened
+     - hot-spot log of routing_13 (release_8)
    * - Fill capacitance bound
-     - +0.138 ns with the bound (+0.133 ns without); setup +0.450 ns with it
-     - ``make fill-timing`` on signoff_full_12's reports
+     - +0.128 ns with the bound (+0.136 ns without); setup +0.596 ns with it
+     - ``make fill-timing`` on signoff_full_13's reports
    * - Core power, virus, workload and idle
-     - 62.35, 42.44 and 17.28 mW (62.51, 42.55 and 17.29 mW in release 1.4;
-       the release's target of not above them is met)
-     - ``make power-loads`` on routing_12
+     - 62.93, 42.65 and 17.33 mW (62.35, 42.44 and 17.28 mW in release
+       1.5; 62.51, 42.55 and 17.29 mW in release 1.4)
+     - ``make power-loads`` on routing_13
 
 Open: nothing in the pending list. The bus's two receiver margins lie
-0.089 ns apart, within the 0.1 ns aimed at, partly by chance of the flow's
-last centring round (run record routing_12). Estimates remain: the process monitor's power, the I/O rails outside the
+0.182 ns apart, not within the 0.1 ns aimed at, though both hold (run
+record routing_13). The core power is above release 1.4's on all three
+loads, and the hold cells number 1,353, above release 1.2's 1,306 (README,
+Closed and open). Estimates remain: the process monitor's power, the I/O rails outside the
 drop analysis, the I/O bounce with an assumed package and without the
 ring's inductance, and the SRAMs' fast views characterized at -55 C. The
 window depth and the widest window at the full rate are limits stated in the

@@ -941,7 +941,7 @@ each such hop needed hold cells. Clock gates use the test-enable gate cell.
 Shift runs at 25 MHz; the tester's input and output delays are given in the
 shift-mode constraints.
 
-scan_en reaches the 10,458 scan flops through a tree of five levels. The
+scan_en reaches the 10,602 scan flops through a tree of five levels. The
 pins are split by location into clusters of at most eight, the cells' fanout
 limit, under a buf_4; those buffers are grouped again by eights under a buf_8
 and then twice under a buf_16, and one buf_16 at the core edge beside the pad
@@ -1160,12 +1160,12 @@ insertion at slow in routing_10).
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-On the routed database of routing_10 a change at the scan_en port reaches the
-10,458 SCE pins of the scan flops and the 131 test enables of the clock gates
-after 1.29 to 1.96 ns at the slow corner, the input pad's delay included,
-with edges of at most 0.28 ns there. With scan_en changing 10 ns after a
-core_clk edge, every scan flop and gate sees the new value at most 12.0 ns
-after the edge, which leaves about 28 ns of the 40 ns shift period before the
+On the routed database of routing_13 a change at the scan_en port reaches the
+10,602 SCE pins of the scan flops and the 131 test enables of the clock gates
+after 1.30 to 2.11 ns at the slow corner, the input pad's delay included,
+with edges of at most 0.38 ns there (the flow's routed clock report). With
+scan_en changing 10 ns after a core_clk edge, every scan flop and gate sees
+the new value at most 12.1 ns after the edge, which leaves about 28 ns of the 40 ns shift period before the
 next edge.
 
 Hold margin

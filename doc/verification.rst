@@ -138,7 +138,7 @@ Figure (accesses per core cycle)  Highest  Floor   Measured
 ================================  =======  ======  ==============
 ``virus_fifoN_write_per_cycle``   0.25     0.2475  0.250
 ``virus_fifoN_read_per_cycle``    0.25     0.225   0.250
-``virus_bankN_access_per_cycle``  1        0.6     0.728 to 0.754
+``virus_bankN_access_per_cycle``  1        0.6     0.736 to 0.763
 ================================  =======  ======  ==============
 
 A lane FIFO writes both words of every item and reads them back, one item per
@@ -152,7 +152,7 @@ clears. ``make check-virus-sram`` runs the monitor, and
 ``make check-virus-sram-bad`` runs it on the idle lane below and passes only
 when it fails on bank 2; both are part of ``make checks``, and the bad case
 of ``make test``. The figures above come from its run at seed 1 in the project's
-own checks of signoff_full_12.
+own checks of signoff_full_13 (signoff_full_12: banks 0.728 to 0.754).
 
 With ``+virus_idle_lane=2`` lane 2 sends markers only. The run then fails
 with::
@@ -218,23 +218,27 @@ must return exactly the singles sent (4,504 per bank). It runs in the
 counters entry, because the sign-off takes twelve runs, and adds 2.5 s to
 that run in the sign-off's bench (6.5 s to 9.0 s).
 
-The bench's diff against release 1.4 (commit 16626e5) is the dispatch of
-"+"-joined test names and the two tasks and one traffic process of
-counter_reads in ``tb/tb_ascolite.sv`` (112 lines added, one line of the
-dispatch replaced), and the counters entry of ``design.json``, which became
-``+test=counters+counter_reads``.
+The bench's diff against release 1.5 (commit 83c4e74) is the new file
+``tb/tb_flow.svh`` with the five tests drain, offset_change, watchdog_marker,
+watchdog_late and watchdog_clear (383 lines), the stale-lane step of r7 in
+``tb/tb_directed.svh`` (73 lines added, 15 removed), the dispatch and the
+link's half period and per-lane beat shift that watchdog_clear steps in
+``tb/tb_ascolite.sv`` (18 added, 6 removed), and three run entries of
+``design.json``, which became ``+test=workload+drain``,
+``+test=windows+offset_change`` and
+``+test=r7+watchdog_marker+watchdog_late+watchdog_clear``.
 
-==============  ====================  ====================  ====================  ====================
-Figure          signoff_full_10       function group on     signoff_full_11       signoff_full_12
-                (release 1.4)         commit 8c994a4        (first build of 1.5)  (release 1.5)
-==============  ====================  ====================  ====================  ====================
-All mutants     27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)
-Control         17 of 20 (85%)        18 of 20 (90%)        18 of 20 (90%)        18 of 20 (90%)
-Survivors       1, 19, 24, 96, 108,   1, 19, 24, 96, 109    1, 19, 24, 96, 109    1, 19, 24, 96, 109
+==============  ====================  ====================  ====================
+Figure          signoff_full_10       signoff_full_12       signoff_full_13
+                (release 1.4)         (release 1.5)         (release 1.6)
+==============  ====================  ====================  ====================
+All mutants     27 of 30 (90%)        27 of 30 (90%)        27 of 30 (90%)
+Control         17 of 20 (85%)        18 of 20 (90%)        18 of 20 (90%)
+Survivors       1, 19, 24, 96, 108,   1, 19, 24, 96, 109    1, 19, 24, 96, 109
                 109
-Lines           99.1%                 99.1%                 99.1%                 99.1%
-Branches        97.2%                 97.2%                 97.2%                 97.2%
-==============  ====================  ====================  ====================  ====================
+Lines           99.1%                 99.1%                 99.2% (1,177 of 1,187)
+Branches        97.2%                 97.2%                 97.2% (524 of 539)
+==============  ====================  ====================  ====================
 
 Each survivor of signoff_full_10, with its result:
 
@@ -385,9 +389,9 @@ Release 1.2's mutant 29, a bank's SRAM enabled in every cycle, shows only in
 power; release 1.3 shows it there (the bank SRAMs draw 0.18 mW in the idle
 interval against 23.7 mW on the virus load, run record Clock gating).
 
-Coverage of all runs together reached 99.1% of lines and 97.2% of
-branches in signoff_full_12 and signoff_full_11 (99.1% and 97.2% in signoff_full_10 and
-signoff_full_9, 98.4% of branches in signoff_full_8). The gated RTL has fewer
+Coverage of all runs together reached 99.2% of lines (1,177 of 1,187) and
+97.2% of branches (524 of 539) in signoff_full_13, and 99.1% and 97.2% in
+signoff_full_12 to signoff_full_9 (98.4% of branches in signoff_full_8). The gated RTL has fewer
 branches, since the gated registers lost their enable conditions, and the
 uncovered ones are as before: the else arms of the estimator and BIST blocks
 behind their own clock gates, default arms of unused state codes, a full rate
@@ -489,9 +493,9 @@ netlist: it traces each scan flop's SCE pin back through buffers, inverters
 and the scan_en input pad, and fails unless every one reaches the scan_en port
 with an even number of inversions. An SCE pin tied low by a tie cell, as on
 the 96 spare flops, holds SCD off in every mode and is counted apart; a
-tie-high or any other driver fails. On the final netlist of routing_12 all
-10,458 chain flops pass and the 96 spare flops are tied low (own checks of
-signoff_full_12). Its bad input is a netlist whose second flop takes SCE from a
+tie-high or any other driver fails. On the final netlist of routing_13 all
+10,602 chain flops pass and the 96 spare flops are tied low (own checks of
+signoff_full_13). Its bad input is a netlist whose second flop takes SCE from a
 NAND gate. The scan shift check likewise leaves the spare flops, whose SCD
 sits on a tie net, out of its count of chain flops.
 
@@ -509,8 +513,8 @@ signal net, beside a port pin on a bond pad and supply straps on both top
 metals. The check was seen to fail on it with exactly that one wire, which is
 what ``make check-routing-layers-bad`` requires.
 
-On the final layout of routing_12 the check passed with the figures below
-(own checks of signoff_full_12). Of 57,078 signal and clock nets, 56,884
+On the final layout of routing_13 the check passed with the figures below
+(own checks of signoff_full_13). Of 57,244 signal and clock nets, 57,049
 carry routing, and the rest need none (port nets whose pin lies on the bond
 pad, and nets with one terminal). All 64 port pins lie on TopMetal2 on their
 bond pads, and the 397 pad cells and 96 bond pads were named apart.
@@ -518,11 +522,11 @@ bond pads, and the 397 pad cells and 96 bond pads were named apart.
 ==========  =============  ===========  ===================================
 Layer       Wire segments  Length (um)  Vias to the layer above
 ==========  =============  ===========  ===================================
-Metal1      92,766         99,869       206,996 (Via1)
-Metal2      311,293        976,093      187,847 (Via2)
-Metal3      158,132        1,426,243    40,691 (Via3)
-Metal4      34,703         951,277      15,830 (Via4)
-Metal5      14,575         723,566      0 (TopVia1)
+Metal1      91,929         90,896       207,374 (Via1)
+Metal2      312,441        993,909      187,914 (Via2)
+Metal3      158,555        1,427,565    41,101 (Via3)
+Metal4      35,138         948,359      15,996 (Via4)
+Metal5      14,734         772,786      0 (TopVia1)
 TopMetal1   0              0            0 (TopVia2)
 TopMetal2   0              0
 ==========  =============  ===========  ===================================

@@ -16,3 +16,4 @@ routing_9,GDS and full sign-off (165 clock gates; gates at their flops; no buf_2
 routing_10,GDS and full sign-off (core for 53% from the gated netlist; one gate per shared enable; gates that copy into each other placed together; SRAM clock trunks moved up to 0.45 ns ahead; scan chains by gate; bus chains set again in the routed ECO),43410 (synthesis),0.000 (worst +0.521 in sign-off),0.000,+0.133 in sign-off,0 (4 edges 5 tracks over the adjusted capacity),0 router markers,1139503 (cells),routing_10.rst
 routing_11,GDS and full sign-off (bus centred in the receiver window by the clock tree and ECO stages; repair at global route keeps edges within 1.0 ns),43410 (synthesis),0.000 (worst +0.823 in sign-off),0.000,+0.122 in sign-off,0 (4 edges 4 tracks over the adjusted capacity),0 router markers,1139020 (cells),routing_11.rst
 routing_12,GDS and full sign-off (repair at global route: Liberty limits on every net; power recovered down to 1.0 ns of setup slack in the flow; slew margin on the nets of paths within 1.0 ns of the worst),43410 (synthesis),0.000 (worst +0.615 in sign-off),0.000,+0.133 in sign-off,0 (2 edges 2 tracks over the adjusted capacity),0 router markers,1133735 (cells),routing_12.rst
+routing_13,GDS and full sign-off (release 1.6: the five RTL mends of the lane watchdog, the lane read rate and the delayed offset; flow and floorplan of routing_12; power recovery at global route taken back),43671 (synthesis),0.000 (worst +0.745 in sign-off),0.000,+0.136 in sign-off,0 (1 edge 1 track over the adjusted capacity),0 router markers,1149154 (cells),routing_13.rst
